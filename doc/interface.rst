@@ -1,0 +1,586 @@
+Saone-VPU interface specification
+=================================
+
+Saone-VPU executes variable-precision floating-point instructions for one
+RISC-V core. The core sends commands on the command port and receives one
+response for each accepted command. Operands move between the register file
+and the L2 slice over the memory port, in a compact format that packs a value
+at any bit offset. A slow configuration port holds the default precision, the
+rounding mode, the sticky flags and two activity counters.
+
+This document defines everything that can be observed at the ports. A
+testbench that follows it, and the C reference model in ``model/``, must agree
+with the RTL on every response, every memory write and every register read.
+
+Values
+------
+
+A value has a sign, a class, a 20-bit exponent and one to eight 64-bit
+significand chunks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Code
+     - Meaning
+   * - zero
+     - 0
+     - signed zero
+   * - normal
+     - 1
+     - (-1)^sign x m x 2^exp, with 1 <= m < 2
+   * - infinity
+     - 2
+     - signed infinity
+   * - NaN
+     - 3
+     - not a number, always with sign 0
+
+The exponent is a two's complement number from -524288 to 524287. A normal
+value with n chunks holds a significand of 64n bits. Chunk n-1 is the most
+significant, and its bit 63 is the explicit leading one with weight 2^exp.
+Chunk 0 holds the least significant bits. A register whose class is normal
+must have that bit set. Instructions that read a normal register whose leading
+bit is clear give unspecified results.
+
+Precision p is counted in bits, from 1 to 512. A value of precision p has
+ceil(p/64) chunks, and every significand bit below the top p bits is zero.
+
+Register metadata word
+~~~~~~~~~~~~~~~~~~~~~~
+
+Instructions that set or return a register's metadata use this 64-bit layout.
+Bits not listed read as zero and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - exponent, two's complement
+   * - 22:20
+     - chunk count minus one
+   * - 25:24
+     - class
+   * - 63
+     - sign
+
+Register file
+-------------
+
+There are 32 registers (v0 to v31). After a core reset every register reads
+as +0 with a chunk count of one (metadata word zero). The chunks themselves
+are not reset.
+
+A chunk position keeps the last value written to it by any instruction. An
+arithmetic result or a load of class normal writes chunks 0 to n-1 of its
+destination, where n is its chunk count. A result of class zero, infinity or
+NaN writes only the metadata, so its chunks keep their previous contents.
+
+Commands
+--------
+
+A command is a 32-bit instruction ``cmd_inst``, two 64-bit operands
+``cmd_rs1`` and ``cmd_rs2`` from the core's integer registers, and a 5-bit tag
+``cmd_tag``.
+
+.. list-table:: Instruction fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:25
+     - operation
+   * - 24:20
+     - vb, the second source register
+   * - 19:15
+     - va, the first source register
+   * - 14:12
+     - chunk index (VSETC and VGETC only)
+   * - 11:7
+     - vd, the destination register
+   * - 6:0
+     - ignored (the core's opcode)
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Action
+     - ``rsp_data``
+   * - 0x01
+     - VADD
+     - vd = round(va + vb)
+     - metadata word of the result
+   * - 0x02
+     - VSUB
+     - vd = round(va - vb)
+     - metadata word of the result
+   * - 0x03
+     - VMUL
+     - vd = round(va x vb)
+     - metadata word of the result
+   * - 0x04
+     - VDIV
+     - vd = round(va / vb)
+     - metadata word of the result
+   * - 0x08
+     - VLOAD
+     - vd = the value at bit address ``cmd_rs1[50:0]``
+     - bit address just past the value
+   * - 0x09
+     - VSTORE
+     - write vb at bit address ``cmd_rs1[50:0]``, in the sizes given by ``cmd_rs2``
+     - bit address just past the value
+   * - 0x10
+     - VSETM
+     - metadata of vd = ``cmd_rs1`` (metadata word layout)
+     - zero
+   * - 0x11
+     - VSETC
+     - chunk ``inst[14:12]`` of vd = ``cmd_rs1``
+     - zero
+   * - 0x12
+     - VGETM
+     - none
+     - metadata word of va
+   * - 0x13
+     - VGETC
+     - none
+     - chunk ``inst[14:12]`` of va
+
+Any other operation code changes nothing and returns zero data with the
+invalid flag. VSETM writes only the metadata and VSETC only one chunk, so
+software that builds a normal value writes all its chunks and its metadata.
+
+Responses
+---------
+
+Every accepted command returns exactly one response, with ``rsp_tag`` equal
+to its ``cmd_tag``. ``rsp_flags`` holds the exceptions that the command
+raised.
+
+.. list-table:: Flags
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Raised when
+   * - 0
+     - NX, inexact
+     - the rounded or stored result differs from the exact one
+   * - 1
+     - UF, underflow
+     - a nonzero result is below the exponent range and becomes zero
+   * - 2
+     - OF, overflow
+     - a result is above the exponent range
+   * - 3
+     - DZ, divide by zero
+     - a normal value is divided by zero
+   * - 4
+     - NV, invalid
+     - an operation has no defined result (NaN is returned), or the operation
+       code or the memory format is invalid
+
+Responses can leave in a different order from the commands. The core must
+not reuse a tag until its response has arrived.
+
+Arithmetic
+----------
+
+VADD, VSUB, VMUL and VDIV compute the exact result of their operands (all
+64n bits of each normal operand) and round it once to the destination
+precision p. The precision and the rounding mode are those of the PREC and
+RMODE registers at the time the command issues (see Ordering).
+
+Rounding
+~~~~~~~~
+
+The exact nonzero result x is written as m x 2^e with 1 <= m < 2. It is
+rounded to p significand bits.
+
+- RMODE 0 rounds to nearest, with ties to the even significand.
+- RMODE 1 rounds toward zero.
+
+If rounding carries m up to 2, the exponent grows by one. The result is
+inexact (NX) if the rounded value differs from x. The result then has
+ceil(p/64) chunks.
+
+If the exponent after rounding is above 524287, the result overflows. It
+becomes infinity when rounding to nearest, and the largest value of
+precision p (every one of the p bits set, exponent 524287) when rounding
+toward zero. OF and NX are raised.
+
+If the exponent after rounding is below -524288, the result underflows. It
+becomes a zero of the result's sign, and UF and NX are raised.
+
+Special values
+~~~~~~~~~~~~~~
+
+A NaN operand gives a NaN result and no flag. Other cases follow IEEE 754:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Case
+     - Result
+     - Flags
+   * - VADD, VSUB
+     - infinities of opposite effective sign
+     - NaN
+     - NV
+   * - VADD, VSUB
+     - one infinity
+     - that infinity
+     - none
+   * - VADD, VSUB
+     - x and zero, x normal
+     - round(x)
+     - as rounding gives
+   * - VADD, VSUB
+     - exact zero sum
+     - -0 if both effective operands are -0, else +0
+     - none
+   * - VMUL
+     - zero times infinity
+     - NaN
+     - NV
+   * - VMUL
+     - zero or infinity otherwise
+     - zero or infinity, sign is the XOR of the signs
+     - none
+   * - VDIV
+     - 0/0 or infinity/infinity
+     - NaN
+     - NV
+   * - VDIV
+     - normal/0
+     - infinity, sign XOR
+     - DZ
+   * - VDIV
+     - infinity/0, infinity/normal
+     - infinity, sign XOR
+     - none
+   * - VDIV
+     - 0/x or normal/infinity (x not zero or NaN)
+     - zero, sign XOR
+     - none
+
+For VSUB the effective sign of vb is its sign inverted. A zero, infinity or
+NaN result has exponent 0 and chunk count ceil(p/64) in its metadata, and a
+NaN has sign 0.
+
+Memory format
+-------------
+
+In memory a value is a bit string at any bit address. Memory is an array of
+128-bit words, and bit address A names bit ``A[6:0]`` of word ``A[50:7]``,
+so the fields of a value run up through a word and continue at bit 0 of the
+next. The fields, from the lowest bit address up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Content
+   * - fss
+     - 9
+     - significand size minus one
+   * - ess
+     - 5
+     - exponent size minus one, 0 to 19 (20 to 31 are invalid)
+   * - significand
+     - fss + 1
+     - the significand with its leading one, least significant bit first
+   * - exponent
+     - ess + 1
+     - biased exponent E, with bias 2^ess - 1
+   * - sign
+     - 1
+     - sign
+
+A value is 17 + fss + ess bits long, at most 547, and so spans at most six
+memory words.
+
+.. list-table:: Decoding of the exponent field (es = ess + 1)
+   :header-rows: 1
+
+   * - E
+     - Significand
+     - Value
+   * - 0
+     - any
+     - zero
+   * - 1 to 2^es - 2
+     - leading bit set
+     - normal, exponent E - (2^ess - 1)
+   * - 1 to 2^es - 2
+     - leading bit clear
+     - invalid
+   * - 2^es - 1
+     - zero
+     - infinity
+   * - 2^es - 1
+     - nonzero
+     - NaN
+
+VLOAD
+~~~~~
+
+VLOAD reads the value at bit address ``cmd_rs1[50:0]`` into vd exactly, with
+no rounding. A normal value of fss + 1 significand bits gets ceil((fss+1)/64)
+chunks, with the significand's leading one at bit 63 of the top chunk and
+zeros below its last bit. A zero or infinity keeps its sign. An invalid ess
+or an invalid normal gives NaN with NV. The chunk count in the metadata of
+any result is ceil((fss+1)/64). The response data is the bit address just
+past the value, ``cmd_rs1[50:0] + 17 + fss + ess``, zero-extended.
+
+VSTORE
+~~~~~~
+
+VSTORE writes vb at bit address ``cmd_rs1[50:0]`` with the sizes that
+``cmd_rs2`` gives: fss in ``cmd_rs2[8:0]`` and ess in ``cmd_rs2[20:16]``.
+Bits of memory outside the value keep their contents.
+
+- A normal value stores the top fss + 1 bits of its significand. The store
+  truncates, and raises NX if any dropped bit is one. Its biased exponent is
+  exp + 2^ess - 1. If that is 2^es - 1 or more, infinity is stored with OF
+  and NX, and if it is zero or less, zero is stored with UF and NX.
+- Zero and infinity store E = 0 or E = 2^es - 1 with a zero significand and
+  their sign. NaN stores E = 2^es - 1, a significand whose top bit alone is
+  set, and sign 0.
+- An ess above 19 writes nothing and raises NV.
+
+The response data is ``cmd_rs1[50:0] + 17 + fss + ess``, zero-extended,
+whether or not anything was written.
+
+Memory port
+-----------
+
+The memory port carries 128-bit word requests to the L2 slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``mem_req_valid``, ``mem_req_ready``
+     - out, in
+     - request handshake
+   * - ``mem_req_write``
+     - out
+     - 1 for a write of the whole word, 0 for a read
+   * - ``mem_req_addr[43:0]``
+     - out
+     - 128-bit word address
+   * - ``mem_req_tag[3:0]``
+     - out
+     - request tag
+   * - ``mem_req_wdata[127:0]``
+     - out
+     - write data
+   * - ``mem_rsp_valid``, ``mem_rsp_ready``
+     - in, out
+     - response handshake
+   * - ``mem_rsp_tag[3:0]``
+     - in
+     - the tag of the request answered
+   * - ``mem_rsp_rdata[127:0]``
+     - in
+     - read data, unused for a write
+
+The L2 slice answers every request exactly once, in request order, and a
+read sees every earlier write. The unit has at most eight requests
+outstanding, tagged 0 to 7.
+
+Loads and stores execute one at a time in program order. A load reads the
+words that hold the value, in ascending order. A store reads the first and
+the last word that the value touches, merges the value into them, and then
+writes every word that the value touches in ascending order. A store whose
+value lies in one word reads and writes only that word.
+
+After every core reset the unit first sends one read of word 0 with tag 15
+(the marker). It sends nothing else until the marker's response has
+arrived, drops every response before it, and always drops a response with
+tag 15. Because the L2 slice answers in order, this discards every response
+to a request made before the reset, however many resets occurred.
+
+Ordering
+--------
+
+Commands issue in order. A command waits at issue until its source registers
+have no pending write, its destination has no pending write and no pending
+read, and its execution unit can take it. Every command behind a waiting
+command waits too. VMUL and VDIV share the multiplier, so a VMUL behind a
+running VDIV holds back every command after it. For example, in the sequence
+VDIV, VMUL, then twenty independent VADDs, the VDIV's response comes before
+every VADD's response.
+
+A command takes the PREC and RMODE values in force in the clock cycle in
+which it issues. A configuration write that lands in cycle c applies to the
+commands issued after cycle c.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Cycles between completions
+   * - back-to-back independent like-signed 512-bit VADDs
+     - 10
+   * - back-to-back independent 512-bit VMULs
+     - 8 x ceil(512 / MUL_B_WIDTH), 128 at the default width of 32
+
+Configuration port
+------------------
+
+The configuration port is a four-phase request and acknowledge chain on
+``cfg_clk``. The south side faces the chain's master, and the north side the
+next instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``cfg_s_req``
+     - in
+     - request from the south
+   * - ``cfg_s_write``
+     - in
+     - 1 for a write
+   * - ``cfg_s_addr[15:0]``
+     - in
+     - address; bits 15:12 select the instance
+   * - ``cfg_s_wdata[31:0]``
+     - in
+     - write data
+   * - ``cfg_s_ack``
+     - out
+     - acknowledge to the south
+   * - ``cfg_s_err``
+     - out
+     - error, valid with the acknowledge
+   * - ``cfg_s_rdata[31:0]``
+     - out
+     - read data, valid with the acknowledge
+   * - ``cfg_n_*``
+     - mirror
+     - the same signals toward the north, registered
+   * - ``cfg_id[3:0]``
+     - in
+     - tie-offs that give the instance its number
+
+The master raises ``cfg_s_req`` with address, write bit and write data
+stable, waits for ``cfg_s_ack``, samples ``cfg_s_err`` and ``cfg_s_rdata``,
+lowers the request, and waits for the acknowledge to fall before the next
+access. An instance claims a request whose address bits 15:12 equal
+``cfg_id`` and answers it itself. Otherwise it passes the request north,
+registered, and passes the north acknowledge, error and read data back
+south, registered. At the top of a column the chip connects ``cfg_n_req`` to
+``cfg_n_ack``, ties ``cfg_n_err`` high and ``cfg_n_rdata`` low, so an
+unclaimed request completes with an error.
+
+Registers
+~~~~~~~~~
+
+Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - read only
+     - 0x5650_000N
+     - bits 3:0 are ``cfg_id``
+   * - 0x004
+     - PREC
+     - read, write
+     - 0x03F
+     - bits 8:0 are the default precision minus one
+   * - 0x008
+     - RMODE
+     - read, write
+     - 0
+     - bit 0 is the rounding mode (0 to nearest even, 1 toward zero)
+   * - 0x00C
+     - FLAGS
+     - read, write one to clear
+     - 0
+     - bits 4:0 are the sticky flags
+   * - 0x010
+     - CMDCNT
+     - read, write
+     - 0
+     - responses sent
+   * - 0x014
+     - MULCNT
+     - read, write
+     - 0
+     - cycles of ``clk`` in which the multiplier was busy
+
+The sticky flags collect the flags of every response as it is sent. A flag
+set in the same cycle as a write that clears it stays set. A write to a
+counter loads the written value, and a count in that same cycle is lost. An
+access to any other offset, and a write to ID, completes with
+``cfg_s_err`` high, changes nothing and returns zero.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Used by
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - every unit and the registers above
+   * - ``cfg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the configuration chain
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized inside by two flops of its own clock, so it takes
+effect, and ends, two or three cycles of that clock after the pin changes.
+``clk`` must run whenever ``rst_n`` is high.
+
+- A core reset (``rst_n``) clears the sequencer, every unit, the register
+  metadata and the configuration registers. Commands accepted before it get
+  no response. ``cmd_ready``, ``rsp_valid``, ``mem_req_valid`` and
+  ``mem_rsp_ready`` are low while it lasts. After it ends, the marker read
+  of the memory port goes first.
+- A configuration reset (``cfg_rst_n``) clears the chain registers and the
+  configuration port's own state, and leaves the configuration registers
+  alone. ``cfg_s_ack`` and ``cfg_n_req`` are low while it lasts. The chip
+  resets a whole column and its master together, so an access cut by it
+  takes effect once or not at all.
+- A configuration access that an instance claims while its core is in reset
+  completes with ``cfg_s_err`` high, writes nothing and returns zero.
+  Requests for other instances pass through as usual.
+- A configuration read in progress across a core reset returns either the
+  value before the reset or an error, never a mixture.
+
+Test
+----
+
+``scan_en`` is 0 in functional operation. With ``scan_en`` at 1 both clocks
+shift the eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
+holds the ``cfg_clk`` flops and chains 1 to 7 the ``clk`` flops.
