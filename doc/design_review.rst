@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in
+it and were given only the requirements and the plan. Each fault below was
+worked as a concrete case and fixed in the plan before the RTL was written.
+The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two back-to-back 512 x 512-bit multiplies at B = 32 completed about
+       150 cycles apart, because the last columns drained through M4 and the
+       round pass used the 32-bit adder.
+     - blocks a target
+     - The accumulator's last columns move to the product buffer in one
+       step, a separate 64-bit round stage works from a double-buffered
+       product buffer, and operand entries are refilled after their last use.
+     - workload run, figure ``bench_mul512_cycles`` (goal at most 128)
+   * - R2
+     - A multiply issued inside a stream of additions took 12 to 20 cycles
+       to copy its operands, or stole cycles from the additions, because the
+       adder read two chunks of each copy every cycle.
+     - costs throughput
+     - The smaller operand is read through a sliding window, one chunk per
+       cycle, and read ports are arbitrated with the adder first.
+     - workload run, mixed part: additions still complete every 10 cycles
+   * - R3
+     - 1/3 at p = 512 came out one unit off near a rounding boundary, because
+       the reciprocal and quotient need p + 2 = 514 bits and the buffers
+       held eight chunks.
+     - wrong results
+     - Nine-chunk buffers, b and a reloaded from the register file, and a
+       derived error bound and cycle count in the specification.
+     - arithmetic run: divisions at p = 1, 64, 511 and 512 whose quotients
+       are exact, halfway, and one unit either side of halfway
+   * - R4
+     - A rounding-mode write landing between the round passes of a multiply
+       and a later add gave the add the old mode and the multiply the new
+       one. A flag cleared in the cycle it was raised was lost.
+     - wrong results
+     - Commands latch rounding mode and precision at issue, and a flag set
+       in the cycle of its clear stays set. The interface specification
+       states both rules.
+     - ordering run: configuration writes with commands in flight, and a
+       flag clear in the cycle an operation raises it
+   * - R5
+     - In ``div; mul; add x20`` the multiply waits for the divider and the
+       additions wait behind it although the adder is idle.
+     - costs throughput
+     - Kept for area. In-order issue is stated in the specification, so
+       software can plan for it.
+     - ordering run: the documented completion order of that sequence
+   * - R6
+     - A finished multiply waiting for write-back with its clock gate
+       closed survived a core reset, and produced a stale write and
+       response. From an X start the gate's latch held X.
+     - wrong results
+     - Every gate enable includes its domain's synchronized reset, and the
+       synchronizers sit on the ungated clock.
+     - resets run (core reset while a multiply result waits), four-state
+       reset simulation of the netlist
+   * - R7
+     - The memory tag's generation bit started at X and aliased after two
+       resets, so a third epoch took the first epoch's load data.
+     - wrong results
+     - After each core reset the load-store unit sends a marker read with
+       tag 15, waits for it, drops every response before it and always
+       drops tag 15.
+     - resets run (two core resets within one memory round trip with loads
+       outstanding), four-state reset simulation
+   * - R8
+     - A configuration access to an instance whose core was held in reset
+       waited forever and blocked every other instance of the column.
+     - deadlock
+     - A copy of the core reset synchronized into ``cfg_clk`` makes the
+       chain side refuse such an access with ``cfg_s_err``. ``clk`` must run
+       whenever ``rst_n`` is high.
+     - resets run: claimed access with ``rst_n`` low (error, nothing
+       written) and a forwarded access (completes)
+   * - R9
+     - A configuration reset of one instance while another acknowledged a
+       write-one-to-clear replayed the access and wiped a flag raised in
+       between.
+     - wrong results
+     - The chip resets a whole column and its master together, so a cut
+       access takes effect once or not at all. The integration notes say so.
+     - resets run: ``cfg_rst_n`` in the middle of a flag clear with a flag
+       raised inside the window
+   * - R10
+     - A read of PREC while a core reset restored its default gave a value
+       that no register held.
+     - wrong results
+     - The ``clk`` side loads a read-data holding register as it raises the
+       acknowledge, and the core reset does not clear it.
+     - resets run: core reset at every offset across a configuration read,
+       accepting only the old value or an error
+   * - R11
+     - RVT scan flops left about 930 ps per stage, and a seven-level RVT
+       clock tree reached about 380 ps of insertion.
+     - blocks a target
+     - LVT is the first threshold flavor, for flops, clock buffers and hold
+       buffers.
+     - first placed timing report and the clock insertion figure at SS
+   * - R12
+     - About 1,780 um2 of multiplier cells in a half-height band started at
+       69% density, against a block mean near 50%.
+     - costs margin
+     - The multiplier gets a full-height band, and bands are sized from a
+       table of cell area per unit at the first synthesis.
+     - density by region at the first placement and the congestion map at
+       global route, in the run records
+   * - R13
+     - IR drop judged at TT read 1.7% where SS, with about seven times the
+       leakage, reads about 2.1%.
+     - target held too loosely
+     - Power and IR drop are judged at SS.
+     - sign-off's ``ir`` check with the SS corner
+   * - R14
+     - A constant tie of ``cfg_n_ack`` at the top of a column can never
+       return low, so an unclaimed request never completes.
+     - deadlock at integration
+     - The chip connects ``cfg_n_req`` to ``cfg_n_ack`` at the top instance
+       and ties ``cfg_n_err`` high.
+     - config run with that termination: an unclaimed request completes
+       with an error
+   * - R15
+     - ``cfg_id`` into a ``clk`` register leaves no room for a one-period
+       crossing bound after its 5 ns input delay.
+     - blocks sign-off timing
+     - The ID register is answered by the ``cfg_clk`` side.
+     - sign-off's timing and crossing checks
+   * - R16
+     - The cell limit of 96,000 is twice the planned 48,000.
+     - none
+     - Kept. The limit is a ceiling for synthesis, whose settings alone move
+       the count by half. ``MUL_B_WIDTH`` and the die-area target hold the
+       planned size.
+     - cell count of every run in ``runs/``
+   * - R17
+     - Sign-off's clock figures count only flops, while the targets cover
+       every sink, SRAM clock pins included.
+     - none
+     - Kept. A script of the project measures insertion and skew over all
+       sinks at SS and FF.
+     - ``make checks`` (clock script), part of ``make signoff``

@@ -1,0 +1,233 @@
+Saone-VPU implementation plan
+=============================
+
+Saone-VPU is the variable-precision floating-point coprocessor of one core
+of a 16-core RISC-V scientific processor. It is hardened as one ASAP7 macro,
+``saone_vpu``, that runs at 800 MHz, and the chip places one instance beside
+each core. The core issues custom instructions on the command port of the
+west edge and receives results on the response port beside it. Operands
+move to and from the L2 slice over a 128-bit memory port on the east edge.
+The configuration port and the scan chains run from the south edge to the
+north edge, so the instances of one column connect by abutment.
+
+The behaviour at the ports is specified in the interface specification
+(``doc/interface.rst``). This note covers how it is built: units, memories,
+clocks, floorplan, power and budgets. It descends from the variable-precision
+coprocessor of "Variable Precision Capabilities in RISC-V Processors"
+(Trevisan Jost et al.), section II, which keeps a 32-entry register file of
+up to eight 64-bit chunks and a load-store unit that realigns a
+self-describing memory format.
+
+We harden one level. At about 48,000 cells and six SRAMs a flat block fits
+the flow and sign-off, and a partition would only add a flat timing step and
+a split of the IR-drop budget.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - command sequencer
+     - ``vpu_sequencer``
+     - command skid buffer, decode, in-order issue, scoreboard, metadata
+       flops, response arbitration
+   * - register file
+     - ``vpu_regfile``
+     - 32 registers, chunks in two copies of two 128 x 64 SRAMs
+   * - multiplier
+     - ``vpu_multiplier``
+     - 64 x B chunk-serial multiply with a running column accumulator,
+       product round stage
+   * - divider
+     - ``vpu_divider``
+     - Newton-Raphson reciprocal on the multiplier, seeded from a table,
+       with a remainder correction
+   * - aligning adder
+     - ``vpu_adder``
+     - exponent compare, alignment, chunk-serial add, normalize and round
+   * - load-store unit
+     - ``vpu_lsu``
+     - memory port, two 64 x 64 staging SRAMs, unpack and pack of the
+       memory format
+   * - configuration
+     - ``vpu_config``
+     - chained port on ``cfg_clk``, registers on ``clk``, handshake between
+       them
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``vpu_rf_sram``, ``vpu_stage_sram``, ``vpu_clock_gate`` and ``vpu_sync``.
+
+Register file
+~~~~~~~~~~~~~
+
+Chunk c of register r is word {r, c[2:1]} of bank c[0]. Even chunks are in
+bank 0 and odd chunks in bank 1, 128 words a bank. Copy A serves only
+operand-A reads and copy B only operand-B reads, and every write goes to the
+same bank of both copies. A copy can therefore deliver two consecutive
+chunks a cycle, and the file takes two writes a cycle when they fall in
+different banks. Reads are granted with the adder first, then the
+multiplier, the load-store unit and the sequencer, and the read data is
+registered at the macro pins, two cycles after the grant. The write path
+forwards into the read register, so an SRAM never sees a read and a write of
+one word in one cycle. The metadata (32 x 26 bits) stays in flops beside the
+sequencer.
+
+Sizing
+~~~~~~
+
+``MUL_B_WIDTH`` in ``vpu_pkg`` sets the multiplier's B slice and is the size
+parameter of the design. We use 32. A 512 x 512-bit multiply then takes
+8 x ceil(512/32) = 128 array cycles, and back-to-back multiplies complete at
+that interval because the round stage and the next operand copy overlap the
+running multiply. Back-to-back like-signed 512-bit additions complete every
+10 cycles: eight chunk cycles in the sum pass, and a round pass that overlaps
+the next sum pass through the double-buffered result buffer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Sinks
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - every unit, all six SRAMs
+   * - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - chain registers, the chain side of the handshake
+
+The two clocks are asynchronous. Every crossing goes through ``vpu_sync``
+and is bounded in the constraints by a maximum delay of one ``clk`` period
+with clock latency ignored, and a false path for hold. We use no clock
+groups, so sign-off still sees every crossing.
+
+Each clock domain has its own active-low reset, taken through a two-flop
+synchronizer on the ungated clock. Every flop resets synchronously, since no
+ASAP7 scan flop has an asynchronous reset. Every clock-gate enable includes
+the domain's synchronized reset, so a unit whose gate is closed still sees
+the reset.
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Eight
+chains run from ``scan_in[i]`` on the south edge to ``scan_out[i]`` on the
+north edge. Chain 0 holds the ``cfg_clk`` flops and chains 1 to 7 the
+``clk`` flops, so no chain crosses a domain and no lockup latch is needed.
+Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
+location after global placement, each chain in its own vertical slice. No
+chain ends on a synchronizer's first stage. Every unit has at least one ICG,
+enabled while the unit works and forced on by ``scan_en``.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+At 48,000 cells we expect about 6,300 um2 of standard cells (about 7,000
+scan flops at 0.36 um2 and 41,000 other cells near 0.09 um2) and 1,592 um2
+of macros (four 8.36 x 33.6 um and two 8.36 x 28.0 um). At 56% starting
+utilization the core is near 14,100 um2, or about 145 x 97 um at 1.5:1.
+Starting utilization counts the scan-swapped standard cells, the taps and
+the macros over the core area at the floorplan. The outline is fixed from
+the netlist at RTL freeze.
+
+Regions
+~~~~~~~
+
+The block follows the data flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um, first estimate)
+     - Region
+   * - 0 to 20
+     - command and response buffers, sequencer, metadata flops,
+       configuration registers, and the chain logic with its pins at x 4
+       to 20
+   * - 20 to 56
+     - multiplier with its operand and product buffers and round stage,
+       over the full height
+   * - 56 to 84
+     - adder, divider and the write-back mux, next to the register-file
+       pins
+   * - 84 to 112
+     - register file: copy A and copy B columns of two stacked SRAMs each,
+       pins facing west, with a 10 um channel for copy B's pins
+   * - 112 to 145
+     - load-store shifters, the two staging SRAMs stacked with pins facing
+       west, and the memory port registers at the east edge
+
+The adder reads the register file every cycle, so it sits next to it, while
+the multiplier's buffers let it sit one band away. Band widths are set from
+the table of cell area by unit of the first synthesis, so that no region
+starts above the block's mean density and the multiplier starts below it.
+
+SRAMs keep R0 or MY orientation, because their pins are on M4 along one
+long edge. They sit on the core edge or with channels of at least 10 um, with
+placement blockages in front of their pins. Buses that cross an SRAM run
+over it on M5 to M7.
+
+Pins
+~~~~
+
+Pins sit on M4 and M6 on the west and east edges and on M5 on the north and
+south edges. Every north pin lies at the x offset and on the layer of its
+south twin (``cfg_n_req`` over ``cfg_s_req``, ``scan_out[i]`` over
+``scan_in[i]`` and so on), so stacked instances connect by abutment. Every
+port is registered inside with at most a few gates between pin and flop.
+
+Power
+-----
+
+The block's grid uses M1 and M2 followpins, a M5 and M6 mesh and M7 vertical
+straps, which are the block's supply pins. M8 and M9 are the chip's. Each
+SRAM gets M5 straps over its M4 supply pins. We assume the chip's M8 straps
+cross the block every 10.8 um for each rail, so the IR-drop analysis feeds
+the grid only where those straps cross our M7 straps. The limit is 2% of the
+supply on each rail, 12.6 mV at 0.63 V, judged at SS with the workload's
+activity and 1.5 mW for each SRAM.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the middle of the west edge and uses LVT clock
+buffers on M5 and M6 with double-width, double-spacing trunks. Clock gates
+are placed at their unit's centroid, and the tree builder gets a skew bound.
+The SRAM clock pins are connected to the register tree after it is built,
+which keeps the tree builder from balancing them on a separate macro tree.
+We aim at 300 ps of insertion and 60 ps of skew at SS, against targets of
+350 ps and 80 ps over every sink (flops and SRAM clock pins) at SS and FF.
+``cfg_clk`` gets its own small tree with the same targets.
+
+Timing budgets
+--------------
+
+A ``clk`` stage at SS has 1,250 ps, less 40 ps of setup uncertainty, about
+100 ps of LVT scan-flop clock-to-output and setup, 5% OCV and clock skew,
+which leaves about 1,000 ps of logic and wire. The core ports keep
+1,250 - 440 - 40 = 770 ps inside and the memory port 1,250 - 625 - 40 =
+585 ps, so every port is registered close to its pin.
+
+The SRAMs have only a typical timing model (about 218 ps read). They are
+timed with a 10% derate at every corner, and every figure that rests on them
+is an estimate.
+
+The multiplier's column accumulator and the adder's chunk carry are
+one-cycle loops, because a further stage there costs throughput instead of
+recovering slack. They are kept to a 4:2 compressor and a carry-select mux.
+
+LVT is the first threshold flavor, so flops, clock buffers and hold buffers
+are LVT. An RVT scan flop's clock-to-output and setup are about 140 to 165
+ps at SS, which would cut the stage budget to about 930 ps and push the
+clock tree past 350 ps. RVT serves logic with slack, and SLVT only where
+repair needs it, with a script that holds SLVT to 28% of cells.
