@@ -491,7 +491,7 @@ module vpu_multiplier
   logic fill_active;
   fill_t fill_pattern;
   logic [3:0] fill_count;
-  logic [3:0] fill_seed_entry;
+  logic [2:0] fill_seed_entry;
   logic fill_do;
   logic [ENTRIES-1:0] fill_mask;
 
@@ -500,12 +500,12 @@ module vpu_multiplier
       fill_mask[e] = 4'(e) < fill_count;
     end
     fill_do = fill_active && ((loaded[fill_pattern == FILL_SEED ? 0 : 1] & fill_mask) == '0);
-    if (fill_pattern == FILL_SEED && !loaded[1][fill_seed_entry]) begin
+    if (fill_pattern == FILL_SEED && !loaded[1][{1'b0, fill_seed_entry}]) begin
       fill_do = 1'b0;
     end
   end
 
-  assign seed_index = operand[1][fill_seed_entry][62:55];
+  assign seed_index = operand[1][{1'b0, fill_seed_entry}][62:55];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -519,7 +519,7 @@ module vpu_multiplier
         fill_active <= 1'b0;
       end
       if (div_start) begin
-        fill_seed_entry <= {1'b0, issue.meta_b.count_m1};
+        fill_seed_entry <= issue.meta_b.count_m1;
       end
     end
   end
