@@ -299,7 +299,7 @@ module vpu_config (
   // Not reset, so a core reset cannot change data the cfg_clk side samples.
   always_ff @(posedge gated_clk) begin
     if (access) begin
-      hold_rdata <= read_value;
+      hold_rdata <= cross_write ? 32'd0 : read_value;
     end
   end
 
