@@ -707,16 +707,16 @@ module vpu_multiplier
     m0_entry_hi = 4'((m0_bit + 10'(B - 1)) >> 6);
     m0_need_hi = (m0_entry_hi != m0_entry_lo) && (m0_entry_hi < op_cur.b_count);
     m0_ready = op_cur_valid
-             && loaded[0][m0_index]
-             && loaded[1][m0_entry_lo]
-             && (!m0_need_hi || loaded[1][m0_entry_hi])
+             && loaded[0][clamp_entry(m0_index)]
+             && loaded[1][clamp_entry(m0_entry_lo)]
+             && (!m0_need_hi || loaded[1][clamp_entry(m0_entry_hi)])
              && (m0_started || !slot_full[m0_slot]);
     m0_fire = m0_ready;
     m0_last = (m0_index == op_cur.a_count - 4'd1) && (m0_slice == m0_slices - 7'd1);
     m0_more_in_column = (m0_index + 4'd1 < op_cur.a_count) && (chunk_column(m0_index + 4'd1) <= m0_column);
     m0_column_start = (m0_index == m0_low);
-    m0_slice_lo = operand[1][m0_entry_lo];
-    m0_slice_hi = m0_need_hi ? operand[1][m0_entry_hi] : 64'd0;
+    m0_slice_lo = operand[1][clamp_entry(m0_entry_lo)];
+    m0_slice_hi = m0_need_hi ? operand[1][clamp_entry(m0_entry_hi)] : 64'd0;
     m0_b = B'({m0_slice_hi, m0_slice_lo} >> m0_bit[5:0]);
 
     // An entry of B is free once the last chunk of A has passed every slice that touches it.
@@ -795,7 +795,7 @@ module vpu_multiplier
 
   always_ff @(posedge gated_clk) begin
     if (m0_fire) begin
-      m1_a <= operand[0][m0_index];
+      m1_a <= operand[0][clamp_entry(m0_index)];
       m1_b <= m0_b;
       m1_first <= !m0_started;
       m1_column_start <= m0_column_start;
@@ -1177,7 +1177,7 @@ module vpu_multiplier
     round_buf_dest = r_job.dest;
     round_buf_entry = r_k;
     round_buf_data = chunk_out;
-    if (r_state == R_WRITE && r_job.mode == JOB_BUF && !loaded[r_job.dest][r_k]) begin
+    if (r_state == R_WRITE && r_job.mode == JOB_BUF && !loaded[r_job.dest][clamp_entry(r_k)]) begin
       round_buf_write = 1'b1;
     end
   end
@@ -1351,7 +1351,7 @@ module vpu_multiplier
               wr_data[r_k[0]] <= chunk_out;
             end
           end else begin
-            advance = !loaded[r_job.dest][r_k];
+            advance = !loaded[r_job.dest][clamp_entry(r_k)];
           end
           if (advance) begin
             r_carry <= chunk_carry_out;
