@@ -1,0 +1,1731 @@
+// Aligning adder for VADD and VSUB, chunk-serial with normalize and round.
+module vpu_adder
+  import vpu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic issue_valid,
+  output logic issue_ready,
+  // rs1, rs2 and the chunk field belong to other units
+  // verilator lint_off UNUSEDSIGNAL
+  input  vpu_pkg::issue_t issue,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic release_a_valid,
+  output logic [4:0] release_a_reg,
+  output logic release_b_valid,
+  output logic [4:0] release_b_reg,
+  output logic [1:0] rd_a_req,
+  output logic [1:0][6:0] rd_a_addr,
+  input  logic [1:0] rd_a_gnt,
+  output logic [1:0] rd_b_req,
+  output logic [1:0][6:0] rd_b_addr,
+  input  logic [1:0] rd_b_gnt,
+  input  logic [1:0][63:0] rd_a_data,
+  input  logic [1:0][63:0] rd_b_data,
+  output logic [1:0] wr_req,
+  output logic [1:0][6:0] wr_addr,
+  output logic [1:0][63:0] wr_data,
+  input  logic [1:0] wr_gnt,
+  output logic done_valid,
+  input  logic done_ready,
+  output logic [4:0] done_tag,
+  output logic done_write,
+  output logic [4:0] done_rd,
+  output vpu_pkg::meta_t done_meta,
+  output logic [4:0] done_flags,
+  output logic [63:0] done_data
+);
+
+  // Bit positions below are counted from the larger operand's leading bit
+  // (position 0) downward. Column w of the sum holds positions 64w to
+  // 64w+63, with position 64w in bit 63. Columns 0 to 8 are kept in the
+  // result buffer, and column 8 only as its top two bits and the OR of the
+  // rest, which is all that rounding can need from it.
+
+  localparam logic signed [21:0] EXP_MAX = 22'sd524287;
+  localparam logic signed [21:0] EXP_MIN = -22'sd524288;
+
+  typedef enum logic [2:0] {
+    CAT_NORMAL,
+    CAT_SATURATE,
+    CAT_DRY_TOP,
+    CAT_DRY_BOTTOM,
+    CAT_FIXED
+  } category_t;
+
+  // per-buffer job record, set at load and completed at the end of the sum pass
+  typedef struct packed {
+    logic               special;
+    logic               unlike;
+    logic               check_first;     // first pass of an equal-exponent subtraction
+    logic               l_is_a;
+    logic               sign_a;
+    logic               sign_b;          // effective sign
+    logic signed [19:0] exp_l;
+    logic [3:0]         low_column;      // lowest column written
+    logic [2:0]         q_m1;            // result chunks minus one
+    logic [5:0]         mask_bits;       // bits below the precision in the lowest chunk
+    logic               rmode;
+    logic [4:0]         rd;
+    logic [4:0]         tag;
+    value_class_t       fixed_class;
+    logic               fixed_sign;
+    logic [4:0]         fixed_flags;
+    category_t          category;
+    logic signed [4:0]  lead_column;
+    logic [5:0]         lead_bit;
+    logic               carry_bit;       // bit at position -1
+    logic               beyond;          // sticky below the chunk under the result
+    logic [19:0]        exp_result;      // exponent without and with a rounding carry
+    logic [19:0]        exp_result_up;
+    logic               sign;
+    logic               inexact;
+    logic               dry;
+  } job_t;
+
+  // the fields of a job that the round pass uses
+  typedef struct packed {
+    category_t          category;
+    logic signed [4:0]  lead_column;
+    logic [5:0]         lead_bit;
+    logic               carry_bit;
+    logic               beyond;
+    logic [3:0]         low_column;
+    logic [2:0]         q_m1;
+    logic [5:0]         mask_bits;
+    logic               rmode;
+    logic               sign;
+    logic [19:0]        exp_result;
+    logic [19:0]        exp_result_up;
+    value_class_t       fixed_class;
+    logic               fixed_sign;
+    logic [4:0]         fixed_flags;
+    logic [4:0]         rd;
+    logic [4:0]         tag;
+    logic               inexact;
+    logic               dry;
+  } round_job_t;
+
+  // one step of the sum pass on its way from the read request to the buffer
+  typedef struct packed {
+    logic       buffer;
+    logic [4:0] column;
+    logic       has_column;
+    logic       stored;
+    logic       first;
+    logic       last;
+    logic       l_read;
+    logic       l_from_a;
+    logic       l_bank;
+    logic       s_new;
+    logic       s_deferred;
+    logic       s_bank;
+    logic [5:0] shift_m1;
+    logic       unlike;
+    logic       carry_in;
+    logic       far_tail;
+  } sum_step_t;
+
+  // the part of a sum step that the add and buffer stages use
+  typedef struct packed {
+    logic       buffer;
+    logic [4:0] column;
+    logic       has_column;
+    logic       stored;
+    logic       first;
+    logic       last;
+    logic       far_tail;
+  } column_step_t;
+
+  // one step of the round pass
+  typedef struct packed {
+    logic       buffer;
+    logic       pre;                     // chunk below the result, sticky only
+    logic       low;                     // lowest result chunk
+    logic       top;                     // highest result chunk
+    logic       write;
+    logic       finish;
+    logic       dry_end;
+    logic [2:0] chunk;
+    logic [5:0] shift;                   // normalizing shift of the job
+  } round_step_t;
+
+  function automatic logic [5:0] leading_zeros(input logic [63:0] value);
+    logic [7:0] byte_nonzero;
+    logic [2:0] byte_count;
+    logic [7:0] top_byte;
+    logic [2:0] bit_count;
+    for (int i = 0; i < 8; i++) begin
+      byte_nonzero[i] = |value[8*i +: 8];
+    end
+    byte_count = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (byte_nonzero[i]) begin
+        byte_count = 3'(7 - i);
+      end
+    end
+    top_byte = value[8*(7 - 32'(byte_count)) +: 8];
+    bit_count = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (top_byte[i]) begin
+        bit_count = 3'(7 - i);
+      end
+    end
+    return {byte_count, bit_count};
+  endfunction
+
+  // x + 1 with a log-depth carry, and whether x was all ones
+  function automatic logic [64:0] increment(input logic [63:0] x);
+    logic [63:0] ones;                   // ones[i]: x[i:0] all set
+    ones = x;
+    for (int span = 1; span < 64; span = span * 2) begin
+      ones = ones & ((ones << span) | ((64'd1 << span) - 64'd1));
+    end
+    return {ones[63], x ^ {ones[62:0], 1'b1}};
+  endfunction
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic round_job_t round_fields(input job_t job);
+    round_job_t fields;
+    fields.category = job.category;
+    fields.lead_column = job.lead_column;
+    fields.lead_bit = job.lead_bit;
+    fields.carry_bit = job.carry_bit;
+    fields.beyond = job.beyond;
+    fields.low_column = job.low_column;
+    fields.q_m1 = job.q_m1;
+    fields.mask_bits = job.mask_bits;
+    fields.rmode = job.rmode;
+    fields.sign = job.sign;
+    fields.exp_result = job.exp_result;
+    fields.exp_result_up = job.exp_result_up;
+    fields.fixed_class = job.fixed_class;
+    fields.fixed_sign = job.fixed_sign;
+    fields.fixed_flags = job.fixed_flags;
+    fields.rd = job.rd;
+    fields.tag = job.tag;
+    fields.inexact = job.inexact;
+    fields.dry = job.dry;
+    return fields;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // x + y and x + y + 1 with their carries, in 16-bit carry-select blocks
+  function automatic logic [129:0] add_both(input logic [63:0] x, input logic [63:0] y);
+    logic [3:0][16:0] block_sum;
+    logic [3:0][16:0] block_sum_up;
+    logic [4:0]       carry;
+    logic [4:0]       carry_up;
+    logic [63:0]      sum;
+    logic [63:0]      sum_up;
+    for (int i = 0; i < 4; i++) begin
+      block_sum[i] = {1'b0, x[16*i +: 16]} + {1'b0, y[16*i +: 16]};
+      block_sum_up[i] = {1'b0, x[16*i +: 16]} + {1'b0, y[16*i +: 16]} + 17'd1;
+    end
+    carry[0] = 1'b0;
+    carry_up[0] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      sum[16*i +: 16] = carry[i] ? block_sum_up[i][15:0] : block_sum[i][15:0];
+      sum_up[16*i +: 16] = carry_up[i] ? block_sum_up[i][15:0] : block_sum[i][15:0];
+      carry[i+1] = carry[i] ? block_sum_up[i][16] : block_sum[i][16];
+      carry_up[i+1] = carry_up[i] ? block_sum_up[i][16] : block_sum[i][16];
+    end
+    return {carry_up[4], sum_up, carry[4], sum};
+  endfunction
+
+  function automatic logic [4:0] max5(input logic [4:0] x, input logic [4:0] y);
+    return (x > y) ? x : y;
+  endfunction
+
+  function automatic logic [4:0] min5(input logic [4:0] x, input logic [4:0] y);
+    return (x < y) ? x : y;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // CLOCK GATE
+
+  logic busy;
+  logic gated_clk;
+
+  vpu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------
+  // COMMAND REGISTER
+
+  logic       cmd_valid;
+  logic       cmd_take;
+  logic       cmd_sub;
+  logic [4:0] cmd_ra;
+  logic [4:0] cmd_rb;
+  logic [4:0] cmd_rd;
+  logic [4:0] cmd_tag;
+  logic [8:0] cmd_prec_m1;
+  logic       cmd_rmode;
+  meta_t      cmd_meta_a;
+  meta_t      cmd_meta_b;
+  logic       issue_fire;
+  logic       cmd_valid_next;
+
+  assign issue_fire = issue_valid && issue_ready;
+  assign cmd_valid_next = (cmd_valid && !cmd_take) || issue_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+      issue_ready <= 1'b0;
+    end else begin
+      cmd_valid <= cmd_valid_next;
+      issue_ready <= !cmd_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_fire) begin
+      cmd_sub <= (issue.op == OP_SUB);
+      cmd_ra <= issue.ra;
+      cmd_rb <= issue.rb;
+      cmd_rd <= issue.rd;
+      cmd_tag <= issue.tag;
+      cmd_prec_m1 <= issue.prec_m1;
+      cmd_rmode <= issue.rmode;
+      cmd_meta_a <= issue.meta_a;
+      cmd_meta_b <= issue.meta_b;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // CLASSIFY AND SWAP
+
+  logic               cls_valid;
+  logic               cls_take;
+  logic               cls_special;
+  value_class_t       cls_fixed_class;
+  logic               cls_fixed_sign;
+  logic [4:0]         cls_fixed_flags;
+  logic               cls_single;
+  logic               cls_unlike;
+  logic               cls_l_is_a;
+  logic [9:0]         cls_distance;
+  logic               cls_sign_a;
+  logic               cls_sign_b;
+  logic signed [19:0] cls_exp_l;
+  logic [2:0]         cls_na_m1;
+  logic [2:0]         cls_nb_m1;
+  logic [2:0]         cls_n_l_m1;
+  logic [2:0]         cls_n_s_m1;
+  logic [3:0]         cls_k_base;
+  logic [8:0]         cls_prec_m1;
+  logic               cls_rmode;
+  logic [4:0]         cls_ra;
+  logic [4:0]         cls_rb;
+  logic [4:0]         cls_rd;
+  logic [4:0]         cls_tag;
+
+  logic               sign_a;
+  logic               sign_b;
+  logic               zero_a;
+  logic               zero_b;
+  logic               inf_a;
+  logic               inf_b;
+  logic               nan_a;
+  logic               nan_b;
+  logic               special;
+  value_class_t       fixed_class;
+  logic               fixed_sign;
+  logic [4:0]         fixed_flags;
+  logic [20:0]        exp_difference;
+  logic [20:0]        exp_difference_ba;
+  logic               a_larger;
+  logic [20:0]        exp_distance;
+  logic [9:0]         distance;
+  logic               l_is_a;
+  logic [3:0]         k_base_a;           // last exact column if A is the larger
+  logic [3:0]         k_base_b;
+
+  // Setup stages advance only into an empty stage, which keeps the read
+  // grant out of their enables. Additions arrive far slower than this.
+  assign cmd_take = cmd_valid && !cls_valid;
+
+  assign sign_a = cmd_meta_a.sign;
+  assign sign_b = cmd_meta_b.sign ^ cmd_sub;
+  assign zero_a = (cmd_meta_a.value_class == CLASS_ZERO);
+  assign zero_b = (cmd_meta_b.value_class == CLASS_ZERO);
+  assign inf_a = (cmd_meta_a.value_class == CLASS_INF);
+  assign inf_b = (cmd_meta_b.value_class == CLASS_INF);
+  assign nan_a = (cmd_meta_a.value_class == CLASS_NAN);
+  assign nan_b = (cmd_meta_b.value_class == CLASS_NAN);
+
+  // special results
+  always_comb begin
+    special = 1'b1;
+    fixed_class = CLASS_NAN;
+    fixed_sign = 1'b0;
+    fixed_flags = 5'd0;
+    if (nan_a || nan_b) begin
+      fixed_class = CLASS_NAN;
+    end else if (inf_a && inf_b && (sign_a != sign_b)) begin
+      fixed_class = CLASS_NAN;
+      fixed_flags[FLAG_NV] = 1'b1;
+    end else if (inf_a) begin
+      fixed_class = CLASS_INF;
+      fixed_sign = sign_a;
+    end else if (inf_b) begin
+      fixed_class = CLASS_INF;
+      fixed_sign = sign_b;
+    end else if (zero_a && zero_b) begin
+      fixed_class = CLASS_ZERO;
+      fixed_sign = sign_a && sign_b;
+    end else begin
+      special = 1'b0;
+    end
+  end
+
+  // exponent distance, saturated far beyond the widest buffer
+  assign exp_difference = {cmd_meta_a.exponent[19], cmd_meta_a.exponent}
+                        - {cmd_meta_b.exponent[19], cmd_meta_b.exponent};
+  assign exp_difference_ba = {cmd_meta_b.exponent[19], cmd_meta_b.exponent}
+                           - {cmd_meta_a.exponent[19], cmd_meta_a.exponent};
+  assign a_larger = !exp_difference[20];
+  assign exp_distance = a_larger ? exp_difference : exp_difference_ba;
+  assign distance = (|exp_distance[20:10]) ? 10'd1023 : exp_distance[9:0];
+  assign l_is_a = zero_b || (!zero_a && a_larger);
+  assign k_base_a = ({1'b0, cmd_prec_m1[8:6]} + 4'd1 > {1'b0, cmd_meta_a.count_m1})
+                  ? {1'b0, cmd_prec_m1[8:6]} + 4'd1 : {1'b0, cmd_meta_a.count_m1};
+  assign k_base_b = ({1'b0, cmd_prec_m1[8:6]} + 4'd1 > {1'b0, cmd_meta_b.count_m1})
+                  ? {1'b0, cmd_prec_m1[8:6]} + 4'd1 : {1'b0, cmd_meta_b.count_m1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cls_valid <= 1'b0;
+    end else if (cmd_take) begin
+      cls_valid <= 1'b1;
+    end else if (cls_take) begin
+      cls_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (cmd_take) begin
+      cls_special <= special;
+      cls_fixed_class <= fixed_class;
+      cls_fixed_sign <= fixed_sign;
+      cls_fixed_flags <= fixed_flags;
+      cls_single <= zero_a || zero_b;
+      cls_unlike <= (sign_a != sign_b) && !zero_a && !zero_b;
+      cls_l_is_a <= l_is_a;
+      cls_distance <= distance;
+      cls_sign_a <= sign_a;
+      cls_sign_b <= sign_b;
+      cls_exp_l <= l_is_a ? cmd_meta_a.exponent : cmd_meta_b.exponent;
+      cls_na_m1 <= cmd_meta_a.count_m1;
+      cls_nb_m1 <= cmd_meta_b.count_m1;
+      cls_n_l_m1 <= l_is_a ? cmd_meta_a.count_m1 : cmd_meta_b.count_m1;
+      cls_n_s_m1 <= l_is_a ? cmd_meta_b.count_m1 : cmd_meta_a.count_m1;
+      cls_k_base <= l_is_a ? k_base_a : k_base_b;
+      cls_prec_m1 <= cmd_prec_m1;
+      cls_rmode <= cmd_rmode;
+      cls_ra <= cmd_ra;
+      cls_rb <= cmd_rb;
+      cls_rd <= cmd_rd;
+      cls_tag <= cmd_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // ALIGNMENT SETUP
+
+  logic               set_valid;
+  logic               set_take;
+  job_t               set_job;
+  logic [2:0]         set_na_m1;
+  logic [2:0]         set_nb_m1;
+  logic [4:0]         set_ra;
+  logic [4:0]         set_rb;
+  logic [4:0]         set_chunk_offset;   // E, whole chunks of alignment
+  logic [5:0]         set_shift_m1;       // bit shift minus one, 63 for none
+  logic [3:0]         set_k;              // last exact column
+  logic               set_far;
+  logic [4:0]         set_first_column;
+  logic [3:0]         set_deferred;
+  logic               set_carry_in;
+  logic               set_far_tail;
+
+  logic [2:0]         n_l_m1;
+  logic [2:0]         n_s_m1;
+  logic [4:0]         chunk_offset;
+  logic [5:0]         shift_m1;
+  logic [4:0]         k;
+  logic               far;
+  logic [4:0]         s_low_column;       // column of the smaller operand's lowest chunk
+  logic [4:0]         first_column;
+  logic [4:0]         sticky_from;        // first column that only feeds the sticky
+  logic [3:0]         deferred;
+  logic [3:0]         low_column;
+
+  assign cls_take = cls_valid && !set_valid;
+
+  assign n_l_m1 = cls_n_l_m1;
+  assign n_s_m1 = cls_n_s_m1;
+  assign chunk_offset = {1'b0, cls_distance[9:6]} + {4'd0, |cls_distance[5:0]};
+  assign shift_m1 = cls_distance[5:0] - 6'd1;
+
+  // A subtraction at distance 0 or 1 can cancel any number of bits, so
+  // every bit of both operands is kept exact.
+  always_comb begin
+    k = {1'b0, cls_k_base};
+    if (cls_unlike && (cls_distance <= 10'd1)) begin
+      k = max5({1'b0, cls_k_base}, {2'd0, n_s_m1} + {4'd0, cls_distance[0]});
+    end
+  end
+
+  assign far = cls_single || ({1'b0, cls_distance[9:6]} > k);
+  assign s_low_column = {2'd0, n_s_m1} + chunk_offset;
+
+  // A far subtraction still runs every exact column, because the borrow
+  // from the smaller operand reaches all of them. In an addition the chunks
+  // below column k+1 only feed the sticky and are read in the free slots
+  // at the end, and so is the chunk below column k when column k holds no
+  // bit of the larger operand, since then only its top bit is needed.
+  assign sticky_from = (k > {2'd0, n_l_m1}) ? k : k + 5'd1;
+
+  always_comb begin
+    deferred = 4'd0;
+    if (cls_special) begin
+      first_column = 5'd0;
+    end else if (far) begin
+      first_column = cls_unlike ? k : {2'd0, n_l_m1};
+    end else if (cls_unlike) begin
+      first_column = max5({2'd0, n_l_m1}, s_low_column);
+    end else begin
+      first_column = max5({2'd0, n_l_m1}, min5(s_low_column, sticky_from));
+      if (s_low_column > sticky_from) begin
+        deferred = 4'(s_low_column - sticky_from);
+      end
+    end
+  end
+
+  assign low_column = 4'(min5(first_column, k));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_valid <= 1'b0;
+    end else if (cls_take) begin
+      set_valid <= 1'b1;
+    end else if (set_take) begin
+      set_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (cls_take) begin
+      set_job <= '0;
+      set_job.special <= cls_special;
+      set_job.unlike <= cls_unlike;
+      set_job.check_first <= cls_unlike && (cls_distance == 10'd0);
+      set_job.l_is_a <= cls_l_is_a;
+      set_job.sign_a <= cls_sign_a;
+      set_job.sign_b <= cls_sign_b;
+      set_job.exp_l <= cls_exp_l;
+      set_job.low_column <= low_column;
+      set_job.q_m1 <= cls_prec_m1[8:6];
+      set_job.mask_bits <= ~cls_prec_m1[5:0];
+      set_job.rmode <= cls_rmode;
+      set_job.rd <= cls_rd;
+      set_job.tag <= cls_tag;
+      set_job.fixed_class <= cls_fixed_class;
+      set_job.fixed_sign <= cls_fixed_sign;
+      set_job.fixed_flags <= cls_fixed_flags;
+      set_na_m1 <= cls_na_m1;
+      set_nb_m1 <= cls_nb_m1;
+      set_ra <= cls_ra;
+      set_rb <= cls_rb;
+      set_chunk_offset <= chunk_offset;
+      set_shift_m1 <= shift_m1;
+      set_k <= k[3:0];
+      set_far <= far;
+      set_first_column <= first_column;
+      set_deferred <= deferred;
+      set_carry_in <= cls_unlike && !far;
+      set_far_tail <= far && !cls_single;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // RESULT BUFFERS AND THEIR STATE
+
+  logic [1:0][7:0][63:0] columns;
+  logic [2:0]  column_eight [2];
+  logic [8:0]  column_nonzero [2];
+  job_t        buffer_job [2];
+  logic [1:0]  buffer_full;              // sum pass done, round pass not started
+  logic [1:0]  buffer_filling;           // sum pass loaded, not finished
+
+  // ---------------------------------------------------------------------
+  // SUM PASS SEQUENCER
+
+  // The step after the requesting one is prepared a cycle ahead, so a
+  // grant only selects between registered steps.
+  typedef struct packed {
+    sum_step_t  step;
+    logic [1:0] need_a;
+    logic [1:0] need_b;
+    logic [6:0] addr_a;
+    logic [6:0] addr_b;
+    logic       release_a;
+    logic       release_b;
+    logic [4:0] reg_a;
+    logic [4:0] reg_b;
+    logic       more_columns;
+    logic [2:0] deferred_index;         // next deferred chunk after this step
+    logic [3:0] deferred_left;          // deferred chunks left after this step
+    logic       check_last;             // last step of a pass whose sign decides a rerun
+  } seq_step_t;
+
+  logic       sum_next_buffer;
+  logic       sum_buffer;                // buffer of the job being generated
+  logic       job_l_is_a;
+  logic       job_special;
+  logic       job_unlike;
+  logic       job_check_first;
+  logic [4:0] job_ra;
+  logic [4:0] job_rb;
+  logic [2:0] job_na_m1;
+  logic [2:0] job_nb_m1;
+  logic [4:0] job_chunk_offset;
+  logic [5:0] job_shift_m1;
+  logic [3:0] job_k;
+  logic       job_far;
+  logic [4:0] job_first_column;
+  logic       job_carry_in;
+  logic       job_far_tail;
+  logic       sign_wait;                 // first pass of an equal-exponent subtraction outstanding
+  logic       rerun_pending;
+
+  logic       cur_valid;
+  seq_step_t  cur;
+  logic       cur_ok;
+  logic       nxt_valid;
+  seq_step_t  nxt;
+  logic [1:0] read_a_req;
+  logic [1:0] read_b_req;
+  logic       step_advance;
+
+  // generator inputs
+  typedef enum logic [1:0] {
+    GEN_NONE,
+    GEN_NEXT,
+    GEN_NEW,
+    GEN_RERUN
+  } gen_kind_t;
+
+  gen_kind_t  gen_kind;
+  // verilator lint_off UNUSEDSIGNAL
+  seq_step_t  source;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       source_valid;
+  logic       slot_free;
+  logic       job_start;
+  logic       job_rerun;
+  logic       gen_l_is_a;
+  logic       gen_special;
+  logic       gen_unlike;
+  logic       gen_far;
+  logic       gen_check_first;
+  logic [4:0] gen_ra;
+  logic [4:0] gen_rb;
+  logic [2:0] gen_na_m1;
+  logic [2:0] gen_nb_m1;
+  logic [4:0] gen_chunk_offset;
+  logic [5:0] gen_shift_m1;
+  logic [3:0] gen_k;
+  logic       gen_carry_in;
+  logic       gen_far_tail;
+  logic       gen_buffer;
+  logic [4:0] gen_column;
+  logic       gen_has_column;
+  logic [2:0] gen_deferred_index;
+  logic [3:0] gen_deferred_left;
+  logic       gen_first;
+  seq_step_t  gen;
+
+  // chase with the round pass reading the same buffer
+  logic        round_reading;
+  logic        round_buffer;
+  logic        round_blocks_all;
+  logic signed [5:0] round_column;
+
+  function automatic logic write_allowed(input logic stored, input logic buffer_index,
+                                         input logic [4:0] column_index, input logic reading,
+                                         input logic reading_buffer, input logic blocks_all,
+                                         input logic signed [5:0] reading_column);
+    logic conflict;
+    conflict = reading && (reading_buffer == buffer_index)
+            && (blocks_all || ($signed({1'b0, column_index}) <= reading_column));
+    return !(stored && conflict);
+  endfunction
+
+  logic fin_rerun;
+  logic fin_checked;
+  logic can_load_new;
+
+  assign can_load_new = set_valid && !buffer_full[sum_next_buffer] && !buffer_filling[sum_next_buffer];
+  assign step_advance = cur_valid && cur_ok
+                     && ((cur.need_a & ~rd_a_gnt) == 2'b00)
+                     && ((cur.need_b & ~rd_b_gnt) == 2'b00);
+  assign source_valid = cur_valid || nxt_valid;
+  assign source = nxt_valid ? nxt : cur;
+
+  // A job starts only while a step slot is free, so that its first step is
+  // taken whatever the grant, and the job registers need no grant.
+  assign slot_free = !cur_valid || !nxt_valid;
+
+  always_comb begin
+    gen_kind = GEN_NONE;
+    if (source_valid && !source.step.last) begin
+      gen_kind = GEN_NEXT;
+    end else if (slot_free && rerun_pending) begin
+      gen_kind = GEN_RERUN;
+    end else if (slot_free && !sign_wait && !(source_valid && source.check_last) && can_load_new) begin
+      gen_kind = GEN_NEW;
+    end
+  end
+
+  assign job_start = (gen_kind == GEN_NEW);
+  assign job_rerun = (gen_kind == GEN_RERUN);
+  assign set_take = job_start;
+
+  // generator inputs
+  always_comb begin
+    gen_l_is_a = job_l_is_a;
+    gen_special = job_special;
+    gen_unlike = job_unlike;
+    gen_far = job_far;
+    gen_check_first = job_check_first;
+    gen_ra = job_ra;
+    gen_rb = job_rb;
+    gen_na_m1 = job_na_m1;
+    gen_nb_m1 = job_nb_m1;
+    gen_chunk_offset = job_chunk_offset;
+    gen_shift_m1 = job_shift_m1;
+    gen_k = job_k;
+    gen_carry_in = job_carry_in;
+    gen_far_tail = job_far_tail;
+    gen_buffer = sum_buffer;
+    gen_column = source.step.column - 5'd1;
+    gen_has_column = source.more_columns;
+    gen_deferred_index = source.deferred_index;
+    gen_deferred_left = source.deferred_left;
+    gen_first = 1'b0;
+    if (gen_kind == GEN_NEW) begin
+      gen_l_is_a = set_job.l_is_a;
+      gen_special = set_job.special;
+      gen_unlike = set_job.unlike;
+      gen_far = set_far;
+      gen_check_first = set_job.check_first;
+      gen_ra = set_ra;
+      gen_rb = set_rb;
+      gen_na_m1 = set_na_m1;
+      gen_nb_m1 = set_nb_m1;
+      gen_chunk_offset = set_chunk_offset;
+      gen_shift_m1 = set_shift_m1;
+      gen_k = set_k;
+      gen_carry_in = set_carry_in;
+      gen_far_tail = set_far_tail;
+      gen_buffer = sum_next_buffer;
+      gen_column = set_first_column;
+      gen_has_column = !set_job.special;
+      gen_deferred_index = 3'd0;
+      gen_deferred_left = set_deferred;
+      gen_first = 1'b1;
+    end else if (gen_kind == GEN_RERUN) begin
+      gen_l_is_a = !job_l_is_a;
+      gen_check_first = 1'b0;
+      gen_column = job_first_column;
+      gen_has_column = 1'b1;
+      gen_deferred_index = 3'd0;
+      gen_deferred_left = 4'd0;
+      gen_first = 1'b1;
+    end
+  end
+
+  // step generator
+  always_comb begin
+    logic [2:0] n_l;
+    logic [2:0] n_s;
+    logic [4:0] s_chunk;
+    logic [2:0] l_index;
+    logic [2:0] s_index;
+    logic       l_read;
+    logic       s_new;
+    logic       s_deferred;
+    logic [4:0] l_reg;
+    logic [4:0] s_reg;
+    logic [6:0] l_addr;
+    logic [6:0] s_addr;
+    logic [1:0] l_banks;
+    logic [1:0] s_banks;
+    logic       release_l;
+    logic       release_s;
+
+    n_l = gen_l_is_a ? gen_na_m1 : gen_nb_m1;
+    n_s = gen_l_is_a ? gen_nb_m1 : gen_na_m1;
+    l_reg = gen_l_is_a ? gen_ra : gen_rb;
+    s_reg = gen_l_is_a ? gen_rb : gen_ra;
+    s_chunk = gen_column - gen_chunk_offset;
+    l_read = gen_has_column && (gen_column <= {2'd0, n_l});
+    s_new = gen_has_column && !gen_far && (gen_column >= gen_chunk_offset) && (s_chunk <= {2'd0, n_s});
+    s_deferred = !s_new && (gen_deferred_left != 4'd0);
+    l_index = n_l - gen_column[2:0];
+    s_index = s_new ? (n_s - s_chunk[2:0]) : gen_deferred_index;
+    l_addr = {l_reg, l_index[2:1]};
+    s_addr = {s_reg, s_index[2:1]};
+    l_banks = l_read ? (l_index[0] ? 2'b10 : 2'b01) : 2'b00;
+    s_banks = (s_new || s_deferred) ? (s_index[0] ? 2'b10 : 2'b01) : 2'b00;
+
+    gen.need_a = gen_l_is_a ? l_banks : s_banks;
+    gen.need_b = gen_l_is_a ? s_banks : l_banks;
+    gen.addr_a = gen_l_is_a ? l_addr : s_addr;
+    gen.addr_b = gen_l_is_a ? s_addr : l_addr;
+    gen.reg_a = gen_ra;
+    gen.reg_b = gen_rb;
+
+    gen.deferred_left = gen_deferred_left - {3'd0, s_deferred};
+    gen.deferred_index = gen_deferred_index + {2'd0, s_deferred};
+    gen.more_columns = gen_has_column && (gen_column != 5'd0);
+
+    gen.step.buffer = gen_buffer;
+    gen.step.column = gen_column;
+    gen.step.has_column = gen_has_column;
+    gen.step.stored = gen_has_column && (gen_column <= {1'b0, gen_k});
+    gen.step.first = gen_first;
+    gen.step.last = !gen.more_columns && (gen.deferred_left == 4'd0);
+    gen.step.l_read = l_read;
+    gen.step.l_from_a = gen_l_is_a;
+    gen.step.l_bank = l_index[0];
+    gen.step.s_new = s_new;
+    gen.step.s_deferred = s_deferred;
+    gen.step.s_bank = s_index[0];
+    gen.step.shift_m1 = gen_shift_m1;
+    gen.step.unlike = gen_unlike;
+    gen.step.carry_in = gen_carry_in;
+    gen.step.far_tail = gen_far_tail;
+    gen.check_last = gen.step.last && gen_check_first;
+
+    // release once the operand's last chunk read is granted
+    release_l = gen_special ? gen_first : (gen_has_column && (gen_column == 5'd0));
+    if (gen_special || gen_far) begin
+      release_s = gen_first;
+    end else if (s_deferred) begin
+      release_s = (gen.deferred_left == 4'd0);
+    end else begin
+      release_s = s_new && (s_chunk == 5'd0) && (gen_deferred_left == 4'd0);
+    end
+
+    // The first pass of an equal-exponent subtraction may be repeated with
+    // the operands swapped, so its sources are released only once the sign
+    // of the difference is known.
+    gen.release_a = !gen_check_first && (gen_l_is_a ? release_l : release_s);
+    gen.release_b = !gen_check_first && (gen_l_is_a ? release_s : release_l);
+  end
+
+  logic      cur_load;
+  seq_step_t cur_next;
+  logic      cur_next_ok;
+  logic      cur_next_valid;
+  logic      ok_cur;
+  logic      ok_nxt;
+  logic      ok_gen;
+
+  assign ok_cur = write_allowed(cur.step.stored, cur.step.buffer, cur.step.column,
+                                round_reading, round_buffer, round_blocks_all, round_column);
+  assign ok_nxt = write_allowed(nxt.step.stored, nxt.step.buffer, nxt.step.column,
+                                round_reading, round_buffer, round_blocks_all, round_column);
+  assign ok_gen = write_allowed(gen.step.stored, gen.step.buffer, gen.step.column,
+                                round_reading, round_buffer, round_blocks_all, round_column);
+
+  // the requesting step: from the prepared one, from the generator, or held
+  always_comb begin
+    if (step_advance || !cur_valid) begin
+      cur_load = nxt_valid || (gen_kind != GEN_NONE);
+      cur_next = nxt_valid ? nxt : gen;
+      cur_next_ok = nxt_valid ? ok_nxt : ok_gen;
+      cur_next_valid = cur_load;
+    end else begin
+      cur_load = 1'b0;
+      cur_next = cur;
+      cur_next_ok = ok_cur;
+      cur_next_valid = cur_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_ok <= 1'b0;
+      nxt_valid <= 1'b0;
+      read_a_req <= 2'b00;
+      read_b_req <= 2'b00;
+      sum_next_buffer <= 1'b0;
+      sign_wait <= 1'b0;
+      rerun_pending <= 1'b0;
+    end else begin
+      if (step_advance || !cur_valid) begin
+        cur_valid <= cur_load;
+      end
+      if (step_advance || !cur_valid || !nxt_valid) begin
+        nxt_valid <= (step_advance || !cur_valid) ? (nxt_valid && (gen_kind != GEN_NONE))
+                                                  : (gen_kind != GEN_NONE);
+      end
+      cur_ok <= cur_next_ok;
+      read_a_req <= (cur_next_ok && cur_next_valid) ? cur_next.need_a : 2'b00;
+      read_b_req <= (cur_next_ok && cur_next_valid) ? cur_next.need_b : 2'b00;
+      if (job_start) begin
+        sum_next_buffer <= !sum_next_buffer;
+      end
+      if (step_advance && cur.check_last) begin
+        sign_wait <= 1'b1;
+      end else if (fin_checked || job_rerun) begin
+        sign_wait <= 1'b0;
+      end
+      if (fin_rerun) begin
+        rerun_pending <= 1'b1;
+      end else if (job_rerun) begin
+        rerun_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (step_advance || !cur_valid) begin
+      cur <= cur_next;
+    end
+    if (step_advance || !cur_valid) begin
+      if (nxt_valid) begin
+        nxt <= gen;
+      end
+    end else if (!nxt_valid) begin
+      nxt <= gen;
+    end
+    if (job_start) begin
+      sum_buffer <= sum_next_buffer;
+      job_l_is_a <= set_job.l_is_a;
+      job_special <= set_job.special;
+      job_unlike <= set_job.unlike;
+      job_check_first <= set_job.check_first;
+      job_ra <= set_ra;
+      job_rb <= set_rb;
+      job_na_m1 <= set_na_m1;
+      job_nb_m1 <= set_nb_m1;
+      job_chunk_offset <= set_chunk_offset;
+      job_shift_m1 <= set_shift_m1;
+      job_k <= set_k;
+      job_far <= set_far;
+      job_first_column <= set_first_column;
+      job_carry_in <= set_carry_in;
+      job_far_tail <= set_far_tail;
+    end else if (job_rerun) begin
+      job_l_is_a <= !job_l_is_a;
+      job_check_first <= 1'b0;
+    end
+  end
+
+  assign rd_a_req = read_a_req;
+  assign rd_a_addr = {cur.addr_a, cur.addr_a};
+  assign rd_b_req = read_b_req;
+  assign rd_b_addr = {cur.addr_b, cur.addr_b};
+
+  // ---------------------------------------------------------------------
+  // OPERAND ALIGNMENT
+
+  logic        p1_valid;
+  sum_step_t   p1_step;
+  logic        p2_valid;
+  sum_step_t   p2_step;
+  logic        f_valid;
+  column_step_t f_step;
+  logic        f_carry_in;
+  logic        f_deferred_nonzero;
+  logic [63:0] f_l;
+  logic [63:0] f_s;
+  logic [63:1] s_previous;
+
+  logic [63:0]  l_word;
+  logic [63:0]  s_word;
+  logic [63:0]  s_new_word;
+  logic [62:0]  s_old_bits;
+  logic [63:0]  s_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+      f_valid <= 1'b0;
+    end else begin
+      p1_valid <= step_advance;
+      p2_valid <= p1_valid;
+      f_valid <= p2_valid;
+    end
+  end
+
+  // Pipeline registers of the sum pass load every cycle; each stage
+  // looks at its data only when its valid bit is set.
+  always_ff @(posedge gated_clk) begin
+    p1_step <= cur.step;
+    p2_step <= p1_step;
+  end
+
+  // the smaller operand's new chunk over the one read before it
+  assign l_word = p2_step.l_from_a ? rd_a_data[p2_step.l_bank] : rd_b_data[p2_step.l_bank];
+  assign s_word = p2_step.l_from_a ? rd_b_data[p2_step.s_bank] : rd_a_data[p2_step.s_bank];
+  assign s_new_word = p2_step.s_new ? s_word : 64'd0;
+  assign s_old_bits = p2_step.first ? 63'd0 : s_previous;
+  assign s_column = 64'({s_new_word, s_old_bits} >> p2_step.shift_m1);
+
+  always_ff @(posedge gated_clk) begin
+    f_step.buffer <= p2_step.buffer;
+    f_step.column <= p2_step.column;
+    f_step.has_column <= p2_step.has_column;
+    f_step.stored <= p2_step.stored;
+    f_step.first <= p2_step.first;
+    f_step.last <= p2_step.last;
+    f_step.far_tail <= p2_step.far_tail;
+    f_carry_in <= p2_step.carry_in;
+    f_deferred_nonzero <= p2_step.s_deferred && (|s_word);
+    f_l <= p2_step.l_read ? l_word : 64'd0;
+    f_s <= p2_step.unlike ? ~s_column : s_column;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (p2_valid && p2_step.has_column) begin
+      s_previous <= s_new_word[63:1];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // CHUNK ADD
+
+  // Both sums are formed ahead, so the column loop is only the carry mux.
+  logic        add_valid;
+  column_step_t add_step;
+  logic        add_first_carry;
+  logic        add_deferred_nonzero;
+  logic [63:0] add_sum;
+  logic        add_carry_out;
+  logic [63:0] add_sum_up;
+  logic        add_carry_up;
+  logic        column_carry;
+  logic        z_valid;
+  column_step_t z_step;
+  logic        z_deferred_nonzero;
+  logic        z_carry;
+  logic [63:0] z_column;
+  logic        add_carry_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+      z_valid <= 1'b0;
+    end else begin
+      add_valid <= f_valid;
+      z_valid <= add_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    add_step <= f_step;
+    add_first_carry <= f_carry_in;
+    add_deferred_nonzero <= f_deferred_nonzero;
+    {add_carry_up, add_sum_up, add_carry_out, add_sum} <= add_both(f_l, f_s);
+  end
+
+  assign add_carry_in = add_step.first ? add_first_carry : column_carry;
+
+  always_ff @(posedge gated_clk) begin
+    z_step <= add_step;
+    z_deferred_nonzero <= add_deferred_nonzero;
+    z_column <= add_carry_in ? add_sum_up : add_sum;
+    z_carry <= add_carry_in ? add_carry_up : add_carry_out;
+    if (add_valid && add_step.has_column) begin
+      column_carry <= add_carry_in ? add_carry_up : add_carry_out;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // RESULT BUFFER WRITE
+
+  logic        job_carry;
+  logic        job_tail;
+  logic        lead_found;
+  logic [3:0]  lead_column;
+  logic [5:0]  lead_bit;
+  logic        fin_valid;
+  logic        fin_buffer;
+  logic        z_nonzero;
+  logic        z_write;
+  logic [1:0][7:0] column_write;
+  logic [1:0][7:0] column_clk;
+
+  assign z_nonzero = |z_column;
+  assign z_write = z_valid && z_step.has_column && z_step.stored;
+
+  // Each buffer column has its own clock gate, open only in the cycle in
+  // which the column is written, in place of 1,024 hold muxes.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar c = 0; c < 8; c++) begin : g_column
+      assign column_write[b][c] = z_write && (z_step.buffer == b[0]) && (z_step.column == 5'(c));
+
+      vpu_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (column_write[b][c] | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk[b][c])
+      );
+
+      logic [63:0] column_bits;
+
+      always_ff @(posedge column_clk[b][c]) begin
+        column_bits <= z_column;
+      end
+
+      assign columns[b][c] = column_bits;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (z_write) begin
+      if (z_step.column[3]) begin
+        column_eight[z_step.buffer] <= {z_column[63], z_column[62], |z_column[61:0]};
+      end
+      column_nonzero[z_step.buffer][z_step.column[3:0]] <= z_nonzero;
+    end
+    if (z_valid) begin
+      // sticky below the exact columns
+      job_tail <= (z_step.first ? z_step.far_tail : job_tail)
+                | (z_step.has_column && !z_step.stored && z_nonzero)
+                | z_deferred_nonzero;
+
+      // leading one of a subtraction
+      if (z_write && z_nonzero) begin
+        lead_found <= 1'b1;
+        lead_column <= z_step.column[3:0];
+        lead_bit <= leading_zeros(z_column);
+      end else if (z_step.first) begin
+        lead_found <= 1'b0;
+      end
+
+      if (z_step.has_column) begin
+        job_carry <= z_carry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fin_valid <= 1'b0;
+    end else begin
+      fin_valid <= z_valid && z_step.last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (z_valid && z_step.last) begin
+      fin_buffer <= z_step.buffer;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // SUM PASS RESULT
+
+  // Each stage reads only some fields of its job record.
+  // verilator lint_off UNUSEDSIGNAL
+  job_t              fin_job;
+  // verilator lint_on UNUSEDSIGNAL
+  logic              fin_negative;
+  logic              fin_zero;
+  logic signed [4:0] fin_lead_column;
+  logic [5:0]        fin_lead_bit;
+  logic signed [10:0] fin_position;
+  logic signed [21:0] fin_exp0;
+  logic [19:0]       fin_exp_up;
+  logic              fin_beyond;
+  logic signed [5:0] beyond_from;
+  category_t         fin_category;
+  value_class_t      fin_class;
+  logic [4:0]        fin_flags;
+  logic              fin_sign;
+
+  assign fin_job = buffer_job[fin_buffer];
+  assign fin_negative = fin_job.unlike && !job_carry;
+  assign fin_zero = fin_job.unlike && !lead_found && !job_tail;
+  assign fin_rerun = fin_valid && fin_job.check_first && fin_negative;
+  assign fin_checked = fin_valid && fin_job.check_first && !fin_negative;
+
+  always_comb begin
+    if (!fin_job.unlike) begin
+      fin_lead_column = job_carry ? -5'sd1 : 5'sd0;
+      fin_lead_bit = job_carry ? 6'd63 : 6'd0;
+    end else begin
+      fin_lead_column = $signed({1'b0, lead_column});
+      fin_lead_bit = lead_bit;
+    end
+  end
+
+  assign fin_position = {fin_lead_column, fin_lead_bit};
+  assign fin_exp0 = $signed({{2{fin_job.exp_l[19]}}, fin_job.exp_l}) - $signed({{11{fin_position[10]}}, fin_position});
+  assign fin_exp_up = 20'($signed({{2{fin_job.exp_l[19]}}, fin_job.exp_l})
+                         - ($signed({{11{fin_position[10]}}, fin_position}) - 22'sd1));
+  assign fin_sign = fin_job.l_is_a ? fin_job.sign_a : fin_job.sign_b;
+
+  // sticky from every column below the chunk under the result
+  assign beyond_from = $signed({fin_lead_column[4], fin_lead_column}) + $signed({3'd0, fin_job.q_m1}) + 6'sd2;
+
+  always_comb begin
+    fin_beyond = job_tail;
+    for (int c = 0; c < 9; c++) begin
+      if (($signed(6'(c)) >= beyond_from) && (4'(c) <= fin_job.low_column)) begin
+        fin_beyond = fin_beyond | column_nonzero[fin_buffer][c];
+      end
+    end
+  end
+
+  always_comb begin
+    fin_category = CAT_NORMAL;
+    fin_class = fin_job.fixed_class;
+    fin_flags = fin_job.fixed_flags;
+    if (fin_job.special) begin
+      fin_category = CAT_FIXED;
+    end else if (fin_zero) begin
+      fin_category = CAT_FIXED;
+      fin_class = CLASS_ZERO;
+      fin_flags = 5'd0;
+    end else if (fin_exp0 > EXP_MAX) begin
+      fin_category = fin_job.rmode ? CAT_SATURATE : CAT_FIXED;
+      fin_class = CLASS_INF;
+      fin_flags = 5'd0;
+      fin_flags[FLAG_OF] = 1'b1;
+      fin_flags[FLAG_NX] = 1'b1;
+    end else if ((fin_exp0 == EXP_MAX) && !fin_job.rmode) begin
+      fin_category = CAT_DRY_TOP;
+    end else if ((fin_exp0 < EXP_MIN - 22'sd1) || ((fin_exp0 == EXP_MIN - 22'sd1) && fin_job.rmode)) begin
+      fin_category = CAT_FIXED;
+      fin_class = CLASS_ZERO;
+      fin_flags = 5'd0;
+      fin_flags[FLAG_UF] = 1'b1;
+      fin_flags[FLAG_NX] = 1'b1;
+    end else if (fin_exp0 == EXP_MIN - 22'sd1) begin
+      fin_category = CAT_DRY_BOTTOM;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // BUFFER STATE
+
+  logic round_start;
+  logic round_start_buffer;
+  logic job_record_pending;            // new job's record written a cycle after its capture
+  logic job_record_buffer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_full <= 2'b00;
+      buffer_filling <= 2'b00;
+      job_record_pending <= 1'b0;
+    end else begin
+      job_record_pending <= job_start;
+      if (job_start) begin
+        buffer_filling[sum_next_buffer] <= 1'b1;
+      end
+      if (fin_valid && !fin_rerun) begin
+        buffer_filling[fin_buffer] <= 1'b0;
+        buffer_full[fin_buffer] <= 1'b1;
+      end
+      if (round_start) begin
+        buffer_full[round_start_buffer] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (job_start) begin
+      job_record_buffer <= sum_next_buffer;
+    end
+    if (job_record_pending) begin
+      buffer_job[job_record_buffer] <= set_job;
+    end else if (job_rerun) begin
+      buffer_job[sum_buffer].l_is_a <= !job_l_is_a;
+      buffer_job[sum_buffer].check_first <= 1'b0;
+    end
+    if (fin_valid && !fin_rerun) begin
+      buffer_job[fin_buffer].category <= fin_category;
+      buffer_job[fin_buffer].fixed_class <= fin_class;
+      buffer_job[fin_buffer].fixed_sign <= fin_job.special ? fin_job.fixed_sign : (fin_zero ? 1'b0 : fin_sign);
+      buffer_job[fin_buffer].fixed_flags <= fin_flags;
+      buffer_job[fin_buffer].lead_column <= fin_lead_column;
+      buffer_job[fin_buffer].lead_bit <= fin_lead_bit;
+      buffer_job[fin_buffer].carry_bit <= !fin_job.unlike && job_carry;
+      buffer_job[fin_buffer].beyond <= fin_beyond;
+      buffer_job[fin_buffer].exp_result <= fin_exp0[19:0];
+      buffer_job[fin_buffer].exp_result_up <= fin_exp_up;
+      buffer_job[fin_buffer].sign <= fin_sign;
+      buffer_job[fin_buffer].inexact <= 1'b0;
+      buffer_job[fin_buffer].dry <= (fin_category == CAT_DRY_TOP) || (fin_category == CAT_DRY_BOTTOM);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // ROUND PASS SEQUENCER
+
+  typedef enum logic [1:0] {
+    ROUND_IDLE,
+    ROUND_RUN,
+    ROUND_DRY_WAIT
+  } round_state_t;
+
+  round_state_t      round_state;
+  logic              round_next_buffer;
+  round_job_t        round_job [2];
+  logic [1:0]        round_tail_busy;    // steps of the buffer's job still below the read stage
+  logic              rs_valid;
+  round_step_t       rs_step;
+  logic [3:0]        rs_t;
+  logic signed [5:0] rs_column;
+  logic              rs_dry_job;
+  logic              round_stall;
+  logic              rs_advance;
+  logic              dry_decided;
+  logic              redispatch;
+  // verilator lint_off UNUSEDSIGNAL
+  round_job_t        dispatch_job;
+  // verilator lint_on UNUSEDSIGNAL
+  logic              dispatch_buffer;
+
+  assign rs_advance = rs_valid && !round_stall;
+  assign round_start_buffer = round_next_buffer;
+  assign round_start = buffer_full[round_next_buffer] && !round_tail_busy[round_next_buffer]
+                    && ((round_state == ROUND_IDLE) || (rs_advance && rs_step.top && !rs_step.dry_end))
+                    && !redispatch;
+  assign redispatch = (round_state == ROUND_DRY_WAIT) && dry_decided;
+  assign dispatch_buffer = redispatch ? rs_step.buffer : round_next_buffer;
+  assign dispatch_job = redispatch ? round_job[rs_step.buffer] : round_fields(buffer_job[round_next_buffer]);
+
+  assign round_reading = (round_state != ROUND_IDLE);
+  assign round_buffer = rs_step.buffer;
+  assign round_blocks_all = rs_dry_job || (round_state == ROUND_DRY_WAIT);
+  assign round_column = rs_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_state <= ROUND_IDLE;
+      round_next_buffer <= 1'b0;
+      rs_valid <= 1'b0;
+    end else begin
+      if (round_start || redispatch) begin
+        rs_valid <= 1'b1;
+        round_state <= ROUND_RUN;
+        if (round_start) begin
+          round_next_buffer <= !round_next_buffer;
+        end
+      end else if (rs_advance && rs_step.top) begin
+        rs_valid <= 1'b0;
+        round_state <= rs_step.dry_end ? ROUND_DRY_WAIT : ROUND_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (round_start || redispatch) begin
+      rs_step.buffer <= dispatch_buffer;
+      rs_step.chunk <= dispatch_job.q_m1;
+      rs_step.shift <= dispatch_job.lead_bit;
+      rs_dry_job <= dispatch_job.dry;
+      rs_t <= {1'b0, dispatch_job.q_m1} + 4'd1;
+      rs_column <= $signed({dispatch_job.lead_column[4], dispatch_job.lead_column})
+                 + $signed({3'd0, dispatch_job.q_m1}) + 6'sd1;
+      if (dispatch_job.category == CAT_FIXED) begin
+        rs_step.pre <= 1'b0;
+        rs_step.low <= 1'b0;
+        rs_step.top <= 1'b1;
+        rs_step.write <= 1'b0;
+        rs_step.finish <= 1'b1;
+        rs_step.dry_end <= 1'b0;
+      end else begin
+        rs_step.pre <= 1'b1;
+        rs_step.low <= 1'b0;
+        rs_step.top <= 1'b0;
+        rs_step.write <= 1'b0;
+        rs_step.finish <= 1'b0;
+        rs_step.dry_end <= 1'b0;
+      end
+    end else if (rs_advance) begin
+      rs_t <= rs_t - 4'd1;
+      rs_column <= rs_column - 6'sd1;
+      rs_step.pre <= 1'b0;
+      rs_step.low <= (rs_t == {1'b0, round_job[rs_step.buffer].q_m1} + 4'd1);
+      rs_step.top <= (rs_t == 4'd1);
+      rs_step.write <= !round_job[rs_step.buffer].dry || (round_job[rs_step.buffer].category == CAT_NORMAL);
+      rs_step.finish <= (rs_t == 4'd1) && !((round_job[rs_step.buffer].category == CAT_DRY_TOP)
+                                          || (round_job[rs_step.buffer].category == CAT_DRY_BOTTOM));
+      rs_step.dry_end <= (rs_t == 4'd1) && ((round_job[rs_step.buffer].category == CAT_DRY_TOP)
+                                          || (round_job[rs_step.buffer].category == CAT_DRY_BOTTOM));
+      rs_step.chunk <= 3'({1'b0, round_job[rs_step.buffer].q_m1} + 4'd1 - rs_t);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // ROUND PIPELINE
+
+  logic              rc_valid;
+  round_step_t       rc_step;
+  logic [63:0]       rc_new;
+  logic [63:0]       rc_held;
+  logic              rd_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  round_step_t       rd_step;
+  round_step_t       re_step;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0]       rd_chunk;
+  logic              re_valid;
+  logic [63:0]       re_word;
+  logic [63:0]       re_word_up;
+  logic              re_all_ones;
+  logic              re_round_up;
+  logic [5:0]        re_mask_bits;
+  logic              round_carry;
+  logic              pre_guard;
+  logic              pre_rest;
+  logic [63:0]       column_read;
+  // verilator lint_off UNUSEDSIGNAL
+  round_job_t        rs_job;
+  round_job_t        rd_job;
+  round_job_t        re_job;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign rs_job = round_job[rs_step.buffer];
+  assign rd_job = round_job[rd_step.buffer];
+  assign re_job = round_job[re_step.buffer];
+
+  // buffer column at the read position
+  always_comb begin
+    column_read = 64'd0;
+    if (rs_column == -6'sd1) begin
+      column_read = {63'd0, rs_job.carry_bit};
+    end else if ((rs_column >= 6'sd0) && (rs_column <= $signed({2'd0, rs_job.low_column}))) begin
+      if (rs_column == 6'sd8) begin
+        column_read = {column_eight[rs_step.buffer], 61'd0};
+      end else begin
+        column_read = columns[rs_step.buffer][rs_column[2:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rc_valid <= 1'b0;
+      rd_valid <= 1'b0;
+      re_valid <= 1'b0;
+    end else if (!round_stall) begin
+      rc_valid <= rs_valid;
+      rd_valid <= rc_valid;
+      re_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rs_advance) begin
+      rc_step <= rs_step;
+      rc_new <= column_read;
+      rc_held <= rs_step.pre ? 64'd0 : rc_new;
+    end
+  end
+
+  // normalizing shift
+  logic [63:0] round_chunk;
+
+  assign round_chunk = 64'(({rc_new, rc_held} << rc_step.shift) >> 64);
+
+  always_ff @(posedge gated_clk) begin
+    if (rc_valid && !round_stall) begin
+      rd_step <= rc_step;
+      rd_chunk <= round_chunk;
+    end
+  end
+
+  // rounding decision on the lowest chunk
+  logic [63:0] low_mask;
+  logic [63:0] guard_mask;
+  logic [63:0] rest_mask;
+  logic [63:0] lsb_mask;
+  logic        lsb;
+  logic        guard;
+  logic        rest;
+  logic        round_up;
+  logic [63:0] rd_word;
+
+  assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << rd_job.mask_bits);
+  assign rest_mask = low_mask >> 1;
+  assign guard_mask = low_mask ^ rest_mask;
+  assign lsb_mask = {low_mask[62:0], 1'b1} ^ low_mask;
+  assign lsb = |(rd_chunk & lsb_mask);
+  assign guard = (rd_job.mask_bits == 6'd0) ? pre_guard : |(rd_chunk & guard_mask);
+  assign rest = ((rd_job.mask_bits == 6'd0) ? pre_rest : (|(rd_chunk & rest_mask) | pre_guard | pre_rest))
+              | rd_job.beyond;
+  assign round_up = !rd_job.rmode && guard && (rest || lsb);
+
+  always_comb begin
+    if (rd_job.category == CAT_SATURATE) begin
+      rd_word = rd_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
+    end else if (rd_step.low) begin
+      rd_word = rd_chunk | low_mask;
+    end else begin
+      rd_word = rd_chunk;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rd_valid && !round_stall) begin
+      re_step <= rd_step;
+      re_word <= rd_word;
+      {re_all_ones, re_word_up} <= increment(rd_word);
+      re_round_up <= round_up && (rd_job.category != CAT_SATURATE);
+      re_mask_bits <= rd_job.mask_bits;
+      if (rd_step.pre) begin
+        pre_guard <= rd_chunk[63];
+        pre_rest <= |rd_chunk[62:0];
+      end
+    end
+  end
+
+  // increment, the carry mux is the loop
+  logic        increment_in;
+  logic [63:0] re_low_mask;
+  logic        carry_out;
+  logic [63:0] result_word;
+
+  assign increment_in = re_step.low ? re_round_up : round_carry;
+  assign re_low_mask = re_step.low ? ~(64'hFFFF_FFFF_FFFF_FFFF << re_mask_bits) : 64'd0;
+  assign carry_out = increment_in && re_all_ones;
+
+  // A carry out of the top chunk leaves every chunk zero and the value 2.0,
+  // which is written as 1.0 with the exponent raised by one.
+  always_comb begin
+    if (increment_in) begin
+      result_word = re_word_up;
+      if (re_step.top && carry_out) begin
+        result_word[63] = 1'b1;
+      end
+    end else begin
+      result_word = re_word & ~re_low_mask;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // WRITE-BACK AND COMPLETION
+
+  // A skid register behind the write stage takes the one step that may
+  // arrive while the write stage waits, so the round pipeline stalls on a
+  // register and the grant only steers these two stages.
+  typedef struct packed {
+    logic        finish;
+    logic [6:0]  addr;
+    logic [63:0] data;
+    logic        buffer;
+    meta_t       meta;
+    logic [4:0]  flags;
+    logic [4:0]  tag;
+    logic [4:0]  rd;
+  } write_item_t;
+
+  logic        w_valid;
+  logic        w_write;
+  write_item_t w_item;
+  logic [1:0]  write_req;
+  logic        k_valid;
+  logic        k_write;
+  logic        k_bank;
+  write_item_t k_item;
+  write_item_t re_item;
+  logic        re_out;
+  logic        w_taken;
+  meta_t       finish_meta;
+  logic [4:0]  finish_flags;
+  logic        dry_carry;
+
+  // A finishing step waits for an empty completion register, which keeps
+  // done_ready out of the write stage's enables.
+  assign w_taken = w_valid && (!w_write || ((write_req & wr_gnt) != 2'b00)) && (!w_item.finish || !done_valid);
+  assign round_stall = k_valid;
+  assign re_out = re_valid && !k_valid && (re_step.write || re_step.finish);
+
+  // completion record of the top step
+  always_comb begin
+    finish_meta.sign = re_job.sign;
+    finish_meta.count_m1 = re_job.q_m1;
+    finish_meta.value_class = CLASS_NORMAL;
+    finish_meta.exponent = carry_out ? re_job.exp_result_up : re_job.exp_result;
+    finish_flags = 5'd0;
+    finish_flags[FLAG_NX] = re_job.inexact;
+    if (re_job.category == CAT_SATURATE) begin
+      finish_meta.exponent = 20'(EXP_MAX);
+      finish_flags = re_job.fixed_flags;
+    end else if (re_job.category == CAT_FIXED) begin
+      finish_meta.sign = re_job.fixed_sign;
+      finish_meta.value_class = re_job.fixed_class;
+      finish_meta.exponent = 20'd0;
+      finish_flags = re_job.fixed_flags;
+    end
+  end
+
+  assign re_item.finish = re_step.finish;
+  assign re_item.addr = {re_job.rd, re_step.chunk[2:1]};
+  assign re_item.data = result_word;
+  assign re_item.buffer = re_step.buffer;
+  assign re_item.meta = finish_meta;
+  assign re_item.flags = finish_flags;
+  assign re_item.tag = re_job.tag;
+  assign re_item.rd = re_job.rd;
+  assign dry_carry = carry_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_write <= 1'b0;
+      write_req <= 2'b00;
+      k_valid <= 1'b0;
+      k_write <= 1'b0;
+      k_bank <= 1'b0;
+      round_carry <= 1'b0;
+      dry_decided <= 1'b0;
+      round_tail_busy <= 2'b00;
+    end else begin
+      if (!w_valid || w_taken) begin
+        if (k_valid) begin
+          w_valid <= 1'b1;
+          w_write <= k_write;
+          write_req <= k_write ? (k_bank ? 2'b10 : 2'b01) : 2'b00;
+          k_valid <= 1'b0;
+        end else begin
+          w_valid <= re_out;
+          w_write <= re_out && re_step.write;
+          write_req <= (re_out && re_step.write) ? (re_step.chunk[0] ? 2'b10 : 2'b01) : 2'b00;
+        end
+      end else begin
+        if ((write_req & wr_gnt) != 2'b00) begin
+          w_write <= 1'b0;
+          write_req <= 2'b00;
+        end
+        if (re_out) begin
+          k_valid <= 1'b1;
+          k_write <= re_step.write;
+          k_bank <= re_step.chunk[0];
+        end
+      end
+
+      dry_decided <= 1'b0;
+      if (re_valid && !round_stall) begin
+        if (!re_step.pre) begin
+          round_carry <= carry_out;
+        end
+        if (re_step.dry_end) begin
+          dry_decided <= 1'b1;
+        end
+      end
+      if (round_start) begin
+        round_tail_busy[round_next_buffer] <= 1'b1;
+      end
+      if (w_taken && w_item.finish) begin
+        round_tail_busy[w_item.buffer] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!w_valid || w_taken) begin
+      w_item <= k_valid ? k_item : re_item;
+    end else if (re_out) begin
+      k_item <= re_item;
+    end
+  end
+
+  // round job copy, its inexact flag and the outcome of a dry pass
+  always_ff @(posedge gated_clk) begin
+    if (round_start) begin
+      round_job[round_next_buffer] <= round_fields(buffer_job[round_next_buffer]);
+    end
+    if (rd_valid && !round_stall && rd_step.low) begin
+      round_job[rd_step.buffer].inexact <= (guard || rest) && (rd_job.category != CAT_SATURATE);
+    end
+    if (re_valid && !round_stall && re_step.dry_end) begin
+      if (re_job.category == CAT_DRY_TOP) begin
+        round_job[re_step.buffer].category <= dry_carry ? CAT_FIXED : CAT_NORMAL;
+        round_job[re_step.buffer].fixed_class <= CLASS_INF;
+        round_job[re_step.buffer].fixed_sign <= re_job.sign;
+        round_job[re_step.buffer].fixed_flags <= 5'b00101;
+      end else begin
+        round_job[re_step.buffer].category <= dry_carry ? CAT_NORMAL : CAT_FIXED;
+        round_job[re_step.buffer].fixed_class <= CLASS_ZERO;
+        round_job[re_step.buffer].fixed_sign <= re_job.sign;
+        round_job[re_step.buffer].fixed_flags <= 5'b00011;
+      end
+    end
+  end
+
+  assign wr_req = write_req;
+  assign wr_addr = {w_item.addr, w_item.addr};
+  assign wr_data = {w_item.data, w_item.data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else if (w_taken && w_item.finish) begin
+      done_valid <= 1'b1;
+    end else if (done_ready) begin
+      done_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (w_taken && w_item.finish) begin
+      done_tag <= w_item.tag;
+      done_rd <= w_item.rd;
+      done_meta <= w_item.meta;
+      done_flags <= w_item.flags;
+    end
+  end
+
+  assign done_write = 1'b1;
+  assign done_data = meta_word(done_meta);
+
+  // ---------------------------------------------------------------------
+  // SOURCE RELEASE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_a_valid <= 1'b0;
+      release_b_valid <= 1'b0;
+    end else begin
+      release_a_valid <= (step_advance && cur.release_a) || fin_checked;
+      release_b_valid <= (step_advance && cur.release_b) || fin_checked;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    release_a_reg <= step_advance ? cur.reg_a : job_ra;
+    release_b_reg <= step_advance ? cur.reg_b : job_rb;
+  end
+
+  // ---------------------------------------------------------------------
+  // ACTIVITY
+
+  assign busy = cmd_valid || cls_valid || set_valid || cur_valid || nxt_valid || sign_wait || rerun_pending
+             || p1_valid || p2_valid || f_valid || add_valid || z_valid || fin_valid
+             || (buffer_full != 2'b00) || job_record_pending || (round_state != ROUND_IDLE) || rc_valid || rd_valid
+             || re_valid || w_valid || k_valid || done_valid || release_a_valid || release_b_valid
+             || dry_decided;
+
+endmodule
