@@ -1,0 +1,101 @@
+SHIFT_SDC ?= constraints/shift.sdc
+VIEW_DIR ?= $(FLOW_DIR)/views
+VIEW_CORNERS = ss tt ff
+PICTURE ?= doc/layout.png
+export SHIFT_SDC VIEW_DIR
+
+.PHONY: cts route eco final gds views picture checks signoff
+
+BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl
+FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACK_COMMON) flow/final.tcl
+GDS_INPUTS = $(FLOW_DIR)/7_final.def flow/gds_merge.py
+VIEW_INPUTS = $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(FLOW_SDC) flow/corners.tcl flow/views.tcl
+
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
+	$(call checksum,$(CTS_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call checksum,$(ROUTE_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/5_route.odb FORCE
+	$(call checksum,$(ECO_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call checksum,$(FINAL_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/7_final.odb FORCE
+	$(call checksum,$(GDS_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/views.sum: $(FLOW_DIR)/7_final.odb FORCE
+	$(call checksum,$(VIEW_INPUTS),$(DESIGN_TOP) $(VIEW_CORNERS))
+
+# STAGES
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/4_cts.log; exit 1; }
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
+	$(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
+	$(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/6_eco.log; exit 1; }
+
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/final.sum
+	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/7_final.log 2>&1 || { tail -20 $(FLOW_DIR)/7_final.log; exit 1; }
+$(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb
+
+# GDS
+# The SRAMs have no layout, so they stay empty cells of their own name.
+CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+CELL_GDS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/gds.sum
+	python3 flow/gds_merge.py --def $(FLOW_DIR)/7_final.def --out $@ \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --empty fakeregfile_128x64 --empty fakeregfile_64x64 > $(FLOW_DIR)/7_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/7_final_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/7_final_gds.log
+
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own, from constraints without a
+# driving cell, which the model would otherwise count into every arc.
+$(VIEW_DIR)/view.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+# PICTURE
+$(PICTURE): $(FLOW_DIR)/7_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
+final: $(FLOW_DIR)/7_final.odb
+gds: $(FLOW_DIR)/7_final.gds
+views: $(VIEW_DIR)/$(DESIGN_TOP).lef
+picture: $(PICTURE)
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the final layout.
+checks: final views
+	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
+	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
+	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; test $$status -eq 0
+	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_slvt.log; test $$status -eq 0
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
+	    CHECK_SDC=$(VIEW_DIR)/view.sdc CHECK_MODEL=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_views_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own checks.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks

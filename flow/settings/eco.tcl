@@ -1,0 +1,11 @@
+# ECO ROUND
+# A round runs when an extracted corner of either mode misses setup or hold.
+set setup_margin 5                   ;# ps
+set hold_margin 5                    ;# ps
+set hold_buffer_limit 10             ;# percent of cells
+set route_threads 4
+set route_iterations 64
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
