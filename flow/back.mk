@@ -1,10 +1,15 @@
+# The root Makefile reads this file before it sets its own defaults, and
+# targets are expanded as they are read, so the same defaults stand here.
+FLOW_DIR ?= build/flow
+REPORT_DIR ?= $(FLOW_DIR)/reports
+FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 VIEW_DIR ?= $(FLOW_DIR)/views
 VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
 export SHIFT_SDC VIEW_DIR
 
-.PHONY: cts route eco final gds views picture checks signoff
+.PHONY: cts route eco final gds views picture checks check-clocks check-layout check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
@@ -60,11 +65,8 @@ $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/gds.sum
 $(VIEW_DIR)/view.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
-$(VIEW_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	done
+$(VIEW_DIR)/views_%.log: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
 
 # PICTURE
 $(PICTURE): $(FLOW_DIR)/7_final.def flow/picture.tcl
@@ -76,26 +78,38 @@ route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/7_final.odb
 gds: $(FLOW_DIR)/7_final.gds
-views: $(VIEW_DIR)/$(DESIGN_TOP).lef
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
 # OWN CHECKS
-# The targets that sign-off does not measure, on the final layout.
-checks: final views
+# The targets that sign-off does not measure, on the final layout. The pin
+# twins, chains and layers are checked by the floorplan check run again on it.
+checks: check-clocks check-layout check-slvt check-views
+
+check-clocks: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
 	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
-	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; test $$status -eq 0
+	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; exit $$status
+
+check-layout: final
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def CHECK_DEF=$(FLOW_DIR)/7_final.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_layout.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_layout.log; exit $$status
+
+check-slvt: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_slvt.log; test $$status -eq 0
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_slvt.log; exit $$status
+
+check-views: views
+	failed=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
 	    CHECK_SDC=$(VIEW_DIR)/view.sdc CHECK_MODEL=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.lib \
-	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_views_$$corner.log; test $$status -eq 0 || exit 1; \
-	done
+	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) [a-z]+:' $(FLOW_DIR)/check_views_$$corner.log; \
+	done; exit $$failed
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status

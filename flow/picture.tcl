@@ -9,6 +9,4 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 900 $::env(PICTURE)
+save_image -width 640 $::env(PICTURE)
