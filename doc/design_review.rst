@@ -73,7 +73,10 @@ The last column names the test or run that covers it.
      - wrong results
      - After each core reset the load-store unit sends a marker read with
        tag 15, waits for it, drops every response before it and always
-       drops tag 15.
+       drops tag 15. The load-store unit's tests later showed that a third
+       reset within two round trips defeats the rule, because all markers
+       look alike. The limit is stated in the interface specification and
+       the integration notes.
      - resets run (two core resets within one memory round trip with loads
        outstanding), four-state reset simulation
    * - R8

@@ -409,8 +409,16 @@ value lies in one word reads and writes only that word.
 After every core reset the unit first sends one read of word 0 with tag 15
 (the marker). It sends nothing else until the marker's response has
 arrived, drops every response before it, and always drops a response with
-tag 15. Because the L2 slice answers in order, this discards every response
-to a request made before the reset, however many resets occurred.
+tag 15. A response whose tag is not that of the oldest outstanding request
+is dropped too. Because the L2 slice answers in order, this discards every
+response to a request made before the reset.
+
+Note that every marker looks the same, so the rule has a limit. If a reset
+starts before the previous reset's marker has returned, the unit takes that
+older marker for its own and resumes, and a third reset before its own
+marker returns would let the following period accept the second period's
+responses. The chip must therefore not assert three core resets within two
+L2 round trips. Two resets at any distance are safe.
 
 Ordering
 --------
