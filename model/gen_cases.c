@@ -1,0 +1,1596 @@
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+#include "vpu_model.h"
+
+/* RECORD KINDS, shared with tb/saone_vpu_tb.sv */
+enum {
+  K_CMD = 1, K_DRAIN = 2, K_CFG = 3, K_CFGWAIT = 4, K_RESET = 5, K_WAIT = 6,
+  K_MEMINIT = 7, K_MEMEXP = 8, K_MEMDC = 9, K_MEMCHECK = 10, K_SETUP = 11,
+  K_FIG = 12, K_MEMREQ = 13, K_END = 255
+};
+
+/* command options */
+enum { C_ALT = 1, C_FIRST = 2, C_NOGAP = 4 };
+
+/* configuration access options */
+enum { A_ERROK = 1, A_NB = 2, A_RANGE = 4, A_FLAGWIN = 8, A_MARKWIN = 16 };
+
+/* wait units */
+enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
+
+/* figures */
+enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3 };
+
+#define OWN_ID 3
+#define NORTH_ID 5
+
+static FILE *out;
+static int records;
+static uint64_t rng_state;
+
+static vpu_t model;
+static vpu_t old_model;              /* the old mode while a configuration write is in flight */
+static int window_open;
+static int meta_known[32];
+static unsigned flags_unknown;
+static int inflight;                 /* commands since the last drain */
+static uint32_t north_reg[1024];
+
+/* RANDOM NUMBERS */
+
+static uint64_t rnd(void)
+{
+  rng_state ^= rng_state << 13;
+  rng_state ^= rng_state >> 7;
+  rng_state ^= rng_state << 17;
+  return rng_state;
+}
+
+static unsigned below(unsigned n)
+{
+  return (unsigned)(rnd() % n);
+}
+
+static int chance(unsigned percent)
+{
+  return below(100) < percent;
+}
+
+/* RECORDS */
+
+static void emit(unsigned kind, unsigned opt, uint32_t x, uint64_t a, uint64_t b, uint64_t c, uint64_t d,
+                 unsigned ef, unsigned af, uint64_t n)
+{
+  fprintf(out, "%02x%02x%08x%016llx%016llx%016llx%016llx%02x%02x%016llx\n", kind & 255, opt & 255, x,
+          (unsigned long long)a, (unsigned long long)b, (unsigned long long)c, (unsigned long long)d, ef & 255,
+          af & 255, (unsigned long long)n);
+  records++;
+}
+
+static void setup(unsigned cmd_gap, unsigned rsp_stall, unsigned req_stall, unsigned mem_rsp_stall,
+                  unsigned latency_min, unsigned latency_max, unsigned north_mode, unsigned cfg_gap)
+{
+  uint64_t a = cmd_gap | rsp_stall << 8 | req_stall << 16 | (uint64_t)mem_rsp_stall << 24 |
+               (uint64_t)latency_min << 32 | (uint64_t)latency_max << 48;
+  uint64_t b = north_mode | NORTH_ID << 8 | cfg_gap << 16 | (uint64_t)OWN_ID << 24;
+  emit(K_SETUP, 0, 0, a, b, 0, 0, 0, 0, 0);
+}
+
+static void drain(void)
+{
+  emit(K_DRAIN, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  inflight = 0;
+  model.store_touch_count = 0;
+}
+
+static void wait_for(uint64_t count, unsigned unit)
+{
+  emit(K_WAIT, 0, 0, count, unit, 0, 0, 0, 0, 0);
+}
+
+static void figure(unsigned id, int start, unsigned max_tenths)
+{
+  emit(K_FIG, 0, 0, id, (uint64_t)start, 0, 0, 0, 0, max_tenths);
+}
+
+/* COMMANDS */
+
+static int reg_usable(unsigned r)
+{
+  if (!meta_known[r])
+    return 0;
+  if (model.reg[r].meta.cls != CLASS_NORMAL)
+    return 1;
+  for (int i = 0; i < model.reg[r].meta.count; i++)
+    if (!model.reg[r].chunk_known[i])
+      return 0;
+  return 1;
+}
+
+static void memory_requests(uint32_t inst, uint64_t rs1, uint64_t rs2)
+{
+  unsigned op = inst >> 25;
+  uint64_t addr = rs1 & ((1ULL << 51) - 1);
+  if (op == OP_LOAD) {
+    unsigned fss = (unsigned)vpu_mem_bits(&model, addr, 9);
+    unsigned ess = (unsigned)vpu_mem_bits(&model, addr + 9, 5);
+    uint64_t last = (addr + 16 + fss + ess) >> 7;
+    for (uint64_t w = addr >> 7; w <= last; w++)
+      emit(K_MEMREQ, 0, 0, w, 0, 0, 0, 0, 0, 0);
+  } else if (op == OP_STORE) {
+    unsigned fss = (unsigned)(rs2 & 0x1FF);
+    unsigned ess = (unsigned)((rs2 >> 16) & 31);
+    uint64_t first = addr >> 7;
+    uint64_t last = (addr + 16 + fss + ess) >> 7;
+    if (ess > 19) {
+      /* nothing is written, and reads of the span are allowed */
+      emit(K_MEMREQ, 1, 0, first, 0, last, 0, 0, 0, 0);
+      return;
+    }
+    emit(K_MEMREQ, 0, 0, first, 0, 0, 0, 0, 0, 0);
+    if (last != first)
+      emit(K_MEMREQ, 0, 0, last, 0, 0, 0, 0, 0, 0);
+    for (uint64_t w = first; w <= last; w++)
+      emit(K_MEMREQ, 0, 0, w, 1, 0, 0, 0, 0, 0);
+  }
+}
+
+static uint64_t cmd_full(uint32_t inst, uint64_t rs1, uint64_t rs2, unsigned opt, unsigned measure)
+{
+  uint64_t data, alt_data = 0;
+  unsigned flags, alt_flags = 0;
+  memory_requests(inst, rs1, rs2);
+  if (window_open) {
+    vpu_exec(&old_model, inst, rs1, rs2, &alt_data, &alt_flags);
+  }
+  vpu_exec(&model, inst, rs1, rs2, &data, &flags);
+  if (window_open && (alt_data != data || alt_flags != flags))
+    opt |= C_ALT;
+  emit(K_CMD, opt, inst, rs1, rs2, data, alt_data, flags, alt_flags, measure);
+  unsigned op = inst >> 25;
+  unsigned vd = (inst >> 7) & 31;
+  if ((op >= OP_ADD && op <= OP_DIV) || op == OP_LOAD || op == OP_SETM)
+    meta_known[vd] = 1;
+  inflight++;
+  return data;
+}
+
+static uint64_t cmd(uint32_t inst, uint64_t rs1, uint64_t rs2)
+{
+  return cmd_full(inst, rs1, rs2, 0, 0);
+}
+
+static void arith(unsigned op, unsigned vd, unsigned va, unsigned vb)
+{
+  cmd(vpu_inst(op, vd, va, vb, 0), 0, 0);
+}
+
+static void set_reg(unsigned r, const vpu_value_t *v)
+{
+  if (v->meta.cls == CLASS_NORMAL)
+    for (int i = 0; i < v->meta.count; i++)
+      cmd(vpu_inst(OP_SETC, r, 0, 0, (unsigned)i), v->chunk[i], 0);
+  cmd(vpu_inst(OP_SETM, r, 0, 0, 0), vpu_meta_word(v->meta), 0);
+}
+
+static void get_reg(unsigned r)
+{
+  if (!meta_known[r])
+    return;
+  cmd(vpu_inst(OP_GETM, 0, r, 0, 0), 0, 0);
+  if (model.reg[r].meta.cls != CLASS_NORMAL)
+    return;
+  for (int i = 0; i < model.reg[r].meta.count; i++)
+    if (model.reg[r].chunk_known[i])
+      cmd(vpu_inst(OP_GETC, 0, r, 0, (unsigned)i), 0, 0);
+}
+
+/* CONFIGURATION */
+
+static unsigned cfg_address(unsigned id, unsigned offset)
+{
+  return (id & 15) << 12 | (offset & 0xFFF);
+}
+
+/* one access through the chain as the model and the north neighbour see it */
+static void cfg_access(int write, unsigned addr, uint32_t wdata, unsigned opt, unsigned north_mode)
+{
+  unsigned id = addr >> 12;
+  unsigned offset = addr & 0xFFF;
+  uint32_t rdata = 0;
+  uint64_t mask = 0;
+  int err;
+
+  if (id == OWN_ID) {
+    err = vpu_cfg(&model, write, offset, wdata, &rdata);
+    if (!write && !err) {
+      mask = 0xFFFFFFFF;
+      if (offset == CFG_FLAGS)
+        mask &= ~(uint64_t)flags_unknown;
+      if (offset == CFG_MULCNT)
+        mask = 0;
+    }
+    if (err)
+      mask = 0xFFFFFFFF;
+  } else if (north_mode == 1 && id == NORTH_ID) {
+    err = 0;
+    if (offset == 0) {
+      err = write;
+      rdata = write ? 0 : 0x56500000u | NORTH_ID;
+    } else if (write) {
+      north_reg[offset >> 2] = wdata;
+    } else {
+      rdata = north_reg[offset >> 2];
+    }
+    mask = write && !err ? 0 : 0xFFFFFFFF;
+  } else {
+    err = 1;
+    mask = 0xFFFFFFFF;
+  }
+  emit(K_CFG, opt, addr, (uint64_t)write, wdata, rdata, 0, (unsigned)err, 0, mask);
+}
+
+static int north_mode_now;
+
+static void cfg_write(unsigned offset, uint32_t wdata)
+{
+  cfg_access(1, cfg_address(OWN_ID, offset), wdata, 0, north_mode_now);
+}
+
+static void cfg_read(unsigned offset)
+{
+  cfg_access(0, cfg_address(OWN_ID, offset), 0, 0, north_mode_now);
+}
+
+static void mulcnt_range(uint32_t low, uint32_t high)
+{
+  emit(K_CFG, A_RANGE, cfg_address(OWN_ID, CFG_MULCNT), 0, 0, low, high, 0, 0, 0xFFFFFFFF);
+}
+
+static void set_mode(unsigned p, unsigned rmode)
+{
+  if (model.prec_m1 == p - 1 && model.rmode == rmode)
+    return;
+  if (inflight)
+    drain();
+  if (model.prec_m1 != p - 1)
+    cfg_write(CFG_PREC, p - 1);
+  if (model.rmode != rmode)
+    cfg_write(CFG_RMODE, rmode);
+}
+
+static void clear_flags(void)
+{
+  if (inflight)
+    drain();
+  cfg_write(CFG_FLAGS, 31);
+  flags_unknown = 0;
+}
+
+/* VALUES */
+
+static vpu_value_t normal_value(int count, int32_t exp, int sign)
+{
+  vpu_value_t v;
+  memset(&v, 0, sizeof v);
+  v.meta.cls = CLASS_NORMAL;
+  v.meta.count = count;
+  v.meta.exp = exp;
+  v.meta.sign = sign;
+  unsigned pattern = below(10);
+  for (int i = 0; i < count; i++) {
+    if (pattern < 6)
+      v.chunk[i] = rnd();
+    else if (pattern < 8)
+      v.chunk[i] = 0;
+    else
+      v.chunk[i] = ~0ULL;
+  }
+  if (pattern >= 6 && chance(50))
+    v.chunk[below((unsigned)count)] ^= 1ULL << below(64);
+  v.chunk[count - 1] |= 1ULL << 63;
+  return v;
+}
+
+static vpu_value_t special_value(int cls, int sign, int count)
+{
+  vpu_value_t v;
+  memset(&v, 0, sizeof v);
+  v.meta.cls = cls;
+  v.meta.sign = cls == CLASS_NAN ? 0 : sign;
+  v.meta.count = count;
+  return v;
+}
+
+static int32_t random_exp(void)
+{
+  switch (below(8)) {
+  case 0:
+    return EXP_MAX - (int32_t)below(4);
+  case 1:
+    return EXP_MIN + (int32_t)below(4);
+  case 2:
+    return (int32_t)(rnd() % 1048576) + EXP_MIN;
+  default:
+    return (int32_t)below(81) - 40;
+  }
+}
+
+static vpu_value_t random_value(int specials)
+{
+  int count = 1 + (int)below(8);
+  if (specials && chance(12))
+  {
+    static const int classes[] = {CLASS_ZERO, CLASS_INF, CLASS_NAN};
+    return special_value(classes[below(3)], (int)below(2), count);
+  }
+  return normal_value(count, random_exp(), (int)below(2));
+}
+
+/* value with the p-bit significand sig (p <= 512) and exponent exp, held in count chunks */
+static vpu_value_t value_from_bits(const uint64_t *sig, unsigned p, int count, int32_t exp, int sign)
+{
+  vpu_value_t v;
+  memset(&v, 0, sizeof v);
+  v.meta.cls = CLASS_NORMAL;
+  v.meta.count = count;
+  v.meta.exp = exp;
+  v.meta.sign = sign;
+  unsigned shift = 64 * (unsigned)count - p;
+  for (int i = 0; i < count; i++) {
+    uint64_t w = 0;
+    for (int b = 0; b < 64; b++) {
+      int pos = 64 * i + b - (int)shift;
+      if (pos >= 0 && (unsigned)pos < p && ((sig[pos / 64] >> (pos % 64)) & 1))
+        w |= 1ULL << b;
+    }
+    v.chunk[i] = w;
+  }
+  return v;
+}
+
+/* MEMORY */
+
+static void mem_init_word(uint64_t addr, uint64_t lo, uint64_t hi)
+{
+  if (inflight)
+    drain();
+  vpu_mem_write(&model, addr, lo, hi);
+  emit(K_MEMINIT, 0, 0, addr, 0, hi, lo, 0, 0, 0);
+}
+
+/* place an encoded bit string at a bit address, keeping the other bits of its words */
+static void mem_init_bits(uint64_t bitaddr, const uint64_t *bits, unsigned length)
+{
+  for (uint64_t w = bitaddr >> 7; w <= (bitaddr + length - 1) >> 7; w++)
+    if (!vpu_mem_word(&model, w, 0))
+      mem_init_word(w, rnd(), rnd());
+  for (unsigned i = 0; i < length; i++)
+    vpu_mem_put_bits(&model, bitaddr + i, 1, (bits[i / 64] >> (i % 64)) & 1);
+  for (uint64_t w = bitaddr >> 7; w <= (bitaddr + length - 1) >> 7; w++) {
+    vpu_word_t *word = vpu_mem_word(&model, w, 0);
+    mem_init_word(w, word->lo, word->hi);
+  }
+}
+
+static void check_memory(void)
+{
+  for (unsigned i = 0; i < MEM_SLOTS; i++) {
+    vpu_word_t *w = &model.mem[i];
+    if (!w->used)
+      continue;
+    if (w->known)
+      emit(K_MEMEXP, 0, 0, w->addr, 0, w->hi, w->lo, 0, 0, 0);
+    else
+      emit(K_MEMDC, 0, 0, w->addr, 0, 0, 0, 0, 0, 0);
+  }
+  emit(K_MEMCHECK, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+}
+
+/* RESETS */
+
+static void core_reset(unsigned hold_cycles, unsigned phase_ps, int drop)
+{
+  emit(K_RESET, drop ? 1 : 0, 0, 1, 1, 0, 0, 0, 0, phase_ps);
+  wait_for(hold_cycles, W_CLK);
+  emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, phase_ps);
+
+  /* what an interrupted store touched is unknown from now on */
+  for (int i = 0; i < model.store_touch_count; i++) {
+    vpu_word_t *w = vpu_mem_word(&model, model.store_touch[i], 1);
+    w->known = 0;
+  }
+  model.store_touch_count = 0;
+  vpu_core_reset(&model);
+  for (int r = 0; r < 32; r++)
+    meta_known[r] = 1;
+  flags_unknown = 0;
+  inflight = 0;
+}
+
+static void cfg_reset(unsigned hold_cycles, unsigned phase_ps)
+{
+  emit(K_RESET, 0, 0, 2, 1, 0, 0, 0, 0, phase_ps);
+  wait_for(hold_cycles, W_CFG);
+  emit(K_RESET, 0, 0, 2, 0, 0, 0, 0, 0, phase_ps);
+}
+
+/* RUN FILES */
+
+static void begin(const char *dir, const char *name, uint64_t seed)
+{
+  char path[512];
+  snprintf(path, sizeof path, "%s/%s.hex", dir, name);
+  out = fopen(path, "w");
+  if (!out) {
+    perror(path);
+    exit(2);
+  }
+  fprintf(out, "// generated by make -C model cases (model/gen_cases.c, seed %llu), do not edit\n",
+          (unsigned long long)seed);
+  records = 0;
+  rng_state = seed;
+  vpu_init(&model, OWN_ID);
+  for (int r = 0; r < 32; r++)
+    meta_known[r] = 1;
+  flags_unknown = 0;
+  inflight = 0;
+  window_open = 0;
+  north_mode_now = 0;
+  memset(north_reg, 0, sizeof north_reg);
+}
+
+static void finish(const char *name)
+{
+  drain();
+  for (unsigned r = 0; r < 32; r++)
+    if (reg_usable(r) || meta_known[r])
+      get_reg(r);
+  drain();
+  cfg_read(CFG_PREC);
+  cfg_read(CFG_RMODE);
+  cfg_read(CFG_FLAGS);
+  cfg_read(CFG_CMDCNT);
+  check_memory();
+  emit(K_END, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  fclose(out);
+  printf("%-10s %6d records\n", name, records);
+}
+
+static void set_north_mode(unsigned mode, unsigned cmd_gap, unsigned rsp_stall)
+{
+  north_mode_now = mode;
+  setup(cmd_gap, rsp_stall, 20, 20, 4, 30, mode, 3);
+}
+
+static unsigned pick_source(void)
+{
+  for (int tries = 0; tries < 1000; tries++) {
+    unsigned r = below(32);
+    if (reg_usable(r))
+      return r;
+  }
+  return 0;
+}
+
+/* WORKLOAD */
+
+static void run_workload(const char *dir)
+{
+  begin(dir, "workload", 101);
+  setup(0, 0, 0, 0, 8, 8, 0, 2);
+  set_mode(512, 0);
+
+  /* like-signed 512-bit sources with a spread of exponents */
+  for (unsigned r = 1; r <= 4; r++) {
+    vpu_value_t v = normal_value(8, (int32_t)below(200) - 100, 0);
+    set_reg(r, &v);
+  }
+  drain();
+
+  /* back-to-back additions */
+  unsigned dest = 5;
+  for (int i = 0; i < 4; i++) {
+    arith(OP_ADD, dest, 1 + (unsigned)(i % 4), 1 + (unsigned)((i + 1) % 4));
+    dest = dest == 30 ? 5 : dest + 1;
+  }
+  figure(FIG_ADD512, 1, 100);
+  for (int i = 0; i < 32; i++) {
+    cmd_full(vpu_inst(OP_ADD, dest, 1 + (unsigned)(i % 4), 1 + (unsigned)((i + 2) % 4), 0), 0, 0, 0, FIG_ADD512);
+    dest = dest == 30 ? 5 : dest + 1;
+  }
+  figure(FIG_ADD512, 0, 100);
+  drain();
+
+  /* back-to-back multiplies */
+  for (int i = 0; i < 3; i++) {
+    arith(OP_MUL, dest, 1 + (unsigned)(i % 4), 1 + (unsigned)((i + 1) % 4));
+    dest = dest == 30 ? 5 : dest + 1;
+  }
+  figure(FIG_MUL512, 1, 0);
+  for (int i = 0; i < 20; i++) {
+    cmd_full(vpu_inst(OP_MUL, dest, 1 + (unsigned)(i % 4), 1 + (unsigned)((i + 3) % 4), 0), 0, 0, 0, FIG_MUL512);
+    dest = dest == 30 ? 5 : dest + 1;
+  }
+  figure(FIG_MUL512, 0, 0);
+  drain();
+
+  /* additions with a multiply after every sixteen */
+  figure(FIG_MIXED_ADD, 1, 100);
+  for (int i = 0; i < 80; i++) {
+    if (i % 16 == 8) {
+      arith(OP_MUL, dest, 1 + (unsigned)(i % 4), 2);
+      dest = dest == 30 ? 5 : dest + 1;
+    }
+    cmd_full(vpu_inst(OP_ADD, dest, 1 + (unsigned)(i % 4), 1 + (unsigned)((i + 1) % 4), 0), 0, 0, 0,
+             FIG_MIXED_ADD);
+    dest = dest == 30 ? 5 : dest + 1;
+  }
+  figure(FIG_MIXED_ADD, 0, 100);
+  drain();
+
+  /* a short tail with loads, stores and a division for the power activity */
+  setup(10, 10, 10, 10, 6, 20, 0, 2);
+  for (int i = 0; i < 6; i++) {
+    uint64_t addr = ((uint64_t)(0x400 + 8 * i) << 7) + below(128);
+    cmd(vpu_inst(OP_STORE, 0, 0, 1 + (unsigned)i % 4, 0), addr, 511 | 18u << 16);
+    cmd(vpu_inst(OP_LOAD, 5 + (unsigned)i, 0, 0, 0), addr, 0);
+    arith(OP_SUB, 12 + (unsigned)i, 5 + (unsigned)i, 2);
+  }
+  arith(OP_DIV, 20, 1, 3);
+  arith(OP_MUL, 21, 20, 3);
+  finish("workload");
+}
+
+/* ARITHMETIC */
+
+static const unsigned precisions[] = {1, 53, 64, 65, 128, 511, 512};
+
+/* operands with a sum exactly halfway between two p-bit values, and one unit either side */
+static void halfway_add(unsigned p, unsigned rmode)
+{
+  int count = (int)(p + 63) / 64 + (p % 64 == 0 && p < 512 ? 1 : 0);
+  if (count > 8)
+    count = 8;
+  int32_t exp = (int32_t)below(40) - 20;
+  vpu_value_t a = normal_value((int)(p + 63) / 64, exp, (int)below(2));
+
+  /* keep only the top p bits of a */
+  unsigned drop = 64 * (unsigned)a.meta.count - p;
+  for (unsigned b = 0; b < drop; b++)
+    a.chunk[b / 64] &= ~(1ULL << (b % 64));
+  set_reg(1, &a);
+
+  for (int variant = 0; variant < 3; variant++) {
+    vpu_value_t h;
+    memset(&h, 0, sizeof h);
+    h.meta.cls = CLASS_NORMAL;
+    h.meta.sign = a.meta.sign;
+    h.meta.count = count;
+    if (variant == 0) {
+      h.meta.exp = exp - (int32_t)p;
+      h.chunk[count - 1] = 1ULL << 63;
+    } else if (variant == 1) {
+      h.meta.exp = exp - (int32_t)p;
+      h.chunk[count - 1] = 1ULL << 63;
+      h.chunk[0] |= 1;
+    } else {
+      h.meta.exp = exp - (int32_t)p - 1;
+      for (int i = 0; i < count; i++)
+        h.chunk[i] = ~0ULL;
+    }
+    set_reg(2, &h);
+    set_mode(p, rmode);
+    arith(OP_ADD, 3, 1, 2);
+    arith(OP_SUB, 4, 1, 2);
+    get_reg(3);
+    get_reg(4);
+  }
+}
+
+/* a product that lands on a halfway point, and one unit either side */
+static void halfway_mul(unsigned p, unsigned rmode)
+{
+  uint64_t sig[9];
+  for (int i = 0; i < 9; i++)
+    sig[i] = rnd();
+  unsigned bits = p + 1 > 512 ? 512 : p + 1;
+  sig[(bits - 1) / 64] |= 1ULL << ((bits - 1) % 64);
+  sig[0] |= 1;
+  for (unsigned b = bits; b < 576; b++)
+    sig[b / 64] &= ~(1ULL << (b % 64));
+  vpu_value_t a = value_from_bits(sig, bits, (int)(bits + 63) / 64, (int32_t)below(20), (int)below(2));
+  set_reg(5, &a);
+  for (int variant = 0; variant < 3; variant++) {
+    vpu_value_t b;
+    memset(&b, 0, sizeof b);
+    b.meta.cls = CLASS_NORMAL;
+    b.meta.count = 8;
+    b.meta.sign = (int)below(2);
+    if (variant == 0) {
+      b.meta.exp = (int32_t)below(10) - 5;
+      b.chunk[7] = 1ULL << 63;
+    } else if (variant == 1) {
+      b.meta.exp = 0;
+      b.chunk[7] = 1ULL << 63;
+      b.chunk[0] = 1;
+    } else {
+      b.meta.exp = -1;
+      for (int i = 0; i < 8; i++)
+        b.chunk[i] = ~0ULL;
+    }
+    set_reg(6, &b);
+    set_mode(p, rmode);
+    arith(OP_MUL, 7, 5, 6);
+    get_reg(7);
+  }
+}
+
+static void random_arith(unsigned p, unsigned rmode, int ops, int specials)
+{
+  for (int i = 0; i < ops; i++) {
+    if (chance(35)) {
+      unsigned r = 8 + below(24);
+      vpu_value_t v = random_value(specials);
+      set_reg(r, &v);
+    }
+    set_mode(p, rmode);
+    unsigned op = chance(45) ? OP_ADD : chance(45) ? OP_SUB : OP_MUL;
+    unsigned a = pick_source();
+    unsigned b = pick_source();
+    unsigned d = 8 + below(24);
+    arith(op, d, a, b);
+    if (chance(30))
+      get_reg(d);
+  }
+}
+
+/* sums that cancel leading chunks */
+static void cancel_add(unsigned p, unsigned rmode)
+{
+  int count = 1 + (int)below(8);
+  vpu_value_t a = normal_value(count, (int32_t)below(20), 0);
+  vpu_value_t b = a;
+  b.meta.count = 1 + (int)below(8);
+  memset(b.chunk, 0, sizeof b.chunk);
+  for (int i = 0; i < b.meta.count; i++) {
+    int src = a.meta.count - b.meta.count + i;
+    b.chunk[i] = src >= 0 ? a.chunk[src] : 0;
+  }
+  b.chunk[below((unsigned)b.meta.count)] ^= 1ULL << below(64);
+  b.chunk[b.meta.count - 1] |= 1ULL << 63;
+  set_reg(9, &a);
+  set_reg(10, &b);
+  set_mode(p, rmode);
+  arith(OP_SUB, 11, 9, 10);
+  get_reg(11);
+}
+
+static void exponent_extremes(unsigned p, unsigned rmode)
+{
+  /* overflow by carry, overflow by product, underflow by product and by cancellation */
+  vpu_value_t big = normal_value(8, EXP_MAX, 0);
+  for (int i = 0; i < 8; i++)
+    big.chunk[i] = ~0ULL;
+  vpu_value_t small = normal_value(1 + (int)below(8), EXP_MIN, 1);
+  vpu_value_t half = normal_value(1, -1, 0);
+  half.chunk[0] = 1ULL << 63;
+  vpu_value_t two = normal_value(1, 1, 0);
+  two.chunk[0] = 1ULL << 63;
+  set_reg(12, &big);
+  set_reg(13, &small);
+  set_reg(14, &half);
+  set_reg(15, &two);
+  set_mode(p, rmode);
+  arith(OP_ADD, 16, 12, 12);
+  arith(OP_ADD, 17, 12, 14);
+  arith(OP_MUL, 18, 12, 15);
+  arith(OP_MUL, 19, 13, 14);
+  arith(OP_MUL, 20, 13, 15);
+  arith(OP_MUL, 21, 12, 13);
+  arith(OP_SUB, 22, 13, 13);
+  for (unsigned r = 16; r <= 22; r++)
+    get_reg(r);
+}
+
+static void special_cases(unsigned p, unsigned rmode)
+{
+  vpu_value_t values[7];
+  values[0] = special_value(CLASS_ZERO, 0, 2);
+  values[1] = special_value(CLASS_ZERO, 1, 1);
+  values[2] = special_value(CLASS_INF, 0, 3);
+  values[3] = special_value(CLASS_INF, 1, 1);
+  values[4] = special_value(CLASS_NAN, 0, 1);
+  values[5] = normal_value(2, 7, 1);
+  values[6] = normal_value(8, -3, 0);
+  for (unsigned i = 0; i < 7; i++)
+    set_reg(23 + i, &values[i]);
+  set_mode(p, rmode);
+  static const unsigned ops[] = {OP_ADD, OP_SUB, OP_MUL};
+  for (unsigned i = 0; i < 7; i++)
+    for (unsigned j = 0; j < 7; j++) {
+      unsigned op = ops[below(3)];
+      arith(op, 30 + (i + j) % 2, 23 + i, 23 + j);
+    }
+  get_reg(30);
+  get_reg(31);
+}
+
+static void run_arith(const char *dir)
+{
+  begin(dir, "arith", 202);
+  setup(25, 25, 20, 20, 4, 20, 0, 3);
+  for (unsigned i = 0; i < sizeof precisions / sizeof precisions[0]; i++)
+    for (unsigned rmode = 0; rmode < 2; rmode++) {
+      unsigned p = precisions[i];
+      halfway_add(p, rmode);
+      halfway_mul(p, rmode);
+      cancel_add(p, rmode);
+      exponent_extremes(p, rmode);
+      random_arith(p, rmode, 10, 1);
+    }
+  special_cases(512, 0);
+  special_cases(1, 1);
+  for (int i = 0; i < 6; i++)
+    random_arith(1 + below(512), below(2), 6, 1);
+  clear_flags();
+  cfg_read(CFG_FLAGS);
+  finish("arith");
+}
+
+/* DIVISION */
+
+/* quotients that are exact, halfway, and one unit of the dividend either side of halfway */
+static void directed_div(unsigned p, unsigned rmode, int divisor_is_power)
+{
+  uint64_t divisor = divisor_is_power ? 1ULL << 63 : (rnd() | 1ULL << 63 | 1);
+  if (p >= 448 && !divisor_is_power)
+    divisor = 0xC000000000000000ULL;
+
+  for (int kind = 0; kind < 4; kind++) {
+    /* q has p bits for an exact quotient and p + 1 bits for a halfway one */
+    unsigned qbits = kind == 0 ? p : p + 1;
+    uint64_t q[9];
+    for (int i = 0; i < 9; i++)
+      q[i] = rnd();
+    for (unsigned b = qbits; b < 576; b++)
+      q[b / 64] &= ~(1ULL << (b % 64));
+    q[(qbits - 1) / 64] |= 1ULL << ((qbits - 1) % 64);
+    q[0] |= 1;
+
+    uint64_t product[10];
+    vpu_mul_digits(q, 9, &divisor, 1, product);
+    unsigned plen = 0;
+    for (int i = 9; i >= 0 && !plen; i--)
+      if (product[i])
+        for (int b = 63; b >= 0; b--)
+          if ((product[i] >> b) & 1) {
+            plen = 64 * (unsigned)i + (unsigned)b + 1;
+            break;
+          }
+
+    /* the dividend holds the top 512 bits of the product, plus or minus one unit */
+    unsigned abits = plen > 512 ? 512 : plen;
+    uint64_t asig[10];
+    memset(asig, 0, sizeof asig);
+    unsigned shift = plen - abits;
+    for (unsigned b = 0; b < abits; b++)
+      if ((product[(b + shift) / 64] >> ((b + shift) % 64)) & 1)
+        asig[b / 64] |= 1ULL << (b % 64);
+    if (kind == 2) {
+      for (int i = 0; i < 9; i++)
+        if (++asig[i])
+          break;
+    } else if (kind == 3 && !shift) {
+      for (int i = 0; i < 9; i++)
+        if (asig[i]--)
+          break;
+    }
+    int acount = (int)(abits + 63) / 64;
+    if (((asig[abits / 64] >> (abits % 64)) & 1) || !((asig[(abits - 1) / 64] >> ((abits - 1) % 64)) & 1))
+      continue;
+    vpu_value_t a = value_from_bits(asig, abits, acount, (int32_t)below(64) - 32, (int)below(2));
+    vpu_value_t b = normal_value(1 + (int)below(2), (int32_t)below(16) - 8, (int)below(2));
+    memset(b.chunk, 0, sizeof b.chunk);
+    b.chunk[b.meta.count - 1] = divisor;
+    set_reg(1, &a);
+    set_reg(2, &b);
+    set_mode(p, rmode);
+    arith(OP_DIV, 3 + (unsigned)kind, 1, 2);
+    get_reg(3 + (unsigned)kind);
+  }
+}
+
+static void run_divide(const char *dir)
+{
+  begin(dir, "divide", 303);
+  setup(20, 20, 20, 20, 4, 20, 0, 3);
+
+  /* one third, and the failing case of one over three at full width */
+  vpu_value_t one = normal_value(1, 0, 0);
+  one.chunk[0] = 1ULL << 63;
+  vpu_value_t three = normal_value(8, 1, 0);
+  memset(three.chunk, 0, sizeof three.chunk);
+  three.chunk[7] = 3ULL << 62;
+  set_reg(10, &one);
+  set_reg(11, &three);
+  static const unsigned div_precisions[] = {1, 64, 511, 512};
+  for (unsigned i = 0; i < 4; i++)
+    for (unsigned rmode = 0; rmode < 2; rmode++) {
+      set_mode(div_precisions[i], rmode);
+      arith(OP_DIV, 12, 10, 11);
+      get_reg(12);
+    }
+
+  for (unsigned i = 0; i < 4; i++)
+    for (unsigned rmode = 0; rmode < 2; rmode++) {
+      directed_div(div_precisions[i], rmode, 0);
+      if (div_precisions[i] >= 511)
+        directed_div(div_precisions[i], rmode, 1);
+    }
+
+  /* special operands and exponent extremes */
+  vpu_value_t values[6];
+  values[0] = special_value(CLASS_ZERO, 1, 1);
+  values[1] = special_value(CLASS_INF, 0, 1);
+  values[2] = special_value(CLASS_NAN, 0, 1);
+  values[3] = normal_value(3, 5, 1);
+  values[4] = normal_value(1, EXP_MAX, 0);
+  values[5] = normal_value(2, EXP_MIN, 0);
+  for (unsigned i = 0; i < 6; i++)
+    set_reg(20 + i, &values[i]);
+  set_mode(53, 0);
+  for (unsigned i = 0; i < 6; i++)
+    for (unsigned j = 0; j < 6; j++)
+      arith(OP_DIV, 26 + (i + j) % 3, 20 + i, 20 + j);
+  set_mode(200, 1);
+  arith(OP_DIV, 29, 24, 25);
+  arith(OP_DIV, 30, 25, 24);
+  get_reg(29);
+  get_reg(30);
+
+  /* random divisions */
+  for (int i = 0; i < 14; i++) {
+    vpu_value_t a = random_value(0);
+    vpu_value_t b = random_value(0);
+    if (chance(50))
+      a.meta.exp = b.meta.exp + (int32_t)below(5) - 2;
+    set_reg(1, &a);
+    set_reg(2, &b);
+    static const unsigned random_precisions[] = {1, 53, 64, 65, 128, 511, 512};
+    set_mode(chance(50) ? random_precisions[below(7)] : 1 + below(512), below(2));
+    arith(OP_DIV, 3, 1, 2);
+    get_reg(3);
+  }
+  finish("divide");
+}
+
+/* LOAD AND STORE */
+
+static const unsigned offsets[] = {0, 1, 63, 64, 127};
+static const unsigned fss_choices[] = {0, 1, 62, 63, 64, 65, 127, 128, 255, 383, 447, 510, 511};
+static const unsigned ess_choices[] = {0, 1, 5, 10, 18, 19};
+
+static uint64_t next_word = 0x100;
+
+static uint64_t fresh_address(unsigned offset, unsigned span_bits)
+{
+  uint64_t word = next_word;
+  next_word += (offset + span_bits + 127) / 128 + 1 + below(3);
+  return (word << 7) + offset;
+}
+
+/* the bits of rs1 above the bit address are ignored */
+static uint64_t high_bits(void)
+{
+  return chance(50) ? rnd() << 51 : 0;
+}
+
+static unsigned random_fss(void)
+{
+  return chance(60) ? fss_choices[below(sizeof fss_choices / sizeof fss_choices[0])] : below(512);
+}
+
+static unsigned random_ess(void)
+{
+  return chance(60) ? ess_choices[below(sizeof ess_choices / sizeof ess_choices[0])] : below(20);
+}
+
+static unsigned random_offset(void)
+{
+  return chance(50) ? offsets[below(5)] : below(128);
+}
+
+/* pack a value of the given sizes, including invalid encodings */
+static unsigned encode(int form, unsigned fss, unsigned ess, uint64_t bits[10])
+{
+  unsigned es = ess + 1;
+  uint64_t emax = (1ULL << es) - 1;
+  vpu_value_t v;
+  unsigned flags;
+  int count = (int)(fss + 1 + 63) / 64;
+  int32_t bias = (int32_t)((1u << ess) - 1);
+  int32_t exp_low = 1 - bias;
+  int32_t exp_high = (int32_t)emax - 1 - bias;
+  int32_t exp = exp_low + (int32_t)(rnd() % (uint64_t)(exp_high - exp_low + 1));
+  if (emax < 3)
+    form = form == 0 ? 1 : form;
+  switch (form) {
+  case 0:
+    v = normal_value(count, exp, (int)below(2));
+    break;
+  case 1:
+    v = special_value(CLASS_ZERO, (int)below(2), count);
+    break;
+  case 2:
+    v = special_value(CLASS_INF, (int)below(2), count);
+    break;
+  default:
+    v = special_value(CLASS_NAN, 0, count);
+    break;
+  }
+  unsigned length = vpu_pack(&v, fss, ess, bits, &flags);
+  if (form == 0 || form == 1) {
+    /* random significand bits below the top one, which a zero ignores */
+    for (unsigned i = 0; i < fss; i++)
+      if (chance(50))
+        bits[(14 + i) / 64] ^= 1ULL << ((14 + i) % 64);
+  } else if (form == 3) {
+    /* NaN with a random nonzero significand and sign */
+    for (unsigned i = 0; i < fss; i++)
+      if (chance(50))
+        bits[(14 + i) / 64] ^= 1ULL << ((14 + i) % 64);
+    if (chance(50))
+      bits[(length - 1) / 64] |= 1ULL << ((length - 1) % 64);
+  }
+  return length;
+}
+
+static void load_case(unsigned offset, unsigned fss, unsigned ess, int form)
+{
+  uint64_t bits[10];
+  unsigned length;
+  if (form == 4) {
+    /* invalid exponent size */
+    memset(bits, 0, sizeof bits);
+    for (int i = 0; i < 10; i++)
+      bits[i] = rnd();
+    bits[0] &= ~0x3FFFULL;
+    bits[0] |= fss | (uint64_t)(20 + below(12)) << 9;
+    length = 17 + fss + (unsigned)((bits[0] >> 9) & 31);
+  } else if (form == 5) {
+    /* normal exponent with the leading bit clear */
+    length = encode(0, fss, ess < 1 ? 1 : ess, bits);
+    bits[(14 + fss) / 64] &= ~(1ULL << ((14 + fss) % 64));
+  } else {
+    length = encode(form, fss, ess, bits);
+  }
+  for (unsigned i = length; i < 640; i++)
+    bits[i / 64] &= ~(1ULL << (i % 64));
+  uint64_t addr = fresh_address(offset, length);
+  mem_init_bits(addr, bits, length);
+  unsigned r = below(32);
+  cmd(vpu_inst(OP_LOAD, r, 0, 0, 0), addr | high_bits(), 0);
+  get_reg(r);
+}
+
+static void store_case(unsigned offset, unsigned fss, unsigned ess, const vpu_value_t *v, int reload)
+{
+  unsigned r = below(32);
+  set_reg(r, v);
+  uint64_t addr = fresh_address(offset, 17 + fss + 31);
+  for (uint64_t w = addr >> 7; w <= (addr + 16 + fss + ess) >> 7; w++)
+    mem_init_word(w, rnd(), rnd());
+  uint64_t sizes = fss | (uint64_t)ess << 16;
+  if (chance(50))
+    sizes |= rnd() & 0xFFFFFFFFFFE0FE00ULL;
+  cmd(vpu_inst(OP_STORE, 0, 0, r, 0), addr | high_bits(), sizes);
+  if (reload) {
+    unsigned d = below(32);
+    cmd(vpu_inst(OP_LOAD, d, 0, 0, 0), addr | high_bits(), 0);
+    get_reg(d);
+  }
+}
+
+static void run_loadstore(const char *dir)
+{
+  begin(dir, "loadstore", 404);
+  setup(20, 20, 30, 30, 2, 40, 0, 3);
+
+  /* loads: every listed offset and size, and each encoding */
+  for (unsigned o = 0; o < 5; o++)
+    for (unsigned f = 0; f < sizeof fss_choices / sizeof fss_choices[0]; f += 2)
+      load_case(offsets[o], fss_choices[f], ess_choices[(o + f) % 6], 0);
+  for (int i = 0; i < 24; i++)
+    load_case(random_offset(), random_fss(), random_ess(), (int)below(6));
+  for (int form = 1; form < 6; form++)
+    load_case(random_offset(), random_fss(), random_ess(), form);
+
+  /* stores that span one to six words */
+  for (unsigned words = 1; words <= 6; words++) {
+    for (int tries = 0; tries < 1000; tries++) {
+      unsigned offset = random_offset();
+      unsigned ess = random_ess();
+      int fss = 128 * (int)(words - 1) - (int)offset - 16 - (int)ess + (int)below(128);
+      if (fss < 0 || fss > 511 || (offset + 16 + (unsigned)fss + ess) / 128 + 1 != words)
+        continue;
+      vpu_value_t v = normal_value(1 + (int)below(8), (int32_t)below(200) - 100, (int)below(2));
+      store_case(offset, (unsigned)fss, ess, &v, 1);
+      break;
+    }
+  }
+
+  /* truncation, overflow, underflow, specials and an invalid size */
+  for (unsigned o = 0; o < 5; o++) {
+    vpu_value_t v = normal_value(8, (int32_t)below(30), (int)below(2));
+    store_case(offsets[o], 100 + below(300), 10, &v, 1);
+  }
+  vpu_value_t v = normal_value(2, 70000, 0);
+  store_case(3, 20, 15, &v, 1);
+  v = normal_value(3, -70000, 1);
+  store_case(65, 200, 15, &v, 1);
+  v = normal_value(1, 15, 1);
+  store_case(127, 63, 3, &v, 1);
+  v = normal_value(1, -6, 0);
+  store_case(126, 63, 3, &v, 1);
+  v = normal_value(1, EXP_MAX, 0);
+  store_case(0, 511, 19, &v, 1);
+  v = normal_value(1, EXP_MIN, 1);
+  store_case(1, 511, 19, &v, 1);
+  for (int cls = CLASS_ZERO; cls <= CLASS_NAN; cls++) {
+    if (cls == CLASS_NORMAL)
+      continue;
+    v = special_value(cls, 1, 1);
+    store_case(random_offset(), random_fss(), random_ess(), &v, 1);
+  }
+  v = normal_value(4, 9, 0);
+  store_case(17, 300, 20 + below(12), &v, 0);
+
+  /* random stores at full address width */
+  next_word = (1ULL << 44) - 64;
+  for (int i = 0; i < 4; i++) {
+    v = random_value(1);
+    store_case(random_offset(), random_fss(), random_ess(), &v, 1);
+  }
+  next_word = 0x2000;
+  for (int i = 0; i < 16; i++) {
+    v = random_value(1);
+    store_case(random_offset(), random_fss(), random_ess(), &v, chance(70));
+  }
+  finish("loadstore");
+}
+
+/* ORDERING, CONFIGURATION WRITES IN FLIGHT, FLAGS AND COUNTERS */
+
+static void open_window(void)
+{
+  old_model = model;
+  window_open = 1;
+}
+
+static void close_window(void)
+{
+  emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  window_open = 0;
+  for (int r = 0; r < 32; r++) {
+    vpu_reg_t *n = &model.reg[r];
+    vpu_reg_t *o = &old_model.reg[r];
+    if (memcmp(&n->meta, &o->meta, sizeof n->meta) || memcmp(n->chunk, o->chunk, sizeof n->chunk)) {
+      meta_known[r] = 0;
+      memset(n->chunk_known, 0, sizeof n->chunk_known);
+    }
+  }
+  flags_unknown |= model.flags ^ old_model.flags;
+}
+
+static void run_ordering(const char *dir)
+{
+  begin(dir, "ordering", 505);
+  setup(0, 0, 10, 10, 4, 12, 0, 2);
+
+  /* sources */
+  set_mode(512, 0);
+  for (unsigned r = 1; r <= 6; r++) {
+    vpu_value_t v = normal_value(8, (int32_t)below(20), 0);
+    set_reg(r, &v);
+  }
+  drain();
+
+  /* the division answers before the multiply behind it and the twenty additions after that */
+  cmd_full(vpu_inst(OP_DIV, 7, 1, 2, 0), 0, 0, C_FIRST, 0);
+  arith(OP_MUL, 8, 3, 4);
+  for (unsigned i = 0; i < 20; i++)
+    arith(OP_ADD, 9 + i % 20, 1 + i % 6, 1 + (i + 1) % 6);
+  drain();
+  cmd_full(vpu_inst(OP_DIV, 7, 5, 6, 0), 0, 0, C_FIRST, 0);
+  arith(OP_MUL, 8, 1, 6);
+  for (unsigned i = 0; i < 20; i++)
+    arith(OP_SUB, 9 + i % 20, 1 + (i + 2) % 6, 1 + (i + 4) % 6);
+  drain();
+
+  /* a multiply issued before a rounding-mode write keeps the old mode */
+  for (int k = 0; k < 4; k++) {
+    unsigned p = k < 2 ? 512 : 100;
+    set_mode(p, (unsigned)k & 1);
+    drain();
+    arith(OP_MUL, 29, 1 + (unsigned)k, 2 + (unsigned)k);
+    wait_for(32, W_CLK);
+    if (k < 2) {
+      cfg_access(1, cfg_address(OWN_ID, CFG_RMODE), 1 - ((unsigned)k & 1), A_NB, 0);
+    } else {
+      cfg_access(1, cfg_address(OWN_ID, CFG_PREC), 300 - 1, A_NB, 0);
+    }
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    arith(OP_ADD, 30, 1 + (unsigned)k, 3);
+    arith(OP_MUL, 31, 2, 3 + (unsigned)k);
+    drain();
+    get_reg(29);
+    get_reg(30);
+    get_reg(31);
+  }
+
+  /* commands in flight across a mode write take the old or the new mode */
+  for (int k = 0; k < 6; k++) {
+    set_mode(k < 3 ? 512 : 64 + 64 * (unsigned)k, (unsigned)k & 1);
+    drain();
+    open_window();
+    for (unsigned i = 0; i < 4; i++)
+      arith(i % 2 ? OP_MUL : OP_ADD, 10 + i, 1 + i, 2 + i);
+    if (k % 2)
+      cfg_access(1, cfg_address(OWN_ID, CFG_RMODE), 1 - ((unsigned)k & 1), A_NB, 0);
+    else
+      cfg_access(1, cfg_address(OWN_ID, CFG_PREC), 40 + 50 * (unsigned)k, A_NB, 0);
+    for (unsigned i = 0; i < 12; i++)
+      arith(i % 3 ? OP_ADD : OP_MUL, 14 + i, 1 + i % 6, 1 + (i + 3) % 6);
+    close_window();
+    for (unsigned i = 0; i < 6; i++)
+      arith(i % 2 ? OP_MUL : OP_SUB, 26 + i % 4, 1 + i, 2 + i % 5);
+    drain();
+    for (unsigned r = 26; r < 30; r++)
+      get_reg(r);
+  }
+
+  /* a flag clear while responses raise the same flags */
+  clear_flags();
+  set_mode(512, 0);
+  for (int k = 0; k < 4; k++) {
+    drain();
+    for (unsigned i = 0; i < 16; i++)
+      arith(OP_ADD, 10 + i, 1 + i % 6, 1 + (i + 1) % 6);
+    emit(K_CFG, A_NB | A_MARKWIN, cfg_address(OWN_ID, CFG_FLAGS), 1, FLAG_NX, 0, 0, 0, 0, 0);
+    vpu_cfg(&model, 1, CFG_FLAGS, FLAG_NX, &(uint32_t){0});
+    for (unsigned i = 0; i < 16; i++)
+      arith(OP_ADD, 10 + i, 1 + (i + 2) % 6, 1 + (i + 3) % 6);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    drain();
+    flags_unknown |= FLAG_NX;
+    emit(K_CFG, A_FLAGWIN, cfg_address(OWN_ID, CFG_FLAGS), 0, 0, model.flags & ~flags_unknown, FLAG_NX, 0, 0,
+         0x1F & ~(uint64_t)flags_unknown);
+  }
+  clear_flags();
+  cfg_read(CFG_FLAGS);
+
+  /* counters */
+  cfg_write(CFG_CMDCNT, 0);
+  cfg_write(CFG_MULCNT, 0);
+  for (unsigned i = 0; i < 9; i++)
+    arith(OP_ADD, 10 + i, 1 + i % 6, 2);
+  drain();
+  cfg_read(CFG_CMDCNT);
+  mulcnt_range(0, 0);
+  for (unsigned i = 0; i < 3; i++)
+    arith(OP_MUL, 10 + i, 1 + i, 4);
+  drain();
+  cfg_read(CFG_CMDCNT);
+  mulcnt_range(3 * 88, 3 * 1000);
+  cfg_write(CFG_MULCNT, 1234);
+  mulcnt_range(1234, 1234);
+  arith(OP_DIV, 13, 1, 5);
+  drain();
+  mulcnt_range(1235, 1234 + 20000);
+  cfg_write(CFG_CMDCNT, 0xFFFFFFF0u);
+  for (unsigned i = 0; i < 20; i++)
+    cmd(vpu_inst(OP_GETM, 0, i, 0, 0), 0, 0);
+  drain();
+  cfg_read(CFG_CMDCNT);
+  cfg_write(CFG_CMDCNT, 0xA5A5A5A5u);
+  cfg_read(CFG_CMDCNT);
+  cfg_write(CFG_MULCNT, 0x5A5A5A5Au);
+  mulcnt_range(0x5A5A5A5Au, 0x5A5A5A5Au);
+
+  /* invalid operation codes change nothing */
+  static const unsigned bad_ops[] = {0x00, 0x05, 0x07, 0x0A, 0x0F, 0x14, 0x40, 0x7F};
+  for (unsigned i = 0; i < 8; i++)
+    cmd(vpu_inst(bad_ops[i], 1 + i % 4, 2, 3, i % 8), rnd(), rnd());
+  cfg_read(CFG_FLAGS);
+
+  /* random traffic under back-pressure */
+  setup(40, 40, 40, 40, 2, 30, 0, 3);
+  clear_flags();
+  random_arith(1 + below(512), 0, 20, 1);
+  finish("ordering");
+}
+
+/* CONFIGURATION PORT */
+
+static void run_config(const char *dir)
+{
+  begin(dir, "config", 606);
+  setup(10, 10, 10, 10, 4, 12, 0, 0);
+
+  /* own registers */
+  cfg_read(CFG_ID);
+  cfg_read(CFG_PREC);
+  cfg_read(CFG_RMODE);
+  cfg_read(CFG_FLAGS);
+  cfg_read(CFG_CMDCNT);
+  mulcnt_range(0, 0);
+  cfg_write(CFG_ID, 0x12345678);
+  cfg_read(CFG_ID);
+  cfg_write(CFG_PREC, 0xFFFFFFFF);
+  cfg_read(CFG_PREC);
+  cfg_write(CFG_PREC, 0x155);
+  cfg_read(CFG_PREC);
+  cfg_write(CFG_RMODE, 0xFFFFFFFE);
+  cfg_read(CFG_RMODE);
+  cfg_write(CFG_RMODE, 3);
+  cfg_read(CFG_RMODE);
+  cfg_write(CFG_CMDCNT, 0xDEADBEEF);
+  cfg_read(CFG_CMDCNT);
+  cfg_write(CFG_MULCNT, 0x0BADF00D);
+  mulcnt_range(0x0BADF00D, 0x0BADF00D);
+
+  /* offsets that are not registers */
+  static const unsigned bad_offsets[] = {0x001, 0x002, 0x003, 0x018, 0x01C, 0x020, 0x100, 0x804, 0xFFC};
+  for (unsigned i = 0; i < 9; i++) {
+    cfg_access(1, cfg_address(OWN_ID, bad_offsets[i]), 0xFFFFFFFF, 0, 0);
+    cfg_access(0, cfg_address(OWN_ID, bad_offsets[i]), 0, 0, 0);
+  }
+  cfg_read(CFG_PREC);
+  cfg_read(CFG_RMODE);
+  cfg_read(CFG_CMDCNT);
+
+  /* the column top: an unclaimed request completes with an error */
+  for (unsigned id = 0; id < 16; id++)
+    if (id != OWN_ID) {
+      cfg_access(id & 1, cfg_address(id, CFG_PREC), 0x77, 0, 0);
+      cfg_access(0, cfg_address(id, CFG_ID), 0, 0, 0);
+    }
+
+  /* a second instance to the north */
+  set_north_mode(1, 10, 10);
+  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+  for (unsigned i = 0; i < 8; i++) {
+    unsigned offset = 4 * (1 + below(64));
+    cfg_access(1, cfg_address(NORTH_ID, offset), (uint32_t)rnd(), 0, 1);
+    cfg_access(0, cfg_address(NORTH_ID, offset), 0, 0, 1);
+  }
+  cfg_access(1, cfg_address(NORTH_ID, CFG_ID), 1, 0, 1);
+  cfg_access(0, cfg_address(9, CFG_ID), 0, 0, 1);
+  cfg_read(CFG_ID);
+
+  /* the mode written through the port applies to the commands after it */
+  vpu_value_t a = normal_value(8, 3, 0);
+  vpu_value_t b = normal_value(8, -2, 1);
+  set_reg(1, &a);
+  set_reg(2, &b);
+  for (int k = 0; k < 6; k++) {
+    set_mode(1 + below(512), below(2));
+    arith(OP_MUL, 3 + (unsigned)k, 1, 2);
+    arith(OP_ADD, 10 + (unsigned)k, 1, 2);
+  }
+
+  /* accesses back to back, and beside command traffic */
+  setup(30, 30, 20, 20, 4, 12, 1, 0);
+  for (int i = 0; i < 12; i++) {
+    for (int j = 0; j < 4; j++)
+      arith(OP_ADD, 16 + (unsigned)j, 1, 2 + (unsigned)j % 2);
+    unsigned pick = below(4);
+    if (pick == 0)
+      cfg_access(0, cfg_address(OWN_ID, CFG_ID), 0, A_NB, 1);
+    else if (pick == 1)
+      cfg_access(0, cfg_address(OWN_ID, CFG_PREC), 0, A_NB, 1);
+    else if (pick == 2)
+      cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, A_NB, 1);
+    else
+      cfg_access(0, cfg_address(2, CFG_ID), 0, A_NB, 1);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  }
+  drain();
+  clear_flags();
+  north_mode_now = 0;
+  setup(10, 10, 10, 10, 4, 12, 0, 0);
+  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 0);
+  finish("config");
+}
+
+/* CORE RESET */
+
+static void random_traffic(int ops)
+{
+  for (int i = 0; i < ops; i++) {
+    unsigned pick = below(10);
+    if (pick < 2) {
+      unsigned r = below(32);
+      vpu_value_t v = random_value(1);
+      set_reg(r, &v);
+    } else if (pick < 6) {
+      unsigned op = OP_ADD + below(3);
+      arith(op, below(32), pick_source(), pick_source());
+    } else if (pick < 7) {
+      arith(OP_DIV, below(32), pick_source(), pick_source());
+    } else if (pick < 9) {
+      unsigned r = pick_source();
+      uint64_t addr = ((0x3000 + (uint64_t)below(64)) << 7) + below(128);
+      unsigned fss = random_fss(), ess = random_ess();
+      if (!vpu_mem_known(&model, addr, 17 + fss + ess))
+        continue;
+      cmd(vpu_inst(OP_STORE, 0, 0, r, 0), addr, fss | (uint64_t)ess << 16);
+    } else {
+      unsigned r = below(32);
+      get_reg(r);
+    }
+  }
+}
+
+static void run_reset_core(const char *dir)
+{
+  begin(dir, "reset_core", 707);
+  setup(10, 10, 10, 10, 4, 16, 1, 2);
+  north_mode_now = 1;
+
+  /* configuration state to be cleared */
+  cfg_write(CFG_PREC, 200);
+  cfg_write(CFG_RMODE, 1);
+  for (unsigned r = 0; r < 8; r++) {
+    vpu_value_t v = random_value(0);
+    set_reg(r, &v);
+  }
+  random_traffic(20);
+  drain();
+
+  /* reset in the middle of traffic, then accesses in the first cycle after it */
+  for (int k = 0; k < 5; k++) {
+    random_traffic(12);
+    wait_for(below(60), W_CLK);
+    core_reset(6 + below(20), below(1250), k == 4);
+    cfg_access(0, cfg_address(OWN_ID, CFG_PREC), 0, A_NB | A_ERROK, 1);
+    cmd_full(vpu_inst(OP_GETM, 0, below(32), 0, 0), 0, 0, C_NOGAP, 0);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    cmd(vpu_inst(OP_LOAD, 1, 0, 0, 0), (0x3100ULL << 7) + 5, 0);
+    get_reg(1);
+    cfg_read(CFG_PREC);
+    cfg_read(CFG_RMODE);
+    cfg_read(CFG_FLAGS);
+    cfg_read(CFG_CMDCNT);
+    mulcnt_range(0, 0);
+    for (unsigned r = 0; r < 32; r += 5)
+      get_reg(r);
+    drain();
+    cfg_write(CFG_PREC, 100 + 50 * (unsigned)k);
+    for (unsigned r = 0; r < 8; r++) {
+      vpu_value_t v = random_value(0);
+      set_reg(r, &v);
+    }
+  }
+
+  /* reset while a multiply's result waits behind the adder's write-back */
+  setup(0, 0, 10, 10, 4, 16, 1, 2);
+  set_mode(512, 0);
+  for (int k = 0; k < 41; k++) {
+    for (unsigned r = 1; r <= 4; r++) {
+      vpu_value_t v = normal_value(8, (int32_t)below(10), 0);
+      set_reg(r, &v);
+    }
+    drain();
+    arith(OP_MUL, 5, 1, 2);
+    for (unsigned i = 0; i < 16; i++)
+      arith(OP_ADD, 6 + i, 1 + i % 4, 1 + (i + 1) % 4);
+    wait_for(30 + (unsigned)k, W_CLK);
+    core_reset(8, 300, 0);
+    cmd_full(vpu_inst(OP_GETM, 0, 5, 0, 0), 0, 0, C_NOGAP, 0);
+    wait_for(200, W_CLK);
+    get_reg(5);
+    get_reg(6);
+    set_mode(512, 0);
+  }
+
+  /* two resets inside one memory round trip with loads outstanding */
+  for (int k = 0; k < 3; k++) {
+    setup(0, 0, 0, 0, 120, 120, 1, 2);
+    for (unsigned i = 0; i < 3; i++) {
+      uint64_t bits[10];
+      unsigned length = encode(0, 100 + 20 * i, 8, bits);
+      mem_init_bits(((0x3800ULL + 8 * i + 40 * (uint64_t)k) << 7) + 3, bits, length);
+    }
+    drain();
+    for (unsigned i = 0; i < 3; i++)
+      cmd(vpu_inst(OP_LOAD, 10 + i, 0, 0, 0), ((0x3800ULL + 8 * i + 40 * (uint64_t)k) << 7) + 3, 0);
+    wait_for(20 + 10 * (unsigned)k, W_CLK);
+    core_reset(5, 100, 0);
+    wait_for(6 + 4 * (unsigned)k, W_CLK);
+    core_reset(5, 700, 0);
+    for (unsigned i = 0; i < 3; i++) {
+      uint64_t bits[10];
+      unsigned length = encode(0, 300 - 40 * i, 12, bits);
+      uint64_t addr = ((0x3900ULL + 8 * i + 40 * (uint64_t)k) << 7) + 77;
+      for (uint64_t w = addr >> 7; w <= (addr + length - 1) >> 7; w++)
+        if (!vpu_mem_word(&model, w, 0)) {
+          vpu_mem_write(&model, w, rnd(), rnd());
+          vpu_word_t *word = vpu_mem_word(&model, w, 0);
+          emit(K_MEMINIT, 0, 0, w, 0, word->hi, word->lo, 0, 0, 0);
+        }
+      for (unsigned b = 0; b < length; b++)
+        vpu_mem_put_bits(&model, addr + b, 1, (bits[b / 64] >> (b % 64)) & 1);
+      for (uint64_t w = addr >> 7; w <= (addr + length - 1) >> 7; w++) {
+        vpu_word_t *word = vpu_mem_word(&model, w, 0);
+        emit(K_MEMINIT, 0, 0, w, 0, word->hi, word->lo, 0, 0, 0);
+      }
+      cmd(vpu_inst(OP_LOAD, 10 + i, 0, 0, 0), addr, 0);
+      get_reg(10 + i);
+    }
+    drain();
+  }
+  setup(10, 10, 10, 10, 4, 16, 1, 2);
+
+  /* configuration accesses while the core is held in reset */
+  cfg_write(CFG_PREC, 77);
+  emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+  wait_for(6, W_CFG);
+  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_PREC), 1, 0x1FF, 0, 0, 1, 0, 0xFFFFFFFF);
+  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_PREC), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
+  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_ID), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
+  cfg_access(1, cfg_address(NORTH_ID, 0x40), 0xC0FFEE, 0, 1);
+  cfg_access(0, cfg_address(NORTH_ID, 0x40), 0, 0, 1);
+  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+  cfg_access(0, cfg_address(11, CFG_ID), 0, 0, 1);
+  wait_for(4, W_CFG);
+  emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
+  vpu_core_reset(&model);
+  for (int r = 0; r < 32; r++)
+    meta_known[r] = 1;
+  flags_unknown = 0;
+  wait_for(8, W_CFG);
+  cfg_read(CFG_PREC);
+  cfg_read(CFG_ID);
+  random_traffic(10);
+  finish("reset_core");
+}
+
+/* CONFIGURATION RESET */
+
+static void run_reset_cfg(const char *dir)
+{
+  begin(dir, "reset_cfg", 808);
+  setup(10, 10, 10, 10, 4, 16, 1, 2);
+  north_mode_now = 1;
+
+  /* the configuration registers survive a configuration reset */
+  cfg_write(CFG_PREC, 300);
+  cfg_write(CFG_RMODE, 1);
+  for (unsigned r = 0; r < 10; r++) {
+    vpu_value_t v = random_value(0);
+    set_reg(r, &v);
+  }
+  drain();
+
+  /* reset in the middle of command traffic and of accesses */
+  for (int k = 0; k < 4; k++) {
+    random_traffic(16);
+    if (k % 2)
+      cfg_access(0, cfg_address(k == 1 ? OWN_ID : NORTH_ID, CFG_ID), 0, A_NB, 1);
+    wait_for(below(3), W_CFG);
+    cfg_reset(3 + below(5), below(10000));
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    /* the first cycle after the reset */
+    cfg_read(CFG_PREC);
+    cfg_read(CFG_RMODE);
+    cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+    random_traffic(8);
+    drain();
+    cfg_read(CFG_CMDCNT);
+  }
+
+  /* reset across a flag clear, with the flag raised again inside the window */
+  set_mode(64, 0);
+  vpu_value_t one = normal_value(1, 0, 0);
+  one.chunk[0] = 1ULL << 63;
+  vpu_value_t tiny = normal_value(1, -100, 0);
+  tiny.chunk[0] = 1ULL << 63;
+  set_reg(20, &one);
+  set_reg(21, &tiny);
+  for (int k = 0; k < 12; k++) {
+    arith(OP_ADD, 22, 20, 21);
+    drain();
+    cfg_read(CFG_FLAGS);
+    emit(K_CFG, A_NB, cfg_address(OWN_ID, CFG_FLAGS), 1, FLAG_NX | FLAG_NV, 0, 0, 0, 0, 0);
+    wait_for(k / 2, W_CFG);
+    wait_for(1000 * (uint64_t)(k % 2) + 300, W_PS);
+    emit(K_RESET, 0, 0, 2, 1, 0, 0, 0, 0, 0);
+    wait_for(6, W_CFG);
+    arith(OP_ADD, 23, 20, 21);
+    drain();
+    emit(K_RESET, 0, 0, 2, 0, 0, 0, 0, 0, 0);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    /* NX stays set and NV may or may not have been cleared, but only once */
+    model.flags |= FLAG_NX;
+    flags_unknown = FLAG_NV;
+    wait_for(4, W_CFG);
+    cfg_read(CFG_FLAGS);
+    cmd(vpu_inst(0x7F, 0, 0, 0, 0), 0, 0);
+    drain();
+    flags_unknown = 0;
+  }
+  clear_flags();
+  cfg_read(CFG_FLAGS);
+  cfg_read(CFG_PREC);
+  finish("reset_cfg");
+}
+
+/* CORE RESET ACROSS A CONFIGURATION READ */
+
+static void run_reset_read(const char *dir)
+{
+  begin(dir, "reset_read", 909);
+  setup(0, 0, 0, 0, 4, 8, 0, 0);
+  for (unsigned k = 0; k < 40; k++) {
+    cfg_write(CFG_PREC, 255);
+    cfg_read(CFG_PREC);
+    /* the read returns 255 or an error, whatever the reset's offset */
+    emit(K_CFG, A_NB | A_ERROK, cfg_address(OWN_ID, CFG_PREC), 0, 0, 255, 0, 0, 0, 0xFFFFFFFF);
+    wait_for(1337 * (uint64_t)k + 137, W_PS);
+    emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+    wait_for(6, W_CFG);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
+    vpu_core_reset(&model);
+    wait_for(4, W_CFG);
+    cfg_read(CFG_PREC);
+  }
+  finish("reset_read");
+}
+
+/* RANDOM TRAFFIC */
+
+static void run_random(const char *dir)
+{
+  begin(dir, "random", 1010);
+  setup(30, 30, 30, 30, 1, 40, 1, 4);
+  north_mode_now = 1;
+  for (int k = 0; k < 6; k++) {
+    set_mode(1 + below(512), below(2));
+    for (unsigned r = 0; r < 6; r++) {
+      vpu_value_t v = random_value(1);
+      set_reg(below(32), &v);
+    }
+    for (int i = 0; i < 30; i++) {
+      random_traffic(1);
+      uint64_t addr = ((0x3000 + (uint64_t)below(64)) << 7) + below(128);
+      if (chance(10) && vpu_mem_known(&model, addr, 17 + 511 + 31))
+        cmd(vpu_inst(OP_LOAD, below(32), 0, 0, 0), addr, 0);
+    }
+    if (chance(50))
+      cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, A_NB, 1);
+    else
+      cfg_access(0, cfg_address(OWN_ID, CFG_ID), 0, A_NB, 1);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  }
+  finish("random");
+}
+
+int main(int argc, char **argv)
+{
+  const char *dir = argc > 1 ? argv[1] : "tests/cases";
+  run_workload(dir);
+  run_arith(dir);
+  run_divide(dir);
+  run_loadstore(dir);
+  run_ordering(dir);
+  run_config(dir);
+  run_reset_core(dir);
+  run_reset_cfg(dir);
+  run_reset_read(dir);
+  run_random(dir);
+  return 0;
+}
