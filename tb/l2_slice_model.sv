@@ -1,0 +1,252 @@
+// L2 slice model on the memory port, answering in order with random latency and back-pressure.
+module l2_slice_model (
+  input  logic         clk,
+  input  logic         mem_req_valid,
+  output logic         mem_req_ready,
+  input  logic         mem_req_write,
+  input  logic [43:0]  mem_req_addr,
+  input  logic [3:0]   mem_req_tag,
+  input  logic [127:0] mem_req_wdata,
+  output logic         mem_rsp_valid,
+  input  logic         mem_rsp_ready,
+  output logic [3:0]   mem_rsp_tag,
+  output logic [127:0] mem_rsp_rdata
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SETTINGS
+  int unsigned req_stall_percent = 0;
+  int unsigned rsp_stall_percent = 0;
+  int unsigned latency_min = 4;
+  int unsigned latency_max = 4;
+  bit          checking = 0;                  // set once the first core reset has acted
+  int          errors = 0;
+  int          requests_checked = 0;
+
+  // STORAGE
+  logic [127:0] memory [logic [43:0]];
+  logic [127:0] expected_image [logic [43:0]];
+  bit           ignored [logic [43:0]];
+
+  typedef struct packed {
+    logic [3:0]   tag;
+    logic [127:0] data;
+    longint       due;
+    int           epoch;
+    logic         marker;
+  } response_t;
+
+  typedef struct packed {
+    logic [43:0] addr;
+    logic        write;
+    logic        any_reads;                   // reads of addr to last, any number
+    logic [43:0] last;
+  } request_t;
+
+  response_t responses [$];
+  request_t  expected_requests [$];
+
+  // PORT STATE
+  longint cycle = 0;
+  int     epoch = 0;
+  bit     marker_expected = 0;
+  bit     marker_outstanding = 0;
+  int     outstanding = 0;
+  int     ready_forced = 0;
+  bit     request_stalled = 0;
+  logic   stalled_write = 0;
+  logic [43:0]  stalled_addr = '0;
+  logic [3:0]   stalled_tag = '0;
+  logic [127:0] stalled_wdata = '0;
+  bit     response_fire = 0;
+  bit     in_reset = 0;
+
+  initial begin
+    mem_req_ready = 1'b0;
+    mem_rsp_valid = 1'b0;
+    mem_rsp_tag = '0;
+    mem_rsp_rdata = '0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %t memory: %s", $realtime, message);
+  endfunction
+
+  // BENCH CONTROL
+  function automatic void write_word(logic [43:0] addr, logic [127:0] data);
+    memory[addr] = data;
+  endfunction
+
+  function automatic void expect_word(logic [43:0] addr, logic [127:0] data);
+    expected_image[addr] = data;
+  endfunction
+
+  function automatic void ignore_word(logic [43:0] addr);
+    ignored[addr] = 1'b1;
+  endfunction
+
+  function automatic void expect_request(logic [43:0] addr, logic write, logic any_reads, logic [43:0] last);
+    request_t request;
+    request.addr = addr;
+    request.write = write;
+    request.any_reads = any_reads;
+    request.last = last;
+    expected_requests.push_back(request);
+  endfunction
+
+  function automatic int pending_requests();
+    int count = 0;
+    foreach (expected_requests[i]) begin
+      if (!expected_requests[i].any_reads) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void check_image();
+    logic [127:0] want;
+    foreach (memory[addr]) begin
+      if (!ignored.exists(addr)) begin
+        want = expected_image.exists(addr) ? expected_image[addr] : '0;
+        if (memory[addr] !== want) begin
+          fail($sformatf("word 0x%011h is %032h, expected %032h", addr, memory[addr], want));
+        end
+      end
+    end
+    foreach (expected_image[addr]) begin
+      if (!memory.exists(addr) && expected_image[addr] != '0) begin
+        fail($sformatf("word 0x%011h was never written, expected %032h", addr, expected_image[addr]));
+      end
+    end
+    expected_image.delete();
+    ignored.delete();
+  endfunction
+
+  // The core reset has acted: old responses still come back, and the marker must lead.
+  function automatic void core_reset_acted();
+    epoch++;
+    marker_expected = 1'b1;
+    marker_outstanding = 1'b0;
+    outstanding = 0;
+    expected_requests.delete();
+    request_stalled = 1'b0;
+    in_reset = 1'b1;
+    checking = 1'b1;
+  endfunction
+
+  function automatic void core_reset_released();
+    in_reset = 1'b0;
+    ready_forced = 4;
+  endfunction
+
+  function automatic void core_reset_asserted();
+    in_reset = 1'b1;
+  endfunction
+
+  // REQUEST CHECKS
+  function automatic void match_request(logic write, logic [43:0] addr);
+    request_t head;
+    while (expected_requests.size() > 0) begin
+      head = expected_requests[0];
+      if (head.any_reads) begin
+        if (!write && addr >= head.addr && addr <= head.last) return;
+        void'(expected_requests.pop_front());
+      end else begin
+        if (head.write !== write || head.addr !== addr) begin
+          fail($sformatf("%s of word 0x%011h, expected %s of word 0x%011h", write ? "write" : "read", addr,
+                         head.write ? "write" : "read", head.addr));
+        end
+        void'(expected_requests.pop_front());
+        return;
+      end
+    end
+    fail($sformatf("unexpected %s of word 0x%011h", write ? "write" : "read", addr));
+  endfunction
+
+  function automatic void accept_request();
+    response_t response;
+    response.tag = mem_req_tag;
+    response.epoch = epoch;
+    response.marker = 1'b0;
+    response.due = cycle + latency_min + $urandom_range(latency_max - latency_min);
+    response.data = '0;
+
+    if (marker_expected) begin
+      if (mem_req_write !== 1'b0 || mem_req_addr !== '0 || mem_req_tag !== 4'd15) begin
+        fail($sformatf("first request after a core reset is %s 0x%011h tag %0d, not the marker",
+                       mem_req_write ? "write" : "read", mem_req_addr, mem_req_tag));
+      end
+      marker_expected = 1'b0;
+      marker_outstanding = 1'b1;
+      response.marker = 1'b1;
+    end else begin
+      if (marker_outstanding) fail("request sent before the marker's response");
+      if (mem_req_tag > 4'd7) fail($sformatf("request tag %0d", mem_req_tag));
+      if (outstanding >= 8) fail("more than eight requests outstanding");
+      outstanding++;
+      requests_checked++;
+      match_request(mem_req_write, mem_req_addr);
+    end
+
+    if (mem_req_write) begin
+      memory[mem_req_addr] = mem_req_wdata;
+    end else if (memory.exists(mem_req_addr)) begin
+      response.data = memory[mem_req_addr];
+    end
+    responses.push_back(response);
+  endfunction
+
+  // PORT
+  always @(negedge clk) begin
+    cycle++;
+
+    // response handed over at the last rising edge
+    if (response_fire) begin
+      void'(responses.pop_front());
+      mem_rsp_valid = 1'b0;
+      response_fire = 1'b0;
+    end
+
+    // request side
+    if (checking && !in_reset && request_stalled) begin
+      if (mem_req_valid !== 1'b1 || mem_req_write !== stalled_write || mem_req_addr !== stalled_addr ||
+          mem_req_tag !== stalled_tag || (stalled_write && mem_req_wdata !== stalled_wdata)) begin
+        fail("request changed or withdrawn while stalled");
+      end
+    end
+    mem_req_ready = ready_forced > 0 || $urandom_range(99) >= req_stall_percent;
+    if (ready_forced > 0) ready_forced--;
+    request_stalled = 1'b0;
+    if (checking && mem_req_valid === 1'b1) begin
+      if ($isunknown({mem_req_write, mem_req_addr, mem_req_tag})) fail("request fields unknown");
+      if (mem_req_ready) begin
+        accept_request();
+      end else begin
+        request_stalled = 1'b1;
+        stalled_write = mem_req_write;
+        stalled_addr = mem_req_addr;
+        stalled_tag = mem_req_tag;
+        stalled_wdata = mem_req_wdata;
+      end
+    end
+
+    // response side
+    if (!mem_rsp_valid && responses.size() > 0 && responses[0].due <= cycle &&
+        $urandom_range(99) >= rsp_stall_percent) begin
+      mem_rsp_valid = 1'b1;
+      mem_rsp_tag = responses[0].tag;
+      mem_rsp_rdata = responses[0].data;
+    end
+    if (mem_rsp_valid && mem_rsp_ready === 1'b1) begin
+      response_fire = 1'b1;
+
+      // After two resets in one round trip the older marker's answer comes first, and the
+      // unit may resume on it, because every later answer is its own or carries tag 15.
+      if (responses[0].marker && !marker_expected) marker_outstanding = 1'b0;
+      if (responses[0].epoch == epoch && !responses[0].marker && outstanding > 0) outstanding--;
+    end
+  end
+
+endmodule
