@@ -1,0 +1,21 @@
+# Tools of this flow. Other files name only these variables.
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+THREADS ?= 4
+
+# Synthesis reads the design from DESIGN_TOP, RTL_FILES and FLOW_SDC in the environment.
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Place and route runs one flow script a session.
+PNR_RUN = $(PNR) -threads $(THREADS) -exit
+
+# Simulation compiles and runs a file list at once.
+SIM_RUN = $(SIM) sim
+
+# Equivalence of a netlist against the RTL: netlist, work folder.
+EQUIV_RUN = tools/equiv.sh
+
+export SYNTH_EFFORT THREADS
