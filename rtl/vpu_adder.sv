@@ -1166,8 +1166,12 @@ module vpu_adder
   assign fin_rerun = fin_valid && fin_job.check_first && fin_negative;
   assign fin_checked = fin_valid && fin_job.check_first && !fin_negative;
 
+  // A special result has no columns and takes position 0.
   always_comb begin
-    if (!fin_job.unlike) begin
+    if (fin_job.special) begin
+      fin_lead_column = 5'sd0;
+      fin_lead_bit = 6'd0;
+    end else if (!fin_job.unlike) begin
       fin_lead_column = job_carry ? -5'sd1 : 5'sd0;
       fin_lead_bit = job_carry ? 6'd63 : 6'd0;
     end else begin
@@ -1268,7 +1272,7 @@ module vpu_adder
       buffer_job[fin_buffer].fixed_flags <= fin_flags;
       buffer_job[fin_buffer].lead_column <= fin_lead_column;
       buffer_job[fin_buffer].lead_bit <= fin_lead_bit;
-      buffer_job[fin_buffer].carry_bit <= !fin_job.unlike && job_carry;
+      buffer_job[fin_buffer].carry_bit <= !fin_job.special && !fin_job.unlike && job_carry;
       buffer_job[fin_buffer].beyond <= fin_beyond;
       buffer_job[fin_buffer].exp_result <= fin_exp0[19:0];
       buffer_job[fin_buffer].exp_result_up <= fin_exp_up;
@@ -1296,6 +1300,7 @@ module vpu_adder
   logic [3:0]        rs_t;
   logic signed [5:0] rs_column;
   logic              rs_dry_job;
+  logic              rs_reads;           // the dispatched job reads buffer columns
   logic              round_stall;
   logic              rs_advance;
   logic              dry_decided;
@@ -1314,7 +1319,7 @@ module vpu_adder
   assign dispatch_buffer = redispatch ? rs_step.buffer : round_next_buffer;
   assign dispatch_job = redispatch ? round_job[rs_step.buffer] : round_fields(buffer_job[round_next_buffer]);
 
-  assign round_reading = (round_state != ROUND_IDLE);
+  assign round_reading = (round_state == ROUND_DRY_WAIT) || ((round_state == ROUND_RUN) && rs_reads);
   assign round_buffer = rs_step.buffer;
   assign round_blocks_all = rs_dry_job || (round_state == ROUND_DRY_WAIT);
   assign round_column = rs_column;
@@ -1344,6 +1349,7 @@ module vpu_adder
       rs_step.chunk <= dispatch_job.q_m1;
       rs_step.shift <= dispatch_job.lead_bit;
       rs_dry_job <= dispatch_job.dry;
+      rs_reads <= (dispatch_job.category != CAT_FIXED);
       rs_t <= {1'b0, dispatch_job.q_m1} + 4'd1;
       rs_column <= $signed({dispatch_job.lead_column[4], dispatch_job.lead_column})
                  + $signed({3'd0, dispatch_job.q_m1}) + 6'sd1;
