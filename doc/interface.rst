@@ -581,8 +581,11 @@ effect, and ends, two or three cycles of that clock after the pin changes.
   resets a whole column and its master together, so an access cut by it
   takes effect once or not at all.
 - A configuration access that an instance claims while its core is in reset
-  completes with ``cfg_s_err`` high, writes nothing and returns zero.
-  Requests for other instances pass through as usual.
+  completes with ``cfg_s_err`` high, writes nothing and returns zero. This
+  includes reads of ID. Requests for other instances pass through as usual.
+  The chain side learns of the reset's end through a synchronizer, so an
+  access claimed up to four ``cfg_clk`` cycles after ``rst_n`` rises may
+  still be refused.
 - A configuration read in progress across a core reset returns either the
   value before the reset or an error, never a mixture.
 
