@@ -59,10 +59,10 @@ module vpu_adder
     logic               special;
     logic               unlike;
     logic               check_first;     // first pass of an equal-exponent subtraction
-    logic               l_is_a;
+    logic               larger_is_a;
     logic               sign_a;
     logic               sign_b;          // effective sign
-    logic signed [19:0] exp_l;
+    logic signed [19:0] exp_larger;
     logic [3:0]         low_column;      // lowest column written
     logic [2:0]         q_m1;            // result chunks minus one
     logic [5:0]         mask_bits;       // bits below the precision in the lowest chunk
@@ -115,12 +115,12 @@ module vpu_adder
     logic       stored;
     logic       first;
     logic       last;
-    logic       l_read;
-    logic       l_from_a;
-    logic       l_bank;
-    logic       s_new;
-    logic       s_deferred;
-    logic       s_bank;
+    logic       larger_read;
+    logic       larger_from_a;
+    logic       larger_bank;
+    logic       smaller_new;
+    logic       smaller_deferred;
+    logic       smaller_bank;
     logic [5:0] shift_m1;
     logic       unlike;
     logic       carry_in;
@@ -302,30 +302,30 @@ module vpu_adder
   // ---------------------------------------------------------------------
   // CLASSIFY AND SWAP
 
-  logic               cls_valid;
-  logic               cls_take;
-  logic               cls_special;
-  value_class_t       cls_fixed_class;
-  logic               cls_fixed_sign;
-  logic [4:0]         cls_fixed_flags;
-  logic               cls_single;
-  logic               cls_unlike;
-  logic               cls_l_is_a;
-  logic [9:0]         cls_distance;
-  logic               cls_sign_a;
-  logic               cls_sign_b;
-  logic signed [19:0] cls_exp_l;
-  logic [2:0]         cls_na_m1;
-  logic [2:0]         cls_nb_m1;
-  logic [2:0]         cls_n_l_m1;
-  logic [2:0]         cls_n_s_m1;
-  logic [3:0]         cls_k_base;
-  logic [8:0]         cls_prec_m1;
-  logic               cls_rmode;
-  logic [4:0]         cls_ra;
-  logic [4:0]         cls_rb;
-  logic [4:0]         cls_rd;
-  logic [4:0]         cls_tag;
+  logic               order_valid;
+  logic               order_take;
+  logic               order_special;
+  value_class_t       order_fixed_class;
+  logic               order_fixed_sign;
+  logic [4:0]         order_fixed_flags;
+  logic               order_single;
+  logic               order_unlike;
+  logic               order_larger_is_a;
+  logic [9:0]         order_distance;
+  logic               order_sign_a;
+  logic               order_sign_b;
+  logic signed [19:0] order_exp_larger;
+  logic [2:0]         order_na_m1;
+  logic [2:0]         order_nb_m1;
+  logic [2:0]         order_larger_m1;
+  logic [2:0]         order_smaller_m1;
+  logic [3:0]         order_k_base;
+  logic [8:0]         order_prec_m1;
+  logic               order_rmode;
+  logic [4:0]         order_ra;
+  logic [4:0]         order_rb;
+  logic [4:0]         order_rd;
+  logic [4:0]         order_tag;
 
   logic               sign_a;
   logic               sign_b;
@@ -344,13 +344,13 @@ module vpu_adder
   logic               a_larger;
   logic [20:0]        exp_distance;
   logic [9:0]         distance;
-  logic               l_is_a;
+  logic               larger_is_a;
   logic [3:0]         k_base_a;           // last exact column if A is the larger
   logic [3:0]         k_base_b;
 
   // Setup stages advance only into an empty stage, which keeps the read
   // grant out of their enables. Additions arrive far slower than this.
-  assign cmd_take = cmd_valid && !cls_valid;
+  assign cmd_take = cmd_valid && !order_valid;
 
   assign sign_a = cmd_meta_a.sign;
   assign sign_b = cmd_meta_b.sign ^ cmd_sub;
@@ -394,7 +394,7 @@ module vpu_adder
   assign a_larger = !exp_difference[20];
   assign exp_distance = a_larger ? exp_difference : exp_difference_ba;
   assign distance = (|exp_distance[20:10]) ? 10'd1023 : exp_distance[9:0];
-  assign l_is_a = zero_b || (!zero_a && a_larger);
+  assign larger_is_a = zero_b || (!zero_a && a_larger);
   assign k_base_a = ({1'b0, cmd_prec_m1[8:6]} + 4'd1 > {1'b0, cmd_meta_a.count_m1})
                   ? {1'b0, cmd_prec_m1[8:6]} + 4'd1 : {1'b0, cmd_meta_a.count_m1};
   assign k_base_b = ({1'b0, cmd_prec_m1[8:6]} + 4'd1 > {1'b0, cmd_meta_b.count_m1})
@@ -402,38 +402,38 @@ module vpu_adder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cls_valid <= 1'b0;
+      order_valid <= 1'b0;
     end else if (cmd_take) begin
-      cls_valid <= 1'b1;
-    end else if (cls_take) begin
-      cls_valid <= 1'b0;
+      order_valid <= 1'b1;
+    end else if (order_take) begin
+      order_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (cmd_take) begin
-      cls_special <= special;
-      cls_fixed_class <= fixed_class;
-      cls_fixed_sign <= fixed_sign;
-      cls_fixed_flags <= fixed_flags;
-      cls_single <= zero_a || zero_b;
-      cls_unlike <= (sign_a != sign_b) && !zero_a && !zero_b;
-      cls_l_is_a <= l_is_a;
-      cls_distance <= distance;
-      cls_sign_a <= sign_a;
-      cls_sign_b <= sign_b;
-      cls_exp_l <= l_is_a ? cmd_meta_a.exponent : cmd_meta_b.exponent;
-      cls_na_m1 <= cmd_meta_a.count_m1;
-      cls_nb_m1 <= cmd_meta_b.count_m1;
-      cls_n_l_m1 <= l_is_a ? cmd_meta_a.count_m1 : cmd_meta_b.count_m1;
-      cls_n_s_m1 <= l_is_a ? cmd_meta_b.count_m1 : cmd_meta_a.count_m1;
-      cls_k_base <= l_is_a ? k_base_a : k_base_b;
-      cls_prec_m1 <= cmd_prec_m1;
-      cls_rmode <= cmd_rmode;
-      cls_ra <= cmd_ra;
-      cls_rb <= cmd_rb;
-      cls_rd <= cmd_rd;
-      cls_tag <= cmd_tag;
+      order_special <= special;
+      order_fixed_class <= fixed_class;
+      order_fixed_sign <= fixed_sign;
+      order_fixed_flags <= fixed_flags;
+      order_single <= zero_a || zero_b;
+      order_unlike <= (sign_a != sign_b) && !zero_a && !zero_b;
+      order_larger_is_a <= larger_is_a;
+      order_distance <= distance;
+      order_sign_a <= sign_a;
+      order_sign_b <= sign_b;
+      order_exp_larger <= larger_is_a ? cmd_meta_a.exponent : cmd_meta_b.exponent;
+      order_na_m1 <= cmd_meta_a.count_m1;
+      order_nb_m1 <= cmd_meta_b.count_m1;
+      order_larger_m1 <= larger_is_a ? cmd_meta_a.count_m1 : cmd_meta_b.count_m1;
+      order_smaller_m1 <= larger_is_a ? cmd_meta_b.count_m1 : cmd_meta_a.count_m1;
+      order_k_base <= larger_is_a ? k_base_a : k_base_b;
+      order_prec_m1 <= cmd_prec_m1;
+      order_rmode <= cmd_rmode;
+      order_ra <= cmd_ra;
+      order_rb <= cmd_rb;
+      order_rd <= cmd_rd;
+      order_tag <= cmd_tag;
     end
   end
 
@@ -456,56 +456,56 @@ module vpu_adder
   logic               set_carry_in;
   logic               set_far_tail;
 
-  logic [2:0]         n_l_m1;
-  logic [2:0]         n_s_m1;
+  logic [2:0]         larger_m1;
+  logic [2:0]         smaller_m1;
   logic [4:0]         chunk_offset;
   logic [5:0]         shift_m1;
   logic [4:0]         k;
   logic               far;
-  logic [4:0]         s_low_column;       // column of the smaller operand's lowest chunk
+  logic [4:0]         smaller_low_column;       // column of the smaller operand's lowest chunk
   logic [4:0]         first_column;
   logic [4:0]         sticky_from;        // first column that only feeds the sticky
   logic [3:0]         deferred;
   logic [3:0]         low_column;
 
-  assign cls_take = cls_valid && !set_valid;
+  assign order_take = order_valid && !set_valid;
 
-  assign n_l_m1 = cls_n_l_m1;
-  assign n_s_m1 = cls_n_s_m1;
-  assign chunk_offset = {1'b0, cls_distance[9:6]} + {4'd0, |cls_distance[5:0]};
-  assign shift_m1 = cls_distance[5:0] - 6'd1;
+  assign larger_m1 = order_larger_m1;
+  assign smaller_m1 = order_smaller_m1;
+  assign chunk_offset = {1'b0, order_distance[9:6]} + {4'd0, |order_distance[5:0]};
+  assign shift_m1 = order_distance[5:0] - 6'd1;
 
   // A subtraction at distance 0 or 1 can cancel any number of bits, so
   // every bit of both operands is kept exact.
   always_comb begin
-    k = {1'b0, cls_k_base};
-    if (cls_unlike && (cls_distance <= 10'd1)) begin
-      k = max5({1'b0, cls_k_base}, {2'd0, n_s_m1} + {4'd0, cls_distance[0]});
+    k = {1'b0, order_k_base};
+    if (order_unlike && (order_distance <= 10'd1)) begin
+      k = max5({1'b0, order_k_base}, {2'd0, smaller_m1} + {4'd0, order_distance[0]});
     end
   end
 
-  assign far = cls_single || ({1'b0, cls_distance[9:6]} > k);
-  assign s_low_column = {2'd0, n_s_m1} + chunk_offset;
+  assign far = order_single || ({1'b0, order_distance[9:6]} > k);
+  assign smaller_low_column = {2'd0, smaller_m1} + chunk_offset;
 
   // A far subtraction still runs every exact column, because the borrow
   // from the smaller operand reaches all of them. In an addition the chunks
   // below column k+1 only feed the sticky and are read in the free slots
   // at the end, and so is the chunk below column k when column k holds no
   // bit of the larger operand, since then only its top bit is needed.
-  assign sticky_from = (k > {2'd0, n_l_m1}) ? k : k + 5'd1;
+  assign sticky_from = (k > {2'd0, larger_m1}) ? k : k + 5'd1;
 
   always_comb begin
     deferred = 4'd0;
-    if (cls_special) begin
+    if (order_special) begin
       first_column = 5'd0;
     end else if (far) begin
-      first_column = cls_unlike ? k : {2'd0, n_l_m1};
-    end else if (cls_unlike) begin
-      first_column = max5({2'd0, n_l_m1}, s_low_column);
+      first_column = order_unlike ? k : {2'd0, larger_m1};
+    end else if (order_unlike) begin
+      first_column = max5({2'd0, larger_m1}, smaller_low_column);
     end else begin
-      first_column = max5({2'd0, n_l_m1}, min5(s_low_column, sticky_from));
-      if (s_low_column > sticky_from) begin
-        deferred = 4'(s_low_column - sticky_from);
+      first_column = max5({2'd0, larger_m1}, min5(smaller_low_column, sticky_from));
+      if (smaller_low_column > sticky_from) begin
+        deferred = 4'(smaller_low_column - sticky_from);
       end
     end
   end
@@ -515,7 +515,7 @@ module vpu_adder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_valid <= 1'b0;
-    end else if (cls_take) begin
+    end else if (order_take) begin
       set_valid <= 1'b1;
     end else if (set_take) begin
       set_valid <= 1'b0;
@@ -523,36 +523,36 @@ module vpu_adder
   end
 
   always_ff @(posedge gated_clk) begin
-    if (cls_take) begin
+    if (order_take) begin
       set_job <= '0;
-      set_job.special <= cls_special;
-      set_job.unlike <= cls_unlike;
-      set_job.check_first <= cls_unlike && (cls_distance == 10'd0);
-      set_job.l_is_a <= cls_l_is_a;
-      set_job.sign_a <= cls_sign_a;
-      set_job.sign_b <= cls_sign_b;
-      set_job.exp_l <= cls_exp_l;
+      set_job.special <= order_special;
+      set_job.unlike <= order_unlike;
+      set_job.check_first <= order_unlike && (order_distance == 10'd0);
+      set_job.larger_is_a <= order_larger_is_a;
+      set_job.sign_a <= order_sign_a;
+      set_job.sign_b <= order_sign_b;
+      set_job.exp_larger <= order_exp_larger;
       set_job.low_column <= low_column;
-      set_job.q_m1 <= cls_prec_m1[8:6];
-      set_job.mask_bits <= ~cls_prec_m1[5:0];
-      set_job.rmode <= cls_rmode;
-      set_job.rd <= cls_rd;
-      set_job.tag <= cls_tag;
-      set_job.fixed_class <= cls_fixed_class;
-      set_job.fixed_sign <= cls_fixed_sign;
-      set_job.fixed_flags <= cls_fixed_flags;
-      set_na_m1 <= cls_na_m1;
-      set_nb_m1 <= cls_nb_m1;
-      set_ra <= cls_ra;
-      set_rb <= cls_rb;
+      set_job.q_m1 <= order_prec_m1[8:6];
+      set_job.mask_bits <= ~order_prec_m1[5:0];
+      set_job.rmode <= order_rmode;
+      set_job.rd <= order_rd;
+      set_job.tag <= order_tag;
+      set_job.fixed_class <= order_fixed_class;
+      set_job.fixed_sign <= order_fixed_sign;
+      set_job.fixed_flags <= order_fixed_flags;
+      set_na_m1 <= order_na_m1;
+      set_nb_m1 <= order_nb_m1;
+      set_ra <= order_ra;
+      set_rb <= order_rb;
       set_chunk_offset <= chunk_offset;
       set_shift_m1 <= shift_m1;
       set_k <= k[3:0];
       set_far <= far;
       set_first_column <= first_column;
       set_deferred <= deferred;
-      set_carry_in <= cls_unlike && !far;
-      set_far_tail <= far && !cls_single;
+      set_carry_in <= order_unlike && !far;
+      set_far_tail <= far && !order_single;
     end
   end
 
@@ -589,7 +589,7 @@ module vpu_adder
 
   logic       sum_next_buffer;
   logic       sum_buffer;                // buffer of the job being generated
-  logic       job_l_is_a;
+  logic       job_larger_is_a;
   logic       job_special;
   logic       job_unlike;
   logic       job_check_first;
@@ -607,11 +607,11 @@ module vpu_adder
   logic       sign_wait;                 // first pass of an equal-exponent subtraction outstanding
   logic       rerun_pending;
 
-  logic       cur_valid;
-  seq_step_t  cur;
-  logic       cur_ok;
-  logic       nxt_valid;
-  seq_step_t  nxt;
+  logic       request_valid;
+  seq_step_t  request;
+  logic       request_ok;
+  logic       prepared_valid;
+  seq_step_t  prepared;
   logic [1:0] read_a_req;
   logic [1:0] read_b_req;
   logic       step_advance;
@@ -632,7 +632,7 @@ module vpu_adder
   logic       slot_free;
   logic       job_start;
   logic       job_rerun;
-  logic       gen_l_is_a;
+  logic       gen_larger_is_a;
   logic       gen_special;
   logic       gen_unlike;
   logic       gen_far;
@@ -675,15 +675,15 @@ module vpu_adder
   logic can_load_new;
 
   assign can_load_new = set_valid && !buffer_full[sum_next_buffer] && !buffer_filling[sum_next_buffer];
-  assign step_advance = cur_valid && cur_ok
-                     && ((cur.need_a & ~rd_a_gnt) == 2'b00)
-                     && ((cur.need_b & ~rd_b_gnt) == 2'b00);
-  assign source_valid = cur_valid || nxt_valid;
-  assign source = nxt_valid ? nxt : cur;
+  assign step_advance = request_valid && request_ok
+                     && ((request.need_a & ~rd_a_gnt) == 2'b00)
+                     && ((request.need_b & ~rd_b_gnt) == 2'b00);
+  assign source_valid = request_valid || prepared_valid;
+  assign source = prepared_valid ? prepared : request;
 
   // A job starts only while a step slot is free, so that its first step is
   // taken whatever the grant, and the job registers need no grant.
-  assign slot_free = !cur_valid || !nxt_valid;
+  assign slot_free = !request_valid || !prepared_valid;
 
   always_comb begin
     gen_kind = GEN_NONE;
@@ -702,7 +702,7 @@ module vpu_adder
 
   // generator inputs
   always_comb begin
-    gen_l_is_a = job_l_is_a;
+    gen_larger_is_a = job_larger_is_a;
     gen_special = job_special;
     gen_unlike = job_unlike;
     gen_far = job_far;
@@ -723,7 +723,7 @@ module vpu_adder
     gen_deferred_left = source.deferred_left;
     gen_first = 1'b0;
     if (gen_kind == GEN_NEW) begin
-      gen_l_is_a = set_job.l_is_a;
+      gen_larger_is_a = set_job.larger_is_a;
       gen_special = set_job.special;
       gen_unlike = set_job.unlike;
       gen_far = set_far;
@@ -744,7 +744,7 @@ module vpu_adder
       gen_deferred_left = set_deferred;
       gen_first = 1'b1;
     end else if (gen_kind == GEN_RERUN) begin
-      gen_l_is_a = !job_l_is_a;
+      gen_larger_is_a = !job_larger_is_a;
       gen_check_first = 1'b0;
       gen_column = job_first_column;
       gen_has_column = 1'b1;
@@ -756,47 +756,47 @@ module vpu_adder
 
   // step generator
   always_comb begin
-    logic [2:0] n_l;
-    logic [2:0] n_s;
-    logic [4:0] s_chunk;
-    logic [2:0] l_index;
-    logic [2:0] s_index;
-    logic       l_read;
-    logic       s_new;
-    logic       s_deferred;
-    logic [4:0] l_reg;
-    logic [4:0] s_reg;
-    logic [6:0] l_addr;
-    logic [6:0] s_addr;
-    logic [1:0] l_banks;
-    logic [1:0] s_banks;
-    logic       release_l;
-    logic       release_s;
+    logic [2:0] larger_count;
+    logic [2:0] smaller_count;
+    logic [4:0] smaller_chunk;
+    logic [2:0] larger_index;
+    logic [2:0] smaller_index;
+    logic       larger_read;
+    logic       smaller_new;
+    logic       smaller_deferred;
+    logic [4:0] larger_reg;
+    logic [4:0] smaller_reg;
+    logic [6:0] larger_addr;
+    logic [6:0] smaller_addr;
+    logic [1:0] larger_banks;
+    logic [1:0] smaller_banks;
+    logic       release_larger;
+    logic       release_smaller;
 
-    n_l = gen_l_is_a ? gen_na_m1 : gen_nb_m1;
-    n_s = gen_l_is_a ? gen_nb_m1 : gen_na_m1;
-    l_reg = gen_l_is_a ? gen_ra : gen_rb;
-    s_reg = gen_l_is_a ? gen_rb : gen_ra;
-    s_chunk = gen_column - gen_chunk_offset;
-    l_read = gen_has_column && (gen_column <= {2'd0, n_l});
-    s_new = gen_has_column && !gen_far && (gen_column >= gen_chunk_offset) && (s_chunk <= {2'd0, n_s});
-    s_deferred = !s_new && (gen_deferred_left != 4'd0);
-    l_index = n_l - gen_column[2:0];
-    s_index = s_new ? (n_s - s_chunk[2:0]) : gen_deferred_index;
-    l_addr = {l_reg, l_index[2:1]};
-    s_addr = {s_reg, s_index[2:1]};
-    l_banks = l_read ? (l_index[0] ? 2'b10 : 2'b01) : 2'b00;
-    s_banks = (s_new || s_deferred) ? (s_index[0] ? 2'b10 : 2'b01) : 2'b00;
+    larger_count = gen_larger_is_a ? gen_na_m1 : gen_nb_m1;
+    smaller_count = gen_larger_is_a ? gen_nb_m1 : gen_na_m1;
+    larger_reg = gen_larger_is_a ? gen_ra : gen_rb;
+    smaller_reg = gen_larger_is_a ? gen_rb : gen_ra;
+    smaller_chunk = gen_column - gen_chunk_offset;
+    larger_read = gen_has_column && (gen_column <= {2'd0, larger_count});
+    smaller_new = gen_has_column && !gen_far && (gen_column >= gen_chunk_offset) && (smaller_chunk <= {2'd0, smaller_count});
+    smaller_deferred = !smaller_new && (gen_deferred_left != 4'd0);
+    larger_index = larger_count - gen_column[2:0];
+    smaller_index = smaller_new ? (smaller_count - smaller_chunk[2:0]) : gen_deferred_index;
+    larger_addr = {larger_reg, larger_index[2:1]};
+    smaller_addr = {smaller_reg, smaller_index[2:1]};
+    larger_banks = larger_read ? (larger_index[0] ? 2'b10 : 2'b01) : 2'b00;
+    smaller_banks = (smaller_new || smaller_deferred) ? (smaller_index[0] ? 2'b10 : 2'b01) : 2'b00;
 
-    gen.need_a = gen_l_is_a ? l_banks : s_banks;
-    gen.need_b = gen_l_is_a ? s_banks : l_banks;
-    gen.addr_a = gen_l_is_a ? l_addr : s_addr;
-    gen.addr_b = gen_l_is_a ? s_addr : l_addr;
+    gen.need_a = gen_larger_is_a ? larger_banks : smaller_banks;
+    gen.need_b = gen_larger_is_a ? smaller_banks : larger_banks;
+    gen.addr_a = gen_larger_is_a ? larger_addr : smaller_addr;
+    gen.addr_b = gen_larger_is_a ? smaller_addr : larger_addr;
     gen.reg_a = gen_ra;
     gen.reg_b = gen_rb;
 
-    gen.deferred_left = gen_deferred_left - {3'd0, s_deferred};
-    gen.deferred_index = gen_deferred_index + {2'd0, s_deferred};
+    gen.deferred_left = gen_deferred_left - {3'd0, smaller_deferred};
+    gen.deferred_index = gen_deferred_index + {2'd0, smaller_deferred};
     gen.more_columns = gen_has_column && (gen_column != 5'd0);
 
     gen.step.buffer = gen_buffer;
@@ -805,12 +805,12 @@ module vpu_adder
     gen.step.stored = gen_has_column && (gen_column <= {1'b0, gen_k});
     gen.step.first = gen_first;
     gen.step.last = !gen.more_columns && (gen.deferred_left == 4'd0);
-    gen.step.l_read = l_read;
-    gen.step.l_from_a = gen_l_is_a;
-    gen.step.l_bank = l_index[0];
-    gen.step.s_new = s_new;
-    gen.step.s_deferred = s_deferred;
-    gen.step.s_bank = s_index[0];
+    gen.step.larger_read = larger_read;
+    gen.step.larger_from_a = gen_larger_is_a;
+    gen.step.larger_bank = larger_index[0];
+    gen.step.smaller_new = smaller_new;
+    gen.step.smaller_deferred = smaller_deferred;
+    gen.step.smaller_bank = smaller_index[0];
     gen.step.shift_m1 = gen_shift_m1;
     gen.step.unlike = gen_unlike;
     gen.step.carry_in = gen_carry_in;
@@ -818,77 +818,77 @@ module vpu_adder
     gen.check_last = gen.step.last && gen_check_first;
 
     // release once the operand's last chunk read is granted
-    release_l = gen_special ? gen_first : (gen_has_column && (gen_column == 5'd0));
+    release_larger = gen_special ? gen_first : (gen_has_column && (gen_column == 5'd0));
     if (gen_special || gen_far) begin
-      release_s = gen_first;
-    end else if (s_deferred) begin
-      release_s = (gen.deferred_left == 4'd0);
+      release_smaller = gen_first;
+    end else if (smaller_deferred) begin
+      release_smaller = (gen.deferred_left == 4'd0);
     end else begin
-      release_s = s_new && (s_chunk == 5'd0) && (gen_deferred_left == 4'd0);
+      release_smaller = smaller_new && (smaller_chunk == 5'd0) && (gen_deferred_left == 4'd0);
     end
 
     // The first pass of an equal-exponent subtraction may be repeated with
     // the operands swapped, so its sources are released only once the sign
     // of the difference is known.
-    gen.release_a = !gen_check_first && (gen_l_is_a ? release_l : release_s);
-    gen.release_b = !gen_check_first && (gen_l_is_a ? release_s : release_l);
+    gen.release_a = !gen_check_first && (gen_larger_is_a ? release_larger : release_smaller);
+    gen.release_b = !gen_check_first && (gen_larger_is_a ? release_smaller : release_larger);
   end
 
-  logic      cur_load;
-  seq_step_t cur_next;
-  logic      cur_next_ok;
-  logic      cur_next_valid;
-  logic      ok_cur;
-  logic      ok_nxt;
-  logic      ok_gen;
+  logic      request_load;
+  seq_step_t request_next;
+  logic      request_next_ok;
+  logic      request_next_valid;
+  logic      ok_request;
+  logic      ok_prepared;
+  logic      ok_generated;
 
-  assign ok_cur = write_allowed(cur.step.stored, cur.step.buffer, cur.step.column,
+  assign ok_request = write_allowed(request.step.stored, request.step.buffer, request.step.column,
                                 round_reading, round_buffer, round_blocks_all, round_column);
-  assign ok_nxt = write_allowed(nxt.step.stored, nxt.step.buffer, nxt.step.column,
+  assign ok_prepared = write_allowed(prepared.step.stored, prepared.step.buffer, prepared.step.column,
                                 round_reading, round_buffer, round_blocks_all, round_column);
-  assign ok_gen = write_allowed(gen.step.stored, gen.step.buffer, gen.step.column,
+  assign ok_generated = write_allowed(gen.step.stored, gen.step.buffer, gen.step.column,
                                 round_reading, round_buffer, round_blocks_all, round_column);
 
   // the requesting step: from the prepared one, from the generator, or held
   always_comb begin
-    if (step_advance || !cur_valid) begin
-      cur_load = nxt_valid || (gen_kind != GEN_NONE);
-      cur_next = nxt_valid ? nxt : gen;
-      cur_next_ok = nxt_valid ? ok_nxt : ok_gen;
-      cur_next_valid = cur_load;
+    if (step_advance || !request_valid) begin
+      request_load = prepared_valid || (gen_kind != GEN_NONE);
+      request_next = prepared_valid ? prepared : gen;
+      request_next_ok = prepared_valid ? ok_prepared : ok_generated;
+      request_next_valid = request_load;
     end else begin
-      cur_load = 1'b0;
-      cur_next = cur;
-      cur_next_ok = ok_cur;
-      cur_next_valid = cur_valid;
+      request_load = 1'b0;
+      request_next = request;
+      request_next_ok = ok_request;
+      request_next_valid = request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid <= 1'b0;
-      cur_ok <= 1'b0;
-      nxt_valid <= 1'b0;
+      request_valid <= 1'b0;
+      request_ok <= 1'b0;
+      prepared_valid <= 1'b0;
       read_a_req <= 2'b00;
       read_b_req <= 2'b00;
       sum_next_buffer <= 1'b0;
       sign_wait <= 1'b0;
       rerun_pending <= 1'b0;
     end else begin
-      if (step_advance || !cur_valid) begin
-        cur_valid <= cur_load;
+      if (step_advance || !request_valid) begin
+        request_valid <= request_load;
       end
-      if (step_advance || !cur_valid || !nxt_valid) begin
-        nxt_valid <= (step_advance || !cur_valid) ? (nxt_valid && (gen_kind != GEN_NONE))
+      if (step_advance || !request_valid || !prepared_valid) begin
+        prepared_valid <= (step_advance || !request_valid) ? (prepared_valid && (gen_kind != GEN_NONE))
                                                   : (gen_kind != GEN_NONE);
       end
-      cur_ok <= cur_next_ok;
-      read_a_req <= (cur_next_ok && cur_next_valid) ? cur_next.need_a : 2'b00;
-      read_b_req <= (cur_next_ok && cur_next_valid) ? cur_next.need_b : 2'b00;
+      request_ok <= request_next_ok;
+      read_a_req <= (request_next_ok && request_next_valid) ? request_next.need_a : 2'b00;
+      read_b_req <= (request_next_ok && request_next_valid) ? request_next.need_b : 2'b00;
       if (job_start) begin
         sum_next_buffer <= !sum_next_buffer;
       end
-      if (step_advance && cur.check_last) begin
+      if (step_advance && request.check_last) begin
         sign_wait <= 1'b1;
       end else if (fin_checked || job_rerun) begin
         sign_wait <= 1'b0;
@@ -902,19 +902,19 @@ module vpu_adder
   end
 
   always_ff @(posedge gated_clk) begin
-    if (step_advance || !cur_valid) begin
-      cur <= cur_next;
+    if (step_advance || !request_valid) begin
+      request <= request_next;
     end
-    if (step_advance || !cur_valid) begin
-      if (nxt_valid) begin
-        nxt <= gen;
+    if (step_advance || !request_valid) begin
+      if (prepared_valid) begin
+        prepared <= gen;
       end
-    end else if (!nxt_valid) begin
-      nxt <= gen;
+    end else if (!prepared_valid) begin
+      prepared <= gen;
     end
     if (job_start) begin
       sum_buffer <= sum_next_buffer;
-      job_l_is_a <= set_job.l_is_a;
+      job_larger_is_a <= set_job.larger_is_a;
       job_special <= set_job.special;
       job_unlike <= set_job.unlike;
       job_check_first <= set_job.check_first;
@@ -930,80 +930,80 @@ module vpu_adder
       job_carry_in <= set_carry_in;
       job_far_tail <= set_far_tail;
     end else if (job_rerun) begin
-      job_l_is_a <= !job_l_is_a;
+      job_larger_is_a <= !job_larger_is_a;
       job_check_first <= 1'b0;
     end
   end
 
   assign rd_a_req = read_a_req;
-  assign rd_a_addr = {cur.addr_a, cur.addr_a};
+  assign rd_a_addr = {request.addr_a, request.addr_a};
   assign rd_b_req = read_b_req;
-  assign rd_b_addr = {cur.addr_b, cur.addr_b};
+  assign rd_b_addr = {request.addr_b, request.addr_b};
 
   // ---------------------------------------------------------------------
   // OPERAND ALIGNMENT
 
-  logic        p1_valid;
-  sum_step_t   p1_step;
-  logic        p2_valid;
-  sum_step_t   p2_step;
-  logic        f_valid;
-  column_step_t f_step;
-  logic        f_carry_in;
-  logic        f_deferred_nonzero;
-  logic [63:0] f_l;
-  logic [63:0] f_s;
-  logic [63:1] s_previous;
+  logic        wait_valid;
+  sum_step_t   wait_step;
+  logic        data_valid;
+  sum_step_t   data_step;
+  logic        operand_valid;
+  column_step_t operand_step;
+  logic        operand_carry_in;
+  logic        operand_deferred_nonzero;
+  logic [63:0] operand_larger;
+  logic [63:0] operand_smaller;
+  logic [63:1] smaller_previous;
 
-  logic [63:0]  l_word;
-  logic [63:0]  s_word;
-  logic [63:0]  s_new_word;
-  logic [62:0]  s_old_bits;
-  logic [63:0]  s_column;
+  logic [63:0]  larger_word;
+  logic [63:0]  smaller_word;
+  logic [63:0]  smaller_new_word;
+  logic [62:0]  smaller_old_bits;
+  logic [63:0]  smaller_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
-      p2_valid <= 1'b0;
-      f_valid <= 1'b0;
+      wait_valid <= 1'b0;
+      data_valid <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
-      p1_valid <= step_advance;
-      p2_valid <= p1_valid;
-      f_valid <= p2_valid;
+      wait_valid <= step_advance;
+      data_valid <= wait_valid;
+      operand_valid <= data_valid;
     end
   end
 
   // Pipeline registers of the sum pass load every cycle; each stage
   // looks at its data only when its valid bit is set.
   always_ff @(posedge gated_clk) begin
-    p1_step <= cur.step;
-    p2_step <= p1_step;
+    wait_step <= request.step;
+    data_step <= wait_step;
   end
 
   // the smaller operand's new chunk over the one read before it
-  assign l_word = p2_step.l_from_a ? rd_a_data[p2_step.l_bank] : rd_b_data[p2_step.l_bank];
-  assign s_word = p2_step.l_from_a ? rd_b_data[p2_step.s_bank] : rd_a_data[p2_step.s_bank];
-  assign s_new_word = p2_step.s_new ? s_word : 64'd0;
-  assign s_old_bits = p2_step.first ? 63'd0 : s_previous;
-  assign s_column = 64'({s_new_word, s_old_bits} >> p2_step.shift_m1);
+  assign larger_word = data_step.larger_from_a ? rd_a_data[data_step.larger_bank] : rd_b_data[data_step.larger_bank];
+  assign smaller_word = data_step.larger_from_a ? rd_b_data[data_step.smaller_bank] : rd_a_data[data_step.smaller_bank];
+  assign smaller_new_word = data_step.smaller_new ? smaller_word : 64'd0;
+  assign smaller_old_bits = data_step.first ? 63'd0 : smaller_previous;
+  assign smaller_column = 64'({smaller_new_word, smaller_old_bits} >> data_step.shift_m1);
 
   always_ff @(posedge gated_clk) begin
-    f_step.buffer <= p2_step.buffer;
-    f_step.column <= p2_step.column;
-    f_step.has_column <= p2_step.has_column;
-    f_step.stored <= p2_step.stored;
-    f_step.first <= p2_step.first;
-    f_step.last <= p2_step.last;
-    f_step.far_tail <= p2_step.far_tail;
-    f_carry_in <= p2_step.carry_in;
-    f_deferred_nonzero <= p2_step.s_deferred && (|s_word);
-    f_l <= p2_step.l_read ? l_word : 64'd0;
-    f_s <= p2_step.unlike ? ~s_column : s_column;
+    operand_step.buffer <= data_step.buffer;
+    operand_step.column <= data_step.column;
+    operand_step.has_column <= data_step.has_column;
+    operand_step.stored <= data_step.stored;
+    operand_step.first <= data_step.first;
+    operand_step.last <= data_step.last;
+    operand_step.far_tail <= data_step.far_tail;
+    operand_carry_in <= data_step.carry_in;
+    operand_deferred_nonzero <= data_step.smaller_deferred && (|smaller_word);
+    operand_larger <= data_step.larger_read ? larger_word : 64'd0;
+    operand_smaller <= data_step.unlike ? ~smaller_column : smaller_column;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (p2_valid && p2_step.has_column) begin
-      s_previous <= s_new_word[63:1];
+    if (data_valid && data_step.has_column) begin
+      smaller_previous <= smaller_new_word[63:1];
     end
   end
 
@@ -1020,37 +1020,37 @@ module vpu_adder
   logic [63:0] add_sum_up;
   logic        add_carry_up;
   logic        column_carry;
-  logic        z_valid;
-  column_step_t z_step;
-  logic        z_deferred_nonzero;
-  logic        z_carry;
-  logic [63:0] z_column;
+  logic        store_valid;
+  column_step_t store_step;
+  logic        store_deferred_nonzero;
+  logic        store_carry;
+  logic [63:0] store_column;
   logic        add_carry_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
-      z_valid <= 1'b0;
+      store_valid <= 1'b0;
     end else begin
-      add_valid <= f_valid;
-      z_valid <= add_valid;
+      add_valid <= operand_valid;
+      store_valid <= add_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    add_step <= f_step;
-    add_first_carry <= f_carry_in;
-    add_deferred_nonzero <= f_deferred_nonzero;
-    {add_carry_up, add_sum_up, add_carry_out, add_sum} <= add_both(f_l, f_s);
+    add_step <= operand_step;
+    add_first_carry <= operand_carry_in;
+    add_deferred_nonzero <= operand_deferred_nonzero;
+    {add_carry_up, add_sum_up, add_carry_out, add_sum} <= add_both(operand_larger, operand_smaller);
   end
 
   assign add_carry_in = add_step.first ? add_first_carry : column_carry;
 
   always_ff @(posedge gated_clk) begin
-    z_step <= add_step;
-    z_deferred_nonzero <= add_deferred_nonzero;
-    z_column <= add_carry_in ? add_sum_up : add_sum;
-    z_carry <= add_carry_in ? add_carry_up : add_carry_out;
+    store_step <= add_step;
+    store_deferred_nonzero <= add_deferred_nonzero;
+    store_column <= add_carry_in ? add_sum_up : add_sum;
+    store_carry <= add_carry_in ? add_carry_up : add_carry_out;
     if (add_valid && add_step.has_column) begin
       column_carry <= add_carry_in ? add_carry_up : add_carry_out;
     end
@@ -1066,19 +1066,19 @@ module vpu_adder
   logic [5:0]  lead_bit;
   logic        fin_valid;
   logic        fin_buffer;
-  logic        z_nonzero;
-  logic        z_write;
+  logic        store_nonzero;
+  logic        store_write;
   logic [1:0][7:0] column_write;
   logic [1:0][7:0] column_clk;
 
-  assign z_nonzero = |z_column;
-  assign z_write = z_valid && z_step.has_column && z_step.stored;
+  assign store_nonzero = |store_column;
+  assign store_write = store_valid && store_step.has_column && store_step.stored;
 
   // Each buffer column has its own clock gate, open only in the cycle in
   // which the column is written, in place of 1,024 hold muxes.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar c = 0; c < 8; c++) begin : g_column
-      assign column_write[b][c] = z_write && (z_step.buffer == b[0]) && (z_step.column == 5'(c));
+      assign column_write[b][c] = store_write && (store_step.buffer == b[0]) && (store_step.column == 5'(c));
 
       vpu_clock_gate u_column_gate (
         .clk         (clk),
@@ -1090,7 +1090,7 @@ module vpu_adder
       logic [63:0] column_bits;
 
       always_ff @(posedge column_clk[b][c]) begin
-        column_bits <= z_column;
+        column_bits <= store_column;
       end
 
       assign columns[b][c] = column_bits;
@@ -1098,29 +1098,29 @@ module vpu_adder
   end
 
   always_ff @(posedge gated_clk) begin
-    if (z_write) begin
-      if (z_step.column[3]) begin
-        column_eight[z_step.buffer] <= {z_column[63], z_column[62], |z_column[61:0]};
+    if (store_write) begin
+      if (store_step.column[3]) begin
+        column_eight[store_step.buffer] <= {store_column[63], store_column[62], |store_column[61:0]};
       end
-      column_nonzero[z_step.buffer][z_step.column[3:0]] <= z_nonzero;
+      column_nonzero[store_step.buffer][store_step.column[3:0]] <= store_nonzero;
     end
-    if (z_valid) begin
+    if (store_valid) begin
       // sticky below the exact columns
-      job_tail <= (z_step.first ? z_step.far_tail : job_tail)
-                | (z_step.has_column && !z_step.stored && z_nonzero)
-                | z_deferred_nonzero;
+      job_tail <= (store_step.first ? store_step.far_tail : job_tail)
+                | (store_step.has_column && !store_step.stored && store_nonzero)
+                | store_deferred_nonzero;
 
       // leading one of a subtraction
-      if (z_write && z_nonzero) begin
+      if (store_write && store_nonzero) begin
         lead_found <= 1'b1;
-        lead_column <= z_step.column[3:0];
-        lead_bit <= leading_zeros(z_column);
-      end else if (z_step.first) begin
+        lead_column <= store_step.column[3:0];
+        lead_bit <= leading_zeros(store_column);
+      end else if (store_step.first) begin
         lead_found <= 1'b0;
       end
 
-      if (z_step.has_column) begin
-        job_carry <= z_carry;
+      if (store_step.has_column) begin
+        job_carry <= store_carry;
       end
     end
   end
@@ -1129,13 +1129,13 @@ module vpu_adder
     if (!rst_n) begin
       fin_valid <= 1'b0;
     end else begin
-      fin_valid <= z_valid && z_step.last;
+      fin_valid <= store_valid && store_step.last;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (z_valid && z_step.last) begin
-      fin_buffer <= z_step.buffer;
+    if (store_valid && store_step.last) begin
+      fin_buffer <= store_step.buffer;
     end
   end
 
@@ -1181,10 +1181,10 @@ module vpu_adder
   end
 
   assign fin_position = {fin_lead_column, fin_lead_bit};
-  assign fin_exp0 = $signed({{2{fin_job.exp_l[19]}}, fin_job.exp_l}) - $signed({{11{fin_position[10]}}, fin_position});
-  assign fin_exp_up = 20'($signed({{2{fin_job.exp_l[19]}}, fin_job.exp_l})
+  assign fin_exp0 = $signed({{2{fin_job.exp_larger[19]}}, fin_job.exp_larger}) - $signed({{11{fin_position[10]}}, fin_position});
+  assign fin_exp_up = 20'($signed({{2{fin_job.exp_larger[19]}}, fin_job.exp_larger})
                          - ($signed({{11{fin_position[10]}}, fin_position}) - 22'sd1));
-  assign fin_sign = fin_job.l_is_a ? fin_job.sign_a : fin_job.sign_b;
+  assign fin_sign = fin_job.larger_is_a ? fin_job.sign_a : fin_job.sign_b;
 
   // sticky from every column below the chunk under the result
   assign beyond_from = $signed({fin_lead_column[4], fin_lead_column}) + $signed({3'd0, fin_job.q_m1}) + 6'sd2;
@@ -1262,7 +1262,7 @@ module vpu_adder
     if (job_record_pending) begin
       buffer_job[job_record_buffer] <= set_job;
     end else if (job_rerun) begin
-      buffer_job[sum_buffer].l_is_a <= !job_l_is_a;
+      buffer_job[sum_buffer].larger_is_a <= !job_larger_is_a;
       buffer_job[sum_buffer].check_first <= 1'b0;
     end
     if (fin_valid && !fin_rerun) begin
@@ -1295,14 +1295,14 @@ module vpu_adder
   logic              round_next_buffer;
   round_job_t        round_job [2];
   logic [1:0]        round_tail_busy;    // steps of the buffer's job still below the read stage
-  logic              rs_valid;
-  round_step_t       rs_step;
-  logic [3:0]        rs_t;
-  logic signed [5:0] rs_column;
-  logic              rs_dry_job;
-  logic              rs_reads;           // the dispatched job reads buffer columns
+  logic              fetch_valid;
+  round_step_t       fetch_step;
+  logic [3:0]        fetch_left;
+  logic signed [5:0] fetch_column;
+  logic              fetch_dry;
+  logic              fetch_reads;           // the dispatched job reads buffer columns
   logic              round_stall;
-  logic              rs_advance;
+  logic              fetch_advance;
   logic              dry_decided;
   logic              redispatch;
   // verilator lint_off UNUSEDSIGNAL
@@ -1310,155 +1310,155 @@ module vpu_adder
   // verilator lint_on UNUSEDSIGNAL
   logic              dispatch_buffer;
 
-  assign rs_advance = rs_valid && !round_stall;
+  assign fetch_advance = fetch_valid && !round_stall;
   assign round_start_buffer = round_next_buffer;
   assign round_start = buffer_full[round_next_buffer] && !round_tail_busy[round_next_buffer]
-                    && ((round_state == ROUND_IDLE) || (rs_advance && rs_step.top && !rs_step.dry_end))
+                    && ((round_state == ROUND_IDLE) || (fetch_advance && fetch_step.top && !fetch_step.dry_end))
                     && !redispatch;
   assign redispatch = (round_state == ROUND_DRY_WAIT) && dry_decided;
-  assign dispatch_buffer = redispatch ? rs_step.buffer : round_next_buffer;
-  assign dispatch_job = redispatch ? round_job[rs_step.buffer] : round_fields(buffer_job[round_next_buffer]);
+  assign dispatch_buffer = redispatch ? fetch_step.buffer : round_next_buffer;
+  assign dispatch_job = redispatch ? round_job[fetch_step.buffer] : round_fields(buffer_job[round_next_buffer]);
 
-  assign round_reading = (round_state == ROUND_DRY_WAIT) || ((round_state == ROUND_RUN) && rs_reads);
-  assign round_buffer = rs_step.buffer;
-  assign round_blocks_all = rs_dry_job || (round_state == ROUND_DRY_WAIT);
-  assign round_column = rs_column;
+  assign round_reading = (round_state == ROUND_DRY_WAIT) || ((round_state == ROUND_RUN) && fetch_reads);
+  assign round_buffer = fetch_step.buffer;
+  assign round_blocks_all = fetch_dry || (round_state == ROUND_DRY_WAIT);
+  assign round_column = fetch_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_state <= ROUND_IDLE;
       round_next_buffer <= 1'b0;
-      rs_valid <= 1'b0;
+      fetch_valid <= 1'b0;
     end else begin
       if (round_start || redispatch) begin
-        rs_valid <= 1'b1;
+        fetch_valid <= 1'b1;
         round_state <= ROUND_RUN;
         if (round_start) begin
           round_next_buffer <= !round_next_buffer;
         end
-      end else if (rs_advance && rs_step.top) begin
-        rs_valid <= 1'b0;
-        round_state <= rs_step.dry_end ? ROUND_DRY_WAIT : ROUND_IDLE;
+      end else if (fetch_advance && fetch_step.top) begin
+        fetch_valid <= 1'b0;
+        round_state <= fetch_step.dry_end ? ROUND_DRY_WAIT : ROUND_IDLE;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (round_start || redispatch) begin
-      rs_step.buffer <= dispatch_buffer;
-      rs_step.chunk <= dispatch_job.q_m1;
-      rs_step.shift <= dispatch_job.lead_bit;
-      rs_dry_job <= dispatch_job.dry;
-      rs_reads <= (dispatch_job.category != CAT_FIXED);
-      rs_t <= {1'b0, dispatch_job.q_m1} + 4'd1;
-      rs_column <= $signed({dispatch_job.lead_column[4], dispatch_job.lead_column})
+      fetch_step.buffer <= dispatch_buffer;
+      fetch_step.chunk <= dispatch_job.q_m1;
+      fetch_step.shift <= dispatch_job.lead_bit;
+      fetch_dry <= dispatch_job.dry;
+      fetch_reads <= (dispatch_job.category != CAT_FIXED);
+      fetch_left <= {1'b0, dispatch_job.q_m1} + 4'd1;
+      fetch_column <= $signed({dispatch_job.lead_column[4], dispatch_job.lead_column})
                  + $signed({3'd0, dispatch_job.q_m1}) + 6'sd1;
       if (dispatch_job.category == CAT_FIXED) begin
-        rs_step.pre <= 1'b0;
-        rs_step.low <= 1'b0;
-        rs_step.top <= 1'b1;
-        rs_step.write <= 1'b0;
-        rs_step.finish <= 1'b1;
-        rs_step.dry_end <= 1'b0;
+        fetch_step.pre <= 1'b0;
+        fetch_step.low <= 1'b0;
+        fetch_step.top <= 1'b1;
+        fetch_step.write <= 1'b0;
+        fetch_step.finish <= 1'b1;
+        fetch_step.dry_end <= 1'b0;
       end else begin
-        rs_step.pre <= 1'b1;
-        rs_step.low <= 1'b0;
-        rs_step.top <= 1'b0;
-        rs_step.write <= 1'b0;
-        rs_step.finish <= 1'b0;
-        rs_step.dry_end <= 1'b0;
+        fetch_step.pre <= 1'b1;
+        fetch_step.low <= 1'b0;
+        fetch_step.top <= 1'b0;
+        fetch_step.write <= 1'b0;
+        fetch_step.finish <= 1'b0;
+        fetch_step.dry_end <= 1'b0;
       end
-    end else if (rs_advance) begin
-      rs_t <= rs_t - 4'd1;
-      rs_column <= rs_column - 6'sd1;
-      rs_step.pre <= 1'b0;
-      rs_step.low <= (rs_t == {1'b0, round_job[rs_step.buffer].q_m1} + 4'd1);
-      rs_step.top <= (rs_t == 4'd1);
-      rs_step.write <= !round_job[rs_step.buffer].dry || (round_job[rs_step.buffer].category == CAT_NORMAL);
-      rs_step.finish <= (rs_t == 4'd1) && !((round_job[rs_step.buffer].category == CAT_DRY_TOP)
-                                          || (round_job[rs_step.buffer].category == CAT_DRY_BOTTOM));
-      rs_step.dry_end <= (rs_t == 4'd1) && ((round_job[rs_step.buffer].category == CAT_DRY_TOP)
-                                          || (round_job[rs_step.buffer].category == CAT_DRY_BOTTOM));
-      rs_step.chunk <= 3'({1'b0, round_job[rs_step.buffer].q_m1} + 4'd1 - rs_t);
+    end else if (fetch_advance) begin
+      fetch_left <= fetch_left - 4'd1;
+      fetch_column <= fetch_column - 6'sd1;
+      fetch_step.pre <= 1'b0;
+      fetch_step.low <= (fetch_left == {1'b0, round_job[fetch_step.buffer].q_m1} + 4'd1);
+      fetch_step.top <= (fetch_left == 4'd1);
+      fetch_step.write <= !round_job[fetch_step.buffer].dry || (round_job[fetch_step.buffer].category == CAT_NORMAL);
+      fetch_step.finish <= (fetch_left == 4'd1) && !((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
+                                          || (round_job[fetch_step.buffer].category == CAT_DRY_BOTTOM));
+      fetch_step.dry_end <= (fetch_left == 4'd1) && ((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
+                                          || (round_job[fetch_step.buffer].category == CAT_DRY_BOTTOM));
+      fetch_step.chunk <= 3'({1'b0, round_job[fetch_step.buffer].q_m1} + 4'd1 - fetch_left);
     end
   end
 
   // ---------------------------------------------------------------------
   // ROUND PIPELINE
 
-  logic              rc_valid;
-  round_step_t       rc_step;
-  logic [63:0]       rc_new;
-  logic [63:0]       rc_held;
-  logic              rd_valid;
+  logic              shift_valid;
+  round_step_t       shift_step;
+  logic [63:0]       shift_new;
+  logic [63:0]       shift_held;
+  logic              decide_valid;
   // verilator lint_off UNUSEDSIGNAL
-  round_step_t       rd_step;
-  round_step_t       re_step;
+  round_step_t       decide_step;
+  round_step_t       increment_step;
   // verilator lint_on UNUSEDSIGNAL
-  logic [63:0]       rd_chunk;
-  logic              re_valid;
-  logic [63:0]       re_word;
-  logic [63:0]       re_word_up;
-  logic              re_all_ones;
-  logic              re_round_up;
-  logic [5:0]        re_mask_bits;
+  logic [63:0]       decide_chunk;
+  logic              increment_valid;
+  logic [63:0]       increment_word;
+  logic [63:0]       increment_word_up;
+  logic              increment_all_ones;
+  logic              increment_round_up;
+  logic [5:0]        increment_mask_bits;
   logic              round_carry;
   logic              pre_guard;
   logic              pre_rest;
   logic [63:0]       column_read;
   // verilator lint_off UNUSEDSIGNAL
-  round_job_t        rs_job;
-  round_job_t        rd_job;
-  round_job_t        re_job;
+  round_job_t        fetch_job;
+  round_job_t        decide_job;
+  round_job_t        increment_job;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign rs_job = round_job[rs_step.buffer];
-  assign rd_job = round_job[rd_step.buffer];
-  assign re_job = round_job[re_step.buffer];
+  assign fetch_job = round_job[fetch_step.buffer];
+  assign decide_job = round_job[decide_step.buffer];
+  assign increment_job = round_job[increment_step.buffer];
 
   // buffer column at the read position
   always_comb begin
     column_read = 64'd0;
-    if (rs_column == -6'sd1) begin
-      column_read = {63'd0, rs_job.carry_bit};
-    end else if ((rs_column >= 6'sd0) && (rs_column <= $signed({2'd0, rs_job.low_column}))) begin
-      if (rs_column == 6'sd8) begin
-        column_read = {column_eight[rs_step.buffer], 61'd0};
+    if (fetch_column == -6'sd1) begin
+      column_read = {63'd0, fetch_job.carry_bit};
+    end else if ((fetch_column >= 6'sd0) && (fetch_column <= $signed({2'd0, fetch_job.low_column}))) begin
+      if (fetch_column == 6'sd8) begin
+        column_read = {column_eight[fetch_step.buffer], 61'd0};
       end else begin
-        column_read = columns[rs_step.buffer][rs_column[2:0]];
+        column_read = columns[fetch_step.buffer][fetch_column[2:0]];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rc_valid <= 1'b0;
-      rd_valid <= 1'b0;
-      re_valid <= 1'b0;
+      shift_valid <= 1'b0;
+      decide_valid <= 1'b0;
+      increment_valid <= 1'b0;
     end else if (!round_stall) begin
-      rc_valid <= rs_valid;
-      rd_valid <= rc_valid;
-      re_valid <= rd_valid;
+      shift_valid <= fetch_valid;
+      decide_valid <= shift_valid;
+      increment_valid <= decide_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rs_advance) begin
-      rc_step <= rs_step;
-      rc_new <= column_read;
-      rc_held <= rs_step.pre ? 64'd0 : rc_new;
+    if (fetch_advance) begin
+      shift_step <= fetch_step;
+      shift_new <= column_read;
+      shift_held <= fetch_step.pre ? 64'd0 : shift_new;
     end
   end
 
   // normalizing shift
   logic [63:0] round_chunk;
 
-  assign round_chunk = 64'(({rc_new, rc_held} << rc_step.shift) >> 64);
+  assign round_chunk = 64'(({shift_new, shift_held} << shift_step.shift) >> 64);
 
   always_ff @(posedge gated_clk) begin
-    if (rc_valid && !round_stall) begin
-      rd_step <= rc_step;
-      rd_chunk <= round_chunk;
+    if (shift_valid && !round_stall) begin
+      decide_step <= shift_step;
+      decide_chunk <= round_chunk;
     end
   end
 
@@ -1471,62 +1471,62 @@ module vpu_adder
   logic        guard;
   logic        rest;
   logic        round_up;
-  logic [63:0] rd_word;
+  logic [63:0] decide_word;
 
-  assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << rd_job.mask_bits);
+  assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << decide_job.mask_bits);
   assign rest_mask = low_mask >> 1;
   assign guard_mask = low_mask ^ rest_mask;
   assign lsb_mask = {low_mask[62:0], 1'b1} ^ low_mask;
-  assign lsb = |(rd_chunk & lsb_mask);
-  assign guard = (rd_job.mask_bits == 6'd0) ? pre_guard : |(rd_chunk & guard_mask);
-  assign rest = ((rd_job.mask_bits == 6'd0) ? pre_rest : (|(rd_chunk & rest_mask) | pre_guard | pre_rest))
-              | rd_job.beyond;
-  assign round_up = !rd_job.rmode && guard && (rest || lsb);
+  assign lsb = |(decide_chunk & lsb_mask);
+  assign guard = (decide_job.mask_bits == 6'd0) ? pre_guard : |(decide_chunk & guard_mask);
+  assign rest = ((decide_job.mask_bits == 6'd0) ? pre_rest : (|(decide_chunk & rest_mask) | pre_guard | pre_rest))
+              | decide_job.beyond;
+  assign round_up = !decide_job.rmode && guard && (rest || lsb);
 
   always_comb begin
-    if (rd_job.category == CAT_SATURATE) begin
-      rd_word = rd_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
-    end else if (rd_step.low) begin
-      rd_word = rd_chunk | low_mask;
+    if (decide_job.category == CAT_SATURATE) begin
+      decide_word = decide_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
+    end else if (decide_step.low) begin
+      decide_word = decide_chunk | low_mask;
     end else begin
-      rd_word = rd_chunk;
+      decide_word = decide_chunk;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rd_valid && !round_stall) begin
-      re_step <= rd_step;
-      re_word <= rd_word;
-      {re_all_ones, re_word_up} <= increment(rd_word);
-      re_round_up <= round_up && (rd_job.category != CAT_SATURATE);
-      re_mask_bits <= rd_job.mask_bits;
-      if (rd_step.pre) begin
-        pre_guard <= rd_chunk[63];
-        pre_rest <= |rd_chunk[62:0];
+    if (decide_valid && !round_stall) begin
+      increment_step <= decide_step;
+      increment_word <= decide_word;
+      {increment_all_ones, increment_word_up} <= increment(decide_word);
+      increment_round_up <= round_up && (decide_job.category != CAT_SATURATE);
+      increment_mask_bits <= decide_job.mask_bits;
+      if (decide_step.pre) begin
+        pre_guard <= decide_chunk[63];
+        pre_rest <= |decide_chunk[62:0];
       end
     end
   end
 
   // increment, the carry mux is the loop
   logic        increment_in;
-  logic [63:0] re_low_mask;
+  logic [63:0] increment_low_mask;
   logic        carry_out;
   logic [63:0] result_word;
 
-  assign increment_in = re_step.low ? re_round_up : round_carry;
-  assign re_low_mask = re_step.low ? ~(64'hFFFF_FFFF_FFFF_FFFF << re_mask_bits) : 64'd0;
-  assign carry_out = increment_in && re_all_ones;
+  assign increment_in = increment_step.low ? increment_round_up : round_carry;
+  assign increment_low_mask = increment_step.low ? ~(64'hFFFF_FFFF_FFFF_FFFF << increment_mask_bits) : 64'd0;
+  assign carry_out = increment_in && increment_all_ones;
 
   // A carry out of the top chunk leaves every chunk zero and the value 2.0,
   // which is written as 1.0 with the exponent raised by one.
   always_comb begin
     if (increment_in) begin
-      result_word = re_word_up;
-      if (re_step.top && carry_out) begin
+      result_word = increment_word_up;
+      if (increment_step.top && carry_out) begin
         result_word[63] = 1'b1;
       end
     end else begin
-      result_word = re_word & ~re_low_mask;
+      result_word = increment_word & ~increment_low_mask;
     end
   end
 
@@ -1547,114 +1547,114 @@ module vpu_adder
     logic [4:0]  rd;
   } write_item_t;
 
-  logic        w_valid;
-  logic        w_write;
-  write_item_t w_item;
+  logic        write_valid;
+  logic        write_outstanding;
+  write_item_t write_item;
   logic [1:0]  write_req;
-  logic        k_valid;
-  logic        k_write;
-  logic        k_bank;
-  write_item_t k_item;
-  write_item_t re_item;
-  logic        re_out;
-  logic        w_taken;
+  logic        skid_valid;
+  logic        skid_write;
+  logic        skid_bank;
+  write_item_t skid_item;
+  write_item_t increment_item;
+  logic        increment_out;
+  logic        write_taken;
   meta_t       finish_meta;
   logic [4:0]  finish_flags;
   logic        dry_carry;
 
   // A finishing step waits for an empty completion register, which keeps
   // done_ready out of the write stage's enables.
-  assign w_taken = w_valid && (!w_write || ((write_req & wr_gnt) != 2'b00)) && (!w_item.finish || !done_valid);
-  assign round_stall = k_valid;
-  assign re_out = re_valid && !k_valid && (re_step.write || re_step.finish);
+  assign write_taken = write_valid && (!write_outstanding || ((write_req & wr_gnt) != 2'b00)) && (!write_item.finish || !done_valid);
+  assign round_stall = skid_valid;
+  assign increment_out = increment_valid && !skid_valid && (increment_step.write || increment_step.finish);
 
   // completion record of the top step
   always_comb begin
-    finish_meta.sign = re_job.sign;
-    finish_meta.count_m1 = re_job.q_m1;
+    finish_meta.sign = increment_job.sign;
+    finish_meta.count_m1 = increment_job.q_m1;
     finish_meta.value_class = CLASS_NORMAL;
-    finish_meta.exponent = carry_out ? re_job.exp_result_up : re_job.exp_result;
+    finish_meta.exponent = carry_out ? increment_job.exp_result_up : increment_job.exp_result;
     finish_flags = 5'd0;
-    finish_flags[FLAG_NX] = re_job.inexact;
-    if (re_job.category == CAT_SATURATE) begin
+    finish_flags[FLAG_NX] = increment_job.inexact;
+    if (increment_job.category == CAT_SATURATE) begin
       finish_meta.exponent = 20'(EXP_MAX);
-      finish_flags = re_job.fixed_flags;
-    end else if (re_job.category == CAT_FIXED) begin
-      finish_meta.sign = re_job.fixed_sign;
-      finish_meta.value_class = re_job.fixed_class;
+      finish_flags = increment_job.fixed_flags;
+    end else if (increment_job.category == CAT_FIXED) begin
+      finish_meta.sign = increment_job.fixed_sign;
+      finish_meta.value_class = increment_job.fixed_class;
       finish_meta.exponent = 20'd0;
-      finish_flags = re_job.fixed_flags;
+      finish_flags = increment_job.fixed_flags;
     end
   end
 
-  assign re_item.finish = re_step.finish;
-  assign re_item.addr = {re_job.rd, re_step.chunk[2:1]};
-  assign re_item.data = result_word;
-  assign re_item.buffer = re_step.buffer;
-  assign re_item.meta = finish_meta;
-  assign re_item.flags = finish_flags;
-  assign re_item.tag = re_job.tag;
-  assign re_item.rd = re_job.rd;
+  assign increment_item.finish = increment_step.finish;
+  assign increment_item.addr = {increment_job.rd, increment_step.chunk[2:1]};
+  assign increment_item.data = result_word;
+  assign increment_item.buffer = increment_step.buffer;
+  assign increment_item.meta = finish_meta;
+  assign increment_item.flags = finish_flags;
+  assign increment_item.tag = increment_job.tag;
+  assign increment_item.rd = increment_job.rd;
   assign dry_carry = carry_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
-      w_write <= 1'b0;
+      write_valid <= 1'b0;
+      write_outstanding <= 1'b0;
       write_req <= 2'b00;
-      k_valid <= 1'b0;
-      k_write <= 1'b0;
-      k_bank <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_write <= 1'b0;
+      skid_bank <= 1'b0;
       round_carry <= 1'b0;
       dry_decided <= 1'b0;
       round_tail_busy <= 2'b00;
     end else begin
-      if (!w_valid || w_taken) begin
-        if (k_valid) begin
-          w_valid <= 1'b1;
-          w_write <= k_write;
-          write_req <= k_write ? (k_bank ? 2'b10 : 2'b01) : 2'b00;
-          k_valid <= 1'b0;
+      if (!write_valid || write_taken) begin
+        if (skid_valid) begin
+          write_valid <= 1'b1;
+          write_outstanding <= skid_write;
+          write_req <= skid_write ? (skid_bank ? 2'b10 : 2'b01) : 2'b00;
+          skid_valid <= 1'b0;
         end else begin
-          w_valid <= re_out;
-          w_write <= re_out && re_step.write;
-          write_req <= (re_out && re_step.write) ? (re_step.chunk[0] ? 2'b10 : 2'b01) : 2'b00;
+          write_valid <= increment_out;
+          write_outstanding <= increment_out && increment_step.write;
+          write_req <= (increment_out && increment_step.write) ? (increment_step.chunk[0] ? 2'b10 : 2'b01) : 2'b00;
         end
       end else begin
         if ((write_req & wr_gnt) != 2'b00) begin
-          w_write <= 1'b0;
+          write_outstanding <= 1'b0;
           write_req <= 2'b00;
         end
-        if (re_out) begin
-          k_valid <= 1'b1;
-          k_write <= re_step.write;
-          k_bank <= re_step.chunk[0];
+        if (increment_out) begin
+          skid_valid <= 1'b1;
+          skid_write <= increment_step.write;
+          skid_bank <= increment_step.chunk[0];
         end
       end
 
       dry_decided <= 1'b0;
-      if (re_valid && !round_stall) begin
-        if (!re_step.pre) begin
+      if (increment_valid && !round_stall) begin
+        if (!increment_step.pre) begin
           round_carry <= carry_out;
         end
-        if (re_step.dry_end) begin
+        if (increment_step.dry_end) begin
           dry_decided <= 1'b1;
         end
       end
       if (round_start) begin
         round_tail_busy[round_next_buffer] <= 1'b1;
       end
-      if (w_taken && w_item.finish) begin
-        round_tail_busy[w_item.buffer] <= 1'b0;
+      if (write_taken && write_item.finish) begin
+        round_tail_busy[write_item.buffer] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!w_valid || w_taken) begin
-      w_item <= k_valid ? k_item : re_item;
-    end else if (re_out) begin
-      k_item <= re_item;
+    if (!write_valid || write_taken) begin
+      write_item <= skid_valid ? skid_item : increment_item;
+    end else if (increment_out) begin
+      skid_item <= increment_item;
     end
   end
 
@@ -1663,32 +1663,32 @@ module vpu_adder
     if (round_start) begin
       round_job[round_next_buffer] <= round_fields(buffer_job[round_next_buffer]);
     end
-    if (rd_valid && !round_stall && rd_step.low) begin
-      round_job[rd_step.buffer].inexact <= (guard || rest) && (rd_job.category != CAT_SATURATE);
+    if (decide_valid && !round_stall && decide_step.low) begin
+      round_job[decide_step.buffer].inexact <= (guard || rest) && (decide_job.category != CAT_SATURATE);
     end
-    if (re_valid && !round_stall && re_step.dry_end) begin
-      if (re_job.category == CAT_DRY_TOP) begin
-        round_job[re_step.buffer].category <= dry_carry ? CAT_FIXED : CAT_NORMAL;
-        round_job[re_step.buffer].fixed_class <= CLASS_INF;
-        round_job[re_step.buffer].fixed_sign <= re_job.sign;
-        round_job[re_step.buffer].fixed_flags <= 5'b00101;
+    if (increment_valid && !round_stall && increment_step.dry_end) begin
+      if (increment_job.category == CAT_DRY_TOP) begin
+        round_job[increment_step.buffer].category <= dry_carry ? CAT_FIXED : CAT_NORMAL;
+        round_job[increment_step.buffer].fixed_class <= CLASS_INF;
+        round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
+        round_job[increment_step.buffer].fixed_flags <= 5'b00101;
       end else begin
-        round_job[re_step.buffer].category <= dry_carry ? CAT_NORMAL : CAT_FIXED;
-        round_job[re_step.buffer].fixed_class <= CLASS_ZERO;
-        round_job[re_step.buffer].fixed_sign <= re_job.sign;
-        round_job[re_step.buffer].fixed_flags <= 5'b00011;
+        round_job[increment_step.buffer].category <= dry_carry ? CAT_NORMAL : CAT_FIXED;
+        round_job[increment_step.buffer].fixed_class <= CLASS_ZERO;
+        round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
+        round_job[increment_step.buffer].fixed_flags <= 5'b00011;
       end
     end
   end
 
   assign wr_req = write_req;
-  assign wr_addr = {w_item.addr, w_item.addr};
-  assign wr_data = {w_item.data, w_item.data};
+  assign wr_addr = {write_item.addr, write_item.addr};
+  assign wr_data = {write_item.data, write_item.data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
-    end else if (w_taken && w_item.finish) begin
+    end else if (write_taken && write_item.finish) begin
       done_valid <= 1'b1;
     end else if (done_ready) begin
       done_valid <= 1'b0;
@@ -1696,11 +1696,11 @@ module vpu_adder
   end
 
   always_ff @(posedge gated_clk) begin
-    if (w_taken && w_item.finish) begin
-      done_tag <= w_item.tag;
-      done_rd <= w_item.rd;
-      done_meta <= w_item.meta;
-      done_flags <= w_item.flags;
+    if (write_taken && write_item.finish) begin
+      done_tag <= write_item.tag;
+      done_rd <= write_item.rd;
+      done_meta <= write_item.meta;
+      done_flags <= write_item.flags;
     end
   end
 
@@ -1715,23 +1715,23 @@ module vpu_adder
       release_a_valid <= 1'b0;
       release_b_valid <= 1'b0;
     end else begin
-      release_a_valid <= (step_advance && cur.release_a) || fin_checked;
-      release_b_valid <= (step_advance && cur.release_b) || fin_checked;
+      release_a_valid <= (step_advance && request.release_a) || fin_checked;
+      release_b_valid <= (step_advance && request.release_b) || fin_checked;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    release_a_reg <= step_advance ? cur.reg_a : job_ra;
-    release_b_reg <= step_advance ? cur.reg_b : job_rb;
+    release_a_reg <= step_advance ? request.reg_a : job_ra;
+    release_b_reg <= step_advance ? request.reg_b : job_rb;
   end
 
   // ---------------------------------------------------------------------
   // ACTIVITY
 
-  assign busy = cmd_valid || cls_valid || set_valid || cur_valid || nxt_valid || sign_wait || rerun_pending
-             || p1_valid || p2_valid || f_valid || add_valid || z_valid || fin_valid
-             || (buffer_full != 2'b00) || job_record_pending || (round_state != ROUND_IDLE) || rc_valid || rd_valid
-             || re_valid || w_valid || k_valid || done_valid || release_a_valid || release_b_valid
+  assign busy = cmd_valid || order_valid || set_valid || request_valid || prepared_valid || sign_wait || rerun_pending
+             || wait_valid || data_valid || operand_valid || add_valid || store_valid || fin_valid
+             || (buffer_full != 2'b00) || job_record_pending || (round_state != ROUND_IDLE) || shift_valid || decide_valid
+             || increment_valid || write_valid || skid_valid || done_valid || release_a_valid || release_b_valid
              || dry_decided;
 
 endmodule
