@@ -1,0 +1,28 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# LIBRARY VIEWS
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {L R SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ $flavor _1x_220121a.lef }]
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set slow_libs {}
+foreach flavor {L R SL} {
+  foreach group {AO SIMPLE OA} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_211120.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}VT_SS_nldm_220122.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+}
+
+# CELL CHOICE
+# Repair may use every flavor, but never the weak x1p/xp cells, latches or cells without a scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+set tie_high TIEHIx1_ASAP7_75t_L
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
