@@ -692,6 +692,40 @@ static void exponent_extremes(unsigned p, unsigned rmode)
   arith(OP_SUB, 22, 13, 13);
   for (unsigned r = 16; r <= 22; r++)
     get_reg(r);
+
+  /* results just below the smallest and largest exponents, where rounding decides the range */
+  vpu_value_t one_min = normal_value(1, EXP_MIN, 0);
+  one_min.chunk[0] = 1ULL << 63;
+  vpu_value_t ones_min = normal_value(8, EXP_MIN, 0);
+  for (int i = 0; i < 8; i++)
+    ones_min.chunk[i] = ~0ULL;
+  vpu_value_t one = normal_value(1, 0, 0);
+  one.chunk[0] = 1ULL << 63;
+  set_reg(16, &one_min);
+  set_reg(17, &ones_min);
+  set_reg(18, &one);
+  for (unsigned k = 0; k < 3; k++) {
+    /* 2^(EXP_MIN+1) - (1 + 2^-(p+k)) 2^EXP_MIN is above, at and below the last rounding tie */
+    if (p + k > 511)
+      continue;
+    vpu_value_t two_min = normal_value(1, EXP_MIN + 1, 0);
+    two_min.chunk[0] = 1ULL << 63;
+    vpu_value_t near = normal_value(8, EXP_MIN, 0);
+    memset(near.chunk, 0, sizeof near.chunk);
+    near.chunk[7] = 1ULL << 63;
+    near.chunk[(511 - p - k) / 64] |= 1ULL << ((511 - p - k) % 64);
+    set_reg(19, &two_min);
+    set_reg(20, &near);
+    set_mode(p, rmode);
+    arith(OP_SUB, 20, 19, 20);
+    get_reg(20);
+  }
+  set_mode(p, rmode);
+  arith(OP_MUL, 21, 17, 14);
+  arith(OP_MUL, 22, 12, 18);
+  arith(OP_SUB, 23, 17, 16);
+  for (unsigned r = 21; r <= 23; r++)
+    get_reg(r);
 }
 
 static void special_cases(unsigned p, unsigned rmode)
@@ -829,6 +863,23 @@ static void run_divide(const char *dir)
       if (div_precisions[i] >= 511)
         directed_div(div_precisions[i], rmode, 1);
     }
+
+  /* near-halfway quotients across the precisions, dense where few bits are asked for */
+  static const unsigned sweep[] = {2, 3, 4, 5, 6, 8, 11, 12, 16, 24, 25, 26, 32, 53, 54, 100, 109, 110, 200, 221,
+                                   222, 300, 445, 446, 480};
+  for (unsigned i = 0; i < sizeof sweep / sizeof sweep[0]; i++)
+    directed_div(sweep[i], i % 2, 0);
+
+  /* every pattern of the divisor's top nine bits, at low precision */
+  for (unsigned i = 0; i < 256; i++) {
+    vpu_value_t a = normal_value(1, (int32_t)below(16), (int)below(2));
+    vpu_value_t b = normal_value(1, (int32_t)below(16), (int)below(2));
+    b.chunk[0] = 1ULL << 63 | (uint64_t)i << 55 | (rnd() >> 9);
+    set_reg(1 + i % 8, &a);
+    set_reg(9 + i % 8, &b);
+    set_mode(1 + i % 25, (i / 25) % 2);
+    arith(OP_DIV, 17 + i % 8, 1 + i % 8, 9 + i % 8);
+  }
 
   /* special operands and exponent extremes */
   vpu_value_t values[6];

@@ -215,7 +215,6 @@ module saone_vpu_tb;
   // flag clear window
   bit       window_active = 0;
   bit       window_acked = 0;
-  realtime  window_start = 0;
   realtime  window_ack = 0;
   logic [4:0] window_upper = '0;
   logic [4:0] window_lower = '0;
@@ -496,7 +495,6 @@ module saone_vpu_tb;
           if ((rec.opt & A_MARKWIN) != 0) begin
             window_active = 1;
             window_acked = 0;
-            window_start = $realtime;
             window_upper = '0;
             window_lower = '0;
           end
