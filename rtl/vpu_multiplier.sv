@@ -1011,14 +1011,17 @@ module vpu_multiplier
   // PRODUCT BUFFER
   logic [1:0][PB_WIDTH-1:0] product;
   logic [1:0] product_sticky;
-  logic [1:0][ACC_WIDTH-1:0] tail_sum;
-  logic [1:0][ACC_WIDTH-1:0] tail_carry;
+  logic [1:0][ACC_WIDTH-1:0] tail;
+  logic tail_carry_in;
   logic slot_release;
   logic release_slot;
   logic round_slot;
   logic slot_open;
 
   assign slot_open = m0_fire & !m0_started;
+
+  // The last column can still be in M4 while the tail is taken, so its carry comes straight from the adder.
+  assign tail_carry_in = (m4_valid && m4_slot == acc_slot) ? m4_carry_out : column_carry[acc_slot];
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -1035,8 +1038,7 @@ module vpu_multiplier
         column_carry[s] <= m4_carry_out;
       end
       if (acc_final && acc_slot == 1'(s)) begin
-        tail_sum[s] <= acc_sum;
-        tail_carry[s] <= acc_carry;
+        tail[s] <= acc_sum + acc_carry + ACC_WIDTH'(tail_carry_in);
       end
     end
   end
@@ -1063,7 +1065,6 @@ module vpu_multiplier
   // ROUND STAGE
   typedef enum logic [3:0] {
     R_IDLE,
-    R_TAIL,
     R_LEAD,
     R_STICKY,
     R_DECIDE,
@@ -1076,7 +1077,6 @@ module vpu_multiplier
 
   round_state_t r_state;
   job_t r_job;
-  logic [ACC_WIDTH-1:0] r_tail;
   logic signed [11:0] r_top_p;
   logic signed [11:0] r_pos;
   logic signed [11:0] r_l0;
@@ -1093,31 +1093,30 @@ module vpu_multiplier
   logic [4:0] r_flags;
   value_class_t r_class;
 
+  assign r_job = slot_job[round_slot];
+
   // Window of the slot in rounding: the resolved tail above the resolved columns.
+  // The window is read one word a step into word_hi, and raw is registered from the new word and
+  // word_hi, so that the chunk logic starts from flops. A jump of r_pos costs two fill cycles.
   logic [WIN_WORDS*64-1:0] window;
-  logic [WIN_WORDS+1:0][63:0] window_word;
-  logic signed [6:0] funnel_word;
-  logic [63:0] funnel_lo;
-  logic [63:0] funnel_hi;
+  logic [63:0] window_next;
+  logic [63:0] word_hi;
+  logic [4:0] word_next;                                      // window word index, 0 is the zero word below
+  logic [1:0] word_fill;
+  logic raw_wait;
   logic [63:0] raw;
 
   always_comb begin
-    window = (WIN_WORDS * 64)'({r_tail, product[round_slot]});
-    window_word = '0;
+    window = (WIN_WORDS * 64)'({tail[round_slot], product[round_slot]});
+    window_next = '0;
     for (int w = 0; w < WIN_WORDS; w++) begin
-      window_word[w+1] = window[64*w +: 64];
-    end
-    funnel_word = 7'(r_pos >>> 6);
-    funnel_lo = '0;
-    funnel_hi = '0;
-    for (int w = -1; w <= WIN_WORDS; w++) begin
-      if (funnel_word == 7'(w)) begin
-        funnel_lo = window_word[w+1];
-        funnel_hi = (w + 2 <= WIN_WORDS) ? window_word[w+2] : 64'd0;
+      if (word_next == 5'(w + 1)) begin
+        window_next = window[64*w +: 64];
       end
     end
-    raw = 64'({funnel_hi, funnel_lo} >> r_pos[5:0]);
   end
+
+  assign raw_wait = (word_fill != 2'd0);
 
   // chunk datapath
   logic [63:0] low_mask;
@@ -1153,11 +1152,18 @@ module vpu_multiplier
   end
 
   // write port to the register file
+  // One chunk is written at a time, so both banks share one address and data register.
   logic wr_pending;
   logic wr_bank;
   logic wr_accept;
+  logic [6:0] wr_line;
+  logic [63:0] wr_word;
 
   assign wr_accept = !wr_pending || wr_gnt[wr_bank];
+  assign wr_addr[0] = wr_line;
+  assign wr_addr[1] = wr_line;
+  assign wr_data[0] = wr_word;
+  assign wr_data[1] = wr_word;
 
   // done register
   logic spec_valid;
@@ -1170,14 +1176,14 @@ module vpu_multiplier
   logic done_free;
 
   assign done_free = !done_valid || done_ready;
-  assign round_finish = (r_state == R_FINISH) && done_free;
+  assign round_finish = (r_state == R_FINISH) && done_free && !raw_wait;
 
   always_comb begin
     round_buf_write = 1'b0;
     round_buf_dest = r_job.dest;
     round_buf_entry = r_k;
     round_buf_data = chunk_out;
-    if (r_state == R_WRITE && r_job.mode == JOB_BUF && !loaded[r_job.dest][clamp_entry(r_k)]) begin
+    if (r_state == R_WRITE && !raw_wait && r_job.mode == JOB_BUF && !loaded[r_job.dest][clamp_entry(r_k)]) begin
       round_buf_write = 1'b1;
     end
   end
@@ -1186,12 +1192,19 @@ module vpu_multiplier
     if (!rst_n) begin
       r_state <= R_IDLE;
       round_slot <= 1'b0;
+      word_fill <= 2'd0;
       wr_pending <= 1'b0;
       wr_req <= '0;
       cmp_valid <= 1'b0;
       round_cmp_free <= 1'b0;
       slot_release <= 1'b0;
     end else begin
+      logic pos_step;
+      logic pos_load;
+      logic signed [11:0] pos_value;
+      pos_step = 1'b0;
+      pos_load = 1'b0;
+      pos_value = r_pos;
       cmp_valid <= 1'b0;
       round_cmp_free <= 1'b0;
       slot_release <= 1'b0;
@@ -1199,223 +1212,238 @@ module vpu_multiplier
         wr_pending <= 1'b0;
         wr_req <= '0;
       end
-      case (r_state)
-        R_IDLE: begin
-          if (slot_ready[round_slot]) begin
-            r_job <= slot_job[round_slot];
-            r_state <= R_TAIL;
+      if (!raw_wait) begin
+        case (r_state)
+          R_IDLE: begin
+            if (slot_ready[round_slot]) begin
+              logic signed [11:0] top;
+              top = top_position(slot_a_count[round_slot], slot_b_count[round_slot]);
+              r_top_p <= top;
+              pos_load = 1'b1;
+              pos_value = top - 12'sd63;
+              r_state <= R_LEAD;
+            end
           end
-        end
 
-        R_TAIL: begin
-          r_tail <= tail_sum[round_slot] + tail_carry[round_slot] + ACC_WIDTH'(column_carry[round_slot]);
-          r_top_p <= top_position(slot_a_count[round_slot], slot_b_count[round_slot]);
-          r_pos <= top_position(slot_a_count[round_slot], slot_b_count[round_slot]) - 12'sd63;
-          r_state <= R_LEAD;
-        end
+          R_LEAD: begin
+            logic [1:0] lead;
+            logic signed [11:0] top;
+            logic signed [11:0] l0;
+            logic [3:0] count;
+            logic [9:0] prec;
+            count = r_job.out_count;
+            prec = r_job.prec;
+            lead = raw[63] ? 2'd0 : raw[62] ? 2'd1 : raw[61] ? 2'd2 : 2'd3;
+            if (r_job.mode == JOB_RF) begin
+              top = r_top_p - 12'(lead);
+            end else begin
+              top = r_top_p + 12'(r_job.top_offset);
+            end
+            l0 = top - 12'(count) * 12'sd64 + 12'sd1;
+            r_l0 <= l0;
+            r_count <= count;
+            r_zeros <= (r_job.mode == JOB_CMP) ? 6'd0 : 6'(10'({count, 6'd0}) - prec);
+            r_exp <= r_job.exp_base - 22'(lead);
+            r_below_or <= product_sticky[round_slot];
+            r_bit_below <= 1'b0;
+            // The sticky pass starts at the lowest step of 64 below L0 that still covers bit 0.
+            pos_load = 1'b1;
+            if (l0 == 12'sd0) begin
+              pos_value = l0;
+              r_state <= R_DECIDE;
+            end else begin
+              pos_value = (l0[5:0] == 6'd0) ? 12'sd0 : 12'({6'd0, l0[5:0]}) - 12'sd64;
+              r_state <= R_STICKY;
+            end
+          end
 
-        R_LEAD: begin
-          logic [1:0] lead;
-          logic signed [11:0] top;
-          logic signed [11:0] l0;
-          logic [3:0] count;
-          logic [9:0] prec;
-          count = r_job.out_count;
-          prec = r_job.prec;
-          lead = raw[63] ? 2'd0 : raw[62] ? 2'd1 : raw[61] ? 2'd2 : 2'd3;
-          if (r_job.mode == JOB_RF) begin
-            top = r_top_p - 12'(lead);
-          end else begin
-            top = r_top_p + 12'(r_job.top_offset);
+          R_STICKY: begin
+            r_below_or <= r_below_or | r_bit_below | (|raw[62:0]);
+            r_bit_below <= raw[63];
+            pos_step = 1'b1;
+            if (r_pos + 12'sd64 == r_l0) begin
+              r_state <= R_DECIDE;
+            end
           end
-          l0 = top - 12'(count) * 12'sd64 + 12'sd1;
-          r_l0 <= l0;
-          r_count <= count;
-          r_zeros <= (r_job.mode == JOB_CMP) ? 6'd0 : 6'(10'({count, 6'd0}) - prec);
-          r_exp <= r_job.exp_base - 22'(lead);
-          r_below_or <= product_sticky[round_slot];
-          r_bit_below <= 1'b0;
-          // The sticky pass starts at the lowest step of 64 below L0 that still covers bit 0.
-          if (l0 == 12'sd0) begin
-            r_pos <= l0;
-            r_state <= R_DECIDE;
-          end else begin
-            r_pos <= (l0[5:0] == 6'd0) ? 12'sd0 : 12'({6'd0, l0[5:0]}) - 12'sd64;
-            r_state <= R_STICKY;
-          end
-        end
 
-        R_STICKY: begin
-          r_below_or <= r_below_or | r_bit_below | (|raw[62:0]);
-          r_bit_below <= raw[63];
-          r_pos <= r_pos + 12'sd64;
-          if (r_pos + 12'sd64 == r_l0) begin
-            r_state <= R_DECIDE;
-          end
-        end
-
-        R_DECIDE: begin
-          logic round_bit;
-          logic sticky_bit;
-          logic lsb;
-          logic sticky_all;
-          logic inc;
-          logic [63:0] below;
-          below = low_mask >> 1;
-          if (r_zeros == 6'd0) begin
-            round_bit = r_bit_below;
-            sticky_bit = r_below_or;
-            sticky_all = r_bit_below | r_below_or;
-          end else begin
-            round_bit = raw[r_zeros - 6'd1];
-            sticky_bit = (|(raw & below)) | r_bit_below | r_below_or;
-            sticky_all = (|(raw & low_mask)) | r_bit_below | r_below_or;
-          end
-          lsb = raw[r_zeros];
-          r_k <= '0;
-          r_max <= 1'b0;
-          r_nonzero <= 1'b0;
-          case (r_job.mode)
-            JOB_RF: begin
-              inc = !r_job.rmode & round_bit & (sticky_bit | lsb);
-              r_inc <= inc;
-              r_carry <= inc;
-              r_flags <= {4'd0, round_bit | sticky_bit};
-              r_class <= CLASS_NORMAL;
-              if (r_exp > EXP_MAX) begin
-                r_state <= R_FINISH;
-                r_flags <= 5'b00101;
-                r_class <= r_job.rmode ? CLASS_NORMAL : CLASS_INF;
-                r_max <= r_job.rmode;
-                r_exp <= EXP_MAX;
-                if (r_job.rmode) begin
+          R_DECIDE: begin
+            logic round_bit;
+            logic sticky_bit;
+            logic lsb;
+            logic sticky_all;
+            logic inc;
+            logic [63:0] below;
+            below = low_mask >> 1;
+            if (r_zeros == 6'd0) begin
+              round_bit = r_bit_below;
+              sticky_bit = r_below_or;
+              sticky_all = r_bit_below | r_below_or;
+            end else begin
+              round_bit = raw[r_zeros - 6'd1];
+              sticky_bit = (|(raw & below)) | r_bit_below | r_below_or;
+              sticky_all = (|(raw & low_mask)) | r_bit_below | r_below_or;
+            end
+            lsb = raw[r_zeros];
+            r_k <= '0;
+            r_max <= 1'b0;
+            r_nonzero <= 1'b0;
+            case (r_job.mode)
+              JOB_RF: begin
+                inc = !r_job.rmode & round_bit & (sticky_bit | lsb);
+                r_inc <= inc;
+                r_carry <= inc;
+                r_flags <= {4'd0, round_bit | sticky_bit};
+                r_class <= CLASS_NORMAL;
+                if (r_exp > EXP_MAX) begin
+                  r_state <= R_FINISH;
+                  r_flags <= 5'b00101;
+                  r_class <= r_job.rmode ? CLASS_NORMAL : CLASS_INF;
+                  r_max <= r_job.rmode;
+                  r_exp <= EXP_MAX;
+                  if (r_job.rmode) begin
+                    r_state <= R_WRITE;
+                  end
+                end else if (r_exp < EXP_MIN - 22'sd1 || (r_exp == EXP_MIN - 22'sd1 && !inc)) begin
+                  r_state <= R_FINISH;
+                  r_flags <= 5'b00011;
+                  r_class <= CLASS_ZERO;
+                end else if (inc && (r_exp == EXP_MAX || r_exp == EXP_MIN - 22'sd1)) begin
+                  r_state <= R_DRY;
+                end else begin
                   r_state <= R_WRITE;
                 end
-              end else if (r_exp < EXP_MIN - 22'sd1 || (r_exp == EXP_MIN - 22'sd1 && !inc)) begin
+              end
+              JOB_BUF: begin
+                inc = r_job.force_inc | (r_job.negate & !sticky_all);
+                r_inc <= inc;
+                r_carry <= inc;
+                r_state <= R_WRITE;
+              end
+              default: begin
+                r_carry <= r_bit_below | r_below_or;
+                r_inc <= r_bit_below | r_below_or;
+                r_state <= R_COMPARE;
+              end
+            endcase
+          end
+
+          // Only at the exponent limits: find whether rounding carries out before any chunk is written.
+          R_DRY: begin
+            r_carry <= chunk_carry_out;
+            r_k <= r_k + 4'd1;
+            pos_step = 1'b1;
+            if (r_k == r_count - 4'd1) begin
+              r_k <= '0;
+              r_carry <= r_inc;
+              if (chunk_carry_out && r_exp == EXP_MAX) begin
+                r_flags <= 5'b00101;
+                r_class <= CLASS_INF;
                 r_state <= R_FINISH;
+              end else if (!chunk_carry_out && r_exp == EXP_MIN - 22'sd1) begin
                 r_flags <= 5'b00011;
                 r_class <= CLASS_ZERO;
-              end else if (inc && (r_exp == EXP_MAX || r_exp == EXP_MIN - 22'sd1)) begin
-                r_state <= R_DRY;
+                r_state <= R_FINISH;
               end else begin
+                pos_step = 1'b0;
+                pos_load = 1'b1;
+                pos_value = r_l0;
                 r_state <= R_WRITE;
               end
             end
-            JOB_BUF: begin
-              inc = r_job.force_inc | (r_job.negate & !sticky_all);
-              r_inc <= inc;
-              r_carry <= inc;
-              r_state <= R_WRITE;
-            end
-            default: begin
-              r_carry <= r_bit_below | r_below_or;
-              r_inc <= r_bit_below | r_below_or;
-              r_state <= R_COMPARE;
-            end
-          endcase
-        end
-
-        // Only at the exponent limits: find whether rounding carries out before any chunk is written.
-        R_DRY: begin
-          r_carry <= chunk_carry_out;
-          r_k <= r_k + 4'd1;
-          r_pos <= r_pos + 12'sd64;
-          if (r_k == r_count - 4'd1) begin
-            r_k <= '0;
-            r_pos <= r_l0;
-            r_carry <= r_inc;
-            if (chunk_carry_out && r_exp == EXP_MAX) begin
-              r_flags <= 5'b00101;
-              r_class <= CLASS_INF;
-              r_state <= R_FINISH;
-            end else if (!chunk_carry_out && r_exp == EXP_MIN - 22'sd1) begin
-              r_flags <= 5'b00011;
-              r_class <= CLASS_ZERO;
-              r_state <= R_FINISH;
-            end else begin
-              r_state <= R_WRITE;
-            end
           end
-        end
 
-        R_WRITE: begin
-          logic advance;
-          advance = 1'b0;
-          if (r_job.mode == JOB_RF) begin
-            if (wr_accept) begin
-              advance = 1'b1;
-              wr_pending <= 1'b1;
-              wr_bank <= r_k[0];
-              wr_req <= r_k[0] ? 2'b10 : 2'b01;
-              wr_addr[r_k[0]] <= {r_job.rd, r_k[2:1]};
-              wr_data[r_k[0]] <= chunk_out;
-            end
-          end else begin
-            advance = !loaded[r_job.dest][clamp_entry(r_k)];
-          end
-          if (advance) begin
-            r_carry <= chunk_carry_out;
-            r_k <= r_k + 4'd1;
-            r_pos <= r_pos + 12'sd64;
-            if (r_k == r_count - 4'd1) begin
-              if (chunk_carry_out && !r_max) begin
-                r_exp <= r_exp + 22'sd1;
+          R_WRITE: begin
+            logic advance;
+            advance = 1'b0;
+            if (r_job.mode == JOB_RF) begin
+              if (wr_accept) begin
+                advance = 1'b1;
+                wr_pending <= 1'b1;
+                wr_bank <= r_k[0];
+                wr_req <= r_k[0] ? 2'b10 : 2'b01;
+                wr_line <= {r_job.rd, r_k[2:1]};
+                wr_word <= chunk_out;
               end
-              if (r_job.mode == JOB_RF) begin
-                r_state <= R_FLUSH;
-              end else begin
+            end else begin
+              advance = !loaded[r_job.dest][clamp_entry(r_k)];
+            end
+            if (advance) begin
+              r_carry <= chunk_carry_out;
+              r_k <= r_k + 4'd1;
+              pos_step = 1'b1;
+              if (r_k == r_count - 4'd1) begin
+                if (chunk_carry_out && !r_max) begin
+                  r_exp <= r_exp + 22'sd1;
+                end
+                if (r_job.mode == JOB_RF) begin
+                  r_state <= R_FLUSH;
+                end else begin
+                  slot_release <= 1'b1;
+                  release_slot <= round_slot;
+                  r_state <= R_IDLE;
+                  round_slot <= !round_slot;
+                end
+              end
+            end
+          end
+
+          R_FLUSH: begin
+            if (!wr_pending || wr_gnt[wr_bank]) begin
+              r_state <= R_FINISH;
+            end
+          end
+
+          R_COMPARE: begin
+            logic [ENTRIES-1:0] need;
+            for (int e = 0; e < ENTRIES; e++) begin
+              need[e] = 4'(e) < r_count;
+            end
+            if ((loaded[1] & need) == need) begin
+              r_carry <= r_carry ? compare_borrow1 : compare_borrow0;
+              r_nonzero <= r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0));
+              r_k <= r_k + 4'd1;
+              pos_step = 1'b1;
+              if (r_k == r_count) begin
+                cmp_valid <= 1'b1;
+                cmp_negative <= r_carry ? compare_borrow1 : compare_borrow0;
+                cmp_zero <= !r_inc && !(r_carry ? compare_borrow1 : compare_borrow0)
+                            && !(r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0)));
+                round_cmp_free <= 1'b1;
                 slot_release <= 1'b1;
                 release_slot <= round_slot;
-                r_state <= R_IDLE;
                 round_slot <= !round_slot;
+                r_state <= R_IDLE;
               end
             end
           end
-        end
 
-        R_FLUSH: begin
-          if (!wr_pending || wr_gnt[wr_bank]) begin
-            r_state <= R_FINISH;
-          end
-        end
-
-        R_COMPARE: begin
-          logic [ENTRIES-1:0] need;
-          for (int e = 0; e < ENTRIES; e++) begin
-            need[e] = 4'(e) < r_count;
-          end
-          if ((loaded[1] & need) == need) begin
-            r_carry <= r_carry ? compare_borrow1 : compare_borrow0;
-            r_nonzero <= r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0));
-            r_k <= r_k + 4'd1;
-            r_pos <= r_pos + 12'sd64;
-            if (r_k == r_count) begin
-              cmp_valid <= 1'b1;
-              cmp_negative <= r_carry ? compare_borrow1 : compare_borrow0;
-              cmp_zero <= !r_inc && !(r_carry ? compare_borrow1 : compare_borrow0)
-                          && !(r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0)));
-              round_cmp_free <= 1'b1;
+          R_FINISH: begin
+            if (round_finish) begin
               slot_release <= 1'b1;
-                release_slot <= round_slot;
+              release_slot <= round_slot;
               round_slot <= !round_slot;
               r_state <= R_IDLE;
             end
           end
-        end
 
-        R_FINISH: begin
-          if (round_finish) begin
-            slot_release <= 1'b1;
-                release_slot <= round_slot;
-            round_slot <= !round_slot;
+          default: begin
             r_state <= R_IDLE;
           end
-        end
+        endcase
+      end
 
-        default: begin
-          r_state <= R_IDLE;
-        end
-      endcase
+      // window words under the new position
+      if (pos_load) begin
+        r_pos <= pos_value;
+        word_next <= 5'((pos_value >>> 6) + 12'sd1);
+        word_fill <= 2'd2;
+      end else if (pos_step || raw_wait) begin
+        r_pos <= pos_step ? r_pos + 12'sd64 : r_pos;
+        raw <= 64'({window_next, word_hi} >> r_pos[5:0]);
+        word_hi <= window_next;
+        word_next <= word_next + 5'd1;
+        word_fill <= raw_wait ? word_fill - 2'd1 : 2'd0;
+      end
     end
   end
 
@@ -1469,17 +1497,16 @@ module vpu_multiplier
       done_rd <= r_job.rd;
       done_meta <= round_meta;
       done_flags <= r_flags;
-      done_data <= meta_word(round_meta);
     end else if (spec_done_load) begin
       done_tag <= spec_tag;
       done_rd <= spec_rd;
       done_meta <= spec_meta;
       done_flags <= spec_flags;
-      done_data <= meta_word(spec_meta);
     end
   end
 
   assign done_write = 1'b1;
+  assign done_data = meta_word(done_meta);
 
   // ISSUE READY
   logic array_idle;
