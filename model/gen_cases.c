@@ -1185,13 +1185,14 @@ static void run_ordering(const char *dir)
   for (int k = 0; k < 6; k++) {
     set_mode(k < 3 ? 512 : 64 + 64 * (unsigned)k, (unsigned)k & 1);
     drain();
+    unsigned offset = k % 2 ? CFG_RMODE : CFG_PREC;
+    uint32_t value = k % 2 ? 1 - ((unsigned)k & 1) : 40 + 50 * (unsigned)k;
+    uint32_t ignored;
     open_window();
+    vpu_cfg(&model, 1, offset, value, &ignored);
     for (unsigned i = 0; i < 4; i++)
       arith(i % 2 ? OP_MUL : OP_ADD, 10 + i, 1 + i, 2 + i);
-    if (k % 2)
-      cfg_access(1, cfg_address(OWN_ID, CFG_RMODE), 1 - ((unsigned)k & 1), A_NB, 0);
-    else
-      cfg_access(1, cfg_address(OWN_ID, CFG_PREC), 40 + 50 * (unsigned)k, A_NB, 0);
+    emit(K_CFG, A_NB, cfg_address(OWN_ID, offset), 1, value, 0, 0, 0, 0, 0);
     for (unsigned i = 0; i < 12; i++)
       arith(i % 3 ? OP_ADD : OP_MUL, 14 + i, 1 + i % 6, 1 + (i + 3) % 6);
     close_window();

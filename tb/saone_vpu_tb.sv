@@ -302,6 +302,9 @@ module saone_vpu_tb;
     end
 
     // a mode write takes effect at one point of the issue order
+    if (verbose && (rec.opt & C_ALT) != 0) begin
+      $display("%t %s took the %s mode", $realtime, describe(index), primary ? "new" : "old");
+    end
     if (primary && !alternative && (rec.opt & C_ALT) != 0 && expect_sequence[tag] < alt_new_min) begin
       alt_new_min = expect_sequence[tag];
     end
