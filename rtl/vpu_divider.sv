@@ -6,7 +6,7 @@ module vpu_divider
   input  logic rst_n,
   input  logic start,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  issue_t command,                     // operands and options of the division, taken at start
+  input  issue_t command,                     // the division, held until the divider is idle
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic mul_idle,
   input  logic cmp_valid,
@@ -95,6 +95,20 @@ module vpu_divider
   logic result_negative;
   logic result_zero;
 
+  assign rd = command.rd;
+  assign tag = command.tag;
+  assign prec = {1'b0, command.prec_m1} + 10'd1;
+  assign rmode = command.rmode;
+  assign sign = command.meta_a.sign ^ command.meta_b.sign;
+  assign a_count = {1'b0, command.meta_a.count_m1} + 4'd1;
+  assign b_count = {1'b0, command.meta_b.count_m1} + 4'd1;
+  assign ra = command.ra;
+  assign rb = command.rb;
+  assign exp_diff = 22'(signed'(command.meta_a.exponent)) - 22'(signed'(command.meta_b.exponent));
+  assign final_chunks = 4'((prec + 10'd69) >> 6);
+  assign q_chunks = 4'((prec + 10'd67) >> 6);
+  assign c_chunks = 4'((prec + 10'd68) >> 6);
+
   // Iteration count for an error below 2^-(p+3), from the seed error of 2^-8 and e' < 2e^2 + 3 ulp.
   function automatic logic [2:0] iteration_count(logic [9:0] p);
     logic [2:0] k;
@@ -132,6 +146,7 @@ module vpu_divider
 
   logic [3:0] step_chunks;
 
+  assign iterations = iteration_count(prec);
   assign step_chunks = iteration_chunks(iteration, final_chunks);
 
   // SEQUENCE
@@ -148,22 +163,6 @@ module vpu_divider
       case (state)
         D_IDLE: begin
           if (start) begin
-            logic [9:0] p;
-            p = {1'b0, command.prec_m1} + 10'd1;
-            rd <= command.rd;
-            tag <= command.tag;
-            prec <= p;
-            rmode <= command.rmode;
-            sign <= command.meta_a.sign ^ command.meta_b.sign;
-            a_count <= {1'b0, command.meta_a.count_m1} + 4'd1;
-            b_count <= {1'b0, command.meta_b.count_m1} + 4'd1;
-            ra <= command.ra;
-            rb <= command.rb;
-            exp_diff <= 22'(signed'(command.meta_a.exponent)) - 22'(signed'(command.meta_b.exponent));
-            iterations <= iteration_count(p);
-            final_chunks <= 4'((p + 10'd69) >> 6);
-            q_chunks <= 4'((p + 10'd67) >> 6);
-            c_chunks <= 4'((p + 10'd68) >> 6);
             iteration <= '0;
             y_chunks <= 4'd1;
             issued <= 1'b0;

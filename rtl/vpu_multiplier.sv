@@ -7,7 +7,9 @@ module vpu_multiplier
   input  logic scan_en,
   input  logic issue_valid,
   output logic issue_ready,
-  input  issue_t issue,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  issue_t issue,                       // chunk, rs1 and rs2 are not used
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic release_a_valid,
   output logic [4:0] release_a_reg,
   output logic release_b_valid,
@@ -211,37 +213,87 @@ module vpu_multiplier
     .gated_clk   (gated_clk)
   );
 
-  // ISSUE DECODE
+  // ISSUE REGISTER
+  // The command is decoded a cycle after issue, because its metadata comes through the sequencer's
+  // register read. It stays in place until the next issue, which waits for a division or a special
+  // result to finish, so the divider and the special result read it from here.
   logic issue_fire;
-  logic issue_div;
-  logic issue_special;
-  logic [3:0] issue_a_count;
-  logic [3:0] issue_b_count;
-  logic [3:0] issue_out_count;
-  logic issue_sign;
+  logic cmd_valid;
+  logic cmd_div;
+  logic [4:0] cmd_rd;
+  logic [4:0] cmd_ra;
+  logic [4:0] cmd_rb;
+  logic [4:0] cmd_tag;
+  logic [8:0] cmd_prec_m1;
+  logic cmd_rmode;
+  meta_t cmd_meta_a;
+  meta_t cmd_meta_b;
+  issue_t cmd;
+
+  assign issue_fire = issue_valid & issue_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= issue_fire;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue_fire) begin
+      cmd_div <= (issue.op == OP_DIV);
+      cmd_rd <= issue.rd;
+      cmd_ra <= issue.ra;
+      cmd_rb <= issue.rb;
+      cmd_tag <= issue.tag;
+      cmd_prec_m1 <= issue.prec_m1;
+      cmd_rmode <= issue.rmode;
+      cmd_meta_a <= issue.meta_a;
+      cmd_meta_b <= issue.meta_b;
+    end
+  end
+
+  always_comb begin
+    cmd = '0;
+    cmd.op = cmd_div ? OP_DIV : OP_MUL;
+    cmd.rd = cmd_rd;
+    cmd.ra = cmd_ra;
+    cmd.rb = cmd_rb;
+    cmd.tag = cmd_tag;
+    cmd.prec_m1 = cmd_prec_m1;
+    cmd.rmode = cmd_rmode;
+    cmd.meta_a = cmd_meta_a;
+    cmd.meta_b = cmd_meta_b;
+  end
+
+  // COMMAND DECODE
+  logic cmd_special;
+  logic [3:0] cmd_a_count;
+  logic [3:0] cmd_b_count;
+  logic [3:0] cmd_out_count;
+  logic cmd_sign;
   meta_t special_meta;
   logic [4:0] special_flags;
 
-  assign issue_fire = issue_valid & issue_ready;
-  assign issue_div = (issue.op == OP_DIV);
-  assign issue_a_count = {1'b0, issue.meta_a.count_m1} + 4'd1;
-  assign issue_b_count = {1'b0, issue.meta_b.count_m1} + 4'd1;
-  assign issue_out_count = {1'b0, issue.prec_m1[8:6]} + 4'd1;
-  assign issue_sign = issue.meta_a.sign ^ issue.meta_b.sign;
-  assign issue_special = (issue.meta_a.value_class != CLASS_NORMAL) || (issue.meta_b.value_class != CLASS_NORMAL);
+  assign cmd_a_count = {1'b0, cmd.meta_a.count_m1} + 4'd1;
+  assign cmd_b_count = {1'b0, cmd.meta_b.count_m1} + 4'd1;
+  assign cmd_out_count = {1'b0, cmd.prec_m1[8:6]} + 4'd1;
+  assign cmd_sign = cmd.meta_a.sign ^ cmd.meta_b.sign;
+  assign cmd_special = (cmd.meta_a.value_class != CLASS_NORMAL) || (cmd.meta_b.value_class != CLASS_NORMAL);
 
   always_comb begin
     value_class_t ca;
     value_class_t cb;
-    ca = issue.meta_a.value_class;
-    cb = issue.meta_b.value_class;
+    ca = cmd.meta_a.value_class;
+    cb = cmd.meta_b.value_class;
     special_meta = '0;
-    special_meta.count_m1 = issue.prec_m1[8:6];
-    special_meta.sign = issue_sign;
+    special_meta.count_m1 = cmd.prec_m1[8:6];
+    special_meta.sign = cmd_sign;
     special_flags = '0;
     if (ca == CLASS_NAN || cb == CLASS_NAN) begin
       special_meta.value_class = CLASS_NAN;
-    end else if (!issue_div) begin
+    end else if (!cmd_div) begin
       if ((ca == CLASS_ZERO && cb == CLASS_INF) || (ca == CLASS_INF && cb == CLASS_ZERO)) begin
         special_meta.value_class = CLASS_NAN;
         special_flags[FLAG_NV] = 1'b1;
@@ -306,13 +358,13 @@ module vpu_multiplier
   logic cmp_zero;
   logic [7:0] seed_index;
 
-  assign div_start = issue_fire & issue_div & !issue_special;
+  assign div_start = cmd_valid & cmd_div & !cmd_special;
 
   vpu_divider u_divider (
     .clk                (gated_clk),
     .rst_n              (rst_n),
     .start              (div_start),
-    .command            (issue),
+    .command            (cmd),
     .mul_idle           (mul_idle),
     .cmp_valid          (cmp_valid),
     .cmp_negative       (cmp_negative),
@@ -363,12 +415,12 @@ module vpu_multiplier
     fetch_start_count = '0;
     fetch_start_dest = '0;
     fetch_start_release = '0;
-    if (issue_fire && !issue_div && !issue_special) begin
+    if (cmd_valid && !cmd_div && !cmd_special) begin
       fetch_start = 2'b11;
-      fetch_start_reg[0] = issue.ra;
-      fetch_start_reg[1] = issue.rb;
-      fetch_start_count[0] = issue_a_count;
-      fetch_start_count[1] = issue_b_count;
+      fetch_start_reg[0] = cmd.ra;
+      fetch_start_reg[1] = cmd.rb;
+      fetch_start_count[0] = cmd_a_count;
+      fetch_start_count[1] = cmd_b_count;
       fetch_start_dest = 2'b10;
       fetch_start_release = 2'b11;
     end else if (div_fetch_valid) begin
@@ -475,8 +527,8 @@ module vpu_multiplier
     end else begin
       release_a_valid <= release_special | (fetch_finish[0] & fetch_release[0]);
       release_b_valid <= release_special | (fetch_finish[1] & fetch_release[1]);
-      release_a_reg <= release_special ? issue.ra : fetch_reg[0];
-      release_b_reg <= release_special ? issue.rb : fetch_reg[1];
+      release_a_reg <= release_special ? cmd.ra : fetch_reg[0];
+      release_b_reg <= release_special ? cmd.rb : fetch_reg[1];
     end
   end
 
@@ -491,7 +543,6 @@ module vpu_multiplier
   logic fill_active;
   fill_t fill_pattern;
   logic [3:0] fill_count;
-  logic [2:0] fill_seed_entry;
   logic fill_do;
   logic [ENTRIES-1:0] fill_mask;
 
@@ -500,12 +551,12 @@ module vpu_multiplier
       fill_mask[e] = 4'(e) < fill_count;
     end
     fill_do = fill_active && ((loaded[fill_pattern == FILL_SEED ? 0 : 1] & fill_mask) == '0);
-    if (fill_pattern == FILL_SEED && !loaded[1][{1'b0, fill_seed_entry}]) begin
+    if (fill_pattern == FILL_SEED && !loaded[1][{1'b0, cmd.meta_b.count_m1}]) begin
       fill_do = 1'b0;
     end
   end
 
-  assign seed_index = operand[1][{1'b0, fill_seed_entry}][62:55];
+  assign seed_index = operand[1][{1'b0, cmd.meta_b.count_m1}][62:55];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -517,9 +568,6 @@ module vpu_multiplier
         fill_count <= div_fill_count;
       end else if (fill_do) begin
         fill_active <= 1'b0;
-      end
-      if (div_start) begin
-        fill_seed_entry <= issue.meta_b.count_m1;
       end
     end
   end
@@ -617,18 +665,18 @@ module vpu_multiplier
   always_comb begin
     op_push = 1'b0;
     op_new = '0;
-    if (issue_fire && !issue_div && !issue_special) begin
+    if (cmd_valid && !cmd_div && !cmd_special) begin
       op_push = 1'b1;
-      op_new.a_count = issue_a_count;
-      op_new.b_count = issue_b_count;
+      op_new.a_count = cmd_a_count;
+      op_new.b_count = cmd_b_count;
       op_new.job.mode = JOB_RF;
-      op_new.job.prec = {1'b0, issue.prec_m1} + 10'd1;
-      op_new.job.out_count = issue_out_count;
-      op_new.job.rmode = issue.rmode;
-      op_new.job.sign = issue_sign;
-      op_new.job.exp_base = 22'(signed'(issue.meta_a.exponent)) + 22'(signed'(issue.meta_b.exponent)) + 22'sd1;
-      op_new.job.rd = issue.rd;
-      op_new.job.tag = issue.tag;
+      op_new.job.prec = {1'b0, cmd.prec_m1} + 10'd1;
+      op_new.job.out_count = cmd_out_count;
+      op_new.job.rmode = cmd.rmode;
+      op_new.job.sign = cmd_sign;
+      op_new.job.exp_base = 22'(signed'(cmd.meta_a.exponent)) + 22'(signed'(cmd.meta_b.exponent)) + 22'sd1;
+      op_new.job.rd = cmd.rd;
+      op_new.job.tag = cmd.tag;
     end else if (div_op_valid) begin
       op_push = 1'b1;
       op_new.a_count = div_op_a_count;
@@ -1167,10 +1215,6 @@ module vpu_multiplier
 
   // done register
   logic spec_valid;
-  logic [4:0] spec_tag;
-  logic [4:0] spec_rd;
-  meta_t spec_meta;
-  logic [4:0] spec_flags;
   logic round_finish;
   logic spec_done_load;
   logic done_free;
@@ -1448,18 +1492,14 @@ module vpu_multiplier
   end
 
   // SPECIAL RESULTS
-  assign release_special = issue_fire & issue_special;
+  assign release_special = cmd_valid & cmd_special;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       spec_valid <= 1'b0;
     end else begin
-      if (issue_fire && issue_special) begin
+      if (release_special) begin
         spec_valid <= 1'b1;
-        spec_tag <= issue.tag;
-        spec_rd <= issue.rd;
-        spec_meta <= special_meta;
-        spec_flags <= special_flags;
       end else if (spec_done_load) begin
         spec_valid <= 1'b0;
       end
@@ -1498,10 +1538,10 @@ module vpu_multiplier
       done_meta <= round_meta;
       done_flags <= r_flags;
     end else if (spec_done_load) begin
-      done_tag <= spec_tag;
-      done_rd <= spec_rd;
-      done_meta <= spec_meta;
-      done_flags <= spec_flags;
+      done_tag <= cmd.tag;
+      done_rd <= cmd.rd;
+      done_meta <= special_meta;
+      done_flags <= special_flags;
     end
   end
 
@@ -1520,12 +1560,12 @@ module vpu_multiplier
     if (!rst_n) begin
       issue_ready <= 1'b0;
     end else begin
-      issue_ready <= !issue_fire && !div_busy && (fetch_active == 2'b00)
+      issue_ready <= !issue_fire && !cmd_valid && !div_busy && (fetch_active == 2'b00)
                    && (land1_valid == '0) && (land2_valid == '0) && !op_next_valid && !spec_valid;
     end
   end
 
-  assign busy = div_busy || !mul_idle || spec_valid || done_valid;
+  assign busy = cmd_valid || div_busy || !mul_idle || spec_valid || done_valid;
   assign unit_idle = issue_ready && !busy && !release_a_valid && !release_b_valid
                    && !cmp_valid && !round_cmp_free && !slot_release;
 
