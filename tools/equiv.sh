@@ -32,10 +32,10 @@ gatesyn ref --top "$DESIGN_TOP" --remove-port scan_out --threads "$THREADS" $lib
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r"\n\s*output \[7:0\] scan_out;", "", text)
-text = re.sub(r"\n\s*output \\scan_out\[\d\] ;", "", text)
-text = re.sub(r"(module \w+\s*\([^;]*?)\s*,?\s*scan_out\s*(?=[,)])", r"\1", text, count=1)
-text = re.sub(r"(module \w+\s*\([^;]*?)\s*,?\s*\\scan_out\[\d\] \s*(?=[,)])", r"\1", text)
+text = re.sub(r"\n(\s*)output \[7:0\] scan_out;", r"\n\1wire [7:0] scan_out;", text, count=1)
+text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
+text = re.sub(r"\(\s*scan_out\s*,", "(", text, count=1)
+text = re.sub(r",\s*scan_out\s*,", ",", text, count=1)
 open(sys.argv[2], "w").write(text)
 PYTHON
 
