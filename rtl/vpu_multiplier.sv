@@ -53,12 +53,36 @@ module vpu_multiplier
   endfunction
 
   localparam int B = MUL_B_WIDTH;
+
   localparam int ENTRIES = 9;                                 // p + 2 bits of a 512-bit division
+
+  // Product bits left in the accumulator after the last product, for the shortest such tail.
+  function automatic int least_tail();
+    int least;
+    least = 1024;
+    for (int na = 1; na <= ENTRIES; na++) begin
+      for (int nb = 1; nb <= ENTRIES; nb++) begin
+        int last_column;
+        last_column = (64 * (na - 1)) / B + (64 * nb + B - 1) / B - 1;
+        if (64 * (na + nb) - B * last_column < least) begin
+          least = 64 * (na + nb) - B * last_column;
+        end
+      end
+    end
+    return least;
+  endfunction
+
+  // The lowest bit that any job reads is that of a nine-chunk truncation one bit below the product
+  // top, and it must not fall below the resolved columns kept in the product buffer.
+  function automatic int pb_columns();
+    return (ENTRIES * 64 + 1 - least_tail() + B - 1) / B;
+  endfunction
+
   localparam int SHIFT_MAX = B - gcd_of(64, B);               // largest offset of a chunk in a column
   localparam int ROW_WIDTH = 64 + B + 2;                      // Booth rows are summed modulo this width
   localparam int ALIGN_WIDTH = 64 + B + SHIFT_MAX;
   localparam int ACC_WIDTH = ALIGN_WIDTH + 4;                 // nine products per column and the carry in
-  localparam int PB_COLUMNS = (514 + B - 1) / B;
+  localparam int PB_COLUMNS = pb_columns();
   localparam int PB_WIDTH = PB_COLUMNS * B;
   localparam int WIN_WORDS = (PB_WIDTH + ACC_WIDTH + 63) / 64;
   localparam int BOOTH_ROWS = B / 2 + 1;
@@ -1284,6 +1308,7 @@ module vpu_multiplier
               top = r_top_p + 12'(r_job.top_offset);
             end
             l0 = top - 12'(count) * 12'sd64 + 12'sd1;
+            assert (l0 >= 12'sd0);
             r_l0 <= l0;
             r_count <= count;
             r_zeros <= (r_job.mode == JOB_CMP) ? 6'd0 : 6'(10'({count, 6'd0}) - prec);
