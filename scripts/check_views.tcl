@@ -40,15 +40,46 @@ if {$part eq "prepare"} {
   set flat [open $work/flat.sdc w]
   set model [open $work/model.sdc w]
   set port_clock {}
-  foreach line [split [read [open $work/written.sdc]] \n] {
+  set text [read [open $work/written.sdc]]
+  regsub -all {\\\n\s*} $text " " text
+  foreach line [split $text \n] {
     if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(.*)\}\]\s*$} $line -> direction clock ports]} {
       foreach port $ports { dict set port_clock $direction $port $clock }
       continue
     }
     if {[regexp {^set_clock_uncertainty|^set_driving_cell} $line]} continue
+    # A bound that ignores clock latency has no form in a Liberty arc, which
+    # always holds the latency, so the reset inputs are compared as plain
+    # paths to their synchronizers.
+    if {[regexp {^set_max_delay .*-ignore_clock_latency} $line]} continue
     puts $flat $line
     if {[regexp {get_pins|get_cells|get_lib_cells} $line]} continue
     puts $model $line
+  }
+  # An input bounded only by such a bound takes the clock of the registers
+  # it reaches, so its arc is still compared.
+  set sources [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set block [ord::get_db_block]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $port_clock input $name] || $name in $sources} continue
+    set nets [list [[$block findBTerm $name] getNet]]
+    for {set i 0} {$i < [llength $nets] && $i < 64 && ![dict exists $port_clock input $name]} {incr i} {
+      foreach load [[lindex $nets $i] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set inst [$load getInst]
+        foreach iterm [$inst getITerms] {
+          set pin [sta::db_to_sta_pin $iterm]
+          if {[$iterm getIoType] eq "INPUT" && [get_property $pin is_clock]} {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks]} { dict set port_clock input $name [get_name [lindex $clocks 0]] }
+          } elseif {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        if {[dict exists $port_clock input $name]} break
+      }
+    }
   }
   foreach file [list $flat $model] {
     dict for {direction ports} $port_clock {
