@@ -9,7 +9,7 @@ VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
 export SHIFT_SDC VIEW_DIR
 
-.PHONY: cts route eco final gds views picture checks check-clocks check-layout check-slvt check-views signoff
+.PHONY: cts route eco final gds views picture checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
@@ -82,19 +82,17 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
 # OWN CHECKS
-# The targets that sign-off does not measure, on the final layout. The pin
-# twins, chains and layers are checked by the floorplan check run again on it.
-checks: check-clocks check-layout check-slvt check-views
+# The targets that sign-off does not measure, on the final layout.
+checks: check-clocks check-pins check-slvt check-views
 
 check-clocks: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
 	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
 	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; exit $$status
 
-check-layout: final
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def CHECK_DEF=$(FLOW_DIR)/7_final.def \
-	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_layout.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_layout.log; exit $$status
+check-pins: final
+	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_pins.tcl > $(FLOW_DIR)/check_pins.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_pins.log; exit $$status
 
 check-slvt: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
