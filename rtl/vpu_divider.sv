@@ -19,7 +19,6 @@ module vpu_divider
   output logic flush_b,                       // frees every entry of operand buffer B
   output logic fetch_valid,
   output logic fetch_copy,                    // 0 reads va through copy A, 1 reads vb through copy B
-  output logic fetch_dest,                    // operand buffer written
   output logic [3:0] fetch_count,
   output logic fetch_release,
   output logic fill_valid,
@@ -207,7 +206,6 @@ module vpu_divider
     flush_b = 1'b0;
     fetch_valid = 1'b0;
     fetch_copy = 1'b1;
-    fetch_dest = 1'b1;
     fetch_count = b_count;
     fetch_release = 1'b0;
     fill_valid = 1'b0;

@@ -350,7 +350,6 @@ module vpu_multiplier
   logic div_flush_b;
   logic div_fetch_valid;
   logic div_fetch_copy;
-  logic div_fetch_dest;
   logic [3:0] div_fetch_count;
   logic div_fetch_release;
   logic div_fill_valid;
@@ -400,7 +399,6 @@ module vpu_multiplier
     .flush_b            (div_flush_b),
     .fetch_valid        (div_fetch_valid),
     .fetch_copy         (div_fetch_copy),
-    .fetch_dest         (div_fetch_dest),
     .fetch_count        (div_fetch_count),
     .fetch_release      (div_fetch_release),
     .fill_valid         (div_fill_valid),
@@ -430,14 +428,14 @@ module vpu_multiplier
   logic [1:0] fetch_start;
   logic [1:0][4:0] fetch_start_reg;
   logic [1:0][3:0] fetch_start_count;
-  logic [1:0] fetch_start_dest;
+  logic fetch_start_to_b;                                     // copy A loads buffer B
   logic [1:0] fetch_start_release;
 
   always_comb begin
     fetch_start = '0;
     fetch_start_reg = '0;
     fetch_start_count = '0;
-    fetch_start_dest = '0;
+    fetch_start_to_b = 1'b0;
     fetch_start_release = '0;
     if (cmd_valid && !cmd_div && !cmd_special) begin
       fetch_start = 2'b11;
@@ -445,34 +443,35 @@ module vpu_multiplier
       fetch_start_reg[1] = cmd.rb;
       fetch_start_count[0] = cmd_a_count;
       fetch_start_count[1] = cmd_b_count;
-      fetch_start_dest = 2'b10;
       fetch_start_release = 2'b11;
     end else if (div_fetch_valid) begin
       fetch_start[div_fetch_copy] = 1'b1;
       fetch_start_reg[div_fetch_copy] = div_fetch_copy ? div_rb : div_ra;
       fetch_start_count[div_fetch_copy] = div_fetch_count;
-      fetch_start_dest[div_fetch_copy] = div_fetch_dest;
+      fetch_start_to_b = 1'b1;
       fetch_start_release[div_fetch_copy] = div_fetch_release;
     end
   end
 
   // FETCH ENGINES
-  // Copy A feeds engine 0 and copy B engine 1. Bank k reads chunks k, k + 2, and so on.
+  // Copy A feeds engine 0 and copy B engine 1. Bank k reads chunks k, k + 2, and so on, so only the
+  // line of a chunk is kept. Copy B always loads buffer B, and copy A loads buffer A for a multiply
+  // and buffer B for the divider.
   logic [1:0] fetch_active;
   logic [1:0][4:0] fetch_reg;
   logic [1:0][3:0] fetch_count;
-  logic [1:0] fetch_dest;
+  logic fetch_to_b;
   logic [1:0] fetch_release;
-  logic [1:0][1:0][3:0] fetch_next;
+  logic [1:0][1:0][2:0] fetch_line;
   logic [1:0][1:0] fetch_req;
   logic [1:0][1:0] fetch_gnt;
   logic [1:0][1:0][63:0] fetch_data;
   logic [1:0][1:0] land1_valid;
-  logic [1:0][1:0][3:0] land1_entry;
-  logic [1:0][1:0] land1_dest;
+  logic [1:0][1:0][2:0] land1_line;
+  logic land1_to_b;
   logic [1:0][1:0] land2_valid;
-  logic [1:0][1:0][3:0] land2_entry;
-  logic [1:0][1:0] land2_dest;
+  logic [1:0][1:0][2:0] land2_line;
+  logic land2_to_b;
   logic [1:0] fetch_finish;
   logic [1:0][ENTRIES-1:0] loaded;
 
@@ -485,8 +484,8 @@ module vpu_multiplier
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      rd_a_addr[bank] = {fetch_reg[0], fetch_next[0][bank][2:1]};
-      rd_b_addr[bank] = {fetch_reg[1], fetch_next[1][bank][2:1]};
+      rd_a_addr[bank] = {fetch_reg[0], fetch_line[0][bank][1:0]};
+      rd_b_addr[bank] = {fetch_reg[1], fetch_line[1][bank][1:0]};
     end
   end
 
@@ -495,8 +494,9 @@ module vpu_multiplier
       logic [1:0][3:0] next_index;
       logic [1:0] more;
       logic active;
+      logic to_b;
       for (int bank = 0; bank < 2; bank++) begin
-        next_index[bank] = fetch_next[copy][bank] + (fetch_gnt[copy][bank] ? 4'd2 : 4'd0);
+        next_index[bank] = {fetch_line[copy][bank], 1'(bank)} + (fetch_gnt[copy][bank] ? 4'd2 : 4'd0);
       end
       if (!rst_n) begin
         fetch_active[copy] <= 1'b0;
@@ -512,7 +512,6 @@ module vpu_multiplier
           next_index[1] = 4'd1;
           fetch_reg[copy] <= fetch_start_reg[copy];
           fetch_count[copy] <= fetch_start_count[copy];
-          fetch_dest[copy] <= fetch_start_dest[copy];
           fetch_release[copy] <= fetch_start_release[copy];
         end
         for (int bank = 0; bank < 2; bank++) begin
@@ -523,20 +522,25 @@ module vpu_multiplier
         end
         fetch_finish[copy] <= fetch_active[copy] && !active && !fetch_start[copy];
         fetch_active[copy] <= active;
+        to_b = (copy == 1) || (fetch_start[copy] ? fetch_start_to_b : fetch_to_b);
         for (int bank = 0; bank < 2; bank++) begin
-          logic dest;
-          dest = fetch_start[copy] ? fetch_start_dest[copy] : fetch_dest[copy];
-          fetch_next[copy][bank] <= next_index[bank];
-          fetch_req[copy][bank] <= active && more[bank] && !loaded[dest][clamp_entry(next_index[bank])];
+          fetch_line[copy][bank] <= next_index[bank][3:1];
+          fetch_req[copy][bank] <= active && more[bank] && !loaded[to_b][clamp_entry(next_index[bank])];
           land1_valid[copy][bank] <= fetch_gnt[copy][bank];
-          land1_entry[copy][bank] <= fetch_next[copy][bank];
-          land1_dest[copy][bank] <= fetch_dest[copy];
           land2_valid[copy][bank] <= land1_valid[copy][bank];
-          land2_entry[copy][bank] <= land1_entry[copy][bank];
-          land2_dest[copy][bank] <= land1_dest[copy][bank];
         end
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fetch_start[0]) begin
+      fetch_to_b <= fetch_start_to_b;
+    end
+    land1_line <= fetch_line;
+    land1_to_b <= fetch_to_b;
+    land2_line <= land1_line;
+    land2_to_b <= land1_to_b;
   end
 
   // SOURCE RELEASE
@@ -614,10 +618,14 @@ module vpu_multiplier
     loaded_clear = '0;
     for (int copy = 0; copy < 2; copy++) begin
       for (int bank = 0; bank < 2; bank++) begin
+        logic to_b;
+        logic [3:0] entry;
+        to_b = (copy == 1) || land2_to_b;
+        entry = {land2_line[copy][bank], 1'(bank)};
         if (land2_valid[copy][bank]) begin
-          write_enable[land2_dest[copy][bank]][land2_entry[copy][bank]] = 1'b1;
-          write_data[land2_dest[copy][bank]][land2_entry[copy][bank]] = fetch_data[copy][bank];
-          loaded_set[land2_dest[copy][bank]][land2_entry[copy][bank]] = 1'b1;
+          write_enable[to_b][entry] = 1'b1;
+          write_data[to_b][entry] = fetch_data[copy][bank];
+          loaded_set[to_b][entry] = 1'b1;
         end
       end
     end
@@ -1092,7 +1100,8 @@ module vpu_multiplier
 
   assign slot_open = m0_fire & !m0_started;
 
-  // The last column can still be in M4 while the tail is taken, so its carry comes straight from the adder.
+  // The last column can still be in M4 while the tail is taken, so its carry comes straight from the
+  // adder. It takes bit 0 of the carry row, which is always zero.
   assign tail_carry_in = (m4_valid && m4_slot == acc_slot) ? m4_carry_out : column_carry[acc_slot];
 
   always_ff @(posedge gated_clk) begin
@@ -1110,7 +1119,7 @@ module vpu_multiplier
         column_carry[s] <= m4_carry_out;
       end
       if (acc_final && acc_slot == 1'(s)) begin
-        tail[s] <= acc_sum + acc_carry + ACC_WIDTH'(tail_carry_in);
+        tail[s] <= acc_sum + {acc_carry[ACC_WIDTH-1:1], tail_carry_in};
       end
     end
   end
