@@ -1056,37 +1056,19 @@ module vpu_multiplier
   end
 
   // M4 COLUMN RESOLVE
-  logic m4_valid;
-  logic [B-1:0] m4_sum;
-  logic [B-1:0] m4_carry;
-  logic m4_slot;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      m4_valid <= 1'b0;
-    end else begin
-      m4_valid <= m3_valid & m3_column_start & !m3_first;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (m3_valid && m3_column_start && !m3_first) begin
-      m4_sum <= acc_sum[B-1:0];
-      m4_carry <= acc_carry[B-1:0];
-      m4_slot <= m3_slot;
-    end
-  end
-
-  logic [B:0] m4_total0;
-  logic [B:0] m4_total1;
+  // The finished column is added straight from the accumulator flops in the cycle that shifts it out.
+  logic column_done;
+  logic [B:0] column_total0;
+  logic [B:0] column_total1;
   logic [1:0] column_carry;
-  logic [B-1:0] m4_column;
-  logic m4_carry_out;
+  logic [B-1:0] column_bits;
+  logic column_carry_out;
 
-  assign m4_total0 = {1'b0, m4_sum} + {1'b0, m4_carry};
-  assign m4_total1 = {1'b0, m4_sum} + {1'b0, m4_carry} + {{B{1'b0}}, 1'b1};
-  assign m4_column = column_carry[m4_slot] ? m4_total1[B-1:0] : m4_total0[B-1:0];
-  assign m4_carry_out = column_carry[m4_slot] ? m4_total1[B] : m4_total0[B];
+  assign column_done = m3_valid & m3_column_start & !m3_first;
+  assign column_total0 = {1'b0, acc_sum[B-1:0]} + {1'b0, acc_carry[B-1:0]};
+  assign column_total1 = {1'b0, acc_sum[B-1:0]} + {1'b0, acc_carry[B-1:0]} + {{B{1'b0}}, 1'b1};
+  assign column_bits = column_carry[m3_slot] ? column_total1[B-1:0] : column_total0[B-1:0];
+  assign column_carry_out = column_carry[m3_slot] ? column_total1[B] : column_total0[B];
 
   // PRODUCT BUFFER
   logic [1:0][PB_WIDTH-1:0] product;
@@ -1100,9 +1082,8 @@ module vpu_multiplier
 
   assign slot_open = m0_fire & !m0_started;
 
-  // The last column can still be in M4 while the tail is taken, so its carry comes straight from the
-  // adder. It takes bit 0 of the carry row, which is always zero.
-  assign tail_carry_in = (m4_valid && m4_slot == acc_slot) ? m4_carry_out : column_carry[acc_slot];
+  // The carry into the tail takes bit 0 of the carry row, which is always zero.
+  assign tail_carry_in = column_carry[acc_slot];
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -1113,10 +1094,10 @@ module vpu_multiplier
         slot_job[s] <= op_cur.job;
         slot_a_count[s] <= op_cur.a_count;
         slot_b_count[s] <= op_cur.b_count;
-      end else if (m4_valid && m4_slot == 1'(s)) begin
-        product[s] <= {m4_column, product[s][PB_WIDTH-1:B]};
+      end else if (column_done && m3_slot == 1'(s)) begin
+        product[s] <= {column_bits, product[s][PB_WIDTH-1:B]};
         product_sticky[s] <= product_sticky[s] | (|product[s][B-1:0]);
-        column_carry[s] <= m4_carry_out;
+        column_carry[s] <= column_carry_out;
       end
       if (acc_final && acc_slot == 1'(s)) begin
         tail[s] <= acc_sum + {acc_carry[ACC_WIDTH-1:1], tail_carry_in};
@@ -1586,7 +1567,7 @@ module vpu_multiplier
   logic array_idle;
 
   assign array_idle = !op_cur_valid && !op_next_valid && !m1_valid && !m2_valid && !m3_valid
-                    && !acc_final && !m4_valid && (slot_full == 2'b00) && (r_state == R_IDLE);
+                    && !acc_final && (slot_full == 2'b00) && (r_state == R_IDLE);
   assign mul_idle = array_idle && (fetch_active == 2'b00) && (land1_valid == '0) && (land2_valid == '0)
                   && !fill_active && !wr_pending;
 
