@@ -751,6 +751,93 @@ static void special_cases(unsigned p, unsigned rmode)
   get_reg(31);
 }
 
+/* every pair of operand chunk counts */
+static void chunk_count_products(void)
+{
+  for (unsigned n = 1; n <= 8; n++) {
+    vpu_value_t a = normal_value((int)n, (int32_t)below(40) - 20, (int)below(2));
+    vpu_value_t b = normal_value((int)n, (int32_t)below(40) - 20, (int)below(2));
+    set_reg(n, &a);
+    set_reg(8 + n, &b);
+  }
+  for (unsigned na = 1; na <= 8; na++) {
+    set_mode(1 + below(512), below(2));
+    for (unsigned nb = 1; nb <= 8; nb++)
+      arith(OP_MUL, 17 + nb % 8, na, 8 + nb);
+  }
+}
+
+/* each result feeds the next command at once */
+static void dependent_chain(unsigned p, int length)
+{
+  set_mode(p, below(2));
+  for (unsigned r = 1; r <= 4; r++) {
+    vpu_value_t v = normal_value(1 + (int)below(8), (int32_t)below(4) - 2, (int)below(2));
+    set_reg(r, &v);
+  }
+  /* chunk writes read back by the next command */
+  for (unsigned i = 0; i < 8; i++) {
+    cmd(vpu_inst(OP_SETC, 4, 0, 0, i), rnd() | (i == 7 ? 1ULL << 63 : 0), 0);
+    cmd(vpu_inst(OP_GETC, 0, 4, 0, i), 0, 0);
+  }
+  cmd(vpu_inst(OP_SETM, 4, 0, 0, 0), vpu_meta_word(normal_value(8, 0, 0).meta), 0);
+
+  unsigned last = 1;
+  for (int i = 0; i < length; i++) {
+    unsigned op = chance(20) ? OP_MUL : chance(50) ? OP_ADD : OP_SUB;
+    unsigned d = i % 2 ? last : 5 + (unsigned)i % 8;
+    if (chance(50))
+      arith(op, d, last, 1 + below(4));
+    else
+      arith(op, d, 1 + below(4), last);
+    unsigned chunk = below(8);
+    if (chance(25) && model.reg[d].chunk_known[chunk])
+      cmd(vpu_inst(OP_GETC, 0, d, 0, chunk), 0, 0);
+    last = d;
+  }
+  get_reg(last);
+}
+
+/* additions under back-pressure with multiplies and cancelling subtractions between them */
+static void adder_stress(void)
+{
+  setup(0, 50, 20, 20, 4, 20, 0, 3);
+  set_mode(512, 0);
+  for (unsigned r = 1; r <= 6; r++) {
+    vpu_value_t v = normal_value(8, (int32_t)below(6), (int)(r > 4));
+    set_reg(r, &v);
+  }
+  for (unsigned i = 0; i < 60; i++) {
+    if (i % 5 == 4)
+      arith(OP_MUL, 7 + i % 2, 1 + i % 4, 2);
+    arith(i % 3 ? OP_ADD : OP_SUB, 9 + i % 20, 1 + i % 6, 1 + (i + 3) % 6);
+  }
+
+  /* long cancelling subtractions between short additions, so passes of different lengths overlap */
+  vpu_value_t a = normal_value(8, 3, 0);
+  vpu_value_t b = a;
+  b.chunk[0] ^= 0x5A5A;
+  b.chunk[4] ^= 1ULL << 17;
+  vpu_value_t c = a;
+  c.chunk[7] ^= 1;
+  vpu_value_t small = normal_value(1, 2, 0);
+  set_reg(1, &a);
+  set_reg(2, &b);
+  set_reg(3, &c);
+  set_reg(4, &small);
+  for (unsigned k = 0; k < 3; k++) {
+    setup(0, 20 * k, 20, 20, 4, 20, 0, 3);
+    set_mode(k == 1 ? 64 : 512, k % 2);
+    for (unsigned i = 0; i < 24; i++) {
+      if (i % 3 == 0)
+        arith(OP_SUB, 9 + i % 20, 1, 2 + (i / 3) % 2);
+      else
+        arith(OP_ADD, 9 + i % 20, 4, 4);
+    }
+  }
+  setup(25, 25, 20, 20, 4, 20, 0, 3);
+}
+
 static void run_arith(const char *dir)
 {
   begin(dir, "arith", 202);
@@ -768,6 +855,11 @@ static void run_arith(const char *dir)
   special_cases(1, 1);
   for (int i = 0; i < 6; i++)
     random_arith(1 + below(512), below(2), 6, 1);
+  chunk_count_products();
+  static const unsigned chain_precisions[] = {64, 128, 300, 512};
+  for (unsigned i = 0; i < 4; i++)
+    dependent_chain(chain_precisions[i], 24);
+  adder_stress();
   clear_flags();
   cfg_read(CFG_FLAGS);
   finish("arith");
@@ -879,6 +971,24 @@ static void run_divide(const char *dir)
     set_reg(9 + i % 8, &b);
     set_mode(1 + i % 25, (i / 25) % 2);
     arith(OP_DIV, 17 + i % 8, 1 + i % 8, 9 + i % 8);
+  }
+
+  /* back-to-back divisions on either side of a rounding-mode write */
+  for (unsigned k = 0; k < 4; k++) {
+    vpu_value_t a = random_value(0);
+    vpu_value_t b = random_value(0);
+    set_reg(1, &a);
+    set_reg(2, &b);
+    set_mode(k < 2 ? 512 : 100, k % 2);
+    drain();
+    arith(OP_DIV, 3, 1, 2);
+    wait_for(32, W_CLK);
+    cfg_write(CFG_RMODE, 1 - k % 2);
+    arith(OP_DIV, 4, 1, 2);
+    arith(OP_DIV, 5, 2, 1);
+    get_reg(3);
+    get_reg(4);
+    get_reg(5);
   }
 
   /* special operands and exponent extremes */
@@ -1597,7 +1707,7 @@ static void run_reset_read(const char *dir)
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
     vpu_core_reset(&model);
-    wait_for(4, W_CFG);
+    wait_for(8, W_CFG);
     cfg_read(CFG_PREC);
   }
   finish("reset_read");
