@@ -756,6 +756,13 @@ module vpu_multiplier
     end
   end
 
+  // BUFFER B READ PORT
+  // M0 and the remainder compare share one read of buffer B, because M0 is idle in a compare pass.
+  logic compare_active;
+  logic [3:0] compare_entry;
+  logic [3:0] b_read_entry;
+  logic [63:0] b_read_word;
+
   // M0 PRODUCT SCHEDULE
   // Products are taken column by column, chunk i of A with slice j of B where column = f(i) + j.
   logic [6:0] m0_column;
@@ -795,9 +802,6 @@ module vpu_multiplier
     m0_last = (m0_index == op_cur.a_count - 4'd1) && (m0_slice == m0_slices - 7'd1);
     m0_more_in_column = (m0_index + 4'd1 < op_cur.a_count) && (chunk_column(m0_index + 4'd1) <= m0_column);
     m0_column_start = (m0_index == m0_low);
-    m0_slice_lo = operand[1][clamp_entry(m0_entry_lo)];
-    m0_slice_hi = m0_need_hi ? operand[1][clamp_entry(m0_entry_hi)] : 64'd0;
-    m0_b = B'({m0_slice_hi, m0_slice_lo} >> m0_bit[5:0]);
 
     // An entry of B is free once the last chunk of A has passed every slice that touches it.
     free_bit = (10'(m0_slice) + 10'd1) * 10'(B);
@@ -816,6 +820,12 @@ module vpu_multiplier
       end
     end
   end
+
+  assign b_read_entry = compare_active ? compare_entry : m0_entry_lo;
+  assign b_read_word = operand[1][clamp_entry(b_read_entry)];
+  assign m0_slice_lo = b_read_word;
+  assign m0_slice_hi = m0_need_hi ? operand[1][clamp_entry(m0_entry_hi)] : 64'd0;
+  assign m0_b = B'({m0_slice_hi, m0_slice_lo} >> m0_bit[5:0]);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -1139,7 +1149,6 @@ module vpu_multiplier
 
   round_state_t r_state;
   job_t r_job;
-  logic signed [11:0] r_top_p;
   logic signed [11:0] r_pos;
   logic signed [11:0] r_l0;
   logic [5:0] r_zeros;
@@ -1179,6 +1188,8 @@ module vpu_multiplier
   end
 
   assign raw_wait = (word_fill != 2'd0);
+  assign compare_active = (r_state == R_COMPARE);
+  assign compare_entry = r_k;
 
   // chunk datapath
   logic [63:0] low_mask;
@@ -1189,10 +1200,8 @@ module vpu_multiplier
   logic [63:0] chunk_out;
   logic chunk_carry_out;
   logic [63:0] compare_a;
-  logic [63:0] compare_diff0;
-  logic [63:0] compare_diff1;
-  logic compare_borrow0;
-  logic compare_borrow1;
+  logic [63:0] compare_diff;
+  logic compare_borrow;
 
   always_comb begin
     low_mask = (64'd1 << r_zeros) - 64'd1;
@@ -1208,9 +1217,8 @@ module vpu_multiplier
     if (r_max) begin
       chunk_out = keep_mask;
     end
-    compare_a = (r_k < r_count) ? operand[1][clamp_entry(r_k)] : 64'd0;
-    {compare_borrow0, compare_diff0} = {1'b0, compare_a} - {1'b0, raw};
-    {compare_borrow1, compare_diff1} = {1'b0, compare_a} - {1'b0, raw} - 65'd1;
+    compare_a = (r_k < r_count) ? b_read_word : 64'd0;
+    {compare_borrow, compare_diff} = {1'b0, compare_a} - {1'b0, raw} - {64'd0, r_carry};
   end
 
   // write port to the register file
@@ -1270,13 +1278,13 @@ module vpu_multiplier
         wr_pending <= 1'b0;
         wr_req <= '0;
       end
+      assert (!(compare_active && op_cur_valid));
       if (!raw_wait) begin
         case (r_state)
           R_IDLE: begin
             if (slot_ready[round_slot]) begin
               logic signed [11:0] top;
               top = top_position(slot_a_count[round_slot], slot_b_count[round_slot]);
-              r_top_p <= top;
               pos_load = 1'b1;
               pos_value = top - 12'sd63;
               r_state <= R_LEAD;
@@ -1292,10 +1300,11 @@ module vpu_multiplier
             count = r_job.out_count;
             prec = r_job.prec;
             lead = raw[63] ? 2'd0 : raw[62] ? 2'd1 : raw[61] ? 2'd2 : 2'd3;
+            // r_pos still holds the top position less 63 from R_IDLE.
             if (r_job.mode == JOB_RF) begin
-              top = r_top_p - 12'(lead);
+              top = r_pos + 12'sd63 - 12'(lead);
             end else begin
-              top = r_top_p + 12'(r_job.top_offset);
+              top = r_pos + 12'sd63 + 12'(r_job.top_offset);
             end
             l0 = top - 12'(count) * 12'sd64 + 12'sd1;
             assert (l0 >= 12'sd0);
@@ -1458,15 +1467,14 @@ module vpu_multiplier
               need[e] = 4'(e) < r_count;
             end
             if ((loaded[1] & need) == need) begin
-              r_carry <= r_carry ? compare_borrow1 : compare_borrow0;
-              r_nonzero <= r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0));
+              r_carry <= compare_borrow;
+              r_nonzero <= r_nonzero | (|compare_diff);
               r_k <= r_k + 4'd1;
               pos_step = 1'b1;
               if (r_k == r_count) begin
                 cmp_valid <= 1'b1;
-                cmp_negative <= r_carry ? compare_borrow1 : compare_borrow0;
-                cmp_zero <= !r_inc && !(r_carry ? compare_borrow1 : compare_borrow0)
-                            && !(r_nonzero | (|(r_carry ? compare_diff1 : compare_diff0)));
+                cmp_negative <= compare_borrow;
+                cmp_zero <= !r_inc && !compare_borrow && !(r_nonzero | (|compare_diff));
                 round_cmp_free <= 1'b1;
                 slot_release <= 1'b1;
                 release_slot <= round_slot;
