@@ -17,6 +17,9 @@ technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
+# Placement blockages and regions are floorplan data, not mask layers.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 
 # DEF WITH LEF ABSTRACTS
 layout = db.Layout()
