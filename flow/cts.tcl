@@ -167,17 +167,46 @@ dict for {key iterms} $sram_pins_by_net {
     }
   }
 
-  set best ""
+  # Each feed is tried with the buffer beside the SRAM and beside the feed's
+  # own driver, and the best of them then with every clock buffer size. A
+  # buffer beside a clock gate takes the long wire off the gate's weak output.
+  set buffer_inst [$input getInst]
+  set tries {}
   foreach parent $feeds {
+    lappend tries [list $parent [expr {$pin_x - 2 * $microns}] $pin_y]
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend tries [list $parent $x $y]
+    }
+  }
+  set best ""
+  foreach try $tries {
+    lassign $try parent x y
     $input disconnect
     $input connect $parent
+    $buffer_inst setLocation $x $y
     estimate_parasitics -placement
     set error [expr {abs([late_arrival [lindex $pins 0]] - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $parent] }
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error {*}$try] }
   }
+  lassign $best error parent x y
   $input disconnect
-  $input connect [lindex $best 1]
-  puts [format "%s clocked from %s, %.1f ps from its neighbours" [$sram getName] [[lindex $best 1] getName] [lindex $best 0]]
+  $input connect $parent
+  $buffer_inst setLocation $x $y
+  set best_master [$buffer_inst getMaster]
+  foreach name $clock_buffers {
+    $buffer_inst swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set try_error [expr {abs([late_arrival [lindex $pins 0]] - $target)}]
+    if {$try_error < $error} {
+      set error $try_error
+      set best_master [$buffer_inst getMaster]
+    }
+  }
+  $buffer_inst swapMaster $best_master
+  puts [format "%s clocked from %s by %s, %.1f ps from its neighbours" [$sram getName] [$parent getName] \
+    [$best_master getName] $error]
 }
 
 # SMALL TREES
