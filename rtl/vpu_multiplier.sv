@@ -756,13 +756,6 @@ module vpu_multiplier
     end
   end
 
-  // BUFFER B READ PORT
-  // M0 and the remainder compare share one read of buffer B, because M0 is idle in a compare pass.
-  logic compare_active;
-  logic [3:0] compare_entry;
-  logic [3:0] b_read_entry;
-  logic [63:0] b_read_word;
-
   // M0 PRODUCT SCHEDULE
   // Products are taken column by column, chunk i of A with slice j of B where column = f(i) + j.
   logic [6:0] m0_column;
@@ -802,6 +795,9 @@ module vpu_multiplier
     m0_last = (m0_index == op_cur.a_count - 4'd1) && (m0_slice == m0_slices - 7'd1);
     m0_more_in_column = (m0_index + 4'd1 < op_cur.a_count) && (chunk_column(m0_index + 4'd1) <= m0_column);
     m0_column_start = (m0_index == m0_low);
+    m0_slice_lo = operand[1][clamp_entry(m0_entry_lo)];
+    m0_slice_hi = m0_need_hi ? operand[1][clamp_entry(m0_entry_hi)] : 64'd0;
+    m0_b = B'({m0_slice_hi, m0_slice_lo} >> m0_bit[5:0]);
 
     // An entry of B is free once the last chunk of A has passed every slice that touches it.
     free_bit = (10'(m0_slice) + 10'd1) * 10'(B);
@@ -820,12 +816,6 @@ module vpu_multiplier
       end
     end
   end
-
-  assign b_read_entry = compare_active ? compare_entry : m0_entry_lo;
-  assign b_read_word = operand[1][clamp_entry(b_read_entry)];
-  assign m0_slice_lo = b_read_word;
-  assign m0_slice_hi = m0_need_hi ? operand[1][clamp_entry(m0_entry_hi)] : 64'd0;
-  assign m0_b = B'({m0_slice_hi, m0_slice_lo} >> m0_bit[5:0]);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -1188,8 +1178,6 @@ module vpu_multiplier
   end
 
   assign raw_wait = (word_fill != 2'd0);
-  assign compare_active = (r_state == R_COMPARE);
-  assign compare_entry = r_k;
 
   // chunk datapath
   logic [63:0] low_mask;
@@ -1217,7 +1205,7 @@ module vpu_multiplier
     if (r_max) begin
       chunk_out = keep_mask;
     end
-    compare_a = (r_k < r_count) ? b_read_word : 64'd0;
+    compare_a = (r_k < r_count) ? operand[1][clamp_entry(r_k)] : 64'd0;
     {compare_borrow, compare_diff} = {1'b0, compare_a} - {1'b0, raw} - {64'd0, r_carry};
   end
 
@@ -1278,7 +1266,6 @@ module vpu_multiplier
         wr_pending <= 1'b0;
         wr_req <= '0;
       end
-      assert (!(compare_active && op_cur_valid));
       if (!raw_wait) begin
         case (r_state)
           R_IDLE: begin
