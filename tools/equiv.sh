@@ -59,6 +59,8 @@ PYTHON
   echo "coarse_cells: true"
   echo "clock: ['clk', 'cfg_clk']"
   echo "constants: {scan_en: 0}"
+  echo "reset: {rst_n: 0, cfg_rst_n: 0}"
+  echo "reset_cycles: 4"
   echo "control_rule: off"
   echo "threads: $THREADS"
   echo "budget_wall_s: 3600"
