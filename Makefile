@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := place
 include tools/tools.mk
 -include flow/back.mk
+include tests/netlist.mk
 
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
@@ -72,3 +73,14 @@ equiv: $(FLOW_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CONTINUOUS INTEGRATION
+# The RTL checks and the flow through global placement, with the early
+# constraint check and equivalence of the placed netlist.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-rtl
+ci-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
+
+ci: ci-rtl ci-flow equiv
