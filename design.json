@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=arith",

@@ -39,7 +39,7 @@ The last column names the test or run that covers it.
      - wrong results
      - Nine-chunk buffers, b and a reloaded from the register file, and a
        derived error bound and cycle count in the specification.
-     - arithmetic run: divisions at p = 1, 64, 511 and 512 whose quotients
+     - divide run: divisions at p = 1, 64, 511 and 512 whose quotients
        are exact, halfway, and one unit either side of halfway
    * - R4
      - A rounding-mode write landing between the round passes of a multiply
@@ -65,7 +65,7 @@ The last column names the test or run that covers it.
      - wrong results
      - Every gate enable includes its domain's synchronized reset, and the
        synchronizers sit on the ungated clock.
-     - resets run (core reset while a multiply result waits), four-state
+     - reset_core run (core reset while a multiply result waits), four-state
        reset simulation of the netlist
    * - R7
      - The memory tag's generation bit started at X and aliased after two
@@ -77,7 +77,7 @@ The last column names the test or run that covers it.
        reset within two round trips defeats the rule, because all markers
        look alike. The limit is stated in the interface specification and
        the integration notes.
-     - resets run (two core resets within one memory round trip with loads
+     - reset_core run (two core resets within one memory round trip with loads
        outstanding), four-state reset simulation
    * - R8
      - A configuration access to an instance whose core was held in reset
@@ -86,7 +86,7 @@ The last column names the test or run that covers it.
      - A copy of the core reset synchronized into ``cfg_clk`` makes the
        chain side refuse such an access with ``cfg_s_err``. ``clk`` must run
        whenever ``rst_n`` is high.
-     - resets run: claimed access with ``rst_n`` low (error, nothing
+     - reset_core run: claimed access with ``rst_n`` low (error, nothing
        written) and a forwarded access (completes)
    * - R9
      - A configuration reset of one instance while another acknowledged a
@@ -95,7 +95,7 @@ The last column names the test or run that covers it.
      - wrong results
      - The chip resets a whole column and its master together, so a cut
        access takes effect once or not at all. The integration notes say so.
-     - resets run: ``cfg_rst_n`` in the middle of a flag clear with a flag
+     - reset_cfg run: ``cfg_rst_n`` in the middle of a flag clear with a flag
        raised inside the window
    * - R10
      - A read of PREC while a core reset restored its default gave a value
@@ -103,7 +103,7 @@ The last column names the test or run that covers it.
      - wrong results
      - The ``clk`` side loads a read-data holding register as it raises the
        acknowledge, and the core reset does not clear it.
-     - resets run: core reset at every offset across a configuration read,
+     - reset_read run: core reset at every offset across a configuration read,
        accepting only the old value or an error
    * - R11
      - RVT scan flops left about 930 ps per stage, and a seven-level RVT

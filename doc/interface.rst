@@ -584,7 +584,7 @@ effect, and ends, two or three cycles of that clock after the pin changes.
   completes with ``cfg_s_err`` high, writes nothing and returns zero. This
   includes reads of ID. Requests for other instances pass through as usual.
   The chain side learns of the reset's end through a synchronizer, so an
-  access claimed up to four ``cfg_clk`` cycles after ``rst_n`` rises may
+  access claimed up to five ``cfg_clk`` cycles after ``rst_n`` rises may
   still be refused.
 - A configuration read in progress across a core reset returns either the
   value before the reset or an error, never a mixture.
