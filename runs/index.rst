@@ -1,0 +1,51 @@
+Runs
+====
+
+Every figure is from the SS corner with the flow's own extraction, unless
+the record says otherwise. Figures that involve an SRAM rest on its
+typical-only model and are estimates. Area is standard cells without the
+macros' 1,592 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`r01`
+     - cec9de7 + units
+     - placement
+     - -38.0
+     - -535.8
+     - not run
+     - 107% peak
+     - not run
+     - 63,500
+     - 9,132
+   * - :doc:`r02`
+     - 5447770
+     - placement
+     - +67.5
+     - 0
+     - not run
+     - 107% peak
+     - not run
+     - 55,060
+     - 8,457
+   * - :doc:`r03`
+     - cec9de7 + units
+     - detailed route
+     - +36.2
+     - 0
+     - +26.6 func, +10.8 shift (FF)
+     - none
+     - 682 router markers
+     - 63,000
+     - not recorded
