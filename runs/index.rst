@@ -27,7 +27,7 @@ macros' 1,592 um2.
      - not run
      - 107% peak
      - not run
-     - 63,500
+     - not recorded
      - 9,132
    * - :doc:`r02`
      - 5447770

@@ -15,7 +15,7 @@ including macros. The outline derived at 56.08% is a 160.8 x 107.2 um core.
      - 26,875
      - 21,973
    * - placed cells
-     - 63,500
+     - not recorded
      - 55,060
    * - WNS
      - -38.0 ps
@@ -24,7 +24,7 @@ including macros. The outline derived at 56.08% is a 160.8 x 107.2 um core.
      - -535.8 ps
      - 0
    * - SLVT share
-     - 5.8%
+     - not recorded
      - 4.4%
 
 The worst congestion estimate is 107% near copy A's pins, with no area
