@@ -71,39 +71,12 @@ if {$x - $chain_pin_pitch + 0.012 > [lindex $chain_pin_range 1]} {
 }
 
 # SCAN CHAINS
-# Chain 0 holds the cfg_clk flops. Chains 1 and up split the predicted clk flop count along x into equal slices, with
-# their pins in the middle of each slice, so that every chain can run straight from south to north.
+# Chain 0 holds the cfg_clk flops, just west of the configuration pins. Chains 1 and up are spread evenly here, and the
+# stitch after global placement moves each pair over the slice of flops that its chain takes.
 twin_pins {scan_in[0]} {scan_out[0]} $scan_zero_x
-set flop_profile {}
-foreach band $unit_bands {
-  lassign $band name modules
-  set flops 0
-  foreach inst [$block getInsts] {
-    if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
-    set prefix [lindex [split [$inst getName] /] 0]
-    if {[dict exists $unit_of_prefix $prefix] && [dict get $unit_of_prefix $prefix] in $modules} { incr flops }
-  }
-  lappend flop_profile [concat [dict get $band_box $name] $flops]
-}
-set total [tcl::mathop::+ {*}[lmap band $flop_profile { lindex $band 2 }]]
 set core_chains [expr {$scan_chains - 1}]
-set chain_x {}
+set first_x [expr {[lindex $chain_pin_range 1] + 2 * $chain_pin_pitch}]
+set step [expr {($core_x1 - $first_x) / $core_chains}]
 for {set chain 1} {$chain <= $core_chains} {incr chain} {
-  set wanted [expr {($chain - 0.5) / $core_chains * $total}]
-  foreach band $flop_profile {
-    lassign $band x0 x1 flops
-    if {$wanted <= $flops} {
-      set x [expr {$x0 + ($x1 - $x0) * $wanted / max($flops, 1)}]
-      break
-    }
-    set wanted [expr {$wanted - $flops}]
-  }
-  lappend chain_x $x
-}
-# Slices that the prediction puts over the chain pins move east, each at least one slice gap from the last.
-set least [expr {[lindex $chain_pin_range 1] + 2 * $chain_pin_pitch}]
-for {set chain 1} {$chain <= $core_chains} {incr chain} {
-  set x [expr {max([lindex $chain_x [expr {$chain - 1}]], $least)}]
-  twin_pins "scan_in\[$chain\]" "scan_out\[$chain\]" $x
-  set least [expr {$x + $scan_pin_gap}]
+  twin_pins "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {$first_x + ($chain - 0.5) * $step}]
 }

@@ -112,13 +112,9 @@ foreach inst $flops {
 }
 
 # SLICES
-# Chain 0 takes every cfg_clk flop. The clk flops go to the chain whose scan pins lie nearest in x, so each chain keeps
-# to the vertical slice around its own pins.
-set pin_x {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  dict set pin_x $chain [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-}
+# Chain 0 takes every cfg_clk flop. The clk units are cut along x into slices of equal flop count, one for each chain.
+set core_units {}
+set core_flops 0
 set members_of {}
 foreach unit $units {
   lassign $unit x y members
@@ -126,14 +122,48 @@ foreach unit $units {
   if {$clock eq $config_clock_port} {
     dict lappend members_of 0 $unit
   } elseif {$clock eq $core_clock_port} {
-    set best 1
-    for {set chain 2} {$chain < $scan_chains} {incr chain} {
-      if {abs($x - [dict get $pin_x $chain]) < abs($x - [dict get $pin_x $best])} { set best $chain }
-    }
-    dict lappend members_of $best $unit
+    lappend core_units $unit
+    incr core_flops [llength $members]
   } else {
     error "scan stitch: [[lindex $members 0] getName] has no clock from $config_clock_port or $core_clock_port"
   }
+}
+set core_chains [expr {$scan_chains - 1}]
+set chain 1
+set taken 0
+foreach unit [lsort -real -index 0 $core_units] {
+  if {$chain < $core_chains && $taken >= $chain * $core_flops / double($core_chains)} { incr chain }
+  dict lappend members_of $chain $unit
+  incr taken [llength [lindex $unit 2]]
+}
+
+# SCAN PINS
+# Each pair moves over the median x of its chain's flops, on an M5 track that no other south pin takes, and at least
+# the scan pin gap east of the pair before it.
+proc on_track {x} { expr {0.012 + ceil(($x - 0.012) / 0.048 - 1e-6) * 0.048} }
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+}
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set south_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match cfg_s_* [$bterm getName]]} { lappend south_x [pin_center [$bterm getName]] }
+}
+set pin_x [dict create 0 [pin_center {scan_in[0]}]]
+set least [expr {[dict get $pin_x 0] + $scan_pin_gap}]
+for {set chain 1} {$chain <= $core_chains} {incr chain} {
+  set xs [lsort -real [lmap unit [dict get $members_of $chain] { lindex $unit 0 }]]
+  set x [on_track [expr {max([lindex $xs [expr {[llength $xs] / 2}]], $least)}]]
+  while {[llength [lmap other $south_x { expr {abs($other - $x) < 0.09 ? $other : [continue]} }]]} {
+    set x [expr {$x + 0.048}]
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer $side_layers_v -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $side_layers_v -location [list $x [expr {$die_height - $pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+  dict set pin_x $chain [pin_center "scan_in\[$chain\]"]
+  set least [expr {[dict get $pin_x $chain] + $scan_pin_gap}]
 }
 
 # STITCH
@@ -179,8 +209,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} { odb::dbNet_destroy $old_net }
   }
-  puts $scan_report [format "chain %d  %5d flops  pin x %.3f  first %s  last %s" $chain [llength $order] \
-    [dict get $pin_x $chain] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  set xs [lsort -real [lmap unit [dict get $members_of $chain] { lindex $unit 0 }]]
+  puts $scan_report [format "chain %d  %5d flops  x %7.2f to %7.2f  pin x %.3f  first %s  last %s" $chain \
+    [llength $order] [lindex $xs 0] [lindex $xs end] [dict get $pin_x $chain] [[lindex $order 0] getName] \
+    [[lindex $order end] getName]]
 }
 puts $scan_report "synchronizer stages kept together: [dict size $follower]"
 close $scan_report

@@ -262,6 +262,8 @@ proc successor {inst clock} {
 set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set visited {}
 set stages {}
+set chain_x {}
+set chain_length {}
 set pin_x {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [dict get $pin_box "scan_in\[$chain\]"] - x0 - x1
@@ -296,12 +298,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$stage_next ne ""} { dict set stages $next $stage_next }
     # A synchronizer's first stage goes with its second stage, wherever that stands.
     if {$chain > 0 && $stage_next eq ""} {
-      lassign [$next getLocation] x
-      set nearest $chain
-      for {set other 1} {$other < $scan_chains} {incr other} {
-        if {abs($x - [dict get $pin_x $other]) < abs($x - [dict get $pin_x $nearest]) - 5.0 * $dbu} { set nearest $other }
-      }
-      if {$nearest != $chain} { fail "[$next getName] of chain $chain lies in the slice of chain $nearest" }
+      dict lappend chain_x $chain [expr {[lindex [$next getLocation] 0] / double($dbu)}]
     }
     set last $next
     incr length
@@ -310,6 +307,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$last eq ""} { fail "chain $chain is empty"; continue }
   if {[dict exists $stages $last]} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
   puts "chain $chain: $length flops"
+  dict set chain_length $chain $length
+}
+
+# SLICES
+# Chains 1 and up keep to slices of x that do not overlap, each with its pins inside, and are within 10% of their mean
+# length. Detailed placement moves flops after the stitch, so slices may overlap by a few microns.
+set slices {}
+for {set chain 1} {$chain < $scan_chains} {incr chain} {
+  if {![dict exists $chain_x $chain]} continue
+  set xs [lsort -real [dict get $chain_x $chain]]
+  set pin [expr {[dict get $pin_x $chain] / double($dbu)}]
+  if {$pin < [lindex $xs 0] - 5.0 || $pin > [lindex $xs end] + 5.0} {
+    fail [format "the pins of chain %d at x %.2f lie outside its slice %.2f to %.2f" $chain $pin [lindex $xs 0] [lindex $xs end]]
+  }
+  lappend slices [list $chain [lindex $xs 0] [lindex $xs end]]
+}
+set slices [lsort -real -index 1 $slices]
+foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+  if {[lindex $east 1] < [lindex $west 2] - 5.0} {
+    fail [format "chain %d (x %.2f to %.2f) overlaps chain %d (x %.2f to %.2f)" {*}$west {*}$east]
+  }
+}
+set lengths [lmap chain [lrange [lsort -integer [dict keys $chain_length]] 1 end] { dict get $chain_length $chain }]
+if {[llength $lengths]} {
+  set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+  set spread [expr {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean}]
+  if {$spread > 0.10} { fail [format "chains 1 to %d differ in length by %.0f%% of their mean" [llength $lengths] [expr {100 * $spread}]] }
 }
 if {[dict size $visited] != [llength $scan_flops]} {
   fail "[expr {[llength $scan_flops] - [dict size $visited]}] of [llength $scan_flops] scan flops are in no chain"
