@@ -57,11 +57,15 @@ note [format "%-20s %10.1f" "standard cells" $std_area]
 note [format "%-20s %10.1f" "macros" $macro_area]
 
 # OUTLINE
-# Height snaps to rows and width to sites, so the aspect and utilization move by a fraction of a row.
-if {$core_width eq ""} {
+# Until RTL freeze the core is sized from the netlist. Height snaps to rows and width to sites, so the aspect and
+# utilization move by a fraction of a row.
+if {$core_width eq "" || $core_height eq ""} {
   set area [expr {($std_area + $macro_area) / ($core_utilization - $tap_share)}]
   set core_height [expr {round(sqrt($area / $aspect_ratio) / $row_height) * $row_height}]
   set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+  set outline_source "derived from the netlist"
+} else {
+  set outline_source "fixed by the settings"
 }
 set margin_y [expr {$margin_rows * $row_height}]
 set margin_x [expr {round($margin_y * $aspect_ratio / $site_width) * $site_width}]
@@ -71,77 +75,16 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-note [format "core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" $core_width $core_height $die_width $die_height \
-  [expr {$die_width / $die_height}]]
-
-# UNIT BANDS
-# Each band gets the width that holds its cells at the block's mean density, the multiplier a lower one.
+note [format "core %.3f x %.3f um (%s), die %.3f x %.3f um, aspect %.3f" $core_width $core_height $outline_source \
+  $die_width $die_height [expr {$die_width / $die_height}]]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-set free_area [expr {$core_width * $core_height - $macro_area}]
-set mean_density [expr {$std_area / $free_area}]
-set band_need {}
-foreach band $unit_bands {
-  lassign $band name modules
-  set cells 0.0
-  foreach module $modules {
-    if {[dict exists $unit_area $module]} { set cells [expr {$cells + [dict get $unit_area $module]}] }
-  }
-  set density [expr {$name eq "multiplier" ? $mean_density * $multiplier_density_share : $mean_density}]
-  set macro_sum 0.0
-  foreach inst $macros {
-    set prefix [lindex [split [$inst getName] /] 0]
-    if {[dict exists $unit_of_prefix $prefix] && [dict get $unit_of_prefix $prefix] in $modules} {
-      set master [$inst getMaster]
-      set macro_sum [expr {$macro_sum + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-  }
-  dict set band_need $name [expr {($cells / $density + $macro_sum) / $core_height}]
-  dict set band_cells $name $cells
-  dict set band_macros $name $macro_sum
-}
-# The register file band must hold both columns and copy B's channel, and the load-store band its column with a channel
-# on either side.
-set least_width [dict create \
-  regfile [expr {$pin_keepout + 2 * 8.36 + $macro_channel + $macro_halo + 1.0}] \
-  loadstore [expr {$pin_keepout + 8.36 + 2 * $macro_channel + 1.0}]]
-dict for {name width} $least_width {
-  if {[dict get $band_need $name] < $width} { dict set band_need $name $width }
-}
-# Bands held at their least width keep it, and the others share what is left in proportion to their need.
-set spare [expr {$core_width - ([llength $unit_bands] - 1) * $band_channel}]
-set held {}
-for {set round 0} {$round < 3} {incr round} {
-  set flexible 0.0
-  set fixed 0.0
-  dict for {name need} $band_need {
-    if {$name in $held} { set fixed [expr {$fixed + $need}] } else { set flexible [expr {$flexible + $need}] }
-  }
-  set scale [expr {($spare - $fixed) / $flexible}]
-  dict for {name width} $least_width {
-    if {$name ni $held && [dict get $band_need $name] * $scale < $width} {
-      lappend held $name
-      dict set band_need $name $width
-    }
-  }
-}
-set x $core_x0
-set band_box {}
-foreach band $unit_bands {
-  set name [lindex $band 0]
-  set width [expr {[dict get $band_need $name] * ($name in $held ? 1.0 : $scale)}]
-  set x0 [expr {round($x / $site_width) * $site_width}]
-  set x1 [expr {round(($x + $width) / $site_width) * $site_width}]
-  dict set band_box $name [list $x0 $x1]
-  set x [expr {$x + $width + $band_channel}]
-}
-dict set band_box loadstore [list [lindex [dict get $band_box loadstore] 0] $core_x1]
 
-# REGISTER FILE MACROS
-# Banks are the SRAMs that share write data. The first of each bank by name is copy A, which faces the adder, and copy B
-# stands one channel further east so that its pins, also facing west, have their own channel.
+# MACRO COLUMNS
+# The columns are set from the east edge. The staging column leaves a channel for the memory port registers, copy B
+# stands one channel west of it and copy A one channel west of copy B, so that every pin edge faces west into a channel.
 proc macro_size {inst} {
   set master [$inst getMaster]
   list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
@@ -174,19 +117,15 @@ if {[dict size $banks] == 2} {
   set copy_a [lrange $register_file 0 1]
   set copy_b [lrange $register_file 2 3]
 }
-lassign [dict get $band_box regfile] x0 x1
-set column_a_x [expr {$x0 + $pin_keepout}]
-place_column $copy_a $column_a_x
-place_column $copy_b [expr {$column_a_x + 8.36 + $macro_channel}]
-
-# STAGING MACROS
-lassign [dict get $band_box loadstore] x0 x1
-set staging_x [expr {$x0 + $staging_position * ($x1 - $x0)}]
-set staging_x [expr {max($x0 + $pin_keepout + $macro_channel, min($staging_x, $x1 - 8.36 - $macro_channel))}]
-if {$core_x1 - $staging_x - 8.36 < $macro_channel} {
-  set staging_x [expr {$core_x1 - 8.36}]
-}
-place_column [macros_of $staging_master] $staging_x
+set staging [macros_of $staging_master]
+set staging_width [lindex [macro_size [$block findInst [lindex $staging 0]]] 0]
+set register_width [lindex [macro_size [$block findInst [lindex $copy_a 0]]] 0]
+set staging_x [expr {$core_x1 - $macro_channel - $staging_width}]
+set copy_b_x [expr {$staging_x - $macro_channel - $register_width}]
+set copy_a_x [expr {$copy_b_x - $macro_channel - $register_width}]
+place_column $staging $staging_x
+place_column $copy_b $copy_b_x
+place_column $copy_a $copy_a_x
 foreach inst $macros {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -209,6 +148,12 @@ foreach inst $macros {
 # Rows stop at the keep-out in front of the pins, which also keeps endcaps out of the blockages.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $pin_keepout -halo_width_y $macro_halo
+set blocked_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  lappend blocked_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
 
 # PINS
 source flow/pins.tcl
@@ -217,8 +162,76 @@ source flow/pins.tcl
 source flow/scan_swap.tcl
 
 # UNIT REGIONS
-note "band        x0 (um)  x1 (um)  cell density at start (block mean [format %.3f $mean_density])"
-# Soft regions keep each unit in its band while clock and repair buffers, and the top's own cells, may go anywhere.
+# Each region is sized by its free area, the rows less their taps, so the register-file columns and the rows around
+# them count for the adder, which reads them every cycle. The multiplier gets a lower density than the rest.
+proc free_area {x0 x1} {
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set overlap [expr {min($x1, [$box xMax] / double($::dbu)) - max($x0, [$box xMin] / double($::dbu))}]
+    if {$overlap > 0} { set area [expr {$area + $overlap * [$box dy] / double($::dbu)}] }
+  }
+  foreach box $::blocked_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set overlap [expr {min($x1, $bx1) - max($x0, $bx0)}]
+    if {$overlap > 0} { set area [expr {$area - $overlap * ($by1 - $by0)}] }
+  }
+  return $area
+}
+set band_cells {}
+foreach band $unit_bands {
+  lassign $band name modules
+  set cells 0.0
+  foreach module $modules {
+    if {[dict exists $unit_area $module]} { set cells [expr {$cells + [dict get $unit_area $module]}] }
+  }
+  dict set band_cells $name $cells
+}
+set top_cells [expr {[dict exists $unit_area top] ? [dict get $unit_area top] : 0.0}]
+dict set band_cells $top_band [expr {[dict get $band_cells $top_band] + $top_cells}]
+set core_free [free_area $core_x0 $core_x1]
+set mean_density [expr {$std_area / $core_free}]
+set weighted 0.0
+dict for {name cells} $band_cells {
+  set weighted [expr {$weighted + $cells / ($name eq "multiplier" ? $multiplier_density_share : 1.0)}]
+}
+set density [expr {$weighted / $core_free}]
+
+# Boundaries run west to east, each where the band's free area holds its cells, and the last band takes the rest.
+set x $core_x0
+set band_box {}
+foreach band [lrange $unit_bands 0 end-1] {
+  set name [lindex $band 0]
+  set need [expr {[dict get $band_cells $name] / ($name eq "multiplier" ? $density * $multiplier_density_share : $density)}]
+  set low $x
+  set high $core_x1
+  for {set step 0} {$step < 40} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    if {[free_area $x $middle] < $need} { set low $middle } else { set high $middle }
+  }
+  set x1 [expr {round($high / $site_width) * $site_width}]
+  dict set band_box $name [list $x $x1]
+  set x $x1
+}
+dict set band_box [lindex $unit_bands end 0] [list $x $core_x1]
+
+# Every macro must lie in the band of its own unit.
+foreach inst $macros {
+  set prefix [lindex [split [$inst getName] /] 0]
+  set box [$inst getBBox]
+  foreach band $unit_bands {
+    lassign $band name modules
+    if {![dict exists $unit_of_prefix $prefix] || [dict get $unit_of_prefix $prefix] ni $modules} continue
+    lassign [dict get $band_box $name] x0 x1
+    if {[$box xMin] < round($x0 * $dbu) || [$box xMax] > round($x1 * $dbu)} {
+      error "floorplan: [$inst getName] lies outside the $name band ([format %.2f $x0] to [format %.2f $x1] um)"
+    }
+  }
+}
+
+# Regions hold the units during global placement only. Placement removes them again, so that port, repair and clock
+# buffers can stand wherever their nets need them.
+note [format "band        x0 (um)  x1 (um)  cell density at start (block mean %.3f)" $mean_density]
 foreach band $unit_bands {
   lassign $band name modules
   lassign [dict get $band_box $name] x0 x1
@@ -230,13 +243,18 @@ foreach band $unit_bands {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
     set prefix [lindex [split [$inst getName] /] 0]
-    if {[dict exists $unit_of_prefix $prefix] && [dict get $unit_of_prefix $prefix] in $modules} {
+    if {[dict exists $unit_of_prefix $prefix]} {
+      set member [expr {[dict get $unit_of_prefix $prefix] in $modules}]
+    } else {
+      set member [expr {$name eq $top_band}]
+    }
+    if {$member} {
       $group addInst $inst
       incr members
     }
   }
-  set density [expr {[dict get $band_cells $name] / (($x1 - $x0) * $core_height - [dict get $band_macros $name])}]
-  note [format "%-10s %8.2f %8.2f   %.3f  (%d cells)" $name $x0 $x1 $density $members]
+  note [format "%-10s %8.2f %8.2f   %.3f  (%d cells)" $name $x0 $x1 \
+    [expr {[dict get $band_cells $name] / [free_area $x0 $x1]}] $members]
 }
 
 # POWER GRID

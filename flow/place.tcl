@@ -11,7 +11,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The first pass holds each unit in its band and changes no cells, because the regions leave no rows for new buffers at
+# the top level. The regions then go, since they keep every other cell out, and a second pass from the same places
+# buffers and sizes for timing with port, repair and clock buffers free to stand where their nets need them.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set block [ord::get_db_block]
+set band_boxes {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend band_boxes [list [$region getName] [$box xMin] [$box xMax]]
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -density $place_density -incremental
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -14,38 +14,43 @@ check_setup -verbose > $reports/place_check_setup.txt
 # CONGESTION
 check_routability -report_file $reports/place_congestion.rpt
 
-# DENSITY BY REGION
+# DENSITY BY BAND
+# As at the floorplan: cells count in the band that holds their centre, over the band's rows less their taps.
 set report [open $reports/place_density.txt w]
 set core [$block getCoreArea]
-set total 0.0
+set cells {}
+set taps {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set total [expr {$total + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set entry [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$master getWidth] * double([$master getHeight])}]]
+  if {[$master getType] eq "CORE_WELLTAP"} { lappend taps $entry } else { lappend cells $entry }
 }
-set macro_total 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_total [expr {$macro_total + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-  }
-}
-set free [expr {double([$core dx]) * [$core dy] - $macro_total}]
-puts $report [format "block: standard cells %.1f um2, density %.3f of the area free of macros" \
-  [expr {$total / $dbu / $dbu}] [expr {$total / $free}]]
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
+proc area_in {entries x0 x1} {
   set area 0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set inst_box [$inst getBBox]
-    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
-    if {$x < [$box xMin] || $x >= [$box xMax]} continue
-    set size [expr {[$master getWidth] * double([$master getHeight])}]
-    if {[$master isBlock]} { set macro_area [expr {$macro_area + $size}] } else { set area [expr {$area + $size}] }
+  foreach entry $entries {
+    lassign $entry x size
+    if {$x >= $x0 && $x < $x1} { set area [expr {$area + $size}] }
   }
-  set band [expr {double([$box dx]) * [$box dy] - $macro_area}]
-  puts $report [format "%-12s x %7.2f to %7.2f um  cells %8.1f um2  density %.3f" [$region getName] \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {$area / $dbu / $dbu}] [expr {$area / $band}]]
+  return $area
+}
+proc free_area {x0 x1} {
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set overlap [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    if {$overlap > 0} { set area [expr {$area + double($overlap) * [$box dy]}] }
+  }
+  expr {$area - [area_in $::taps $x0 $x1]}
+}
+puts $report [format "block: standard cells %.1f um2, density %.3f of the rows less their taps" \
+  [expr {[area_in $cells [$core xMin] [$core xMax]] / $dbu / $dbu}] \
+  [expr {[area_in $cells [$core xMin] [$core xMax]] / [free_area [$core xMin] [$core xMax]]}]]
+foreach band $band_boxes {
+  lassign $band name x0 x1
+  set area [area_in $cells $x0 $x1]
+  puts $report [format "%-12s x %7.2f to %7.2f um  cells %8.1f um2  density %.3f" $name [expr {$x0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$area / $dbu / $dbu}] [expr {$area / [free_area $x0 $x1]}]]
 }
 close $report

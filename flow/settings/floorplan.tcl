@@ -9,16 +9,16 @@ set tap_share 0.0055                      ;# of the core, taken by taps and endc
 set margin_rows 4                         ;# core to die, in rows; x margin keeps the die at the same aspect
 
 # UNIT BANDS
-# West to east along the data flow. Widths are set from each unit's cell area.
+# West to east along the data flow. Widths are set from each unit's cell area. The adder band holds the register
+# file, and the cells at the top level, the reset synchronizers among them, go with the control band.
 set unit_bands {
   {control    {vpu_sequencer vpu_config}}
   {multiplier {vpu_multiplier}}
-  {adder      {vpu_adder vpu_divider}}
-  {regfile    {vpu_regfile}}
+  {adder      {vpu_adder vpu_divider vpu_regfile}}
   {loadstore  {vpu_lsu}}
 }
-set multiplier_density_share 0.88         ;# of the block's mean, for the congestion hot spot
-set band_channel 2.0                      ;# left free between bands for clock and repair buffers
+set top_band control
+set multiplier_density_share 0.90         ;# of the other bands' density, for the congestion hot spot
 
 # MACROS
 set register_file_master fakeregfile_128x64
@@ -26,7 +26,6 @@ set staging_master fakeregfile_64x64
 set macro_channel 10.0                    ;# least gap to a core edge or another macro that is not abutted
 set macro_halo 2.0                        ;# rows cut round every macro
 set pin_keepout 4.0                       ;# placement blockage in front of the pin edge
-set staging_position 0.45                 ;# of the load-store band, from its west edge
 
 # PINS
 set side_layers_h {M4 M6}
