@@ -6,6 +6,11 @@ netlist=$(readlink -f "$1")
 mkdir -p "$2"
 work=$(readlink -f "$2")
 mkdir -p "$work/in"
+
+# SYNTHESIS STAGES
+# The stages that synthesis wrote are given as hints, so that the search can pair the registers.
+rm -rf "$work/in/stages"
+cp -r "$FLOW_DIR/synth_stages" "$work/in/stages"
 platform="$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 libs=""
@@ -63,7 +68,8 @@ PYTHON
   echo "reset_cycles: 4"
   echo "control_rule: off"
   echo "threads: $THREADS"
-  echo "budget_wall_s: 3600"
+  echo "hints: ['in/stages']"
+  echo "budget_wall_s: 900"
   echo "report_json: report.json"
   echo "log_file: equiv.log"
 } > "$work/job.yaml"
