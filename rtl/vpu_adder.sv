@@ -211,27 +211,29 @@ module vpu_adder
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // x + y and x + y + 1 with their carries, in 16-bit carry-select blocks
+  // x + y and x + y + 1 with their carries, from one log-depth prefix tree
   function automatic logic [129:0] add_both(input logic [63:0] x, input logic [63:0] y);
-    logic [3:0][16:0] block_sum;
-    logic [3:0][16:0] block_sum_up;
-    logic [4:0]       carry;
-    logic [4:0]       carry_up;
-    logic [63:0]      sum;
-    logic [63:0]      sum_up;
-    for (int i = 0; i < 4; i++) begin
-      block_sum[i] = {1'b0, x[16*i +: 16]} + {1'b0, y[16*i +: 16]};
-      block_sum_up[i] = {1'b0, x[16*i +: 16]} + {1'b0, y[16*i +: 16]} + 17'd1;
+    logic [63:0] half_sum;
+    logic [63:0] generate_bits;         // carry out of bits i down to 0
+    logic [63:0] propagate_bits;        // bits i down to 0 all propagate
+    logic [63:0] carry;
+    logic [63:0] carry_up;
+    half_sum = x ^ y;
+    generate_bits = x & y;
+    propagate_bits = half_sum;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (i[level]) begin
+          generate_bits[i] = generate_bits[i]
+                           | (propagate_bits[i] & generate_bits[((i >> (level + 1)) << (level + 1)) + (1 << level) - 1]);
+          propagate_bits[i] = propagate_bits[i]
+                            & propagate_bits[((i >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+        end
+      end
     end
-    carry[0] = 1'b0;
-    carry_up[0] = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      sum[16*i +: 16] = carry[i] ? block_sum_up[i][15:0] : block_sum[i][15:0];
-      sum_up[16*i +: 16] = carry_up[i] ? block_sum_up[i][15:0] : block_sum[i][15:0];
-      carry[i+1] = carry[i] ? block_sum_up[i][16] : block_sum[i][16];
-      carry_up[i+1] = carry_up[i] ? block_sum_up[i][16] : block_sum[i][16];
-    end
-    return {carry_up[4], sum_up, carry[4], sum};
+    carry = {generate_bits[62:0], 1'b0};
+    carry_up = {generate_bits[62:0] | propagate_bits[62:0], 1'b1};
+    return {generate_bits[63] | propagate_bits[63], half_sum ^ carry_up, generate_bits[63], half_sum ^ carry};
   endfunction
 
   function automatic logic [4:0] max5(input logic [4:0] x, input logic [4:0] y);
@@ -466,7 +468,6 @@ module vpu_adder
   logic [4:0]         first_column;
   logic [4:0]         sticky_from;        // first column that only feeds the sticky
   logic [3:0]         deferred;
-  logic [3:0]         low_column;
 
   assign order_take = order_valid && !set_valid;
 
@@ -510,7 +511,6 @@ module vpu_adder
     end
   end
 
-  assign low_column = 4'(min5(first_column, k));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -532,7 +532,6 @@ module vpu_adder
       set_job.sign_a <= order_sign_a;
       set_job.sign_b <= order_sign_b;
       set_job.exp_larger <= order_exp_larger;
-      set_job.low_column <= low_column;
       set_job.q_m1 <= order_prec_m1[8:6];
       set_job.mask_bits <= ~order_prec_m1[5:0];
       set_job.rmode <= order_rmode;
@@ -608,7 +607,10 @@ module vpu_adder
   logic       rerun_pending;
 
   logic       request_valid;
+  // The requesting copy of a step leaves the successor fields unread.
+  // verilator lint_off UNUSEDSIGNAL
   seq_step_t  request;
+  // verilator lint_on UNUSEDSIGNAL
   logic       request_ok;
   logic       prepared_valid;
   seq_step_t  prepared;
@@ -628,9 +630,10 @@ module vpu_adder
   // verilator lint_off UNUSEDSIGNAL
   seq_step_t  source;
   // verilator lint_on UNUSEDSIGNAL
-  logic       source_valid;
-  logic       slot_free;
-  logic       job_start;
+  logic       prepared_open;
+  logic       gen_capture;
+  logic       generating;               // the last generated step has a successor
+  logic       job_started;              // first step of a new job taken last cycle
   logic       job_rerun;
   logic       gen_larger_is_a;
   logic       gen_special;
@@ -678,27 +681,32 @@ module vpu_adder
   assign step_advance = request_valid && request_ok
                      && ((request.need_a & ~rd_a_gnt) == 2'b00)
                      && ((request.need_b & ~rd_b_gnt) == 2'b00);
-  assign source_valid = request_valid || prepared_valid;
-  assign source = prepared_valid ? prepared : request;
+  // The prepared register keeps the last generated step after passing it
+  // on, so it is the generator's only source.
+  assign source = prepared;
+  assign gen_capture = prepared_open && (gen_kind != GEN_NONE);
 
-  // A job starts only while a step slot is free, so that its first step is
-  // taken whatever the grant, and the job registers need no grant.
-  assign slot_free = !request_valid || !prepared_valid;
+  // The generator fills only the prepared slot and the requesting slot
+  // takes only the prepared step, so no step reaches the read ports in the
+  // cycle in which it is formed.
+  assign prepared_open = !prepared_valid || step_advance || !request_valid;
 
   always_comb begin
     gen_kind = GEN_NONE;
-    if (source_valid && !source.step.last) begin
+    if (generating) begin
       gen_kind = GEN_NEXT;
-    end else if (slot_free && rerun_pending) begin
+    end else if (rerun_pending && !request_valid && !prepared_valid) begin
       gen_kind = GEN_RERUN;
-    end else if (slot_free && !sign_wait && !(source_valid && source.check_last) && can_load_new) begin
+    end else if (!job_started && !sign_wait && can_load_new) begin
       gen_kind = GEN_NEW;
     end
   end
 
-  assign job_start = (gen_kind == GEN_NEW);
+  // A new job's registers are loaded in the cycle after its first step is
+  // taken, which keeps the read grant out of their enables, and the
+  // generator reads the setup registers meanwhile.
   assign job_rerun = (gen_kind == GEN_RERUN);
-  assign set_take = job_start;
+  assign set_take = job_started;
 
   // generator inputs
   always_comb begin
@@ -717,6 +725,23 @@ module vpu_adder
     gen_carry_in = job_carry_in;
     gen_far_tail = job_far_tail;
     gen_buffer = sum_buffer;
+    if (job_started) begin
+      gen_larger_is_a = set_job.larger_is_a;
+      gen_special = set_job.special;
+      gen_unlike = set_job.unlike;
+      gen_far = set_far;
+      gen_check_first = set_job.check_first;
+      gen_ra = set_ra;
+      gen_rb = set_rb;
+      gen_na_m1 = set_na_m1;
+      gen_nb_m1 = set_nb_m1;
+      gen_chunk_offset = set_chunk_offset;
+      gen_shift_m1 = set_shift_m1;
+      gen_k = set_k;
+      gen_carry_in = set_carry_in;
+      gen_far_tail = set_far_tail;
+      gen_buffer = sum_next_buffer;
+    end
     gen_column = source.step.column - 5'd1;
     gen_has_column = source.more_columns;
     gen_deferred_index = source.deferred_index;
@@ -834,35 +859,13 @@ module vpu_adder
     gen.release_b = !gen_check_first && (gen_larger_is_a ? release_smaller : release_larger);
   end
 
-  logic      request_load;
-  seq_step_t request_next;
-  logic      request_next_ok;
-  logic      request_next_valid;
   logic      ok_request;
   logic      ok_prepared;
-  logic      ok_generated;
 
   assign ok_request = write_allowed(request.step.stored, request.step.buffer, request.step.column,
-                                round_reading, round_buffer, round_blocks_all, round_column);
+                                    round_reading, round_buffer, round_blocks_all, round_column);
   assign ok_prepared = write_allowed(prepared.step.stored, prepared.step.buffer, prepared.step.column,
-                                round_reading, round_buffer, round_blocks_all, round_column);
-  assign ok_generated = write_allowed(gen.step.stored, gen.step.buffer, gen.step.column,
-                                round_reading, round_buffer, round_blocks_all, round_column);
-
-  // the requesting step: from the prepared one, from the generator, or held
-  always_comb begin
-    if (step_advance || !request_valid) begin
-      request_load = prepared_valid || (gen_kind != GEN_NONE);
-      request_next = prepared_valid ? prepared : gen;
-      request_next_ok = prepared_valid ? ok_prepared : ok_generated;
-      request_next_valid = request_load;
-    end else begin
-      request_load = 1'b0;
-      request_next = request;
-      request_next_ok = ok_request;
-      request_next_valid = request_valid;
-    end
-  end
+                                     round_reading, round_buffer, round_blocks_all, round_column);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -872,23 +875,32 @@ module vpu_adder
       read_a_req <= 2'b00;
       read_b_req <= 2'b00;
       sum_next_buffer <= 1'b0;
+      job_started <= 1'b0;
+      generating <= 1'b0;
       sign_wait <= 1'b0;
       rerun_pending <= 1'b0;
     end else begin
       if (step_advance || !request_valid) begin
-        request_valid <= request_load;
+        request_valid <= prepared_valid;
+        request_ok <= ok_prepared;
+        read_a_req <= (prepared_valid && ok_prepared) ? prepared.need_a : 2'b00;
+        read_b_req <= (prepared_valid && ok_prepared) ? prepared.need_b : 2'b00;
+      end else begin
+        request_ok <= ok_request;
+        read_a_req <= ok_request ? request.need_a : 2'b00;
+        read_b_req <= ok_request ? request.need_b : 2'b00;
       end
-      if (step_advance || !request_valid || !prepared_valid) begin
-        prepared_valid <= (step_advance || !request_valid) ? (prepared_valid && (gen_kind != GEN_NONE))
-                                                  : (gen_kind != GEN_NONE);
+      if (prepared_open) begin
+        prepared_valid <= (gen_kind != GEN_NONE);
       end
-      request_ok <= request_next_ok;
-      read_a_req <= (request_next_ok && request_next_valid) ? request_next.need_a : 2'b00;
-      read_b_req <= (request_next_ok && request_next_valid) ? request_next.need_b : 2'b00;
-      if (job_start) begin
+      if (gen_capture) begin
+        generating <= !gen.step.last;
+      end
+      job_started <= gen_capture && (gen_kind == GEN_NEW);
+      if (job_started) begin
         sum_next_buffer <= !sum_next_buffer;
       end
-      if (step_advance && request.check_last) begin
+      if (gen_capture && gen.check_last) begin
         sign_wait <= 1'b1;
       end else if (fin_checked || job_rerun) begin
         sign_wait <= 1'b0;
@@ -903,16 +915,12 @@ module vpu_adder
 
   always_ff @(posedge gated_clk) begin
     if (step_advance || !request_valid) begin
-      request <= request_next;
+      request <= prepared;
     end
-    if (step_advance || !request_valid) begin
-      if (prepared_valid) begin
-        prepared <= gen;
-      end
-    end else if (!prepared_valid) begin
+    if (gen_capture) begin
       prepared <= gen;
     end
-    if (job_start) begin
+    if (job_started) begin
       sum_buffer <= sum_next_buffer;
       job_larger_is_a <= set_job.larger_is_a;
       job_special <= set_job.special;
@@ -1232,17 +1240,13 @@ module vpu_adder
 
   logic round_start;
   logic round_start_buffer;
-  logic job_record_pending;            // new job's record written a cycle after its capture
-  logic job_record_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_full <= 2'b00;
       buffer_filling <= 2'b00;
-      job_record_pending <= 1'b0;
     end else begin
-      job_record_pending <= job_start;
-      if (job_start) begin
+      if (job_started) begin
         buffer_filling[sum_next_buffer] <= 1'b1;
       end
       if (fin_valid && !fin_rerun) begin
@@ -1256,11 +1260,9 @@ module vpu_adder
   end
 
   always_ff @(posedge gated_clk) begin
-    if (job_start) begin
-      job_record_buffer <= sum_next_buffer;
-    end
-    if (job_record_pending) begin
-      buffer_job[job_record_buffer] <= set_job;
+    if (job_started) begin
+      buffer_job[sum_next_buffer] <= set_job;
+      buffer_job[sum_next_buffer].low_column <= 4'(min5(set_first_column, {1'b0, set_k}));
     end else if (job_rerun) begin
       buffer_job[sum_buffer].larger_is_a <= !job_larger_is_a;
       buffer_job[sum_buffer].check_first <= 1'b0;
@@ -1625,11 +1627,13 @@ module vpu_adder
           write_outstanding <= 1'b0;
           write_req <= 2'b00;
         end
-        if (increment_out) begin
-          skid_valid <= 1'b1;
-          skid_write <= increment_step.write;
-          skid_bank <= increment_step.chunk[0];
+        if (!skid_valid) begin
+          skid_valid <= increment_out;
         end
+      end
+      if (!skid_valid) begin
+        skid_write <= increment_step.write;
+        skid_bank <= increment_step.chunk[0];
       end
 
       dry_decided <= 1'b0;
@@ -1650,10 +1654,13 @@ module vpu_adder
     end
   end
 
+  // The skid register loads whenever it is empty, and counts as holding
+  // a step only when the write stage could not take that step.
   always_ff @(posedge gated_clk) begin
     if (!write_valid || write_taken) begin
       write_item <= skid_valid ? skid_item : increment_item;
-    end else if (increment_out) begin
+    end
+    if (!skid_valid) begin
       skid_item <= increment_item;
     end
   end
@@ -1730,7 +1737,7 @@ module vpu_adder
 
   assign busy = cmd_valid || order_valid || set_valid || request_valid || prepared_valid || sign_wait || rerun_pending
              || wait_valid || data_valid || operand_valid || add_valid || store_valid || fin_valid
-             || (buffer_full != 2'b00) || job_record_pending || (round_state != ROUND_IDLE) || shift_valid || decide_valid
+             || (buffer_full != 2'b00) || job_started || (round_state != ROUND_IDLE) || shift_valid || decide_valid
              || increment_valid || write_valid || skid_valid || done_valid || release_a_valid || release_b_valid
              || dry_decided;
 
