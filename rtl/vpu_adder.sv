@@ -149,6 +149,7 @@ module vpu_adder
     logic       dry_end;
     logic [2:0] chunk;
     logic [5:0] shift;                   // normalizing shift of the job
+    logic [5:0] mask_bits;
   } round_step_t;
 
   function automatic logic [5:0] leading_zeros(input logic [63:0] value);
@@ -702,9 +703,10 @@ module vpu_adder
     end
   end
 
-  // A new job's registers are loaded in the cycle after its first step is
-  // taken, which keeps the read grant out of their enables, and the
-  // generator reads the setup registers meanwhile.
+  // The job registers follow the setup stage while no job is generating
+  // steps, so a new job's registers are in place when its first step is
+  // taken, and the read grant stays out of their enables. The setup stage
+  // is released in the cycle after that.
   assign job_rerun = (gen_kind == GEN_RERUN);
   assign set_take = job_started;
 
@@ -725,23 +727,6 @@ module vpu_adder
     gen_carry_in = job_carry_in;
     gen_far_tail = job_far_tail;
     gen_buffer = sum_buffer;
-    if (job_started) begin
-      gen_larger_is_a = set_job.larger_is_a;
-      gen_special = set_job.special;
-      gen_unlike = set_job.unlike;
-      gen_far = set_far;
-      gen_check_first = set_job.check_first;
-      gen_ra = set_ra;
-      gen_rb = set_rb;
-      gen_na_m1 = set_na_m1;
-      gen_nb_m1 = set_nb_m1;
-      gen_chunk_offset = set_chunk_offset;
-      gen_shift_m1 = set_shift_m1;
-      gen_k = set_k;
-      gen_carry_in = set_carry_in;
-      gen_far_tail = set_far_tail;
-      gen_buffer = sum_next_buffer;
-    end
     gen_column = source.step.column - 5'd1;
     gen_has_column = source.more_columns;
     gen_deferred_index = source.deferred_index;
@@ -920,7 +905,7 @@ module vpu_adder
     if (gen_capture) begin
       prepared <= gen;
     end
-    if (job_started) begin
+    if (!generating && !sign_wait && !rerun_pending) begin
       sum_buffer <= sum_next_buffer;
       job_larger_is_a <= set_job.larger_is_a;
       job_special <= set_job.special;
@@ -1350,6 +1335,7 @@ module vpu_adder
       fetch_step.buffer <= dispatch_buffer;
       fetch_step.chunk <= dispatch_job.q_m1;
       fetch_step.shift <= dispatch_job.lead_bit;
+      fetch_step.mask_bits <= dispatch_job.mask_bits;
       fetch_dry <= dispatch_job.dry;
       fetch_reads <= (dispatch_job.category != CAT_FIXED);
       fetch_left <= {1'b0, dispatch_job.q_m1} + 4'd1;
@@ -1475,13 +1461,13 @@ module vpu_adder
   logic        round_up;
   logic [63:0] decide_word;
 
-  assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << decide_job.mask_bits);
+  assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << decide_step.mask_bits);
   assign rest_mask = low_mask >> 1;
   assign guard_mask = low_mask ^ rest_mask;
   assign lsb_mask = {low_mask[62:0], 1'b1} ^ low_mask;
   assign lsb = |(decide_chunk & lsb_mask);
-  assign guard = (decide_job.mask_bits == 6'd0) ? pre_guard : |(decide_chunk & guard_mask);
-  assign rest = ((decide_job.mask_bits == 6'd0) ? pre_rest : (|(decide_chunk & rest_mask) | pre_guard | pre_rest))
+  assign guard = (decide_step.mask_bits == 6'd0) ? pre_guard : |(decide_chunk & guard_mask);
+  assign rest = ((decide_step.mask_bits == 6'd0) ? pre_rest : (|(decide_chunk & rest_mask) | pre_guard | pre_rest))
               | decide_job.beyond;
   assign round_up = !decide_job.rmode && guard && (rest || lsb);
 
@@ -1501,7 +1487,7 @@ module vpu_adder
       increment_word <= decide_word;
       {increment_all_ones, increment_word_up} <= increment(decide_word);
       increment_round_up <= round_up && (decide_job.category != CAT_SATURATE);
-      increment_mask_bits <= decide_job.mask_bits;
+      increment_mask_bits <= decide_step.mask_bits;
       if (decide_step.pre) begin
         pre_guard <= decide_chunk[63];
         pre_rest <= |decide_chunk[62:0];
