@@ -84,3 +84,10 @@ ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
 ci: ci-rtl ci-flow equiv
+
+# IR-DROP FEED POINTS
+# The chip's M8 straps are assumed every 10.8 um for each rail; the feed
+# points are their crossings with the block's M7 straps.
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/2_floorplan.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/2_floorplan.def --out signoff/saone_vpu.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/saone_vpu.limits.toml"
+include = ["signoff/saone_vpu.limits.toml", "signoff/saone_vpu.power.toml"]
 design = "design.json"
 patience = 3
 
