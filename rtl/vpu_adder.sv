@@ -450,7 +450,7 @@ module vpu_adder
   logic [2:0]         set_nb_m1;
   logic [4:0]         set_ra;
   logic [4:0]         set_rb;
-  logic [4:0]         set_chunk_offset;   // E, whole chunks of alignment
+  logic [4:0]         set_chunk_offset;   // whole chunks of alignment
   logic [5:0]         set_shift_m1;       // bit shift minus one, 63 for none
   logic [3:0]         set_k;              // last exact column
   logic               set_far;
@@ -465,7 +465,7 @@ module vpu_adder
   logic [5:0]         shift_m1;
   logic [4:0]         k;
   logic               far;
-  logic [4:0]         smaller_low_column;       // column of the smaller operand's lowest chunk
+  logic [4:0]         smaller_low_column; // column of the smaller operand's lowest chunk
   logic [4:0]         first_column;
   logic [4:0]         sticky_from;        // first column that only feeds the sticky
   logic [3:0]         deferred;
@@ -682,14 +682,13 @@ module vpu_adder
   assign step_advance = request_valid && request_ok
                      && ((request.need_a & ~rd_a_gnt) == 2'b00)
                      && ((request.need_b & ~rd_b_gnt) == 2'b00);
-  // The prepared register keeps the last generated step after passing it
-  // on, so it is the generator's only source.
-  assign source = prepared;
-  assign gen_capture = prepared_open && (gen_kind != GEN_NONE);
 
   // The generator fills only the prepared slot and the requesting slot
   // takes only the prepared step, so no step reaches the read ports in the
-  // cycle in which it is formed.
+  // cycle in which it is formed. The prepared register keeps the last
+  // generated step after passing it on, as the generator's only source.
+  assign source = prepared;
+  assign gen_capture = prepared_open && (gen_kind != GEN_NONE);
   assign prepared_open = !prepared_valid || step_advance || !request_valid;
 
   always_comb begin
@@ -1287,7 +1286,7 @@ module vpu_adder
   logic [3:0]        fetch_left;
   logic signed [5:0] fetch_column;
   logic              fetch_dry;
-  logic              fetch_reads;           // the dispatched job reads buffer columns
+  logic              fetch_reads;        // the dispatched job reads buffer columns
   logic              round_stall;
   logic              fetch_advance;
   logic              dry_decided;
