@@ -81,3 +81,8 @@ reason = "held stable while the request is high and used by clk only after the s
 scheme = "qualified"
 from = ["u_config.hold_rdata"]
 reason = "loaded before the acknowledge rises and held until the request falls, sampled after the synchronized acknowledge"
+
+# Outline frozen at RTL freeze: 160.812 x 107.190 um core.
+[[goal]]
+figure = "core_area_um2"
+max = 17237.5
