@@ -448,6 +448,35 @@ Throughput
    * - back-to-back independent 512-bit VMULs
      - 8 x ceil(512 / MUL_B_WIDTH), 128 at the default width of 32
 
+A VDIV holds the multiplier from issue to completion for the cycles below
+(``MUL_B_WIDTH`` of 32, every register-file read granted at once). Reads
+lost to the adder add to them. Division has no throughput target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Precision p
+     - 1
+     - 64
+     - 128
+     - 256
+     - 511
+     - 512
+   * - 8-chunk operands
+     - 139
+     - 466
+     - 608
+     - 868
+     - 1,460
+     - 1,460
+   * - 1-chunk operands
+     - 102
+     - 336
+     - 419
+     - 564
+     - 929
+     - 929
+
 Configuration port
 ------------------
 

@@ -87,6 +87,52 @@ running multiply. Back-to-back like-signed 512-bit additions complete every
 10 cycles: eight chunk cycles in the sum pass, and a round pass that overlaps
 the next sum pass through the double-buffered result buffer.
 
+Divider
+~~~~~~~
+
+The divider runs on the multiplier's datapath and buffers, with internal
+values of up to nine chunks. The seed for b in [1 + i/256, 1 + (i+1)/256)
+is y0 = floor(2^24/(257 + i)) x 2^-16, so 0 < 1/b - y0 <= 2^-8. Each
+Newton-Raphson step with n-chunk values computes m = trunc(2 - by) at a unit
+of 2^(1-64n) and y' = trunc(ym) at 2^(-64n). Its error is
+e' = b e^2 + y d1 + d2, so 0 < e' < 2 e^2 + 3 x 2^(-64n), and y stays below
+1/b. The steps stop once e < 2^-(p+3).
+
+With the grid g = 2^-(p+2), the truncated quotient q0 = trunc_g(ay) then
+satisfies q0 < Q < q0 + 2g. The sign of the remainder a - (q0 + g)b picks q0
+or q1 = q0 + g, and since Q is never q0 the sticky bit is known. The chosen
+value is multiplied by c = 1, 1 + 2^(1-64 nc) or 1 - 2^(-64 nc) for a zero,
+positive or negative remainder (nc = ceil((p+5)/64)) and rounded by the
+multiplier's normal path. That product lies in the same open interval
+between multiples of g as Q, and every rounding and binade boundary is a
+multiple of g, so one correction gives the exactly rounded quotient and its
+flags.
+
+.. list-table:: Newton-Raphson steps K by precision
+   :header-rows: 1
+
+   * - p
+     - 1 to 4
+     - 5 to 11
+     - 12 to 25
+     - 26 to 53
+     - 54 to 109
+     - 110 to 221
+     - 222 to 445
+     - 446 to 512
+   * - K
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+
+The cycle counts of a division at each precision are in the interface
+specification.
+
 Clocks, resets and modes
 ------------------------
 
@@ -122,7 +168,9 @@ chains run from ``scan_in[i]`` on the south edge to ``scan_out[i]`` on the
 north edge. Chain 0 holds the ``cfg_clk`` flops and chains 1 to 7 the
 ``clk`` flops, so no chain crosses a domain and no lockup latch is needed.
 Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
-location after global placement, each chain in its own vertical slice. No
+location after global placement, each chain in its own vertical slice. The
+slices are cut from the placed flops so that chains 1 to 7 hold the same
+number of flops (1,465), and each chain's pin pair moves to its slice. No
 chain ends on a synchronizer's first stage. Every unit has at least one ICG,
 enabled while the unit works and forced on by ``scan_en``.
 
@@ -140,39 +188,83 @@ Starting utilization counts the scan-swapped standard cells, the taps and
 the macros over the core area at the floorplan. The outline is fixed from
 the netlist at RTL freeze.
 
+At RTL freeze the netlist held 50,351 cells and 7,983 um2 of scan-swapped
+standard cells. With taps and macros that gives a core of 160.812 x 107.190
+um at 56.08% and 1.5:1, which is now fixed.
+
 Regions
 ~~~~~~~
 
-The block follows the data flow from west to east.
+The block follows the data flow from west to east. The first synthesis gave
+7,983 um2 of scan-swapped standard cells, well above the 6,300 um2 estimate,
+and the bands were sized from its table of cell area by unit.
 
 .. list-table::
    :header-rows: 1
 
-   * - x (um, first estimate)
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - multiplier
+     - 22,057
+     - 3,878
+     - 3,174
+   * - adder
+     - 11,309
+     - 3,179
+     - 1,749
+   * - sequencer
+     - 6,785
+     - 1,465
+     - 961
+   * - load-store unit
+     - 6,613
+     - 1,210
+     - 1,330 (with two SRAMs)
+   * - register file
+     - 1,840
+     - 392
+     - 1,360 (with four SRAMs)
+   * - configuration
+     - 954
+     - 247
+     - 134
+   * - divider
+     - 770
+     - 14
+     - 74
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
      - Region
-   * - 0 to 20
+   * - 0 to 21
      - command and response buffers, sequencer, metadata flops,
        configuration registers, and the chain logic with its pins at x 4
        to 20
-   * - 20 to 56
+   * - 21 to 81
      - multiplier with its operand and product buffers and round stage,
        over the full height
-   * - 56 to 84
-     - adder, divider and the write-back mux, next to the register-file
-       pins
-   * - 84 to 112
-     - register file: copy A and copy B columns of two stacked SRAMs each,
-       pins facing west, with a 10 um channel for copy B's pins
-   * - 112 to 145
-     - load-store shifters, the two staging SRAMs stacked with pins facing
-       west, and the memory port registers at the east edge
+   * - 81 to 138
+     - adder and divider, and the register file's columns: copy A at x 107
+       and copy B at x 126, pins facing west
+   * - 138 to 161
+     - the two staging SRAMs at x 144 with pins facing west, load-store
+       shifters, and the memory port registers at the east edge
 
-The adder reads the register file every cycle, so it sits next to it, while
-the multiplier's buffers let it sit one band away. Band widths are set from
-the table of cell area by unit of the first synthesis, so that no region
-starts above the block's mean density and the multiplier starts below it.
+The adder reads the register file every cycle, so it shares its band with
+the register-file columns and fills their free rows. The bands are cut by
+free row area, so each starts at the same density (0.61 of the rows less
+their taps) and the multiplier at 0.90 of that, because it is the congestion
+hot spot. A band's average can only equal the block mean, so the multiplier
+below the mean puts the others slightly above it. The regions hold only the
+first global placement. The second pass starts from those places without
+regions and with timing repair, because fences pushed 690 port buffers and
+the repair buffers into the channels between bands.
 
-SRAMs keep R0 or MY orientation, because their pins are on M4 along one
+The SRAMs keep R0 or MY orientation, because their pins are on M4 along one
 long edge. They sit on the core edge or with channels of at least 10 um, with
 placement blockages in front of their pins. Buses that cross an SRAM run
 over it on M5 to M7.
