@@ -154,3 +154,64 @@ The last column names the test or run that covers it.
      - Kept. A script of the project measures insertion and skew over all
        sinks at SS and FF.
      - ``make checks`` (clock script), part of ``make signoff``
+
+Review of the changed plan
+--------------------------
+
+The floorplan, scan slicing, marker limit, divider derivation and
+configuration windows changed after the RTL was written, and were reviewed
+again in the same way, from the requirements and the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - The plan said the quotient chosen by the remainder's sign is
+       multiplied by 1 - 2^(-64 nc) for a negative remainder. Applied to q0,
+       that rounds 1.5625/1 at p = 1 to 1.0 instead of 2.0.
+     - wrong results (in the text)
+     - The text was wrong, not the design: q1 = q0 + g is always the value
+       multiplied, which the plan now says. The three failing cases of the
+       review (p = 1 and 11, both modes) are to be added to the divide run.
+     - divide run
+   * - R19
+     - "No three resets within two round trips" allows a failure when each
+       reset is held for a long time: the hazard depends on the time from
+       each release to the next reset, not on the total span.
+     - wrong results (limit misstated)
+     - The limit now reads: never twice in a row a core reset less than one
+       L2 round trip after the previous release.
+     - reset_core run (two resets in one round trip); the stated limit is
+       not exercised beyond that
+   * - R20
+     - The band-density text gave 0.61 for every band and an area table that
+       did not add up to the scan-swapped total.
+     - costs margin (reopens R12)
+     - The table now gives the scan-swapped areas that sum to 7,983 um2, and
+       the text the measured densities (block 0.578, multiplier 0.546). After
+       the second placement pass every band is near 0.61, so R12 is judged
+       by the multiplier's congestion at global route.
+     - congestion at global route, in the run records
+   * - R21
+     - With the rounded x positions of the text, the SRAM channels looked
+       9.6 um wide, under the 10 um rule.
+     - none
+     - The placed columns keep channels of at least 10 um (copy B to
+       staging 10.0 um, staging to the east core edge 10.0 um); columns move
+       only west when they are aligned to the M5 tracks.
+     - ``make check-floorplan``
+   * - R22
+     - An access claimed in the first cfg_clk cycles after rst_n falls was
+       not covered by the specification: an ID read is answered, and a
+       write's outcome was unstated.
+     - wrong results (in the specification)
+     - The specification now gives the window after the falling edge (up to
+       four cfg_clk cycles) and states that a write meeting a core reset
+       lands before it or ends with an error, never after it.
+     - reset_read run (core reset at every offset across an access)

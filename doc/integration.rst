@@ -69,9 +69,9 @@ The L2 slice must answer every request exactly once and in request order,
 and a read must see every earlier write. After each core reset the unit
 first sends a read of word 0 with tag 15 and ignores all responses until
 that one. The L2 slice must therefore keep answering requests across a
-core reset. Because every marker looks the same, the chip must not assert
-three core resets within two L2 round trips. Two resets at any distance are
-safe.
+core reset. Because every marker looks the same, the chip must not, twice in
+a row, assert a core reset less than one L2 round trip after the previous
+reset was released. Two resets at any distance are safe.
 
 Hand-off views
 --------------

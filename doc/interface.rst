@@ -415,10 +415,13 @@ response to a request made before the reset.
 
 Note that every marker looks the same, so the rule has a limit. If a reset
 starts before the previous reset's marker has returned, the unit takes that
-older marker for its own and resumes, and a third reset before its own
-marker returns would let the following period accept the second period's
-responses. The chip must therefore not assert three core resets within two
-L2 round trips. Two resets at any distance are safe.
+older marker for its own and resumes. If the next reset then also starts
+before the marker of the reset in between has returned, the following
+period accepts responses meant for the period before it. The chip must
+therefore not, twice in a row, assert a core reset less than one L2 round
+trip after the previous reset was released. The round trip counts from the
+marker's request to its response, back-pressure included. Two resets at any
+distance are safe.
 
 Ordering
 --------
@@ -612,9 +615,14 @@ effect, and ends, two or three cycles of that clock after the pin changes.
 - A configuration access that an instance claims while its core is in reset
   completes with ``cfg_s_err`` high, writes nothing and returns zero. This
   includes reads of ID. Requests for other instances pass through as usual.
-  The chain side learns of the reset's end through a synchronizer, so an
-  access claimed up to five ``cfg_clk`` cycles after ``rst_n`` rises may
-  still be refused.
+  The chain side learns of a core reset through a synchronizer. An access
+  claimed up to four ``cfg_clk`` cycles after ``rst_n`` falls may still
+  complete normally, and one claimed up to five ``cfg_clk`` cycles after
+  ``rst_n`` rises may still be refused. An access is claimed at the
+  ``cfg_clk`` edge that first samples ``cfg_s_req`` high.
+- A configuration write that meets a core reset either lands before the
+  reset, which then restores the register's reset value, or completes with
+  an error. It never takes effect after the reset.
 - A configuration read in progress across a core reset returns either the
   value before the reset or an error, never a mixture.
 

@@ -99,14 +99,14 @@ e' = b e^2 + y d1 + d2, so 0 < e' < 2 e^2 + 3 x 2^(-64n), and y stays below
 1/b. The steps stop once e < 2^-(p+3).
 
 With the grid g = 2^-(p+2), the truncated quotient q0 = trunc_g(ay) then
-satisfies q0 < Q < q0 + 2g. The sign of the remainder a - (q0 + g)b picks q0
-or q1 = q0 + g, and since Q is never q0 the sticky bit is known. The chosen
-value is multiplied by c = 1, 1 + 2^(1-64 nc) or 1 - 2^(-64 nc) for a zero,
-positive or negative remainder (nc = ceil((p+5)/64)) and rounded by the
-multiplier's normal path. That product lies in the same open interval
-between multiples of g as Q, and every rounding and binade boundary is a
-multiple of g, so one correction gives the exactly rounded quotient and its
-flags.
+satisfies q0 < Q < q0 + 2g. The sign of the remainder a - (q0 + g)b tells
+whether Q lies above, at or below q1 = q0 + g, and since Q is never q0 the
+sticky bit is known. q1 is then multiplied by c = 1, 1 + 2^(1-64 nc) or
+1 - 2^(-64 nc) for a zero, positive or negative remainder
+(nc = ceil((p+5)/64)) and rounded by the multiplier's normal path. That
+product lies in the same open interval between multiples of g as Q (or
+equals Q), and every rounding and binade boundary is a multiple of g, so one
+correction gives the exactly rounded quotient and its flags.
 
 .. list-table:: Newton-Raphson steps K by precision
    :header-rows: 1
@@ -205,35 +205,31 @@ and the bands were sized from its table of cell area by unit.
    * - Unit
      - Cells
      - Flops
-     - Area (um2)
-   * - multiplier
-     - 22,057
-     - 3,878
-     - 3,174
+     - Standard cells after the scan swap (um2)
+   * - multiplier and divider
+     - 22,827
+     - 3,892
+     - 3,532
    * - adder
      - 11,309
      - 3,179
-     - 1,749
-   * - sequencer
-     - 6,785
-     - 1,465
-     - 961
+     - 1,980
+   * - sequencer and configuration
+     - 7,739
+     - 1,712
+     - 1,220
    * - load-store unit
      - 6,613
      - 1,210
-     - 1,330 (with two SRAMs)
+     - 960
    * - register file
      - 1,840
      - 392
-     - 1,360 (with four SRAMs)
-   * - configuration
-     - 954
-     - 247
-     - 134
-   * - divider
-     - 770
-     - 14
-     - 74
+     - 288
+   * - total
+     - 50,351
+     - 10,389
+     - 7,983
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +252,18 @@ and the bands were sized from its table of cell area by unit.
 
 The adder reads the register file every cycle, so it shares its band with
 the register-file columns and fills their free rows. The bands are cut by
-free row area, so each starts at the same density (0.61 of the rows less
-their taps) and the multiplier at 0.90 of that, because it is the congestion
-hot spot. A band's average can only equal the block mean, so the multiplier
-below the mean puts the others slightly above it. The regions hold only the
-first global placement. The second pass starts from those places without
-regions and with timing repair, because fences pushed 690 port buffers and
-the repair buffers into the channels between bands.
+free row area (rows less taps, halos and pin keep-outs), so each starts at
+the same density and the multiplier at 0.90 of it, because it is the
+congestion hot spot. The bands' densities average to the block mean, so the
+multiplier below the mean puts the others slightly above it. At the first
+placement the block mean was 0.578, the multiplier 0.546 and the other bands
+0.605 to 0.607.
+
+The regions hold only the first global placement. The second pass starts
+from those places without regions and with timing repair, because fences
+pushed 690 port buffers and the repair buffers into the channels between
+bands. After that pass every band is near 0.61, so the multiplier's lower
+start does not last, and its congestion is judged at global route.
 
 The SRAMs keep R0 or MY orientation, because their pins are on M4 along one
 long edge. They sit on the core edge or with channels of at least 10 um, with
