@@ -92,18 +92,48 @@ proc macro_size {inst} {
 proc macros_of {master_name} {
   lsort [lmap inst $::macros { expr {[[$inst getMaster] getName] eq $master_name ? [$inst getName] : [continue]} }]
 }
+
+# The pins on the west edge must lie midway between two M5 tracks. A pin right under a track is reached by a via from
+# above, and the M4 that the via lands on then has to grow east into the supply bars 0.048 um inside the macro edge.
+set m5_tracks [$block findTrackGrid [[$db getTech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] track_origin - track_step
+proc pin_center {master} {
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+      set box [$term getBBox]
+      return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+
+# A column moves west, never east, so the channel to its east neighbour keeps its width. Macros of a column abut where
+# the lower one's height is a whole number of M4 pitches. Otherwise the upper one could keep its pins on tracks only
+# 0.032 um above the lower one, closer than the 0.072 um that wide M4 needs, so a channel parts them.
 proc place_column {names x} {
+  set offsets {}
   set height 0.0
-  foreach name $names { set height [expr {$height + [lindex [macro_size [$::block findInst $name]] 1]}] }
+  foreach name $names {
+    if {[llength $offsets] && abs($height / 0.048 - round($height / 0.048)) > 1e-6} {
+      set height [expr {ceil(($height + $::macro_channel) / 0.048 - 1e-6) * 0.048}]
+    }
+    lappend offsets $height
+    set height [expr {$height + [lindex [macro_size [$::block findInst $name]] 1]}]
+  }
   set gap [expr {($::core_height - $height) / 2}]
   set y [expr {$gap >= $::macro_channel ? $::core_y0 + $gap : $::core_y0}]
-  set y [expr {ceil($y / 2.16) * 2.16}]
-  set x [expr {round($x / $::site_width) * $::site_width}]
   # Macro origins snap to the M4 track pitch, so that their pins sit on tracks.
-  foreach name $names {
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
-    set y [expr {ceil(($y + [lindex [macro_size [$::block findInst $name]] 1]) / 0.048 - 1e-6) * 0.048}]
+  set y [expr {ceil($y / 2.16) * 2.16}]
+  set site [expr {round($::site_width * $::dbu)}]
+  set x [expr {int(floor($x * $::dbu / $site + 1e-6)) * $site}]
+  set pin_x [pin_center [[$::block findInst [lindex $names 0]] getMaster]]
+  while {($x + $pin_x - $::track_origin) % $::track_step != $::track_step / 2} {
+    incr x -$site
   }
+  set x [expr {$x / double($::dbu)}]
+  foreach name $names offset $offsets {
+    place_macro -macro_name $name -location [list $x [expr {$y + $offset}]] -orientation R0
+  }
+  return $x
 }
 set register_file [macros_of $register_file_master]
 set banks {}
@@ -120,12 +150,9 @@ if {[dict size $banks] == 2} {
 set staging [macros_of $staging_master]
 set staging_width [lindex [macro_size [$block findInst [lindex $staging 0]]] 0]
 set register_width [lindex [macro_size [$block findInst [lindex $copy_a 0]]] 0]
-set staging_x [expr {$core_x1 - $macro_channel - $staging_width}]
-set copy_b_x [expr {$staging_x - $macro_channel - $register_width}]
-set copy_a_x [expr {$copy_b_x - $macro_channel - $register_width}]
-place_column $staging $staging_x
-place_column $copy_b $copy_b_x
-place_column $copy_a $copy_a_x
+set staging_x [place_column $staging [expr {$core_x1 - $macro_channel - $staging_width}]]
+set copy_b_x [place_column $copy_b [expr {$staging_x - $macro_channel - $register_width}]]
+set copy_a_x [place_column $copy_a [expr {$copy_b_x - $macro_channel - $register_width}]]
 foreach inst $macros {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
