@@ -49,3 +49,13 @@ macros' 1,592 um2.
      - 682 router markers
      - 63,000
      - not recorded
+   * - :doc:`r04`
+     - 49679b3
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - 725, 1,480, then 1 router markers
+     - not recorded
+     - not recorded
