@@ -31,6 +31,7 @@ module saone_vpu_tb;
   localparam int K_SETUP = 11;
   localparam int K_FIG = 12;
   localparam int K_MEMREQ = 13;
+  localparam int K_HOLD = 14;
   localparam int K_END = 255;
 
   localparam int C_ALT = 1;
@@ -42,6 +43,8 @@ module saone_vpu_tb;
   localparam int A_RANGE = 4;
   localparam int A_FLAGWIN = 8;
   localparam int A_MARKWIN = 16;
+
+  localparam int W_FREE = 1;                  // wait without letting the queued commands go first
 
   localparam int CASE_DEPTH = 8192;
   localparam int MAX_ERRORS = 20;
@@ -187,6 +190,7 @@ module saone_vpu_tb;
   int       gap = 0;
   int unsigned cmd_gap_percent = 0;
   int unsigned rsp_stall_percent = 0;
+  int       hold_left = 0;                    // cycles that rsp_ready stays low
   int       sequence_number = 0;
 
   // expectations by tag
@@ -201,7 +205,6 @@ module saone_vpu_tb;
   logic [63:0] stalled_data = '0;
   logic [4:0]  stalled_flags = '0;
   logic [4:0]  stalled_tag = '0;
-  realtime  valid_since = 0;
   bit       first_pending = 0;
   int       first_sequence = 0;
   int       alt_new_min = 0;
@@ -212,12 +215,11 @@ module saone_vpu_tb;
   longint   figure_last [4];
   int       figure_count [4];
 
-  // flag clear window
+  // flag clear window: every response sent after the request rises
   bit       window_active = 0;
-  bit       window_acked = 0;
   realtime  window_ack = 0;
-  logic [4:0] window_upper = '0;
-  logic [4:0] window_lower = '0;
+  realtime  window_sent [$];
+  logic [4:0] window_flags [$];
 
   // resets
   bit       core_reset_seen = 0;
@@ -305,12 +307,15 @@ module saone_vpu_tb;
     if (verbose && (rec.opt & C_ALT) != 0) begin
       $display("%t %s took the %s mode", $realtime, describe(index), primary ? "new" : "old");
     end
-    if (primary && !alternative && (rec.opt & C_ALT) != 0 && expect_sequence[tag] < alt_new_min) begin
-      alt_new_min = expect_sequence[tag];
-    end
-    if (alternative && !primary && expect_sequence[tag] > alt_old_max) alt_old_max = expect_sequence[tag];
-    if (alt_old_max > alt_new_min) begin
-      fail($sformatf("%s took the old mode after an earlier command took the new one", describe(index)));
+    if ((rec.opt & C_ALT) != 0) begin
+      if (primary && !alternative && expect_sequence[tag] < alt_new_min) alt_new_min = expect_sequence[tag];
+      if (alternative && !primary && expect_sequence[tag] > alt_old_max) alt_old_max = expect_sequence[tag];
+      if (alt_old_max > alt_new_min) begin
+        fail($sformatf("%s: command %0d in issue order took the new mode and the later command %0d the old one",
+                       describe(index), alt_new_min, alt_old_max));
+        alt_new_min = 1 << 30;
+        alt_old_max = -1;
+      end
     end
 
     if (first_pending) begin
@@ -324,8 +329,11 @@ module saone_vpu_tb;
       figure_count[rec.n[7:0]]++;
     end
 
-    if (window_active) window_upper |= rsp_flags;
-    if (window_acked && valid_since > window_ack) window_lower |= rsp_flags;
+    // handed over at the next rising edge
+    if (window_active) begin
+      window_sent.push_back($realtime + clk_half_ns);
+      window_flags.push_back(rsp_flags);
+    end
 
     expect_busy[tag] = 0;
     tag_free_cycle[tag] = cycle;
@@ -364,14 +372,16 @@ module saone_vpu_tb;
         (rsp_valid !== 1'b1 || rsp_data !== stalled_data || rsp_flags !== stalled_flags || rsp_tag !== stalled_tag)) begin
       fail("response changed or withdrawn while stalled");
     end
-    rsp_ready = $urandom_range(99) >= rsp_stall_percent;
+    if (hold_left > 0) begin
+      rsp_ready = 1'b0;
+      hold_left--;
+    end else begin
+      rsp_ready = $urandom_range(99) >= rsp_stall_percent;
+    end
     response_stalled = 0;
-    if (rsp_valid !== 1'b1) begin
-      valid_since = $realtime;
-    end else if (core_reset_seen) begin
+    if (rsp_valid === 1'b1 && core_reset_seen) begin
       if (rsp_ready) begin
         take_response();
-        valid_since = $realtime;
       end else begin
         response_stalled = 1;
         stalled_data = rsp_data;
@@ -424,6 +434,24 @@ module saone_vpu_tb;
   end
 
   // CONFIGURATION MASTER
+  // The clear lands in one clk cycle between the request and the acknowledge, and the responses
+  // sent in or after that cycle leave their flags set. Any cut that the ports allow is accepted.
+  function automatic bit flags_after_some_cut(logic [4:0] value, logic [4:0] bits, output string choices);
+    logic [4:0] after = '0;
+    logic [4:0] listed = '1;
+    bit found = 0;
+    choices = "";
+    for (int cut = window_sent.size(); cut >= 0; cut--) begin
+      if (cut < window_sent.size()) after |= window_flags[cut] & bits;
+      if (cut == 0 || window_sent[cut - 1] <= window_ack) begin
+        if (value === after) found = 1;
+        if (after !== listed) choices = {choices, $sformatf(" %02h", after)};
+        listed = after;
+      end
+    end
+    return found;
+  endfunction
+
   function automatic void check_access(int index, logic err, logic [31:0] rdata);
     record_t rec = record_at(index);
     logic [31:0] mask = rec.n[31:0];
@@ -452,10 +480,18 @@ module saone_vpu_tb;
     end
     if ((rec.opt & A_FLAGWIN) != 0) begin
       logic [4:0] bits = rec.d[4:0];
-      if ((window_lower & bits & ~rdata[4:0]) != 0 || (rdata[4:0] & bits & ~window_upper) != 0) begin
-        fail($sformatf("%s: flags %02h outside the window, at least %02h and at most %02h", what, rdata[4:0] & bits,
-                       window_lower & bits, window_upper & bits));
+      string choices;
+      if (verbose) begin
+        foreach (window_sent[i]) begin
+          $display("%t flag window: response at %t, flags %02h%s", $realtime, window_sent[i], window_flags[i],
+                   window_sent[i] > window_ack ? ", after the acknowledge" : "");
+        end
       end
+      if (!flags_after_some_cut(rdata[4:0] & bits, bits, choices)) begin
+        fail($sformatf("%s: cleared flags read %02h, but one clear among %0d responses gives only%s", what,
+                       rdata[4:0] & bits, window_sent.size(), choices));
+      end
+      window_active = 0;
     end
   endfunction
 
@@ -497,19 +533,15 @@ module saone_vpu_tb;
           cfg_state = CFG_WAIT_ACK;
           if ((rec.opt & A_MARKWIN) != 0) begin
             window_active = 1;
-            window_acked = 0;
-            window_upper = '0;
-            window_lower = '0;
+            window_sent.delete();
+            window_flags.delete();
           end
         end
       end else if (cfg_state == CFG_WAIT_ACK) begin
         if (cfg_s_ack === 1'b1) begin
           rec = record_at(cfg_index);
           check_access(cfg_index, cfg_s_err, cfg_s_rdata);
-          if ((rec.opt & A_MARKWIN) != 0) begin
-            window_acked = 1;
-            window_ack = $realtime;
-          end
+          if ((rec.opt & A_MARKWIN) != 0) window_ack = $realtime;
           cfg_s_req = 1'b0;
           cfg_state = CFG_WAIT_LOW;
           progress_cycle = cycle;
@@ -582,6 +614,7 @@ module saone_vpu_tb;
       outstanding = 0;
       first_pending = 0;
       response_stalled = 0;
+      hold_left = 0;
       u_l2.core_reset_acted();
       core_held = 1;
       core_reset_seen = 1;
@@ -733,7 +766,7 @@ module saone_vpu_tb;
           if (rec.a[1]) cfg_reset(rec);
         end
         K_WAIT: begin
-          wait_commands_sent();
+          if ((rec.opt & W_FREE) == 0) wait_commands_sent();
           case (int'(rec.b))
             0: repeat (rec.a) @(negedge clk);
             1: repeat (rec.a) @(negedge cfg_clk);
@@ -750,6 +783,7 @@ module saone_vpu_tb;
         K_SETUP: apply_setup(rec);
         K_FIG: figure(rec);
         K_MEMREQ: u_l2.expect_request(rec.a[43:0], rec.b[0], rec.opt[0], rec.c[43:0]);
+        K_HOLD: hold_left = int'(rec.a);
         K_END: begin
           drain();
           cfg_wait();
