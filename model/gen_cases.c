@@ -7,7 +7,7 @@
 enum {
   K_CMD = 1, K_DRAIN = 2, K_CFG = 3, K_CFGWAIT = 4, K_RESET = 5, K_WAIT = 6,
   K_MEMINIT = 7, K_MEMEXP = 8, K_MEMDC = 9, K_MEMCHECK = 10, K_SETUP = 11,
-  K_FIG = 12, K_MEMREQ = 13, K_END = 255
+  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_END = 255
 };
 
 /* command options */
@@ -16,8 +16,9 @@ enum { C_ALT = 1, C_FIRST = 2, C_NOGAP = 4 };
 /* configuration access options */
 enum { A_ERROK = 1, A_NB = 2, A_RANGE = 4, A_FLAGWIN = 8, A_MARKWIN = 16 };
 
-/* wait units */
+/* wait units, and the option to wait without sending the queued commands first */
 enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
+enum { W_FREE = 1 };
 
 /* figures */
 enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3 };
@@ -87,6 +88,17 @@ static void drain(void)
 static void wait_for(uint64_t count, unsigned unit)
 {
   emit(K_WAIT, 0, 0, count, unit, 0, 0, 0, 0, 0);
+}
+
+static void wait_free(uint64_t count, unsigned unit)
+{
+  emit(K_WAIT, W_FREE, 0, count, unit, 0, 0, 0, 0, 0);
+}
+
+/* rsp_ready stays low for this many clk cycles, starting now */
+static void hold_responses(uint64_t cycles)
+{
+  emit(K_HOLD, 0, 0, cycles, 0, 0, 0, 0, 0, 0);
 }
 
 static void figure(unsigned id, int start, unsigned max_tenths)
@@ -835,6 +847,26 @@ static void adder_stress(void)
         arith(OP_ADD, 9 + i % 20, 4, 4);
     }
   }
+
+  /* far additions right behind subtractions that rerun with their operands swapped */
+  vpu_value_t low = normal_value(2, 5, 0);
+  low.chunk[1] &= ~(1ULL << 62);
+  vpu_value_t high = low;
+  high.chunk[1] |= 1ULL << 62;
+  vpu_value_t huge = normal_value(1 + (int)below(8), 900, 0);
+  vpu_value_t speck = normal_value(1 + (int)below(8), -900, 1);
+  set_reg(5, &low);
+  set_reg(6, &high);
+  set_reg(7, &huge);
+  set_reg(8, &speck);
+  setup(0, 0, 20, 20, 4, 20, 0, 3);
+  for (unsigned k = 0; k < 6; k++) {
+    set_mode(k % 2 ? 512 : 1 + below(512), (k / 2) % 2);
+    for (unsigned i = 0; i < 8; i++) {
+      arith(OP_SUB, 10 + 2 * i, 5, 6);
+      arith(OP_ADD, 11 + 2 * i, 7, 8);
+    }
+  }
   setup(25, 25, 20, 20, 4, 20, 0, 3);
 }
 
@@ -928,6 +960,39 @@ static void directed_div(unsigned p, unsigned rmode, int divisor_is_power)
   }
 }
 
+/* Cycles that a division holds the multiplier at MUL_B_WIDTH 32 (interface specification,
+   Throughput). MULCNT may count both the issue and the completion cycle. An exact quotient can
+   take fewer cycles, so only inexact quotients are timed. */
+static const unsigned div_cycle_precisions[] = {1, 64, 128, 256, 511, 512};
+static const unsigned div_cycles_eight[] = {139, 466, 608, 868, 1460, 1460};
+static const unsigned div_cycles_one[] = {102, 336, 419, 564, 929, 929};
+
+static void division_cycles(void)
+{
+  setup(0, 0, 0, 0, 4, 4, 0, 0);
+  for (unsigned n = 1; n <= 8; n += 7)
+    for (unsigned i = 0; i < 6; i++) {
+      unsigned p = div_cycle_precisions[i];
+      unsigned rmode = i % 2;
+      vpu_value_t a, b, q;
+      do {
+        a = normal_value((int)n, (int32_t)below(64) - 32, (int)below(2));
+        b = normal_value((int)n, (int32_t)below(64) - 32, (int)below(2));
+      } while ((vpu_arith(OP_DIV, &a, &b, p, rmode, &q) & FLAG_NX) == 0);
+      set_reg(1, &a);
+      set_reg(2, &b);
+      set_mode(p, rmode);
+      drain();
+      cfg_write(CFG_MULCNT, 0);
+      arith(OP_DIV, 3, 1, 2);
+      drain();
+      unsigned cycles = n == 8 ? div_cycles_eight[i] : div_cycles_one[i];
+      mulcnt_range(cycles, cycles + 1);
+      get_reg(3);
+    }
+  setup(20, 20, 20, 20, 4, 20, 0, 3);
+}
+
 static void run_divide(const char *dir)
 {
   begin(dir, "divide", 303);
@@ -1010,6 +1075,8 @@ static void run_divide(const char *dir)
   arith(OP_DIV, 30, 25, 24);
   get_reg(29);
   get_reg(30);
+
+  division_cycles();
 
   /* random divisions */
   for (int i = 0; i < 14; i++) {
@@ -1224,6 +1291,62 @@ static void run_loadstore(const char *dir)
 
 /* ORDERING, CONFIGURATION WRITES IN FLIGHT, FLAGS AND COUNTERS */
 
+/* one command whose response raises a chosen flag: none, NX, NV, DZ, OF and NX, or UF and NX */
+static void flag_command(unsigned pick, unsigned vd)
+{
+  switch (pick % 6) {
+  case 0:
+    cmd(vpu_inst(OP_GETM, 0, 1, 0, 0), 0, 0);
+    break;
+  case 1:
+    arith(OP_ADD, vd, 1 + pick % 6, 1 + (pick + 1) % 6);
+    break;
+  case 2:
+    cmd(vpu_inst(0x7F, 0, 0, 0, 0), 0, 0);
+    break;
+  case 3:
+    arith(OP_DIV, vd, 9, 26);
+    break;
+  case 4:
+    arith(OP_ADD, vd, 7, 7);
+    break;
+  default:
+    arith(OP_MUL, vd, 8, 9);
+    break;
+  }
+}
+
+/* Holding rsp_ready stalls the adder's write-back, and a fixed result between two short ones
+   lets the next round pass ask early for a result buffer that is still being written back. */
+static void adder_backup(void)
+{
+  static const unsigned backup_precisions[] = {65, 128, 129, 192, 64};
+  vpu_value_t nan = special_value(CLASS_NAN, 0, 1);
+  vpu_value_t inf = special_value(CLASS_INF, 1, 2);
+  set_reg(24, &nan);
+  set_reg(25, &inf);
+  for (unsigned r = 26; r <= 29; r++) {
+    vpu_value_t v = normal_value(1 + (int)(r % 2), (int32_t)below(4), 0);
+    set_reg(r, &v);
+  }
+  for (int k = 0; k < 10; k++) {
+    set_mode(backup_precisions[k % 5], (unsigned)k & 1);
+    drain();
+    hold_responses(60 + 25 * (unsigned)k);
+    for (unsigned i = 0; i < 14; i++) {
+      unsigned d = 10 + i;
+      if ((i + (unsigned)k) % 3 == 2)
+        arith(OP_ADD, d, 26 + i % 4, 24 + (i / 3) % 2);
+      else
+        arith(i % 2 ? OP_SUB : OP_ADD, d, 26 + i % 4, 26 + (i + 1) % 4);
+    }
+    drain();
+    for (unsigned r = 10; r < 24; r += 3)
+      get_reg(r);
+  }
+  drain();
+}
+
 static void open_window(void)
 {
   old_model = model;
@@ -1313,25 +1436,68 @@ static void run_ordering(const char *dir)
       get_reg(r);
   }
 
-  /* a flag clear while responses raise the same flags */
+  /* A mode write while additions wait in the adder behind a held response port. The multiply
+     issued after them ties them to its mode, and one of the counts leaves the last addition
+     waiting at the adder's input. */
+  for (unsigned k = 1; k <= 16; k++) {
+    set_mode(512, 0);
+    drain();
+    unsigned offset = k % 3 ? CFG_PREC : CFG_RMODE;
+    uint32_t value = k % 3 ? 99 + 20 * k : 1;
+    uint32_t ignored;
+    hold_responses(800);
+    open_window();
+    vpu_cfg(&model, 1, offset, value, &ignored);
+    for (unsigned i = 0; i < k; i++)
+      arith(i % 2 ? OP_SUB : OP_ADD, 8 + i, 1 + i % 6, 1 + (i + 1) % 6);
+    arith(OP_MUL, 24, 1 + k % 6, 2);
+    wait_free(250, W_CLK);
+    emit(K_CFG, A_NB, cfg_address(OWN_ID, offset), 1, value, 0, 0, 0, 0, 0);
+    close_window();
+    arith(OP_ADD, 25, 1 + k % 6, 3);
+    drain();
+    get_reg(25);
+  }
+
+  /* a clear of every flag while the responses raise them in turn */
   clear_flags();
   set_mode(512, 0);
-  for (int k = 0; k < 4; k++) {
+  vpu_value_t big = normal_value(8, EXP_MAX, 0);
+  for (int i = 0; i < 8; i++)
+    big.chunk[i] = ~0ULL;
+  vpu_value_t tiny = normal_value(1, EXP_MIN, 0);
+  vpu_value_t half = normal_value(1, -1, 0);
+  half.chunk[0] = 1ULL << 63;
+  vpu_value_t zero = special_value(CLASS_ZERO, 0, 1);
+  set_reg(7, &big);
+  set_reg(8, &tiny);
+  set_reg(9, &half);
+  set_reg(26, &zero);
+  for (unsigned k = 0; k < 6; k++) {
+    for (unsigned i = 0; i < 6; i++)
+      flag_command(i, 10 + i);
     drain();
-    for (unsigned i = 0; i < 16; i++)
-      arith(OP_ADD, 10 + i, 1 + i % 6, 1 + (i + 1) % 6);
-    emit(K_CFG, A_NB | A_MARKWIN, cfg_address(OWN_ID, CFG_FLAGS), 1, FLAG_NX, 0, 0, 0, 0, 0);
-    vpu_cfg(&model, 1, CFG_FLAGS, FLAG_NX, &(uint32_t){0});
-    for (unsigned i = 0; i < 16; i++)
-      arith(OP_ADD, 10 + i, 1 + (i + 2) % 6, 1 + (i + 3) % 6);
+    emit(K_CFG, A_NB | A_MARKWIN, cfg_address(OWN_ID, CFG_FLAGS), 1, 0x1F, 0, 0, 0, 0, 0);
+    vpu_cfg(&model, 1, CFG_FLAGS, 0x1F, &(uint32_t){0});
+
+    /* every kind but kind k after the request, later each time */
+    for (unsigned i = 0; i < 2 * k; i++)
+      flag_command(0, 0);
+    for (unsigned kind = 1; kind <= 5; kind++)
+      if (kind != k)
+        flag_command(kind, 16 + kind);
+    for (unsigned i = 0; i < 20; i++)
+      flag_command(0, 0);
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     drain();
-    flags_unknown |= FLAG_NX;
-    emit(K_CFG, A_FLAGWIN, cfg_address(OWN_ID, CFG_FLAGS), 0, 0, model.flags & ~flags_unknown, FLAG_NX, 0, 0,
-         0x1F & ~(uint64_t)flags_unknown);
+    flags_unknown = 0x1F;
+    emit(K_CFG, A_FLAGWIN, cfg_address(OWN_ID, CFG_FLAGS), 0, 0, 0, 0x1F, 0, 0, 0);
   }
   clear_flags();
   cfg_read(CFG_FLAGS);
+
+  /* additions backed up behind the response port, with short passes beside fixed results */
+  adder_backup();
 
   /* counters */
   cfg_write(CFG_CMDCNT, 0);
@@ -1537,24 +1703,31 @@ static void run_reset_core(const char *dir)
     }
   }
 
-  /* reset while a multiply's result waits behind the adder's write-back */
+  /* Reset while finished results wait for the response port. The reset moves through a long hold
+     of rsp_ready, so it meets the multiply both running and finished whatever its latency. */
   setup(0, 0, 10, 10, 4, 16, 1, 2);
   set_mode(512, 0);
-  for (int k = 0; k < 41; k++) {
+  for (int k = 0; k < 20; k++) {
     for (unsigned r = 1; r <= 4; r++) {
       vpu_value_t v = normal_value(8, (int32_t)below(10), 0);
       set_reg(r, &v);
     }
     drain();
+    hold_responses(4000);
+
+    /* fill the response port first */
+    cmd(vpu_inst(OP_GETM, 0, 1, 0, 0), 0, 0);
+    cmd(vpu_inst(OP_GETM, 0, 2, 0, 0), 0, 0);
     arith(OP_MUL, 5, 1, 2);
     for (unsigned i = 0; i < 16; i++)
       arith(OP_ADD, 6 + i, 1 + i % 4, 1 + (i + 1) % 4);
-    wait_for(30 + (unsigned)k, W_CLK);
-    core_reset(8, 300, 0);
+    wait_free(40 + 100 * (unsigned)k, W_CLK);
+    core_reset(8, 300, 1);
     cmd_full(vpu_inst(OP_GETM, 0, 5, 0, 0), 0, 0, C_NOGAP, 0);
     wait_for(200, W_CLK);
     get_reg(5);
     get_reg(6);
+    get_reg(21);
     set_mode(512, 0);
   }
 
