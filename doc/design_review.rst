@@ -49,8 +49,10 @@ The last column names the test or run that covers it.
      - Commands latch rounding mode and precision at issue, and a flag set
        in the cycle of its clear stays set. The interface specification
        states both rules.
-     - ordering run: configuration writes with commands in flight, and a
-       flag clear in the cycle an operation raises it
+     - ordering run: configuration writes with commands in flight, and
+       flag clears checked against every possible landing cycle. The
+       same-cycle rule itself cannot be seen at the ports, because a lost
+       flag looks like a clear that landed one cycle later.
    * - R5
      - In ``div; mul; add x20`` the multiply waits for the divider and the
        additions wait behind it although the adder is idle.

@@ -451,9 +451,10 @@ Throughput
    * - back-to-back independent 512-bit VMULs
      - 8 x ceil(512 / MUL_B_WIDTH), 128 at the default width of 32
 
-A VDIV holds the multiplier from issue to completion for the cycles below
-(``MUL_B_WIDTH`` of 32, every register-file read granted at once). Reads
-lost to the adder add to them. Division has no throughput target.
+A VDIV whose quotient is inexact holds the multiplier from issue to
+completion for the cycles below (``MUL_B_WIDTH`` of 32, every register-file
+read granted at once). An exact quotient finishes sooner, and reads lost to
+the adder add to the count. Division has no throughput target.
 
 .. list-table::
    :header-rows: 1
