@@ -14,7 +14,7 @@ enum {
 enum { C_ALT = 1, C_FIRST = 2, C_NOGAP = 4 };
 
 /* configuration access options */
-enum { A_ERROK = 1, A_NB = 2, A_RANGE = 4, A_FLAGWIN = 8, A_MARKWIN = 16 };
+enum { A_ERROK = 1, A_NB = 2, A_RANGE = 4, A_FLAGWIN = 8, A_MARKWIN = 16, A_TIMED = 32, A_LANDED = 64 };
 
 /* wait units, and the option to wait without sending the queued commands first */
 enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
@@ -1014,6 +1014,35 @@ static void run_divide(const char *dir)
       get_reg(12);
     }
 
+  /* Quotients whose rounding depends on the correction being applied to q0 + g: 1.5625 at p = 1
+     gives 2.0, 1.0625 at p = 1 toward zero gives 1.0, and 1 + 2^-11 + 2^-14 at p = 11 gives
+     1 + 2^-10. Each is divided by one held in one chunk and in eight. */
+  static const struct {
+    unsigned p;
+    unsigned rmode;
+    uint64_t dividend;
+  } corrected[] = {
+    {1, 0, 0xC800000000000000ULL},
+    {1, 1, 0x8800000000000000ULL},
+    {11, 0, 0x8012000000000000ULL},
+  };
+  for (unsigned i = 0; i < 3; i++)
+    for (int count = 1; count <= 8; count += 7) {
+      vpu_value_t a, b;
+      memset(&a, 0, sizeof a);
+      memset(&b, 0, sizeof b);
+      a.meta.cls = b.meta.cls = CLASS_NORMAL;
+      a.meta.count = 1;
+      b.meta.count = count;
+      a.chunk[0] = corrected[i].dividend;
+      b.chunk[count - 1] = 1ULL << 63;
+      set_reg(13, &a);
+      set_reg(14, &b);
+      set_mode(corrected[i].p, corrected[i].rmode);
+      arith(OP_DIV, 15, 13, 14);
+      get_reg(15);
+    }
+
   for (unsigned i = 0; i < 4; i++)
     for (unsigned rmode = 0; rmode < 2; rmode++) {
       directed_div(div_precisions[i], rmode, 0);
@@ -1883,6 +1912,61 @@ static void run_reset_read(const char *dir)
     wait_for(8, W_CFG);
     cfg_read(CFG_PREC);
   }
+
+  /* Writes claimed from about five cfg_clk cycles before to seven after each edge of rst_n. The
+     bench times each claim against rst_n, and the read after the refusal window expects the
+     written value only from a write claimed after the reset that completed without an error. */
+  for (unsigned edge = 0; edge < 2; edge++)
+    for (unsigned write_first = 0; write_first < 2; write_first++)
+      for (unsigned k = 0; k < 45; k++) {
+        unsigned offset = k % 2 ? CFG_RMODE : CFG_PREC;
+        uint32_t value = offset == CFG_PREC ? 0x100 + k : 1;
+        uint32_t reset_value = offset == CFG_PREC ? 0x3F : 0;
+        unsigned addr = cfg_address(OWN_ID, offset);
+        if (edge == 1) {
+          emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+          wait_for(6, W_CFG);
+        }
+        if (write_first) {
+          emit(K_CFG, A_NB | A_ERROK | A_TIMED, addr, 1, value, 0, 0, 0, 0, 0);
+          wait_for(1337 * (uint64_t)k + 211, W_PS);
+          emit(K_RESET, 0, 0, 1, edge == 0, 0, 0, 0, 0, 0);
+        } else {
+          emit(K_RESET, 0, 0, 1, edge == 0, 0, 0, 0, 0, 0);
+          wait_for(1337 * (uint64_t)k + 211, W_PS);
+          emit(K_CFG, A_NB | A_ERROK | A_TIMED, addr, 1, value, 0, 0, 0, 0, 0);
+        }
+        emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+        if (edge == 0) {
+          wait_for(6, W_CFG);
+          emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
+        }
+        vpu_core_reset(&model);
+        wait_for(8, W_CFG);
+        emit(K_CFG, A_LANDED, addr, 0, 0, reset_value, value, 0, 0, 0xFFFFFFFF);
+        cfg_write(offset, reset_value);
+      }
+
+  /* ID reads claimed around the fall of rst_n give the ID or an error */
+  for (unsigned k = 0; k < 60; k++) {
+    unsigned read_first = k % 2;
+    if (!read_first) {
+      emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+      wait_for(1337 * (uint64_t)(k / 2) + 211, W_PS);
+    }
+    emit(K_CFG, A_NB | A_ERROK | A_TIMED, cfg_address(OWN_ID, CFG_ID), 0, 0, 0x56500000u | OWN_ID, 0, 0, 0,
+         0xFFFFFFFF);
+    if (read_first) {
+      wait_for(1337 * (uint64_t)(k / 2) + 211, W_PS);
+      emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+    }
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    wait_for(4, W_CFG);
+    emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
+    vpu_core_reset(&model);
+    wait_for(8, W_CFG);
+  }
+  cfg_read(CFG_ID);
   finish("reset_read");
 }
 

@@ -43,6 +43,8 @@ module saone_vpu_tb;
   localparam int A_RANGE = 4;
   localparam int A_FLAGWIN = 8;
   localparam int A_MARKWIN = 16;
+  localparam int A_TIMED = 32;                // claim timed against the core reset
+  localparam int A_LANDED = 64;               // read c, or d after a timed write that landed after the reset
 
   localparam int W_FREE = 1;                  // wait without letting the queued commands go first
 
@@ -50,6 +52,9 @@ module saone_vpu_tb;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int RESET_GRACE = 4;             // two or three cycles of synchronizer, and one spare
+  localparam real CFG_HALF_NS = 5.004;
+  localparam int EARLY_CYCLES = 4;            // after rst_n falls, a claimed access may still complete
+  localparam int REFUSAL_CYCLES = 5;          // after rst_n rises, a claimed access may still be refused
 
   // DESIGN UNDER TEST
   logic         clk;
@@ -226,6 +231,17 @@ module saone_vpu_tb;
   bit       core_held = 0;
   bit       cfg_reset_seen = 0;
   bit       cfg_held = 0;
+  realtime  core_fall_time = 0;
+  realtime  core_rise_time = 0;
+
+  // claim of the last timed access
+  bit       claim_waiting = 0;
+  bit       claim_seen = 0;
+  realtime  claim_time = 0;
+  bit       claim_in_reset = 0;
+  realtime  claim_fall_time = 0;
+  realtime  claim_rise_time = 0;
+  bit       claim_error = 0;
 
   // configuration master
   typedef enum int {CFG_IDLE, CFG_GAP, CFG_WAIT_ACK, CFG_WAIT_LOW} cfg_state_t;
@@ -268,7 +284,7 @@ module saone_vpu_tb;
     cfg_clk = 1'b0;
     #3.3;
     forever begin
-      #5.004;
+      #(CFG_HALF_NS);
       cfg_clk = ~cfg_clk;
     end
   end
@@ -452,6 +468,64 @@ module saone_vpu_tb;
     return found;
   endfunction
 
+  // An access is claimed at the first cfg_clk edge that samples its request high.
+  always @(posedge cfg_clk) begin
+    if (claim_waiting && cfg_s_req === 1'b1 && cfg_rst_n) begin
+      claim_waiting = 0;
+      claim_seen = 1;
+      claim_time = $realtime;
+      claim_in_reset = !rst_n;
+      claim_fall_time = core_fall_time;
+      claim_rise_time = core_rise_time;
+    end
+  end
+
+  // a claim in the same time step as an edge of rst_n can count as either side of it
+  function automatic bit claim_tied();
+    return claim_time == claim_fall_time || claim_time == claim_rise_time || claim_time == core_fall_time
+        || claim_time == core_rise_time;
+  endfunction
+
+  function automatic void check_claim(string what, logic err);
+    real period = 2.0 * CFG_HALF_NS;
+    real after_fall = (claim_time - claim_fall_time) / period;
+    real after_rise = (claim_time - claim_rise_time) / period;
+
+    claim_error = err;
+    if (!claim_seen) begin
+      fail($sformatf("%s: acknowledged with no claim seen", what));
+      return;
+    end
+    if (verbose) begin
+      $display("%t %s: claimed at %t, %s, %0.2f cycles after rst_n fell and %0.2f after it rose, error %b", $realtime,
+               what, claim_time, claim_in_reset ? "in reset" : "out of reset", after_fall, after_rise, err);
+    end
+    if (claim_tied()) return;
+    if (claim_in_reset && after_fall > EARLY_CYCLES && err !== 1'b1) begin
+      fail($sformatf("%s: claimed %0.2f cfg_clk cycles after rst_n fell, in reset, but completed without an error",
+                     what, after_fall));
+    end
+    if (!claim_in_reset && after_rise > REFUSAL_CYCLES && core_fall_time < claim_time && err !== 1'b0) begin
+      fail($sformatf("%s: claimed %0.2f cfg_clk cycles after rst_n rose, with no reset since, but refused", what,
+                     after_rise));
+    end
+  endfunction
+
+  // The register holds the written value only if the last timed write was claimed after the
+  // reset ended and completed without an error. A write claimed before or during it never shows.
+  function automatic void check_landed(string what, record_t rec, logic [31:0] rdata);
+    bit landed = claim_seen && !claim_error && !claim_in_reset && core_fall_time < claim_time;
+    logic [31:0] expected = landed ? rec.d[31:0] : rec.c[31:0];
+    string cause;
+
+    if (claim_tied() && (rdata === rec.c[31:0] || rdata === rec.d[31:0])) return;
+    if (rdata === expected) return;
+    if (claim_error) cause = "ended with an error";
+    else if (landed) cause = "was claimed after the reset ended";
+    else cause = "was claimed before or during the reset";
+    fail($sformatf("%s: read %08h after a write that %s, expected %08h", what, rdata, cause, expected));
+  endfunction
+
   function automatic void check_access(int index, logic err, logic [31:0] rdata);
     record_t rec = record_at(index);
     logic [31:0] mask = rec.n[31:0];
@@ -463,6 +537,7 @@ module saone_vpu_tb;
       fail($sformatf("%s: unknown error or read data", what));
       return;
     end
+    if ((rec.opt & A_TIMED) != 0) check_claim(what, err);
     if (err && (rec.opt & A_ERROK) != 0) begin
       if (rdata !== '0) fail($sformatf("%s: error with read data %08h", what, rdata));
       return;
@@ -475,6 +550,8 @@ module saone_vpu_tb;
       if (rdata < rec.c[31:0] || rdata > rec.d[31:0]) begin
         fail($sformatf("%s: read %0d, expected %0d to %0d", what, rdata, rec.c[31:0], rec.d[31:0]));
       end
+    end else if ((rec.opt & A_LANDED) != 0) begin
+      check_landed(what, rec, rdata);
     end else if ((rdata & mask) !== (rec.c[31:0] & mask)) begin
       fail($sformatf("%s: read %08h, expected %08h (mask %08h)", what, rdata, rec.c[31:0], mask));
     end
@@ -531,6 +608,10 @@ module saone_vpu_tb;
           cfg_s_wdata = rec.b[31:0];
           cfg_timeout = 0;
           cfg_state = CFG_WAIT_ACK;
+          if ((rec.opt & A_TIMED) != 0) begin
+            claim_waiting = 1;
+            claim_seen = 0;
+          end
           if ((rec.opt & A_MARKWIN) != 0) begin
             window_active = 1;
             window_sent.delete();
@@ -603,6 +684,7 @@ module saone_vpu_tb;
       else wait_commands_sent();
       #(rec.n * 1ps);
       rst_n = 1'b0;
+      core_fall_time = $realtime;
       u_l2.core_reset_asserted();
       repeat (RESET_GRACE) @(negedge clk);
 
@@ -622,6 +704,7 @@ module saone_vpu_tb;
       #(rec.n * 1ps);
       core_held = 0;
       rst_n = 1'b1;
+      core_rise_time = $realtime;
       u_l2.core_reset_released();
     end
   endtask
@@ -738,6 +821,7 @@ module saone_vpu_tb;
     #0.31;
     core_held = 0;
     rst_n = 1'b1;
+    core_rise_time = $realtime;
     u_l2.core_reset_released();
 
     // the configuration side refuses accesses until it has seen the core leave reset
