@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORT LOADS AND DRIVERS
 set_load 5 [all_outputs]
-set_load 10 [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_rsp_ready}]
+set_load 10 [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_req_wstrb* mem_rsp_ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # DERATES
@@ -36,7 +36,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # MEMORY PORT
 set memory_inputs [get_ports {mem_req_ready mem_rsp_valid mem_rsp_tag* mem_rsp_rdata*}]
-set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_rsp_ready}]
+set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_req_wstrb* mem_rsp_ready}]
 set_input_delay {*}$core_clock -max 625 $memory_inputs
 set_input_delay {*}$core_clock -min 0 $memory_inputs
 set_output_delay {*}$core_clock -max 625 $memory_outputs

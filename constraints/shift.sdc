@@ -10,7 +10,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # PORT LOADS AND DRIVERS
 set_load 5 [all_outputs]
-set_load 10 [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_rsp_ready}]
+set_load 10 [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_tag* mem_req_wdata* mem_req_wstrb* mem_rsp_ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # DERATES
@@ -30,7 +30,7 @@ set config_clock [at_mean_arrival cfg_clk]
 set core_inputs [get_ports {scan_en cmd_valid cmd_inst* cmd_rs1* cmd_rs2* cmd_tag* rsp_ready mem_req_ready mem_rsp_valid mem_rsp_tag* mem_rsp_rdata*
                             scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {cmd_ready rsp_valid rsp_data* rsp_flags* rsp_tag* mem_req_valid mem_req_write mem_req_addr* mem_req_tag*
-                             mem_req_wdata* mem_rsp_ready scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+                             mem_req_wdata* mem_req_wstrb* mem_rsp_ready scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs

@@ -73,6 +73,13 @@ core reset. Because every marker looks the same, the chip must not, twice in
 a row, assert a core reset less than one L2 round trip after the previous
 reset was released. Two resets at any distance are safe.
 
+Writes carry byte enables (``mem_req_wstrb``), and the L2 slice must write
+only the enabled bytes. A store rewrites the bits around the value in its
+two end bytes from the copy it read first, so software must keep other
+writers away from a byte that a stored value covers only in part until the
+store has completed. Bytes that the value does not touch can be written by
+anyone at any time.
+
 Hand-off views
 --------------
 

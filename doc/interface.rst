@@ -346,7 +346,9 @@ VSTORE
 
 VSTORE writes vb at bit address ``cmd_rs1[50:0]`` with the sizes that
 ``cmd_rs2`` gives: fss in ``cmd_rs2[8:0]`` and ess in ``cmd_rs2[20:16]``.
-Bits of memory outside the value keep their contents.
+Bits of memory outside the value keep their contents, including writes by
+other masters to bytes that the value does not touch (see the memory
+port).
 
 - A normal value stores the top fss + 1 bits of its significand. The store
   truncates, and raises NX if any dropped bit is one. Its biased exponent is
@@ -376,7 +378,7 @@ The memory port carries 128-bit word requests to the L2 slice.
      - request handshake
    * - ``mem_req_write``
      - out
-     - 1 for a write of the whole word, 0 for a read
+     - 1 for a write, 0 for a read
    * - ``mem_req_addr[43:0]``
      - out
      - 128-bit word address
@@ -386,6 +388,10 @@ The memory port carries 128-bit word requests to the L2 slice.
    * - ``mem_req_wdata[127:0]``
      - out
      - write data
+   * - ``mem_req_wstrb[15:0]``
+     - out
+     - byte enables of a write, bit i for bits 8i to 8i+7 of the word; zero
+       for a read
    * - ``mem_rsp_valid``, ``mem_rsp_ready``
      - in, out
      - response handshake
@@ -405,6 +411,13 @@ words that hold the value, in ascending order. A store reads the first and
 the last word that the value touches, merges the value into them, and then
 writes every word that the value touches in ascending order. A store whose
 value lies in one word reads and writes only that word.
+
+A write enables exactly the bytes that hold at least one bit of the value.
+The L2 slice leaves every other byte of the word alone, so other masters
+(the core's scalar side or another core) can write bytes next to a stored
+value while the store runs. The bits of an end byte that lie outside the
+value are written back from the copy read at the start of the store, so
+such a byte must have no other writer until the store's response.
 
 After every core reset the unit first sends one read of word 0 with tag 15
 (the marker). It sends nothing else until the marker's response has

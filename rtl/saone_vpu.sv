@@ -36,6 +36,7 @@ module saone_vpu
   output logic [43:0]  mem_req_addr,
   output logic [3:0]   mem_req_tag,
   output logic [127:0] mem_req_wdata,
+  output logic [15:0]  mem_req_wstrb,
 
   // memory response
   input  logic         mem_rsp_valid,
@@ -301,6 +302,7 @@ module saone_vpu
     .mem_req_addr    (mem_req_addr),
     .mem_req_tag     (mem_req_tag),
     .mem_req_wdata   (mem_req_wdata),
+    .mem_req_wstrb   (mem_req_wstrb),
     .mem_rsp_valid   (mem_rsp_valid),
     .mem_rsp_ready   (mem_rsp_ready),
     .mem_rsp_tag     (mem_rsp_tag),

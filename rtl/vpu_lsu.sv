@@ -50,6 +50,7 @@ module vpu_lsu
   output logic [43:0] mem_req_addr,
   output logic [3:0] mem_req_tag,
   output logic [127:0] mem_req_wdata,
+  output logic [15:0] mem_req_wstrb,
   input  logic mem_rsp_valid,
   output logic mem_rsp_ready,
   input  logic [3:0] mem_rsp_tag,
@@ -163,6 +164,7 @@ module vpu_lsu
   logic [9:0]  last_bit;                // offset plus value length minus one
   logic [9:0]  value_length;
   logic [2:0]  final_word;
+  logic [3:0]  final_byte;              // last byte of the value in its last word
   logic [9:0]  value_end;
   logic [63:0] done_address;
 
@@ -171,6 +173,7 @@ module vpu_lsu
   always_ff @(posedge gated_clk) begin
     if (state == ST_LOAD_SIZE || state == ST_STORE_PREP) begin
       final_word <= last_bit[9:7];
+      final_byte <= last_bit[6:3];
       value_end <= last_bit + 10'd1;
       value_length <= 10'd17 + {1'b0, fss} + {5'd0, ess};
     end
@@ -248,11 +251,13 @@ module vpu_lsu
   logic [43:0]  push_addr;
   logic [3:0]   push_tag;
   logic [127:0] push_data;
+  logic [15:0]  push_strb;
   logic         skid_valid;
   logic         skid_write;
   logic [43:0]  skid_addr;
   logic [3:0]   skid_tag;
   logic [127:0] skid_data;
+  logic [15:0]  skid_strb;
   logic         head_free;
 
   assign head_free = !mem_req_valid | mem_req_ready;
@@ -278,17 +283,20 @@ module vpu_lsu
         mem_req_addr <= skid_addr;
         mem_req_tag <= skid_tag;
         mem_req_wdata <= skid_data;
+        mem_req_wstrb <= skid_strb;
       end else begin
         mem_req_write <= push_write;
         mem_req_addr <= push_addr;
         mem_req_tag <= push_tag;
         mem_req_wdata <= push_data;
+        mem_req_wstrb <= push_strb;
       end
     end else if (push_valid) begin
       skid_write <= push_write;
       skid_addr <= push_addr;
       skid_tag <= push_tag;
       skid_data <= push_data;
+      skid_strb <= push_strb;
     end
   end
 
@@ -333,12 +341,23 @@ module vpu_lsu
   logic [63:0]  low_half;
   logic         push_counted;
 
+  // A write enables only the bytes that hold value bits, so other masters
+  // can write the rest of the word while the store runs.
+  logic [2:0]  write_word;
+  logic [15:0] strb_from;
+  logic [15:0] strb_to;
+
+  assign write_word = s1_step[3:1];
+  assign strb_from = (write_word == 3'd0) ? 16'hffff << offset[6:3] : 16'hffff;
+  assign strb_to = (write_word == final_word) ? 16'hffff >> (4'd15 - final_byte) : 16'hffff;
+
   always_comb begin
     push_valid = 1'b0;
     push_write = 1'b0;
     push_addr = first_word + {41'd0, next_word};
     push_tag = {1'b0, next_tag};
     push_data = {pack_half, low_half};
+    push_strb = '0;
     if (state == ST_MARKER) begin
       push_valid = !skid_valid;
       push_addr = '0;
@@ -347,6 +366,7 @@ module vpu_lsu
       push_valid = 1'b1;
       push_write = 1'b1;
       push_addr = first_word + {40'd0, s1_step[4:1]};
+      push_strb = strb_from & strb_to;
     end else if (push_read) begin
       push_valid = 1'b1;
     end

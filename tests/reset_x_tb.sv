@@ -35,6 +35,7 @@ module reset_x_tb;
   logic [43:0]  mem_req_addr;
   logic [3:0]   mem_req_tag;
   logic [127:0] mem_req_wdata;
+  logic [15:0]  mem_req_wstrb;
   logic         mem_rsp_valid = 1'b0;
   logic         mem_rsp_ready;
   logic [3:0]   mem_rsp_tag = '0;
@@ -76,6 +77,7 @@ module reset_x_tb;
     .mem_req_addr  (mem_req_addr),
     .mem_req_tag   (mem_req_tag),
     .mem_req_wdata (mem_req_wdata),
+    .mem_req_wstrb (mem_req_wstrb),
     .mem_rsp_valid (mem_rsp_valid),
     .mem_rsp_ready (mem_rsp_ready),
     .mem_rsp_tag   (mem_rsp_tag),
@@ -163,6 +165,7 @@ module reset_x_tb;
       sample("mem_req_write", mem_req_write, mem_req_valid === 1'b1);
       sample("mem_req_tag", mem_req_tag, mem_req_valid === 1'b1);
       sample("mem_req_addr", mem_req_addr, mem_req_valid === 1'b1);
+      sample("mem_req_wstrb", mem_req_wstrb, mem_req_valid === 1'b1);
       sample("mem_rsp_ready", mem_rsp_ready);
       if (!rst_n) begin
         expect_low_in_reset("cmd_ready", cmd_ready);

@@ -18,6 +18,7 @@ module scan_shift_tb;
   logic [7:0]   scan_out;
   logic [31:0]  cfg_s_rdata;
   logic [127:0] mem_req_wdata;
+  logic [15:0]  mem_req_wstrb;
 
   saone_vpu dut (
     .clk           (clk),
@@ -43,6 +44,7 @@ module scan_shift_tb;
     .mem_req_addr  (),
     .mem_req_tag   (),
     .mem_req_wdata (mem_req_wdata),
+    .mem_req_wstrb (mem_req_wstrb),
     .mem_rsp_valid (1'b0),
     .mem_rsp_ready (),
     .mem_rsp_tag   (4'd0),
