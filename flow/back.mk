@@ -7,9 +7,10 @@ SHIFT_SDC ?= constraints/shift.sdc
 VIEW_DIR ?= $(FLOW_DIR)/views
 VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
+PYTHON_EXE ?= python3
 export SHIFT_SDC VIEW_DIR
 
-.PHONY: cts route eco final gds views picture checks check-clocks check-pins check-slvt check-views signoff
+.PHONY: cts route eco final gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
@@ -69,9 +70,11 @@ $(VIEW_DIR)/views_%.log: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
 	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
 
 # PICTURE
-$(PICTURE): $(FLOW_DIR)/7_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+# Placed cells coloured by unit, with the SRAMs, from the final DEF.
+PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
+$(PICTURE): $(FLOW_DIR)/7_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --out $@ \
+	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -81,9 +84,21 @@ gds: $(FLOW_DIR)/7_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
+# HAND-OFF
+# Everything a chip integrator takes, copied from the final stage into one folder.
+HANDOFF_DIR ?= build/handoff
+handoff: gds views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/7_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
+
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout.
-checks: check-clocks check-pins check-slvt check-views
+checks: check-clocks check-pins check-slvt check-views scan-test reset-x-test
 
 check-clocks: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
