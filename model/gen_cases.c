@@ -7,7 +7,7 @@
 enum {
   K_CMD = 1, K_DRAIN = 2, K_CFG = 3, K_CFGWAIT = 4, K_RESET = 5, K_WAIT = 6,
   K_MEMINIT = 7, K_MEMEXP = 8, K_MEMDC = 9, K_MEMCHECK = 10, K_SETUP = 11,
-  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_END = 255
+  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_FOREIGN = 15, K_END = 255
 };
 
 /* command options */
@@ -15,6 +15,9 @@ enum { C_ALT = 1, C_FIRST = 2, C_NOGAP = 4 };
 
 /* configuration access options */
 enum { A_ERROK = 1, A_NB = 2, A_RANGE = 4, A_FLAGWIN = 8, A_MARKWIN = 16, A_TIMED = 32, A_LANDED = 64 };
+
+/* the other master writes when the unit's read of the word is answered, else just before its write */
+enum { F_AT_READ = 1 };
 
 /* wait units, and the option to wait without sending the queued commands first */
 enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
@@ -120,6 +123,14 @@ static int reg_usable(unsigned r)
   return 1;
 }
 
+/* bytes of word w that hold a bit of the value from first_bit to last_bit */
+static unsigned value_bytes(uint64_t w, uint64_t first_bit, uint64_t last_bit)
+{
+  unsigned from = w == first_bit >> 7 ? (unsigned)(first_bit & 127) / 8 : 0;
+  unsigned to = w == last_bit >> 7 ? (unsigned)(last_bit & 127) / 8 : 15;
+  return (0xFFFFu >> (15 - to)) & (0xFFFFu << from) & 0xFFFFu;
+}
+
 static void memory_requests(uint32_t inst, uint64_t rs1, uint64_t rs2)
 {
   unsigned op = inst >> 25;
@@ -144,7 +155,7 @@ static void memory_requests(uint32_t inst, uint64_t rs1, uint64_t rs2)
     if (last != first)
       emit(K_MEMREQ, 0, 0, last, 0, 0, 0, 0, 0, 0);
     for (uint64_t w = first; w <= last; w++)
-      emit(K_MEMREQ, 0, 0, w, 1, 0, 0, 0, 0, 0);
+      emit(K_MEMREQ, 0, 0, w, 1, 0, value_bytes(w, addr, addr + 16 + fss + ess), 0, 0, 0);
   }
 }
 
@@ -1250,6 +1261,107 @@ static void store_case(unsigned offset, unsigned fss, unsigned ess, const vpu_va
   }
 }
 
+/* The end words of the store also hold bytes of another master, which writes every byte that holds
+   no value bit between the unit's read of the word and its write of it. The value's bits start as
+   the complement of what is stored, and the other master writes the complement of the copy that
+   the unit read, so a write that enables one byte too few or too many changes the image. */
+static void shared_word_store(unsigned offset, unsigned fss, unsigned ess, int at_read, int reload)
+{
+  unsigned length = 17 + fss + ess;
+  int32_t exp = ess ? (int32_t)below(3) - 1 : 0;
+  vpu_value_t v = normal_value(1 + (int)below(8), exp, (int)below(2));
+  unsigned r = below(32);
+  set_reg(r, &v);
+
+  uint64_t bits[10];
+  unsigned flags;
+  vpu_pack(&v, fss, ess, bits, &flags);
+  uint64_t addr = fresh_address(offset, length);
+  uint64_t last_bit = addr + length - 1;
+  for (uint64_t w = addr >> 7; w <= last_bit >> 7; w++) {
+    uint64_t half[2] = {rnd(), rnd()};
+    for (unsigned b = 0; b < 128; b++) {
+      uint64_t bit = (w << 7) + b;
+      if (bit < addr || bit > last_bit)
+        continue;
+      unsigned i = (unsigned)(bit - addr);
+      if ((bits[i / 64] >> (i % 64)) & 1)
+        half[b / 64] &= ~(1ULL << (b % 64));
+      else
+        half[b / 64] |= 1ULL << (b % 64);
+    }
+    mem_init_word(w, half[0], half[1]);
+  }
+
+  /* the other master's bytes of the first and the last word */
+  uint64_t ends[2] = {addr >> 7, last_bit >> 7};
+  for (int e = 0; e < (ends[1] != ends[0] ? 2 : 1); e++) {
+    uint64_t w = ends[e];
+    unsigned bytes = ~value_bytes(w, addr, last_bit) & 0xFFFFu;
+    if (!bytes)
+      continue;
+    vpu_word_t *word = vpu_mem_word(&model, w, 0);
+    uint64_t mask[2] = {0, 0};
+    for (unsigned i = 0; i < 16; i++)
+      if ((bytes >> i) & 1)
+        mask[i / 8] |= 0xFFULL << (8 * (i % 8));
+    uint64_t lo = ~word->lo & mask[0];
+    uint64_t hi = ~word->hi & mask[1];
+    word->lo = (word->lo & ~mask[0]) | lo;
+    word->hi = (word->hi & ~mask[1]) | hi;
+    emit(K_FOREIGN, at_read ? F_AT_READ : 0, 0, w, 0, hi, lo, 0, 0, bytes);
+  }
+
+  cmd(vpu_inst(OP_STORE, 0, 0, r, 0), addr | high_bits(), fss | (uint64_t)ess << 16);
+  if (reload) {
+    unsigned d = below(32);
+    cmd(vpu_inst(OP_LOAD, d, 0, 0, 0), addr | high_bits(), 0);
+    get_reg(d);
+  }
+}
+
+/* a value of length bits, with the exponent size drawn from those that fit */
+static void shared_word_length(unsigned offset, unsigned length, int at_read, int reload)
+{
+  unsigned ess_low = length > 17 + 511 ? length - 17 - 511 : 0;
+  unsigned ess_high = length - 17 < 19 ? length - 17 : 19;
+  unsigned ess = ess_low + below(ess_high - ess_low + 1);
+  shared_word_store(offset, length - 17 - ess, ess, at_read, reload);
+}
+
+/* value end, one past its last bit, from low to high and on or off a byte boundary where it can be */
+static unsigned pick_end(unsigned low, unsigned high, int on_byte)
+{
+  unsigned candidates[560];
+  unsigned count = 0;
+  for (unsigned end = low; end <= high; end++)
+    if ((end % 8 == 0) == (on_byte != 0))
+      candidates[count++] = end;
+  if (!count)
+    return low + below(high - low + 1);
+  return candidates[below(count)];
+}
+
+static void shared_word_stores(void)
+{
+  setup(20, 20, 30, 30, 2, 40, 0, 3);
+  next_word = 0x8000;
+
+  /* every start offset, in one word and across words, ending on and off a byte boundary */
+  for (unsigned offset = 0; offset < 128; offset++) {
+    int on_byte = (int)((offset >> 3) + offset) & 1;
+    if (offset + 17 <= 128)
+      shared_word_length(offset, pick_end(offset + 17, 128, on_byte) - offset, (int)offset & 1, offset % 4 == 0);
+    unsigned low = offset + 17 > 129 ? offset + 17 : 129;
+    shared_word_length(offset, pick_end(low, offset + 547, !on_byte) - offset, (int)(offset >> 1) & 1, offset % 4 == 2);
+  }
+
+  /* the longest value, up to six words */
+  static const unsigned longest_offsets[] = {0, 1, 7, 8, 64, 93, 94, 120, 127};
+  for (unsigned i = 0; i < sizeof longest_offsets / sizeof longest_offsets[0]; i++)
+    shared_word_store(longest_offsets[i], 511, 19, (int)i & 1, 1);
+}
+
 static void run_loadstore(const char *dir)
 {
   begin(dir, "loadstore", 404);
@@ -1315,6 +1427,7 @@ static void run_loadstore(const char *dir)
     v = random_value(1);
     store_case(random_offset(), random_fss(), random_ess(), &v, chance(70));
   }
+  shared_word_stores();
   finish("loadstore");
 }
 

@@ -7,6 +7,7 @@ module l2_slice_model (
   input  logic [43:0]  mem_req_addr,
   input  logic [3:0]   mem_req_tag,
   input  logic [127:0] mem_req_wdata,
+  input  logic [15:0]  mem_req_wstrb,
   output logic         mem_rsp_valid,
   input  logic         mem_rsp_ready,
   output logic [3:0]   mem_rsp_tag,
@@ -30,12 +31,23 @@ module l2_slice_model (
   logic [127:0] expected_image [logic [43:0]];
   bit           ignored [logic [43:0]];
 
+  // bytes that another master writes between the unit's read of a word and its write of it
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  bytes;
+    logic         at_read;                    // when the read is answered, else just before the write
+  } foreign_t;
+
+  foreign_t     foreign [logic [43:0]];
+
   typedef struct packed {
     logic [3:0]   tag;
     logic [127:0] data;
     longint       due;
     int           epoch;
     logic         marker;
+    logic         write;
+    logic [43:0]  addr;
   } response_t;
 
   typedef struct packed {
@@ -43,6 +55,7 @@ module l2_slice_model (
     logic        write;
     logic        any_reads;                   // reads of addr to last, any number
     logic [43:0] last;
+    logic [15:0] strobe;                      // byte enables of a write
   } request_t;
 
   response_t responses [$];
@@ -60,6 +73,7 @@ module l2_slice_model (
   logic [43:0]  stalled_addr = '0;
   logic [3:0]   stalled_tag = '0;
   logic [127:0] stalled_wdata = '0;
+  logic [15:0]  stalled_wstrb = '0;
   bit     response_fire = 0;
   bit     in_reset = 0;
 
@@ -88,13 +102,48 @@ module l2_slice_model (
     ignored[addr] = 1'b1;
   endfunction
 
-  function automatic void expect_request(logic [43:0] addr, logic write, logic any_reads, logic [43:0] last);
+  function automatic void expect_request(logic [43:0] addr, logic write, logic any_reads, logic [43:0] last,
+                                        logic [15:0] strobe);
     request_t request;
     request.addr = addr;
     request.write = write;
     request.any_reads = any_reads;
     request.last = last;
+    request.strobe = strobe;
     expected_requests.push_back(request);
+  endfunction
+
+  function automatic void foreign_write(logic [43:0] addr, logic [127:0] data, logic [15:0] bytes, logic at_read);
+    foreign_t write;
+    write.data = data;
+    write.bytes = bytes;
+    write.at_read = at_read;
+    foreign[addr] = write;
+  endfunction
+
+  function automatic logic [127:0] merge_bytes(logic [127:0] old, logic [127:0] data, logic [15:0] bytes);
+    logic [127:0] merged = old;
+    for (int i = 0; i < 16; i++) begin
+      if (bytes[i] === 1'b1) merged[8 * i +: 8] = data[8 * i +: 8];
+    end
+    return merged;
+  endfunction
+
+  function automatic logic [127:0] word_at(logic [43:0] addr);
+    if (!memory.exists(addr)) return '0;
+    return memory[addr];
+  endfunction
+
+  // A missing key is tested apart, because the simulator may evaluate both sides of && and an
+  // associative array read of a missing key adds it.
+  function automatic bit foreign_due(logic [43:0] addr, logic at_read);
+    if (!foreign.exists(addr)) return 0;
+    return foreign[addr].at_read == at_read;
+  endfunction
+
+  function automatic void apply_foreign(logic [43:0] addr);
+    memory[addr] = merge_bytes(word_at(addr), foreign[addr].data, foreign[addr].bytes);
+    foreign.delete(addr);
   endfunction
 
   function automatic int pending_requests();
@@ -120,6 +169,11 @@ module l2_slice_model (
         fail($sformatf("word 0x%011h was never written, expected %032h", addr, expected_image[addr]));
       end
     end
+    foreach (foreign[addr]) begin
+      fail($sformatf("the other master's write of word 0x%011h was never applied, because the unit did not %s it",
+                     addr, foreign[addr].at_read ? "read" : "write"));
+    end
+    foreign.delete();
     expected_image.delete();
     ignored.delete();
   endfunction
@@ -157,6 +211,9 @@ module l2_slice_model (
         if (head.write !== write || head.addr !== addr) begin
           fail($sformatf("%s of word 0x%011h, expected %s of word 0x%011h", write ? "write" : "read", addr,
                          head.write ? "write" : "read", head.addr));
+        end else if (write && mem_req_wstrb !== head.strobe) begin
+          fail($sformatf("write of word 0x%011h enables bytes %04h, expected %04h", addr, mem_req_wstrb,
+                         head.strobe));
         end
         void'(expected_requests.pop_front());
         return;
@@ -172,6 +229,15 @@ module l2_slice_model (
     response.marker = 1'b0;
     response.due = cycle + latency_min + $urandom_range(latency_max - latency_min);
     response.data = '0;
+    response.write = mem_req_write;
+    response.addr = mem_req_addr;
+
+    if (mem_req_write && $isunknown(mem_req_wstrb)) begin
+      fail($sformatf("write of word 0x%011h with unknown byte enables %04h", mem_req_addr, mem_req_wstrb));
+    end
+    if (!mem_req_write && mem_req_wstrb !== '0) begin
+      fail($sformatf("read of word 0x%011h with byte enables %04h", mem_req_addr, mem_req_wstrb));
+    end
 
     if (marker_expected) begin
       if (mem_req_write !== 1'b0 || mem_req_addr !== '0 || mem_req_tag !== 4'd15) begin
@@ -191,7 +257,8 @@ module l2_slice_model (
     end
 
     if (mem_req_write) begin
-      memory[mem_req_addr] = mem_req_wdata;
+      if (foreign_due(mem_req_addr, 1'b0)) apply_foreign(mem_req_addr);
+      memory[mem_req_addr] = merge_bytes(word_at(mem_req_addr), mem_req_wdata, mem_req_wstrb);
     end else if (memory.exists(mem_req_addr)) begin
       response.data = memory[mem_req_addr];
     end
@@ -212,7 +279,8 @@ module l2_slice_model (
     // request side
     if (checking && !in_reset && request_stalled) begin
       if (mem_req_valid !== 1'b1 || mem_req_write !== stalled_write || mem_req_addr !== stalled_addr ||
-          mem_req_tag !== stalled_tag || (stalled_write && mem_req_wdata !== stalled_wdata)) begin
+          mem_req_tag !== stalled_tag || mem_req_wstrb !== stalled_wstrb ||
+          (stalled_write && mem_req_wdata !== stalled_wdata)) begin
         fail("request changed or withdrawn while stalled");
       end
     end
@@ -229,6 +297,7 @@ module l2_slice_model (
         stalled_addr = mem_req_addr;
         stalled_tag = mem_req_tag;
         stalled_wdata = mem_req_wdata;
+        stalled_wstrb = mem_req_wstrb;
       end
     end
 
@@ -246,6 +315,12 @@ module l2_slice_model (
       // unit may resume on it, because every later answer is its own or carries tag 15.
       if (responses[0].marker && !marker_expected) marker_outstanding = 1'b0;
       if (responses[0].epoch == epoch && !responses[0].marker && outstanding > 0) outstanding--;
+
+      // the other master writes once the unit has its copy of the word
+      if (responses[0].epoch == epoch && !responses[0].marker && !responses[0].write &&
+          foreign_due(responses[0].addr, 1'b1)) begin
+        apply_foreign(responses[0].addr);
+      end
     end
   end
 

@@ -32,6 +32,7 @@ module saone_vpu_tb;
   localparam int K_FIG = 12;
   localparam int K_MEMREQ = 13;
   localparam int K_HOLD = 14;
+  localparam int K_FOREIGN = 15;
   localparam int K_END = 255;
 
   localparam int C_ALT = 1;
@@ -47,6 +48,8 @@ module saone_vpu_tb;
   localparam int A_LANDED = 64;               // read c, or d after a timed write that landed after the reset
 
   localparam int W_FREE = 1;                  // wait without letting the queued commands go first
+
+  localparam int F_AT_READ = 1;               // the other master writes when the unit's read is answered
 
   localparam int CASE_DEPTH = 8192;
   localparam int MAX_ERRORS = 20;
@@ -80,6 +83,7 @@ module saone_vpu_tb;
   logic [43:0]  mem_req_addr;
   logic [3:0]   mem_req_tag;
   logic [127:0] mem_req_wdata;
+  logic [15:0]  mem_req_wstrb;
   logic         mem_rsp_valid;
   logic         mem_rsp_ready;
   logic [3:0]   mem_rsp_tag;
@@ -125,6 +129,7 @@ module saone_vpu_tb;
     .mem_req_addr  (mem_req_addr),
     .mem_req_tag   (mem_req_tag),
     .mem_req_wdata (mem_req_wdata),
+    .mem_req_wstrb (mem_req_wstrb),
     .mem_rsp_valid (mem_rsp_valid),
     .mem_rsp_ready (mem_rsp_ready),
     .mem_rsp_tag   (mem_rsp_tag),
@@ -155,6 +160,7 @@ module saone_vpu_tb;
     .mem_req_addr  (mem_req_addr),
     .mem_req_tag   (mem_req_tag),
     .mem_req_wdata (mem_req_wdata),
+    .mem_req_wstrb (mem_req_wstrb),
     .mem_rsp_valid (mem_rsp_valid),
     .mem_rsp_ready (mem_rsp_ready),
     .mem_rsp_tag   (mem_rsp_tag),
@@ -866,7 +872,8 @@ module saone_vpu_tb;
         end
         K_SETUP: apply_setup(rec);
         K_FIG: figure(rec);
-        K_MEMREQ: u_l2.expect_request(rec.a[43:0], rec.b[0], rec.opt[0], rec.c[43:0]);
+        K_MEMREQ: u_l2.expect_request(rec.a[43:0], rec.b[0], rec.opt[0], rec.c[43:0], rec.d[15:0]);
+        K_FOREIGN: u_l2.foreign_write(rec.a[43:0], {rec.c, rec.d}, rec.n[15:0], (rec.opt & F_AT_READ) != 0);
         K_HOLD: hold_left = int'(rec.a);
         K_END: begin
           drain();
