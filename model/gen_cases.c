@@ -24,7 +24,7 @@ enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
 enum { W_FREE = 1 };
 
 /* figures */
-enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3 };
+enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3, FIG_FAR_ADD = 4 };
 
 #define OWN_ID 3
 #define NORTH_ID 5
@@ -107,6 +107,12 @@ static void hold_responses(uint64_t cycles)
 static void figure(unsigned id, int start, unsigned max_tenths)
 {
   emit(K_FIG, 0, 0, id, (uint64_t)start, 0, 0, 0, 0, max_tenths);
+}
+
+/* a figure whose line also prints a number, such as an exponent difference */
+static void figure_labelled(unsigned id, int start, unsigned max_tenths, uint64_t label)
+{
+  emit(K_FIG, 0, 0, id, (uint64_t)start, label, 0, 0, 0, max_tenths);
 }
 
 /* COMMANDS */
@@ -881,6 +887,43 @@ static void adder_stress(void)
   setup(25, 25, 20, 20, 4, 20, 0, 3);
 }
 
+/* Back-to-back like-signed 512-bit additions whose exponents lie 64 to 511 bits apart, timed as the
+   workload times its additions and held to the same 10 cycles between completions. */
+static void far_additions(void)
+{
+  static const unsigned fixed[] = {64, 65, 127, 128, 200, 300, 448, 511};
+  setup(0, 0, 0, 0, 8, 8, 0, 2);
+  set_mode(512, 0);
+  unsigned dest = 5;
+  for (unsigned k = 0; k < 16; k++) {
+    unsigned distance = k < 8 ? fixed[k] : 64 + below(448);
+    int sign = (int)(k % 2);
+    int32_t exp = (int32_t)below(40) - 20;
+    for (unsigned r = 1; r <= 2; r++) {
+      vpu_value_t big = normal_value(8, exp, sign);
+      vpu_value_t small = normal_value(8, exp - (int32_t)distance, sign);
+      set_reg(r, &big);
+      set_reg(r + 2, &small);
+    }
+    drain();
+
+    /* the larger operand alternates between va and vb */
+    for (int i = 0; i < 36; i++) {
+      unsigned big = 1 + (unsigned)(i / 2) % 2;
+      unsigned small = 3 + (unsigned)(i / 4) % 2;
+      unsigned va = i % 2 ? small : big;
+      unsigned vb = i % 2 ? big : small;
+      if (i == 4)
+        figure_labelled(FIG_FAR_ADD, 1, 100, distance);
+      cmd_full(vpu_inst(OP_ADD, dest, va, vb, 0), 0, 0, 0, i < 4 ? 0 : FIG_FAR_ADD);
+      dest = dest == 30 ? 5 : dest + 1;
+    }
+    figure_labelled(FIG_FAR_ADD, 0, 100, distance);
+    drain();
+  }
+  setup(25, 25, 20, 20, 4, 20, 0, 3);
+}
+
 static void run_arith(const char *dir)
 {
   begin(dir, "arith", 202);
@@ -903,6 +946,7 @@ static void run_arith(const char *dir)
   for (unsigned i = 0; i < 4; i++)
     dependent_chain(chain_precisions[i], 24);
   adder_stress();
+  far_additions();
   clear_flags();
   cfg_read(CFG_FLAGS);
   finish("arith");

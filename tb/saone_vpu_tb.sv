@@ -51,6 +51,8 @@ module saone_vpu_tb;
 
   localparam int F_AT_READ = 1;               // the other master writes when the unit's read is answered
 
+  localparam int FIGURES = 8;
+
   localparam int CASE_DEPTH = 8192;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -222,9 +224,9 @@ module saone_vpu_tb;
   int       alt_old_max = 0;
 
   // figures
-  longint   figure_first [4];
-  longint   figure_last [4];
-  int       figure_count [4];
+  longint   figure_first [FIGURES];
+  longint   figure_last [FIGURES];
+  int       figure_count [FIGURES];
 
   // flag clear window: every response sent after the request rises
   bit       window_active = 0;
@@ -345,7 +347,7 @@ module saone_vpu_tb;
       else if (expect_sequence[tag] > first_sequence) fail($sformatf("%s answered before the division", describe(index)));
     end
 
-    if (rec.n[7:0] != 0 && rec.n[7:0] < 4) begin
+    if (rec.n[7:0] != 0 && rec.n[7:0] < FIGURES) begin
       if (figure_count[rec.n[7:0]] == 0) figure_first[rec.n[7:0]] = cycle;
       figure_last[rec.n[7:0]] = cycle;
       figure_count[rec.n[7:0]]++;
@@ -744,7 +746,7 @@ module saone_vpu_tb;
   endfunction
 
   task automatic figure(record_t rec);
-    int id = int'(rec.a[1:0]);
+    int id = int'(rec.a[2:0]);
     longint tenths;
     if (rec.b[0]) begin
       figure_count[id] = 0;
@@ -759,7 +761,10 @@ module saone_vpu_tb;
     case (id)
       1: $display("FIGURE add512_cycles %0d.%0d", tenths / 10, tenths % 10);
       2: $display("FIGURE mul512_cycles %0d.%0d", tenths / 10, tenths % 10);
-      default: $display("mixed additions: %0d.%0d cycles between completions", tenths / 10, tenths % 10);
+      3: $display("mixed additions: %0d.%0d cycles between completions", tenths / 10, tenths % 10);
+      4: $display("like-signed 512-bit additions %0d bits apart: %0d.%0d cycles between completions", rec.c,
+                  tenths / 10, tenths % 10);
+      default: $display("figure %0d: %0d.%0d cycles between completions", id, tenths / 10, tenths % 10);
     endcase
     if (rec.n != 0 && tenths > rec.n) begin
       fail($sformatf("figure %0d is %0d.%0d cycles, above %0d.%0d", id, tenths / 10, tenths % 10, rec.n / 10,
