@@ -2051,6 +2051,14 @@ static void run_reset_cfg(const char *dir)
 
 /* CORE RESET ACROSS A CONFIGURATION READ */
 
+/* rst_n low for 4 + hold clk cycles, or up to one cycle more, released on a falling clk edge */
+static void short_core_reset(unsigned hold)
+{
+  emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+  wait_for(hold, W_CLK);
+  emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 1250);
+}
+
 static void run_reset_read(const char *dir)
 {
   begin(dir, "reset_read", 909);
@@ -2103,6 +2111,42 @@ static void run_reset_read(const char *dir)
         emit(K_CFG, A_LANDED, addr, 0, 0, reset_value, value, 0, 0, 0xFFFFFFFF);
         cfg_write(offset, reset_value);
       }
+
+  /* Core resets of 4 to 16 clk cycles, shorter than the core reset's synchronizer into cfg_clk,
+     against writes claimed from about two cfg_clk cycles before the fall to a few after the rise.
+     Each step starts on a falling cfg_clk edge and moves the reset against it by under 1 ns. The
+     write goes first and the reset 0 to 41 ns after it, or the reset goes first and the write is
+     claimed while it is low or up to six cfg_clk cycles after it ends. */
+  for (unsigned order = 0; order < 3; order++)
+    for (unsigned k = 0; k < 60; k++) {
+      unsigned offset = k % 2 ? CFG_RMODE : CFG_PREC;
+      uint32_t value = offset == CFG_PREC ? 0x100 + k : 1;
+      uint32_t reset_value = offset == CFG_PREC ? 0x3F : 0;
+      unsigned addr = cfg_address(OWN_ID, offset);
+      unsigned hold = k % 12;
+      wait_for(1, W_CFG);
+      if (order == 0) {
+        emit(K_CFG, A_NB | A_ERROK | A_TIMED, addr, 1, value, 0, 0, 0, 0, 0);
+        wait_for(700 * (uint64_t)k + 123, W_PS);
+        short_core_reset(hold);
+      } else {
+        wait_for(167 * (uint64_t)k + 59, W_PS);
+        emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
+        if (order == 1)
+          emit(K_CFG, A_NB | A_ERROK | A_TIMED, addr, 1, value, 0, 0, 0, 0, 0);
+        wait_for(hold, W_CLK);
+        emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 1250);
+        if (order == 2) {
+          wait_for(k % 7, W_CFG);
+          emit(K_CFG, A_NB | A_ERROK | A_TIMED, addr, 1, value, 0, 0, 0, 0, 0);
+        }
+      }
+      emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+      vpu_core_reset(&model);
+      wait_for(8, W_CFG);
+      emit(K_CFG, A_LANDED, addr, 0, 0, reset_value, value, 0, 0, 0xFFFFFFFF);
+      cfg_write(offset, reset_value);
+    }
 
   /* ID reads claimed around the fall of rst_n give the ID or an error */
   for (unsigned k = 0; k < 60; k++) {
