@@ -7,7 +7,7 @@
 enum {
   K_CMD = 1, K_DRAIN = 2, K_CFG = 3, K_CFGWAIT = 4, K_RESET = 5, K_WAIT = 6,
   K_MEMINIT = 7, K_MEMEXP = 8, K_MEMDC = 9, K_MEMCHECK = 10, K_SETUP = 11,
-  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_FOREIGN = 15, K_END = 255
+  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_FOREIGN = 15, K_MEMCOUNT = 16, K_END = 255
 };
 
 /* command options */
@@ -401,6 +401,14 @@ static void mem_init_bits(uint64_t bitaddr, const uint64_t *bits, unsigned lengt
     vpu_word_t *word = vpu_mem_word(&model, w, 0);
     mem_init_word(w, word->lo, word->hi);
   }
+}
+
+/* after the commands so far, the unit has sent at least this many requests since the last core reset */
+static void requests_since_reset(unsigned count)
+{
+  emit(K_MEMCOUNT, 0, 0, count, 0, 0, 0, 0, 0, 0);
+  inflight = 0;
+  model.store_touch_count = 0;
 }
 
 static void check_memory(void)
@@ -1848,6 +1856,14 @@ static void random_traffic(int ops)
   }
 }
 
+/* a normal value with a random significand at a bit address, ready for a load */
+static void place_value(uint64_t addr, unsigned fss, unsigned ess)
+{
+  uint64_t bits[10];
+  unsigned length = encode(0, fss, ess, bits);
+  mem_init_bits(addr, bits, length);
+}
+
 static void run_reset_core(const char *dir)
 {
   begin(dir, "reset_core", 707);
@@ -1951,7 +1967,65 @@ static void run_reset_core(const char *dir)
       cmd(vpu_inst(OP_LOAD, 10 + i, 0, 0, 0), addr, 0);
       get_reg(10 + i);
     }
+    requests_since_reset(9);
+  }
+
+  /* Loads in flight across one core reset, then loads of more than eight words after it, so every
+     tag is used again while the answers to the old requests are still on their way. The reset
+     meets the old loads from their first read to their last, and the new loads read other values
+     into the same registers. */
+  for (unsigned k = 0; k < 6; k++) {
+    uint64_t base = 0x3C00 + 64 * (uint64_t)k;
+    setup(0, 0, 10 * (k % 3), 10 * (k % 3), 40, 60, 1, 2);
+    uint64_t addr[6];
+    for (unsigned i = 0; i < 6; i++) {
+      addr[i] = ((base + 8 * i) << 7) + (i < 2 ? 100 + 15 * i : 19 * i + 3);
+      if (i < 2)
+        place_value(addr[i], 511, 19);
+      else
+        place_value(addr[i], 300 + 40 * i % 212, 5 + i);
+    }
     drain();
+    for (unsigned i = 0; i < 2; i++)
+      cmd(vpu_inst(OP_LOAD, 10 + i, 0, 0, 0), addr[i], 0);
+    wait_for(10 + 20 * k, W_CLK);
+    core_reset(5, 300, 0);
+    for (unsigned i = 2; i < 6; i++) {
+      cmd(vpu_inst(OP_LOAD, 8 + i, 0, 0, 0), addr[i], 0);
+      get_reg(8 + i);
+    }
+    requests_since_reset(9);
+  }
+
+  /* Two core resets, the second 1 to 36 clk cycles after the first ends and so within the marker's
+     round trip, with loads in flight before the first and one sent between them. The loads after
+     the second read other values into the same registers. */
+  for (unsigned k = 0; k < 8; k++) {
+    uint64_t base = 0x3E00 + 64 * (uint64_t)k;
+    unsigned distance = 1 + 5 * k;
+    setup(0, 0, 0, 0, 40, 40, 1, 2);
+    uint64_t addr[7];
+    for (unsigned i = 0; i < 7; i++) {
+      addr[i] = ((base + 8 * i) << 7) + (i < 2 ? 90 + 23 * i : 23 * i + 1);
+      if (i < 2)
+        place_value(addr[i], 511, 19);
+      else
+        place_value(addr[i], 250 + 37 * i, 3 + 2 * i);
+    }
+    drain();
+    for (unsigned i = 0; i < 2; i++)
+      cmd(vpu_inst(OP_LOAD, 10 + i, 0, 0, 0), addr[i], 0);
+    wait_for(10 + 9 * k, W_CLK);
+    core_reset(5, 100 + 150 * k, 0);
+    wait_for(distance / 2, W_CLK);
+    cmd_full(vpu_inst(OP_LOAD, 12, 0, 0, 0), addr[2], 0, C_NOGAP, 0);
+    wait_free(distance - distance / 2, W_CLK);
+    core_reset(5, 700, 1);
+    for (unsigned i = 3; i < 7; i++) {
+      cmd(vpu_inst(OP_LOAD, 7 + i, 0, 0, 0), addr[i], 0);
+      get_reg(7 + i);
+    }
+    requests_since_reset(9);
   }
   setup(10, 10, 10, 10, 4, 16, 1, 2);
 

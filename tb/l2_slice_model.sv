@@ -25,6 +25,8 @@ module l2_slice_model (
   bit          checking = 0;                  // set once the first core reset has acted
   int          errors = 0;
   int          requests_checked = 0;
+  int          requests_since_reset = 0;
+  logic [7:0]  tags_since_reset = '0;
 
   // STORAGE
   logic [127:0] memory [logic [43:0]];
@@ -146,6 +148,15 @@ module l2_slice_model (
     foreign.delete(addr);
   endfunction
 
+  // The unit must have sent at least this many requests since the last core reset.
+  function automatic void expect_requests_since_reset(int count);
+    if (requests_since_reset < count) begin
+      fail($sformatf("%0d requests since the core reset, expected at least %0d", requests_since_reset, count));
+    end else begin
+      $display("%0d requests since the core reset, with tags %b", requests_since_reset, tags_since_reset);
+    end
+  endfunction
+
   function automatic int pending_requests();
     int count = 0;
     foreach (expected_requests[i]) begin
@@ -184,6 +195,8 @@ module l2_slice_model (
     marker_expected = 1'b1;
     marker_outstanding = 1'b0;
     outstanding = 0;
+    requests_since_reset = 0;
+    tags_since_reset = '0;
     expected_requests.delete();
     request_stalled = 1'b0;
     in_reset = 1'b1;
@@ -253,6 +266,8 @@ module l2_slice_model (
       if (outstanding >= 8) fail("more than eight requests outstanding");
       outstanding++;
       requests_checked++;
+      requests_since_reset++;
+      tags_since_reset[mem_req_tag[2:0]] = 1'b1;
       match_request(mem_req_write, mem_req_addr);
     end
 

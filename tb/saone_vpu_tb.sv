@@ -33,6 +33,7 @@ module saone_vpu_tb;
   localparam int K_MEMREQ = 13;
   localparam int K_HOLD = 14;
   localparam int K_FOREIGN = 15;
+  localparam int K_MEMCOUNT = 16;
   localparam int K_END = 255;
 
   localparam int C_ALT = 1;
@@ -879,6 +880,10 @@ module saone_vpu_tb;
         K_FIG: figure(rec);
         K_MEMREQ: u_l2.expect_request(rec.a[43:0], rec.b[0], rec.opt[0], rec.c[43:0], rec.d[15:0]);
         K_FOREIGN: u_l2.foreign_write(rec.a[43:0], {rec.c, rec.d}, rec.n[15:0], (rec.opt & F_AT_READ) != 0);
+        K_MEMCOUNT: begin
+          drain();
+          u_l2.expect_requests_since_reset(int'(rec.a));
+        end
         K_HOLD: hold_left = int'(rec.a);
         K_END: begin
           drain();
