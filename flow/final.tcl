@@ -8,6 +8,11 @@ source flow/repair.tcl
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 
+# ROUTING SHIELDS
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # DATABASE, DEF AND NETLIST
 write_db $results/7_final.odb
 write_def $results/7_final.def

@@ -171,6 +171,20 @@ foreach inst $macros {
   }
 }
 
+# M5 OVER MACRO PINS
+# The SRAM abstracts leave M5 open over their pin strip, so the router dropped vias there and padded the M4 under
+# them into the macros' M4 supply bars. The strip is shielded on M5 until the final database, which drops it.
+set m5 [[ord::get_db_tech] findLayer M5]
+set shield [expr {round($pin_shield * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $shield}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $shield}] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # TAPS
 # Rows stop at the keep-out in front of the pins, which also keeps endcaps out of the blockages.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

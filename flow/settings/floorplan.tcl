@@ -26,6 +26,7 @@ set staging_master fakeregfile_64x64
 set macro_channel 10.0                    ;# least gap to a core edge or another macro that is not abutted
 set macro_halo 2.0                        ;# rows cut round every macro
 set pin_keepout 4.0                       ;# placement blockage in front of the pin edge
+set pin_shield 0.1                        ;# M5 kept off the macro's pin edge, up to its own M4 obstruction
 
 # PINS
 set side_layers_h {M4 M6}
