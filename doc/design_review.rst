@@ -217,3 +217,67 @@ again in the same way, from the requirements and the documents alone.
        four cfg_clk cycles) and states that a write meeting a core reset
        lands before it or ends with an error, never after it.
      - reset_read run (core reset at every offset across an access)
+
+Review of the plan's memory, adder and reset rules
+--------------------------------------------------
+
+A later reading of the plan and the requirements gave four more cases. Each
+was turned into a test and run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R23
+     - A store read its end words, merged the value and wrote back all 128
+       bits, since the port had no byte enables. Another master writing other
+       bytes of such a word between the read and the write lost its data.
+     - wrong results (shared memory)
+     - Fixed. Writes carry ``mem_req_wstrb`` with exactly the bytes that hold
+       value bits. Only an end byte that the value covers in part is written
+       from the copy read first, so it must have a single writer during the
+       store, which the specification and the integration notes state.
+     - loadstore run (249 stores whose end words are rewritten by another
+       master between the unit's read and write); every write's enables are
+       checked in every run
+   * - R24
+     - The plan described both a generation bit in the memory tag and the
+       marker read. Built together, requests after a reset would use tags 8
+       to 15 and the dropped tag-15 answer would hang a load. A generation bit
+       alone aliases after two resets and must survive a reset.
+     - deadlock (in the plan)
+     - No design change. Only the marker scheme of R7 was built: tags 0 to 7
+       for requests, tag 15 for the marker, no flop kept across a reset. The
+       specification gives only this scheme.
+     - reset_core run (more than eight requests after a reset, double resets
+       inside one round trip with loads in flight); the L2 slice model fails
+       any request but the marker with a tag above 7
+   * - R25
+     - A like-signed addition whose exponents differ by 448 bits needs the
+       smaller operand's top chunk first. Reading its chunks lowest first
+       would take about 16 cycles, against 10 in the throughput table, and a
+       workload of close exponents hides it.
+     - costs throughput
+     - No design change. The adder starts its window at the chunk offset and
+       reads the chunks that feed only the sticky bit in the free read slots
+       after the sum. The specification now says the table holds whatever the
+       exponents.
+     - arith run (32 back-to-back additions at each of 16 exponent
+       differences from 64 to 511 bits, 9.0 cycles at each, fails above 10)
+   * - R26
+     - A core reset shorter than the synchronizer into ``cfg_clk`` could let
+       the ``clk`` side perform a write that the ``cfg_clk`` side then
+       refused with ``cfg_s_err``, so the register held the new value after a
+       reported refusal.
+     - wrong results
+     - No design change. The ``clk`` side leaves every core reset blocked and
+       takes no crossing request until the ``cfg_clk`` side has seen the
+       block and withdrawn its request. The specification now says this holds
+       for a pulse of any length.
+     - reset_read run (180 core resets of 4 to 16 ``clk`` cycles swept
+       against PREC and RMODE writes claimed before, during and after them)

@@ -464,6 +464,11 @@ Throughput
    * - back-to-back independent 512-bit VMULs
      - 8 x ceil(512 / MUL_B_WIDTH), 128 at the default width of 32
 
+The figures are the most cycles between completions at PREC 512 with
+8-chunk normal operands and ``rsp_ready`` held high, whatever the operands'
+exponents. An addition needs the smaller operand's chunks that lie below the
+result only for its sticky bit, and reads them after the others.
+
 A VDIV whose quotient is inexact holds the multiplier from issue to
 completion for the cycles below (``MUL_B_WIDTH`` of 32, every register-file
 read granted at once). An exact quotient finishes sooner, and reads lost to
@@ -636,7 +641,11 @@ effect, and ends, two or three cycles of that clock after the pin changes.
   ``cfg_clk`` edge that first samples ``cfg_s_req`` high.
 - A configuration write that meets a core reset either lands before the
   reset, which then restores the register's reset value, or completes with
-  an error. It never takes effect after the reset.
+  an error. It never takes effect after the reset. This holds for a reset
+  pulse of any length, including one shorter than the synchronizer into
+  ``cfg_clk``, because the ``clk`` side comes out of every core reset
+  refusing crossing requests until the ``cfg_clk`` side has seen the reset
+  and withdrawn its request.
 - A configuration read in progress across a core reset returns either the
   value before the reset or an error, never a mixture.
 
