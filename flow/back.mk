@@ -105,9 +105,10 @@ check-clocks: final
 	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
 	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; exit $$status
 
-check-pins: final
+check-pins: final views
 	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_pins.tcl > $(FLOW_DIR)/check_pins.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_pins.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_pins.log; \
+	  python3 scripts/check_lef_pins.py $(VIEW_DIR)/$(DESIGN_TOP).lef $(DESIGN_TOP) || status=1; exit $$status
 
 check-slvt: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
