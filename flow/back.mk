@@ -85,7 +85,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
 # HAND-OFF
-# Everything a chip integrator takes, copied from the final stage into one folder.
+# Everything a chip integrator takes, copied from the final stage into one folder, with the reference model.
 HANDOFF_DIR ?= build/handoff
 handoff: gds views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -94,6 +94,7 @@ handoff: gds views
 	cp $(FLOW_DIR)/7_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # OWN CHECKS

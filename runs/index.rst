@@ -59,3 +59,23 @@ macros' 1,592 um2.
      - 725, 1,480, then 1 router markers
      - not recorded
      - not recorded
+   * - :doc:`r05`
+     - 0d179ae
+     - sign-off (48de371)
+     - +154.9
+     - 0
+     - +6.9 (FF)
+     - none
+     - 45, then 0 router markers; deck 0
+     - 58,597
+     - 8,738
+   * - :doc:`r06`
+     - 0d179ae, B = 16 to 48
+     - placement
+     - -6.2 to +69.3
+     - see record
+     - not run
+     - not recorded
+     - not run
+     - 54,732 to 60,166
+     - not recorded
