@@ -268,7 +268,13 @@ start does not last, and its congestion is judged at global route.
 The SRAMs keep R0 or MY orientation, because their pins are on M4 along one
 long edge. They sit on the core edge or with channels of at least 10 um, with
 placement blockages in front of their pins. Buses that cross an SRAM run
-over it on M5 to M7.
+over it on M5 to M7, except over the first 0.1 um of its pin edge. The
+abstracts obstruct only M1 to M4, and a via dropped from an M5 track there
+puts M4 against the SRAM's own supply bars, 0.048 um inside the edge, so
+that strip carries an M5 routing obstruction until the final database.
+Each column is also moved west, by whole sites, until its pins lie midway
+between two M5 tracks, which places copy A at x 106.920, copy B at x 125.496
+and the staging SRAMs at x 144.072.
 
 Pins
 ~~~~
