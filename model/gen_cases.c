@@ -895,18 +895,24 @@ static void adder_stress(void)
   setup(25, 25, 20, 20, 4, 20, 0, 3);
 }
 
-/* Back-to-back like-signed 512-bit additions whose exponents lie 64 to 511 bits apart, timed as the
+/* Back-to-back like-signed 512-bit additions whose exponents lie 64 to 1,000,000 bits apart, timed as the
    workload times its additions and held to the same 10 cycles between completions. */
 static void far_additions(void)
 {
-  static const unsigned fixed[] = {64, 65, 127, 128, 200, 300, 448, 511};
+  static const unsigned fixed[] = {64, 65, 127, 128, 200, 300, 448, 511, 512, 513, 575, 576, 1000, 65536, 1000000};
+  const unsigned fixed_count = sizeof fixed / sizeof fixed[0];
   setup(0, 0, 0, 0, 8, 8, 0, 2);
   set_mode(512, 0);
   unsigned dest = 5;
-  for (unsigned k = 0; k < 16; k++) {
-    unsigned distance = k < 8 ? fixed[k] : 64 + below(448);
+  for (unsigned k = 0; k < fixed_count + 8; k++) {
+    unsigned distance = k < fixed_count ? fixed[k] : 64 + below(448);
     int sign = (int)(k % 2);
     int32_t exp = (int32_t)below(40) - 20;
+
+    /* the smaller operand's exponent must stay in range */
+    if (exp - (int32_t)distance < EXP_MIN)
+      exp = EXP_MIN + (int32_t)distance + (int32_t)below(40);
+
     for (unsigned r = 1; r <= 2; r++) {
       vpu_value_t big = normal_value(8, exp, sign);
       vpu_value_t small = normal_value(8, exp - (int32_t)distance, sign);
