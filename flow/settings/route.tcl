@@ -6,7 +6,7 @@ set congestion_iterations 100
 
 # REPAIR AFTER GLOBAL ROUTE
 set setup_margin 5                   ;# ps
-set hold_margin 10                   ;# ps
+set hold_margin 20                   ;# ps, room for the chip's flat timing, which reads hold a few ps worse
 set hold_buffer_limit 30             ;# percent of cells
 
 # DETAILED ROUTE
