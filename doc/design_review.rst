@@ -267,8 +267,9 @@ was turned into a test and run on the design as it stood.
        reads the chunks that feed only the sticky bit in the free read slots
        after the sum. The specification now says the table holds whatever the
        exponents.
-     - arith run (32 back-to-back additions at each of 16 exponent
-       differences from 64 to 511 bits, 9.0 cycles at each, fails above 10)
+     - arith run (32 back-to-back additions at each of 23 exponent
+       differences from 64 to 1,000,000 bits, 9.0 cycles at each, fails
+       above 10)
    * - R26
      - A core reset shorter than the synchronizer into ``cfg_clk`` could let
        the ``clk`` side perform a write that the ``cfg_clk`` side then
