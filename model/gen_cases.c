@@ -1568,6 +1568,50 @@ static void close_window(void)
   flags_unknown |= model.flags ^ old_model.flags;
 }
 
+/* Commands whose destination is one or both of their sources, on the adder, the multiplier and the
+   divider, then chunk moves and a store and load on one register, each right behind the last. These
+   bring a register-file read and a write of one word as close together as issue allows. */
+static void same_register(void)
+{
+  setup(0, 0, 0, 0, 4, 4, 0, 2);
+  static const unsigned modes[] = {512, 200, 64, 1};
+  for (unsigned k = 0; k < 4; k++) {
+    set_mode(modes[k], k % 2);
+    for (unsigned r = 1; r <= 3; r++) {
+      vpu_value_t v = normal_value(1 + (int)below(8), (int32_t)below(8) - 4, (int)below(2));
+      set_reg(r, &v);
+    }
+    arith(OP_ADD, 1, 1, 2);
+    arith(OP_SUB, 2, 1, 2);
+    arith(OP_ADD, 3, 3, 3);
+    arith(OP_MUL, 1, 1, 3);
+    arith(OP_MUL, 2, 2, 2);
+    arith(OP_DIV, 3, 3, 1);
+    arith(OP_DIV, 1, 2, 1);
+    arith(OP_DIV, 2, 2, 2);
+    for (unsigned r = 1; r <= 3; r++)
+      get_reg(r);
+  }
+
+  /* each chunk read, written and read again */
+  vpu_value_t v = normal_value(8, 0, 0);
+  set_reg(4, &v);
+  for (unsigned i = 0; i < 8; i++) {
+    cmd(vpu_inst(OP_GETC, 0, 4, 0, i), 0, 0);
+    cmd(vpu_inst(OP_SETC, 4, 0, 0, i), rnd() | (i == 7 ? 1ULL << 63 : 0), 0);
+    cmd(vpu_inst(OP_GETC, 0, 4, 0, i), 0, 0);
+  }
+
+  /* the register stored, then loaded back into itself */
+  uint64_t addr = fresh_address(45, 17 + 300 + 12);
+  for (uint64_t w = addr >> 7; w <= (addr + 16 + 300 + 12) >> 7; w++)
+    mem_init_word(w, rnd(), rnd());
+  cmd(vpu_inst(OP_STORE, 0, 0, 4, 0), addr, 300 | 12 << 16);
+  cmd(vpu_inst(OP_LOAD, 4, 0, 0, 0), addr, 0);
+  get_reg(4);
+  drain();
+}
+
 static void run_ordering(const char *dir)
 {
   begin(dir, "ordering", 505);
@@ -1737,6 +1781,8 @@ static void run_ordering(const char *dir)
   setup(40, 40, 40, 40, 2, 30, 0, 3);
   clear_flags();
   random_arith(1 + below(512), 0, 20, 1);
+
+  same_register();
   finish("ordering");
 }
 
@@ -2033,6 +2079,46 @@ static void run_reset_core(const char *dir)
     }
     requests_since_reset(9);
   }
+
+  /* A core reset in each cycle of a store and then of a load, so that it meets the load-store unit in
+     every state. An addition into the same register goes first and holds the command at issue, so
+     the early steps also reset the unit while it waits and in the cycle in which it takes the
+     command. A load into the same register follows each reset. */
+  setup(0, 0, 0, 0, 6, 6, 1, 2);
+  uint64_t reloaded = (0x4400ULL << 7) + 21;
+  uint64_t interrupted = (0x4410ULL << 7) + 100;
+  place_value(reloaded, 511, 19);
+  place_value(interrupted, 511, 19);
+  vpu_value_t source = normal_value(8, 5, 1);
+  vpu_value_t zero = special_value(CLASS_ZERO, 0, 1);
+  for (unsigned step = 0; step < 72; step++) {
+    uint64_t addr = ((0x4420ULL + 8 * step) << 7) + 37;
+    for (uint64_t w = addr >> 7; w <= (addr + 16 + 511 + 19) >> 7; w++)
+      mem_init_word(w, rnd(), rnd());
+    set_reg(20, &source);
+    set_reg(23, &zero);
+    drain();
+    arith(OP_ADD, 20, 20, 23);
+    cmd(vpu_inst(OP_STORE, 0, 0, 20, 0), addr, 511 | 19 << 16);
+    wait_for(step, W_CLK);
+    core_reset(3, 400, 0);
+    cmd(vpu_inst(OP_LOAD, 20, 0, 0, 0), reloaded, 0);
+    get_reg(20);
+  }
+  for (unsigned step = 0; step < 60; step++) {
+    set_reg(23, &zero);
+    drain();
+    arith(OP_ADD, 21, 21, 23);
+    cmd(vpu_inst(OP_LOAD, 21, 0, 0, 0), interrupted, 0);
+    wait_for(step, W_CLK);
+    core_reset(3, 400, 0);
+    cmd(vpu_inst(OP_LOAD, 21, 0, 0, 0), reloaded, 0);
+    get_reg(21);
+  }
+
+  /* the configuration side may refuse accesses for five cfg_clk cycles after the last release */
+  drain();
+  wait_for(6, W_CFG);
   setup(10, 10, 10, 10, 4, 16, 1, 2);
 
   /* configuration accesses while the core is held in reset */

@@ -54,7 +54,7 @@ module saone_vpu_tb;
 
   localparam int FIGURES = 8;
 
-  localparam int CASE_DEPTH = 8192;
+  localparam int CASE_DEPTH = 16384;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int RESET_GRACE = 4;             // two or three cycles of synchronizer, and one spare
