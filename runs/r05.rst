@@ -57,17 +57,34 @@ The whole sign-off run on commit 48de371 then passed every check
   PASS  ir           0.53143 % (at most 2), 3.35 mV at u_regfile/g_copy[0].g_bank[0].u_sram.u_macro
   PASS  mutants      90 % (at least 85), 27 of 30 caught; control 20 of 20
 
-Three mutants survived, and none of them can be seen at the ports:
+Three mutants survived. Each was then run against the unmutated design
+with the same seeds, port by port and cycle by cycle, and none changes a
+transfer at the ports:
 
-- ``u_regfile.forward_data[54]`` stuck at 1. The forwarding register is
-  selected only when a read meets a write to the same address in the same
-  cycle, which the sequencer's scoreboard never issues.
+- ``u_regfile.forward_data[54]`` stuck at 1. The forwarding register is read
+  only when a granted read and a granted write meet on one bank and address
+  in the same cycle. The scoreboard keeps commands apart until a unit's
+  last write and last read are granted, and no unit writes a register in
+  place before its last read of it (the adder's round pass starts only on a
+  full buffer, the multiplier fetches every operand chunk first, and the
+  divider's one write follows its last fetch). No such collision was seen
+  after the first reset in any run; the closest read and write of one
+  address were 3 cycles apart.
 - ``u_multiplier.op_push`` stuck at 1 where ``op_cur`` loads while the queue
-  is empty. ``op_cur`` is then loaded while invalid, and every reader of it
-  is qualified by ``op_cur_valid``.
+  is empty. ``op_cur`` then loads zeros while ``op_cur_valid`` is 0, and
+  every use of it passes through ``m0_fire``, which requires
+  ``op_cur_valid``.
 - ``!rst_n`` stuck at 0 in the load-store unit's clock-gate enable. The
-  reset values of that unit's gated flops only matter once a command arrives,
-  and a command opens the gate first.
+  first reset edge sets the state to the marker state, which opens the gate
+  from the second edge on, so only an idle unit misses one edge. The only
+  difference at the ports is the request payload for that one cycle, while
+  ``mem_req_valid`` is low and carries no meaning. The reset_core run now
+  resets the core in every state of the unit, and the four-state reset
+  simulation passes with and without the mutant.
+
+The ordering and reset_core runs gained in-place commands and a core reset
+in each cycle of a load and a store, which reach these cases as closely as
+the design allows.
 
 The project's own checks on the same layout (``make checks``) all passed.
 
