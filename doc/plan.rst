@@ -190,7 +190,10 @@ the netlist at RTL freeze.
 
 At RTL freeze the netlist held 50,351 cells and 7,983 um2 of scan-swapped
 standard cells. With taps and macros that gives a core of 160.812 x 107.190
-um at 56.08% and 1.5:1, which is now fixed.
+um at 56.08% and 1.5:1, which is now fixed. The die adds 1.62 um on each
+side and 1.08 um at top and bottom, 164.052 x 109.350 um. The byte enables
+of review case R23 came after the freeze and raised the starting
+utilization to 56.25% on the same outline.
 
 Regions
 ~~~~~~~
