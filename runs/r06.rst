@@ -5,9 +5,9 @@ The plan sizes the block at about 48,000 placed cells, and lets the
 multiplier's B width move between 16 and 48 bits to get there. We ran
 synthesis and the first placement at four other widths on the frozen outline
 and floorplan, from the RTL of commit 0d179ae with only ``MUL_B_WIDTH``
-changed. The script that made them is not kept, since it only edits that
+changed. ``scripts/width_sweep.sh`` makes them again: it edits that
 parameter in a copy of ``vpu_pkg.sv`` and calls ``make place`` in a folder of
-its own.
+its own for each width.
 
 .. list-table::
    :header-rows: 1
