@@ -79,3 +79,13 @@ macros' 1,592 um2.
      - not run
      - 54,732 to 60,166
      - not recorded
+   * - :doc:`r07`
+     - 0d179ae
+     - sign-off (ef9eac0)
+     - +155.2
+     - 0
+     - +11.7 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 60,374
+     - 8,865
