@@ -95,9 +95,12 @@ Hand-off views
    * - Liberty at SS, TT and FF
      - ``make views``
    * - gate-level netlist, SPEF, SDC by mode
-     - ``make views``
+     - ``make final``
    * - C reference model
      - ``model/``
+
+``make handoff`` collects all of them, with this note and the interface
+specification, in ``build/handoff`` with a list of checksums.
 
 Every timing figure that involves an SRAM rests on the macros' typical-only
 model with a 10% derate, so it is an estimate.
