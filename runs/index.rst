@@ -19,7 +19,7 @@ macros' 1,592 um2.
      - DRC
      - Cells
      - Area (um2)
-   * - :doc:`r01`
+   * - `r01 <r01.rst>`_
      - cec9de7 + units
      - placement
      - -38.0
@@ -29,7 +29,7 @@ macros' 1,592 um2.
      - not run
      - not recorded
      - 9,132
-   * - :doc:`r02`
+   * - `r02 <r02.rst>`_
      - 5447770
      - placement
      - +67.5
@@ -39,7 +39,7 @@ macros' 1,592 um2.
      - not run
      - 55,060
      - 8,457
-   * - :doc:`r03`
+   * - `r03 <r03.rst>`_
      - cec9de7 + units
      - detailed route
      - +36.2
@@ -49,7 +49,7 @@ macros' 1,592 um2.
      - 682 router markers
      - 63,000
      - not recorded
-   * - :doc:`r04`
+   * - `r04 <r04.rst>`_
      - 49679b3
      - detailed route
      - not recorded
@@ -59,7 +59,7 @@ macros' 1,592 um2.
      - 725, 1,480, then 1 router markers
      - not recorded
      - not recorded
-   * - :doc:`r05`
+   * - `r05 <r05.rst>`_
      - 0d179ae
      - sign-off (48de371)
      - +154.9
@@ -69,7 +69,7 @@ macros' 1,592 um2.
      - 45, then 0 router markers; deck 0
      - 58,597
      - 8,738
-   * - :doc:`r06`
+   * - `r06 <r06.rst>`_
      - 0d179ae, B = 16 to 48
      - placement
      - -6.2 to +69.3
@@ -79,7 +79,7 @@ macros' 1,592 um2.
      - not run
      - 54,732 to 60,166
      - not recorded
-   * - :doc:`r07`
+   * - `r07 <r07.rst>`_
      - 0d179ae
      - sign-off (ef9eac0)
      - +155.2
