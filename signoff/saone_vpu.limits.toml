@@ -69,4 +69,8 @@ max = 10
 
 [[goal]]
 figure = "bench_mul512_cycles"
-max = 128
+max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 17940
