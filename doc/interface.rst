@@ -462,7 +462,7 @@ Throughput
    * - back-to-back independent like-signed 512-bit VADDs
      - 10
    * - back-to-back independent 512-bit VMULs
-     - 8 x ceil(512 / MUL_B_WIDTH), 128 at the default width of 32
+     - 8 x ceil(512 / MUL_B_WIDTH), 256 at the default width of 16
 
 The figures are the most cycles between completions at PREC 512 with
 8-chunk normal operands and ``rsp_ready`` held high, whatever the operands'
@@ -470,7 +470,7 @@ exponents. An addition needs the smaller operand's chunks that lie below the
 result only for its sticky bit, and reads them after the others.
 
 A VDIV whose quotient is inexact holds the multiplier from issue to
-completion for the cycles below (``MUL_B_WIDTH`` of 32, every register-file
+completion for the cycles below (``MUL_B_WIDTH`` of 16, every register-file
 read granted at once). An exact quotient finishes sooner, and reads lost to
 the adder add to the count. Division has no throughput target.
 
@@ -485,19 +485,19 @@ the adder add to the count. Division has no throughput target.
      - 511
      - 512
    * - 8-chunk operands
-     - 139
-     - 466
-     - 608
-     - 868
-     - 1,460
-     - 1,460
+     - 174
+     - 613
+     - 841
+     - 1,305
+     - 2,433
+     - 2,433
    * - 1-chunk operands
-     - 102
-     - 336
-     - 419
-     - 564
-     - 929
-     - 929
+     - 109
+     - 371
+     - 484
+     - 721
+     - 1,398
+     - 1,398
 
 Configuration port
 ------------------

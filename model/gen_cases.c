@@ -553,10 +553,11 @@ static void run_workload(const char *dir)
   figure(FIG_MUL512, 0, 0);
   drain();
 
-  /* additions with a multiply after every sixteen */
+  /* additions with a multiply after every thirty-two, so that the multiplier is busy for most of the run but
+     never holds a multiply back at issue, which would stall the additions behind it */
   figure(FIG_MIXED_ADD, 1, 100);
-  for (int i = 0; i < 80; i++) {
-    if (i % 16 == 8) {
+  for (int i = 0; i < 96; i++) {
+    if (i % 32 == 8) {
       arith(OP_MUL, dest, 1 + (unsigned)(i % 4), 2);
       dest = dest == 30 ? 5 : dest + 1;
     }
@@ -927,6 +928,8 @@ static void far_additions(void)
       unsigned small = 3 + (unsigned)(i / 4) % 2;
       unsigned va = i % 2 ? small : big;
       unsigned vb = i % 2 ? big : small;
+      if (i == 2)
+        arith(OP_MUL, 31, 1, 2);
       if (i == 4)
         figure_labelled(FIG_FAR_ADD, 1, 100, distance);
       cmd_full(vpu_inst(OP_ADD, dest, va, vb, 0), 0, 0, 0, i < 4 ? 0 : FIG_FAR_ADD);
@@ -1029,12 +1032,12 @@ static void directed_div(unsigned p, unsigned rmode, int divisor_is_power)
   }
 }
 
-/* Cycles that a division holds the multiplier at MUL_B_WIDTH 32 (interface specification,
+/* Cycles that a division holds the multiplier at MUL_B_WIDTH 16 (interface specification,
    Throughput). MULCNT may count both the issue and the completion cycle. An exact quotient can
    take fewer cycles, so only inexact quotients are timed. */
 static const unsigned div_cycle_precisions[] = {1, 64, 128, 256, 511, 512};
-static const unsigned div_cycles_eight[] = {139, 466, 608, 868, 1460, 1460};
-static const unsigned div_cycles_one[] = {102, 336, 419, 564, 929, 929};
+static const unsigned div_cycles_eight[] = {174, 613, 841, 1305, 2433, 2433};
+static const unsigned div_cycles_one[] = {109, 371, 484, 721, 1398, 1398};
 
 static void division_cycles(void)
 {

@@ -2,7 +2,7 @@
 package vpu_pkg;
 
   // SIZE
-  parameter int MUL_B_WIDTH = 32;          // multiplier B slice, 16 to 48
+  parameter int MUL_B_WIDTH = 16;          // multiplier B slice, 16 to 48
   parameter int CHUNKS = 8;
   parameter int EXP_WIDTH = 20;
   parameter int RF_READ_LATENCY = 2;       // grant cycle to data on rd_*_data

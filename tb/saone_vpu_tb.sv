@@ -36,6 +36,9 @@ module saone_vpu_tb;
   localparam int K_MEMCOUNT = 16;
   localparam int K_END = 255;
 
+  // A 512-bit multiply takes eight chunk rows of ceil(512 / B) column steps at the width that is set.
+  localparam int MUL512_CYCLES = 8 * ((512 + vpu_pkg::MUL_B_WIDTH - 1) / vpu_pkg::MUL_B_WIDTH);
+
   localparam int C_ALT = 1;
   localparam int C_FIRST = 2;
   localparam int C_NOGAP = 4;
@@ -767,6 +770,10 @@ module saone_vpu_tb;
                   tenths / 10, tenths % 10);
       default: $display("figure %0d: %0d.%0d cycles between completions", id, tenths / 10, tenths % 10);
     endcase
+    if (id == 2 && tenths != MUL512_CYCLES * 10) begin
+      fail($sformatf("512-bit multiplies are %0d.%0d cycles apart, not %0d at a B width of %0d", tenths / 10,
+                     tenths % 10, MUL512_CYCLES, vpu_pkg::MUL_B_WIDTH));
+    end
     if (rec.n != 0 && tenths > rec.n) begin
       fail($sformatf("figure %0d is %0d.%0d cycles, above %0d.%0d", id, tenths / 10, tenths % 10, rec.n / 10,
                      rec.n % 10));
