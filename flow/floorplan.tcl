@@ -238,23 +238,40 @@ dict for {name cells} $band_cells {
 }
 set density [expr {$weighted / $core_free}]
 
-# Boundaries run west to east, each where the band's free area holds its cells, and the last band takes the rest.
-set x $core_x0
-set band_box {}
-foreach band [lrange $unit_bands 0 end-1] {
-  set name [lindex $band 0]
-  set need [expr {[dict get $band_cells $name] / ($name eq "multiplier" ? $density * $multiplier_density_share : $density)}]
-  set low $x
-  set high $core_x1
+# The band that holds the register-file columns (the anchor) lies between macros that are placed from the east edge.
+# Bands west of it are cut from the west edge, each where its free area holds its cells, and bands east of it from the
+# east edge, so the anchor band takes the rest and keeps its columns whatever the other units' sizes.
+proc band_need {name} {
+  expr {[dict get $::band_cells $name] / ($name eq "multiplier" ? $::density * $::multiplier_density_share : $::density)}
+}
+proc cut_at {from need direction} {
+  set low [expr {$direction > 0 ? $from : $::core_x0}]
+  set high [expr {$direction > 0 ? $::core_x1 : $from}]
   for {set step 0} {$step < 40} {incr step} {
     set middle [expr {($low + $high) / 2}]
-    if {[free_area $x $middle] < $need} { set low $middle } else { set high $middle }
+    set free [expr {$direction > 0 ? [free_area $from $middle] : [free_area $middle $from]}]
+    if {($free < $need) == ($direction > 0)} { set low $middle } else { set high $middle }
   }
-  set x1 [expr {round($high / $site_width) * $site_width}]
+  expr {round(($direction > 0 ? $high : $low) / $::site_width) * $::site_width}
+}
+set band_names [lmap band $unit_bands { lindex $band 0 }]
+set anchor [lsearch $band_names $anchor_band]
+if {$anchor < 0} { error "floorplan: anchor band $anchor_band is not among the unit bands" }
+set band_box {}
+set x $core_x0
+foreach name [lrange $band_names 0 [expr {$anchor - 1}]] {
+  set x1 [cut_at $x [band_need $name] 1]
   dict set band_box $name [list $x $x1]
   set x $x1
 }
-dict set band_box [lindex $unit_bands end 0] [list $x $core_x1]
+set west_of_anchor $x
+set x $core_x1
+foreach name [lreverse [lrange $band_names [expr {$anchor + 1}] end]] {
+  set x0 [cut_at $x [band_need $name] -1]
+  dict set band_box $name [list $x0 $x]
+  set x $x0
+}
+dict set band_box $anchor_band [list $west_of_anchor $x]
 
 # Every macro must lie in the band of its own unit.
 foreach inst $macros {

@@ -2,8 +2,8 @@
 # Until RTL freeze the core is sized from the netlist. At freeze the printed outline is written here in um.
 set core_utilization 0.56
 set aspect_ratio 1.5
-set core_width 160.812                    ;# frozen at RTL freeze, 56.08% starting utilization
-set core_height 107.190
+set core_width 157.950                    ;# frozen at RTL freeze, 56.03% starting utilization
+set core_height 105.300
 set tap_distance 25.0
 set tap_share 0.0055                      ;# of the core, taken by taps and endcaps at this distance
 set margin_rows 4                         ;# core to die, in rows; x margin keeps the die at the same aspect
@@ -18,6 +18,7 @@ set unit_bands {
   {loadstore  {vpu_lsu}}
 }
 set top_band control
+set anchor_band adder                      ;# holds the register-file columns, takes the area the others leave
 set multiplier_density_share 0.90         ;# of the other bands' density, for the congestion hot spot
 
 # MACROS
