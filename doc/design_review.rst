@@ -23,7 +23,8 @@ The last column names the test or run that covers it.
      - The accumulator's last columns move to the product buffer in one
        step, a separate 64-bit round stage works from a double-buffered
        product buffer, and operand entries are refilled after their last use.
-     - workload run, figure ``bench_mul512_cycles`` (goal at most 128)
+     - workload run, figure ``bench_mul512_cycles``, which the testbench
+       holds to 8 x ceil(512/B) (256 at B = 16, the goal's bound)
    * - R2
      - A multiply issued inside a stream of additions took 12 to 20 cycles
        to copy its operands, or stole cycles from the additions, because the
@@ -31,7 +32,10 @@ The last column names the test or run that covers it.
      - costs throughput
      - The smaller operand is read through a sliding window, one chunk per
        cycle, and read ports are arbitrated with the adder first.
-     - workload run, mixed part: additions still complete every 10 cycles
+     - workload run, mixed part (a multiply every 32 additions, so the
+       multiplier is busy but holds none back at issue): additions still
+       complete within 10 cycles; arith run, a multiply beside each run
+       of far additions
    * - R3
      - 1/3 at p = 512 came out one unit off near a rounding boundary, because
        the reciprocal and quotient need p + 2 = 514 bits and the buffers

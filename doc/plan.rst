@@ -18,9 +18,9 @@ coprocessor of "Variable Precision Capabilities in RISC-V Processors"
 up to eight 64-bit chunks and a load-store unit that realigns a
 self-describing memory format.
 
-We harden one level. At about 48,000 cells and six SRAMs a flat block fits
-the flow and sign-off, and a partition would only add a flat timing step and
-a split of the IR-drop budget.
+We harden one level. At about 57,000 placed cells and six SRAMs a flat block
+fits the flow and sign-off, and a partition would only add a flat timing step
+and a split of the IR-drop budget.
 
 Units
 -----
@@ -80,10 +80,11 @@ Sizing
 ~~~~~~
 
 ``MUL_B_WIDTH`` in ``vpu_pkg`` sets the multiplier's B slice and is the size
-parameter of the design. We use 32. A 512 x 512-bit multiply then takes
-8 x ceil(512/32) = 128 array cycles, and back-to-back multiplies complete at
-that interval because the round stage and the next operand copy overlap the
-running multiply. Back-to-back like-signed 512-bit additions complete every
+parameter of the design. The requirements accept 16 to 48 bits. We use 16,
+the width whose netlist comes nearest the planned size (``runs/r06.rst``).
+A 512 x 512-bit multiply then takes 8 x ceil(512/16) = 256 array cycles, and
+back-to-back multiplies complete at that interval because the round stage
+and the next operand copy overlap the running multiply. Back-to-back like-signed 512-bit additions complete every
 10 cycles: eight chunk cycles in the sum pass, and a round pass that overlaps
 the next sum pass through the double-buffered result buffer.
 
@@ -170,7 +171,7 @@ north edge. Chain 0 holds the ``cfg_clk`` flops and chains 1 to 7 the
 Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
 location after global placement, each chain in its own vertical slice. The
 slices are cut from the placed flops so that chains 1 to 7 hold the same
-number of flops (1,465), and each chain's pin pair moves to its slice. No
+number of flops (1,449 or 1,450), and each chain's pin pair moves to its slice. No
 chain ends on a synchronizer's first stage. Every unit has at least one ICG,
 enabled while the unit works and forced on by ``scan_en``.
 
@@ -180,27 +181,33 @@ Floorplan
 Area
 ~~~~
 
-At 48,000 cells we expect about 6,300 um2 of standard cells (about 7,000
-scan flops at 0.36 um2 and 41,000 other cells near 0.09 um2) and 1,592 um2
-of macros (four 8.36 x 33.6 um and two 8.36 x 28.0 um). At 56% starting
-utilization the core is near 14,100 um2, or about 145 x 97 um at 1.5:1.
+The first estimate was 48,000 cells, about 6,300 um2 of standard cells
+(7,000 scan flops at 0.36 um2 and 41,000 other cells near 0.09 um2) and
+1,592 um2 of macros (four 8.36 x 33.6 um and two 8.36 x 28.0 um). The
+design has about 10,300 flops instead of 7,000, most of them in the
+multiplier's operand and product buffers and the adder's double-buffered
+chunk and result buffers, which the throughput targets need. At B = 16
+synthesis gives 47,863 cells and 7,636 um2 of scan-swapped standard cells,
+and placement, port buffers, the clock trees and timing repair bring the
+block to about 57,000 placed cells (``runs/r08.rst``). That is the planned
+size now. Neither padding nor a cut in function would bring it to 48,000.
+
 Starting utilization counts the scan-swapped standard cells, the taps and
 the macros over the core area at the floorplan. The outline is fixed from
 the netlist at RTL freeze.
 
-At RTL freeze the netlist held 50,351 cells and 7,983 um2 of scan-swapped
-standard cells. With taps and macros that gives a core of 160.812 x 107.190
-um at 56.08% and 1.5:1, which is now fixed. The die adds 1.62 um on each
-side and 1.08 um at top and bottom, 164.052 x 109.350 um. The byte enables
-of review case R23 came after the freeze and raised the starting
-utilization to 56.25% on the same outline.
+The RTL was frozen again at ``0ac7784``, when the sizing review moved the
+multiplier from B = 32 to B = 16. Its netlist gives a core of 157.950 x
+105.300 um at 56.03% and 1.5:1, which is now fixed. The die adds 1.62 um on
+each side and 1.08 um at top and bottom, 161.190 x 107.460 um. The earlier
+freeze at ``0c44a20`` (B = 32, 50,351 cells) had a core of 160.812 x
+107.190 um.
 
 Regions
 ~~~~~~~
 
-The block follows the data flow from west to east. The first synthesis gave
-7,983 um2 of scan-swapped standard cells, well above the 6,300 um2 estimate,
-and the bands were sized from its table of cell area by unit.
+The block follows the data flow from west to east, and the bands are sized
+from the table of cell area by unit of the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -210,29 +217,29 @@ and the bands were sized from its table of cell area by unit.
      - Flops
      - Standard cells after the scan swap (um2)
    * - multiplier and divider
-     - 22,827
-     - 3,892
-     - 3,532
+     - 20,262
+     - 3,748
+     - 3,157
    * - adder
-     - 11,309
+     - 11,217
      - 3,179
-     - 1,980
+     - 1,983
    * - sequencer and configuration
-     - 7,739
-     - 1,712
-     - 1,220
+     - 7,785
+     - 1,716
+     - 1,224
    * - load-store unit
-     - 6,613
-     - 1,210
-     - 960
+     - 6,760
+     - 1,246
+     - 985
    * - register file
-     - 1,840
+     - 1,839
      - 392
-     - 288
+     - 287
    * - total
-     - 50,351
-     - 10,389
-     - 7,983
+     - 47,863
+     - 10,281
+     - 7,636
 
 .. list-table::
    :header-rows: 1
@@ -243,28 +250,31 @@ and the bands were sized from its table of cell area by unit.
      - command and response buffers, sequencer, metadata flops,
        configuration registers, and the chain logic with its pins at x 4
        to 20
-   * - 21 to 81
+   * - 21 to 76
      - multiplier with its operand and product buffers and round stage,
        over the full height
-   * - 81 to 138
-     - adder and divider, and the register file's columns: copy A at x 107
-       and copy B at x 126, pins facing west
-   * - 138 to 161
-     - the two staging SRAMs at x 144 with pins facing west, load-store
+   * - 76 to 132
+     - adder and divider, and the register file's columns: copy A at x 104
+       and copy B at x 122, pins facing west
+   * - 132 to 160
+     - the two staging SRAMs at x 141 with pins facing west, load-store
        shifters, and the memory port registers at the east edge
 
 The adder reads the register file every cycle, so it shares its band with
 the register-file columns and fills their free rows. The bands are cut by
 free row area (rows less taps, halos and pin keep-outs), so each starts at
 the same density and the multiplier at 0.90 of it, because it is the
-congestion hot spot. The bands' densities average to the block mean, so the
-multiplier below the mean puts the others slightly above it. At the first
-placement the block mean was 0.578, the multiplier 0.546 and the other bands
-0.605 to 0.607.
+congestion hot spot. The bands west of the adder are cut from the west edge
+and the load-store band from the east edge, and the adder takes the rest, so
+the register-file columns stay in its band at any unit size. The floorplan
+stops if a macro falls outside its unit's band. The bands' densities average
+to the block mean, so the multiplier below the mean puts the others slightly
+above it. At the floorplan the block mean is 0.581, the multiplier 0.547
+and the other bands 0.608 to 0.609.
 
 The regions hold only the first global placement. The second pass starts
 from those places without regions and with timing repair, because fences
-pushed 690 port buffers and the repair buffers into the channels between
+pushed the 706 port buffers and the repair buffers into the channels between
 bands. After that pass every band is near 0.61, so the multiplier's lower
 start does not last, and its congestion is judged at global route.
 
@@ -276,8 +286,8 @@ abstracts obstruct only M1 to M4, and a via dropped from an M5 track there
 puts M4 against the SRAM's own supply bars, 0.048 um inside the edge, so
 that strip carries an M5 routing obstruction until the final database.
 Each column is also moved west, by whole sites, until its pins lie midway
-between two M5 tracks, which places copy A at x 106.920, copy B at x 125.496
-and the staging SRAMs at x 144.072.
+between two M5 tracks, which places copy A at x 103.896, copy B at x 122.472
+and the staging SRAMs at x 141.048.
 
 Pins
 ~~~~
