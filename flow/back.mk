@@ -69,6 +69,30 @@ $(VIEW_DIR)/view.sdc: $(FLOW_SDC)
 $(VIEW_DIR)/views_%.log: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
 	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
 
+# The root Makefile names the top only after it has read this file, so the
+# names of the files below take it from the design file here.
+VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(DESIGN_JSON),design.json)"))["top"])')
+
+# The abstract is written once, in a session of its own.
+$(VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/views.sum
+	@mkdir -p $(@D)
+	VIEW_LEF=$@ $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
+views: $(VIEW_DIR)/$(VIEW_TOP).lef
+
+# Stand-alone constraints of each mode, with the port delays' reference registers
+# taken from the final layout, for a session that has no sign-off installation.
+HANDOFF_SDC_INPUTS = $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(FLOW_SDC) $(SHIFT_SDC) flow/corners.tcl \
+  flow/handoff_sdc.tcl
+HANDOFF_SDCS = $(VIEW_DIR)/$(VIEW_TOP)_func.sdc $(VIEW_DIR)/$(VIEW_TOP)_shift.sdc
+$(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/7_final.odb FORCE
+	$(call checksum,$(HANDOFF_SDC_INPUTS),$(DESIGN_TOP))
+$(VIEW_DIR)/$(VIEW_TOP)_func.sdc: MODE_SDC = $(FLOW_SDC)
+$(VIEW_DIR)/$(VIEW_TOP)_shift.sdc: MODE_SDC = $(SHIFT_SDC)
+$(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum
+	@mkdir -p $(@D)
+	MODE_SDC=$(MODE_SDC) HANDOFF_SDC=$@ $(PNR_RUN) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 \
+	  || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+
 # PICTURE
 # Placed cells coloured by unit, with the SRAMs, from the final DEF.
 PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
@@ -87,19 +111,19 @@ picture: $(PICTURE)
 # HAND-OFF
 # Everything a chip integrator takes, copied from the final stage into one folder, with the reference model.
 HANDOFF_DIR ?= build/handoff
-handoff: gds views
+handoff: gds views $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/7_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout.
-checks: check-clocks check-pins check-slvt check-views scan-test reset-x-test
+checks: check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef scan-test reset-x-test
 
 check-clocks: final
 	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
@@ -123,6 +147,24 @@ check-views: views
 	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL) [a-z]+:' $(FLOW_DIR)/check_views_$$corner.log; \
 	done; exit $$failed
+
+.PHONY: check-handoff-sdc check-lef
+check-handoff-sdc: final $(HANDOFF_SDCS)
+	failed=0; \
+	for pair in func:$(FLOW_SDC) shift:$(SHIFT_SDC); do \
+	  mode=$${pair%%:*}; \
+	  CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$(FLOW_DIR)/7_final.spef CHECK_NETLIST=$(FLOW_DIR)/7_final.v \
+	    CHECK_MODE_SDC=$${pair#*:} CHECK_HANDOFF_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(FLOW_DIR)/check_handoff_sdc_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|INFO)' $(FLOW_DIR)/check_handoff_sdc_$$mode.log; \
+	done; exit $$failed
+
+# M8 and M9 belong to the chip's power grid.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+BLOCK_TOP_LAYER = M7
+check-lef: final views
+	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(FLOW_DIR)/7_final.def \
+	  --tech $(TECH_LEF) --top $(DESIGN_TOP) --top-layer $(BLOCK_TOP_LAYER)
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
