@@ -166,6 +166,30 @@ check-lef: final views
 	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(FLOW_DIR)/7_final.def \
 	  --tech $(TECH_LEF) --top $(DESIGN_TOP) --top-layer $(BLOCK_TOP_LAYER)
 
+# HOLD CORRELATION
+# Hold slack by endpoint at FF in the route stage's estimate, the flow's extraction and sign-off's extraction, which
+# sets the route stage's hold margin. Sign-off's parasitics come from its last run.
+SIGNOFF_SPEF ?= build/signoff/$(DESIGN_TOP)/parasitics/FF.spef
+.PHONY: hold-correlation
+hold-correlation: final
+	for source in final:$(FLOW_DIR)/7_final.spef signoff:$(SIGNOFF_SPEF); do \
+	  CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$${source#*:} CHECK_OUT=$(REPORT_DIR)/$${source%%:*}_hold_endpoints.txt \
+	    $(PNR_RUN) scripts/hold_endpoints.tcl > $(FLOW_DIR)/hold_$${source%%:*}.log 2>&1 || exit 1; \
+	done
+	python3 scripts/hold_correlation.py --below 30 route=$(REPORT_DIR)/route_hold_endpoints.txt \
+	  final=$(REPORT_DIR)/final_hold_endpoints.txt signoff=$(REPORT_DIR)/signoff_hold_endpoints.txt
+
+# CELL GROWTH
+# Cells that each stage adds and removes, by cause.
+GROWTH_STAGES = 2_floorplan 3_place 4_cts 5_route 7_final
+.PHONY: cell-growth
+cell-growth: final
+	for stage in $(GROWTH_STAGES); do \
+	  CHECK_DB=$(FLOW_DIR)/$$stage.odb CHECK_OUT=$(REPORT_DIR)/cells_$$stage.txt \
+	    $(PNR_RUN) scripts/list_cells.tcl > $(FLOW_DIR)/cells_$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/cell_growth.py $(foreach stage,$(GROWTH_STAGES),$(word 2,$(subst _, ,$(stage)))=$(REPORT_DIR)/cells_$(stage).txt)
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
 signoff: gds views

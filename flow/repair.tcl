@@ -25,3 +25,22 @@ proc report_modes {} {
     report_tns
   }
 }
+
+# Hold slack of every endpoint below a bound in both modes at one corner, worst of the two, for the correlation of
+# this stage's parasitics with later extraction.
+proc write_hold_endpoints {path corner bound} {
+  set slacks {}
+  foreach mode {SHIFT_SDC FLOW_SDC} {
+    read_mode $::env($mode)
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max $bound] {
+      set pin [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+    }
+  }
+  set file [open $path w]
+  dict for {pin slack} $slacks { puts $file "$pin $slack" }
+  close $file
+  puts "hold endpoints below $bound ps at $corner: [dict size $slacks], written to $path"
+}

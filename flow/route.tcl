@@ -30,6 +30,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_modes
+write_hold_endpoints $::env(REPORT_DIR)/route_hold_endpoints.txt ff 60
 
 # ANTENNAS
 set antenna_count [check_antennas]

@@ -5,8 +5,10 @@ set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
 set congestion_iterations 100
 
 # REPAIR AFTER GLOBAL ROUTE
+# Hold at sign-off's extraction read up to 13.6 ps below this stage's estimate on the same endpoints, and the Liberty
+# models up to 0.3 ps from flat timing, so the margin covers both.
 set setup_margin 5                   ;# ps
-set hold_margin 20                   ;# ps, room for the chip's flat timing, which reads hold a few ps worse
+set hold_margin 14                   ;# ps
 set hold_buffer_limit 30             ;# percent of cells
 
 # DETAILED ROUTE

@@ -1,0 +1,9 @@
+# Hold slack by endpoint at FF, on the final database with the parasitics given.
+set corners [dict create ff FF]
+read_db $::env(CHECK_DB)
+source flow/corners.tcl
+source flow/repair.tcl
+set ::clock_tree_built 1
+read_mode $::env(FLOW_SDC)
+read_spef $::env(CHECK_SPEF)
+write_hold_endpoints $::env(CHECK_OUT) ff 60
