@@ -82,7 +82,7 @@ scheme = "qualified"
 from = ["u_config.hold_rdata"]
 reason = "loaded before the acknowledge rises and held until the request falls, sampled after the synchronized acknowledge"
 
-# Outline frozen at RTL freeze: 160.812 x 107.190 um core.
+# Outline frozen at RTL freeze: 157.950 x 105.300 um core.
 [[goal]]
 figure = "core_area_um2"
-max = 17237.5
+max = 16632.2
