@@ -95,14 +95,45 @@ proc drives_sinks {net} {
   return 0
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the
-# parent net of one of the nearest leaf buffers of its branch. Hanging the pins
-# on a leaf net overloads that leaf. Of those parents, the one that brings the
-# SRAM closest to the arrival at its neighbours' registers is kept.
-proc late_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+# Each SRAM clock pin gets a buffer of its own beside it, fed from a net of
+# the SRAM's branch above the leaves. An SRAM clock pin takes 25 fF (the SRAM
+# library counts in pF), as much as fifty flop clock pins, so one leaf-sized
+# buffer on both pins of an SRAM lags the leaves around it. Every feed is tried
+# with each SRAM buffer size, beside the SRAM and beside the feed's driver, and
+# the try that brings the pins closest to the mean arrival at the registers of
+# the nearest leaves is kept. That mean is read again in every try, because the
+# buffers load the feed.
+proc late_arrival {pin {corner ss}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text match late]} { return "" }
   return $late
+}
+
+proc largest_slew {pin} {
+  with_output_to_variable text {report_slews -scenes ss -digits 3 $pin}
+  return [tcl::mathfunc::max {*}[regexp -all -inline {[0-9]+\.[0-9]+} $text]]
+}
+
+# A try whose slew at the pins passes sram_max_slew has a long wire into the
+# pins, whose delay changes too much once it is routed, so it is refused.
+proc sram_error {pins neighbours} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach pin $neighbours { set sum [expr {$sum + [late_arrival $pin]}] }
+  set target [expr {$sum / [llength $neighbours]}]
+  set error 0.0
+  foreach pin $pins {
+    if {[largest_slew $pin] > $::sram_max_slew} { return "" }
+    set error [expr {max($error, abs([late_arrival $pin] - $target))}]
+  }
+  return $error
+}
+
+proc drives_macro {net} {
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
 }
 
 set sram_pins_by_net {}
@@ -111,102 +142,96 @@ foreach entry $sram_clock_pins {
   dict lappend sram_pins_by_net [list [$iterm getInst] $name] $iterm
 }
 set microns [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
 dict for {key iterms} $sram_pins_by_net {
   lassign $key sram name
   set box [[lindex $iterms 0] getBBox]
   set pin_x [$box xMin]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set leaves {}
+  set feeds {}
   foreach net [tree_nets [$block findNet $name]] {
-    if {![drives_sinks $net]} continue
+    if {[drives_macro $net]} continue
+    if {![drives_sinks $net]} {
+      lappend feeds $net
+      continue
+    }
     foreach candidate [$net getITerms] {
       if {[$candidate getIoType] ne "OUTPUT" || ![is_tree_cell [$candidate getInst]]} continue
       lassign [[$candidate getInst] getLocation] x y
       lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$candidate getInst] $net]
     }
   }
-  if {![llength $leaves]} {
+  if {![llength $leaves] || ![llength $feeds]} {
     foreach iterm $iterms { $iterm connect [$block findNet $name] }
-    puts "[$sram getName] keeps its clock net $name, which has no leaf buffer"
+    puts "[$sram getName] keeps its clock net $name, which has no buffered branch"
     continue
   }
   set leaves [lrange [lsort -real -index 0 $leaves] 0 [expr {$sram_leaf_choices - 1}]]
 
-  set targets {}
+  set neighbours {}
   foreach entry $leaves {
     foreach load [[lindex $entry 2] getITerms] {
       if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
-      set arrival [late_arrival [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]]
-      if {$arrival ne ""} { lappend targets $arrival }
+      set pin [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+      if {[late_arrival $pin] ne ""} { lappend neighbours $pin }
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
 
-  set leaf [lindex $leaves 0 1]
-  set parent [[$leaf findITerm A] getNet]
   set pins {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend pins [string map {\\ {}} [$sram getName]]/[[$iterm getMTerm] getName]
-  }
+  set buffers {}
   set location [list [expr {($pin_x - 2 * $microns) / double($microns)}] [expr {$pin_y / double($microns)}]]
-  set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins -location $location \
-    -buffer_name clkbuf_sram -net_name clknet_sram]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-
-  # Parents of the nearest leaves and one level above them.
-  set feeds {}
-  foreach entry $leaves {
-    set parent [[[lindex $entry 1] findITerm A] getNet]
-    if {$parent ni $feeds} { lappend feeds $parent }
-    set driver [$parent getFirstOutput]
-    if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
-      set upper [$driver getInst]
-      set grandparent [[$upper findITerm A] getNet]
-      if {$grandparent ni $feeds} { lappend feeds $grandparent }
-    }
+  foreach iterm $iterms {
+    $iterm connect [lindex $feeds 0]
+    set pin [string map {\\ {}} [$sram getName]]/[[$iterm getMTerm] getName]
+    lappend pins $pin
+    set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [list $pin] -location $location \
+      -buffer_name clkbuf_sram -net_name clknet_sram]
+    lappend buffers [$block findInst [get_full_name $buffer]]
   }
 
-  # Each feed is tried with the buffer beside the SRAM and beside the feed's
-  # own driver, and the best of them then with every clock buffer size. A
-  # buffer beside a clock gate takes the long wire off the gate's weak output.
-  set buffer_inst [$input getInst]
-  set tries {}
-  foreach parent $feeds {
-    lappend tries [list $parent [expr {$pin_x - 2 * $microns}] $pin_y]
-    set driver [$parent getFirstOutput]
+  # The keep-out in front of the pins pushes the buffers west, so their spots
+  # beside the SRAM are taken after legalizing.
+  detailed_placement
+  set beside [lmap buffer $buffers {$buffer getLocation}]
+  set spots {}
+  foreach feed $feeds {
+    lappend spots [list $feed $beside]
+    set driver [$feed getFirstOutput]
     if {$driver ne "NULL"} {
-      lassign [[$driver getInst] getLocation] x y
-      lappend tries [list $parent $x $y]
+      lappend spots [list $feed [lrepeat [llength $buffers] [[$driver getInst] getLocation]]]
     }
   }
+
   set best ""
-  foreach try $tries {
-    lassign $try parent x y
-    $input disconnect
-    $input connect $parent
-    $buffer_inst setLocation $x $y
-    estimate_parasitics -placement
-    set error [expr {abs([late_arrival [lindex $pins 0]] - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error {*}$try] }
-  }
-  lassign $best error parent x y
-  $input disconnect
-  $input connect $parent
-  $buffer_inst setLocation $x $y
-  set best_master [$buffer_inst getMaster]
-  foreach name $clock_buffers {
-    $buffer_inst swapMaster [[ord::get_db] findMaster $name]
-    estimate_parasitics -placement
-    set try_error [expr {abs([late_arrival [lindex $pins 0]] - $target)}]
-    if {$try_error < $error} {
-      set error $try_error
-      set best_master [$buffer_inst getMaster]
+  foreach spot $spots {
+    lassign $spot feed places
+    foreach buffer $buffers place $places {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $feed
+      $buffer setLocation {*}$place
+    }
+    foreach cell $sram_clock_buffers {
+      foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster $cell] }
+      set error [sram_error $pins $neighbours]
+      if {$error eq ""} continue
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $feed $places $cell] }
     }
   }
-  $buffer_inst swapMaster $best_master
-  puts [format "%s clocked from %s by %s, %.1f ps from its neighbours" [$sram getName] [$parent getName] \
-    [$best_master getName] $error]
+  if {$best eq ""} {
+    error "[$sram getName]: no feed keeps the slew at its clock pins within $sram_max_slew ps"
+  }
+  lassign $best error feed places cell
+  foreach buffer $buffers place $places {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    $buffer setLocation {*}$place
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  puts [format "%s clocked from %s by %s, best of %d tries, %.1f ps from its neighbours" [$sram getName] \
+    [$feed getName] $cell [expr {[llength $spots] * [llength $sram_clock_buffers]}] $error]
 }
 
 # SMALL TREES
@@ -254,4 +279,26 @@ check_placement
 
 report_modes
 report_clock_skew
+
+# CLOCK ARRIVALS
+# Late arrivals with estimated wires at both corners: the range over the flops
+# of each clock, and every SRAM clock pin.
+foreach clock [all_clocks] {
+  foreach corner [dict keys $corners] {
+    set times {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+      set arrival [late_arrival $pin $corner]
+      if {$arrival ne ""} { lappend times [list $arrival [get_full_name $pin]] }
+    }
+    set times [lsort -real -index 0 $times]
+    puts [format "%s %s: %d flops from %.1f to %.1f ps, earliest %s, latest %s" [get_name $clock] $corner \
+      [llength $times] [lindex $times 0 0] [lindex $times end 0] [lindex $times 0 1] [lindex $times end 1]]
+  }
+}
+foreach entry $sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  puts [format "%s: ss %.1f ps, ff %.1f ps" [get_full_name $pin] [late_arrival $pin ss] [late_arrival $pin ff]]
+}
 write_db $results/4_cts.odb
