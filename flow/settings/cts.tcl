@@ -16,5 +16,5 @@ set clock_trunk_spacing *2
 
 # TIMING REPAIR
 set setup_margin 10                  ;# ps
-set hold_margin 15                   ;# ps
+set hold_margin 0                    ;# ps, the route stage repairs to its own margin
 set hold_buffer_limit 30             ;# percent of cells
