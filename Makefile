@@ -30,8 +30,8 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/sett
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/read_libraries.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
   flow/settings/pdn.tcl
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/read_libraries.tcl flow/place.tcl flow/scan_stitch.tcl \
-  flow/slvt_limit.tcl flow/place_reports.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/read_libraries.tcl flow/place.tcl flow/spares.tcl \
+  flow/scan_stitch.tcl flow/slvt_limit.tcl flow/place_reports.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
   flow/settings/scan.tcl flow/settings/place.tcl
 
 $(FLOW_DIR)/synth.sum: FORCE

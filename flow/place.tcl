@@ -28,6 +28,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 global_placement -timing_driven -density $place_density -incremental
+source flow/spares.tcl
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
