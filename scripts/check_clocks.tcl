@@ -42,7 +42,7 @@ foreach pin [lmap name [lsort [array names sinks]] {set sinks($name)}] {
 
 # RESULTS
 set failed 0
-puts [format "%-10s %-6s %7s %10s %10s %8s  %s" clock corner sinks earliest latest skew result]
+puts [format "%-10s %-6s %7s %10s %10s %10s %8s  %s" clock corner sinks earliest mean latest skew result]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach corner [dict keys $corners] {
     if {![info exists arrivals($clock,$corner)]} {
@@ -54,12 +54,14 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lassign [lindex $times 0] earliest first
     lassign [lindex $times end] latest last
     set skew [expr {$latest - $earliest}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
     set result PASS
     if {$latest > $insertion_limit || $skew > $skew_limit} {
       set result FAIL
       set failed 1
     }
-    puts [format "%-10s %-6s %7d %10.1f %10.1f %8.1f  %s" $clock $corner [llength $times] $earliest $latest $skew $result]
+    puts [format "%-10s %-6s %7d %10.1f %10.1f %10.1f %8.1f  %s" $clock $corner [llength $times] $earliest $mean \
+      $latest $skew $result]
     puts "  earliest $first, latest $last"
   }
 }
