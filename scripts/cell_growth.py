@@ -5,6 +5,7 @@ import re
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|fakeregfile)")
 CAUSES = [
+    ("spares", lambda name, master: re.match(r"^spare_\d+_\d+_\d+$", name)),
     ("ports", lambda name, master: re.match(r"^(input|output)\d+$", name)),
     ("ties", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("clock", lambda name, master: re.match(r"^(clkbuf|clkload|clk_|cts)", name)),
