@@ -89,3 +89,63 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 60,374
      - 8,865
+   * - `r08 <r08.rst>`_
+     - 0ac7784, B = 16
+     - placement
+     - +48.8
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 52,488
+     - 7,974
+   * - `r09 <r09.rst>`_
+     - 0ac7784
+     - sign-off slack only
+     - +113.4 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - none
+     - 0 router markers
+     - 55,732
+     - not recorded
+   * - `r10 <r10.rst>`_
+     - 0ac7784
+     - final
+     - +36.4
+     - 0
+     - +10.5 (FF)
+     - none
+     - 0 router markers
+     - not recorded
+     - not recorded
+   * - `r11 <r11.rst>`_
+     - 0ac7784
+     - final
+     - see record
+     - 0
+     - see record
+     - none
+     - 0 router markers
+     - 55,099 to 57,342
+     - not recorded
+   * - `r12 <r12.rst>`_
+     - 0ac7784
+     - sign-off in part (6bb8215)
+     - +48.3 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - not recorded
+   * - `r13 <r13.rst>`_
+     - 0ac7784
+     - sign-off (5365e6b)
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329
