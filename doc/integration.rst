@@ -2,26 +2,321 @@ Integration notes
 =================
 
 These notes are for the chip team that places Saone-VPU beside each core.
-The macro views are built by ``make views`` and listed at the end.
+Every figure comes from the signed-off layout named in the README, and
+timing figures that involve an SRAM rest on the SRAMs' typical-only model
+with a 10% derate, so they are estimates.
 
-Placement and abutment
-----------------------
+Outline and pins
+----------------
 
-The macro faces its core on the west edge and its L2 slice on the east edge.
-The configuration chain and the scan chains run from the south edge to the
-north edge, and every north pin lies at the x offset and on the layer (M5) of
-its south twin. Instances of one column are stacked with no gap and no
-mirroring, so each instance's north pins touch the south pins of the one
-above.
+The die is 161.190 x 107.460 um. The macro faces its core on the west edge
+and its L2 slice on the east edge. The configuration chain and the scan
+chains run from the south edge to the north edge. Offsets count from the
+die's lower left corner, along y on the west and east edges and along x on
+the south and north edges. Pins are 0.24 um long.
 
-The block uses M1 to M7. Its supply pins are the M7 straps (``VDD`` and
-``VSS``). The chip's M8 straps must cross them every 10.8 um for each rail,
-which is the feed that the block's IR-drop analysis assumes. The block's
-own static drop is held to 2% of the supply at SS, so the chip's grid has to
-keep its own share within the chip's total budget, since the two add.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Port
+     - Bits
+     - Direction
+     - Edge
+     - Layer
+     - Offset (um)
+   * - ``cmd_inst``
+     - 32
+     - input
+     - west
+     - M4, M6
+     - 3.996 to 12.816
+   * - ``cmd_ready``
+     - 1
+     - output
+     - west
+     - M4
+     - 13.116
+   * - ``cmd_rs1``
+     - 64
+     - input
+     - west
+     - M4, M6
+     - 13.392 to 31.356
+   * - ``cmd_rs2``
+     - 64
+     - input
+     - west
+     - M4, M6
+     - 31.632 to 49.596
+   * - ``cmd_tag``
+     - 5
+     - input
+     - west
+     - M4, M6
+     - 49.936 to 51.024
+   * - ``cmd_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - 51.324
+   * - ``rst_n``
+     - 1
+     - input
+     - west
+     - M6
+     - 52.112
+   * - ``cfg_id``
+     - 4
+     - input
+     - west
+     - M4, M6
+     - 52.560 to 54.540
+   * - ``cfg_clk``
+     - 1
+     - input
+     - west
+     - M6
+     - 53.328
+   * - ``clk``
+     - 1
+     - input
+     - west
+     - M4
+     - 53.724
+   * - ``cfg_rst_n``
+     - 1
+     - input
+     - west
+     - M4
+     - 54.924
+   * - ``scan_en``
+     - 1
+     - input
+     - west
+     - M4
+     - 55.308
+   * - ``rsp_data``
+     - 64
+     - output
+     - west
+     - M4, M6
+     - 56.124 to 95.888
+   * - ``rsp_flags``
+     - 5
+     - output
+     - west
+     - M4, M6
+     - 96.540 to 99.036
+   * - ``rsp_ready``
+     - 1
+     - input
+     - west
+     - M6
+     - 99.664
+   * - ``rsp_tag``
+     - 5
+     - output
+     - west
+     - M4, M6
+     - 100.284 to 102.828
+   * - ``rsp_valid``
+     - 1
+     - output
+     - west
+     - M6
+     - 103.440
+   * - ``scan_in``
+     - 8
+     - input
+     - south
+     - M5
+     - 3.036 to 144.204
+   * - ``cfg_s_ack``
+     - 1
+     - output
+     - south
+     - M5
+     - 4.044
+   * - ``cfg_s_addr``
+     - 16
+     - input
+     - south
+     - M5
+     - 4.236 to 7.116
+   * - ``cfg_s_err``
+     - 1
+     - output
+     - south
+     - M5
+     - 7.308
+   * - ``cfg_s_rdata``
+     - 32
+     - output
+     - south
+     - M5
+     - 7.500 to 13.452
+   * - ``cfg_s_req``
+     - 1
+     - input
+     - south
+     - M5
+     - 13.644
+   * - ``cfg_s_wdata``
+     - 32
+     - input
+     - south
+     - M5
+     - 13.836 to 19.788
+   * - ``cfg_s_write``
+     - 1
+     - input
+     - south
+     - M5
+     - 19.980
+   * - ``scan_out``
+     - 8
+     - output
+     - north
+     - M5
+     - 3.036 to 144.204
+   * - ``cfg_n_ack``
+     - 1
+     - input
+     - north
+     - M5
+     - 4.044
+   * - ``cfg_n_addr``
+     - 16
+     - output
+     - north
+     - M5
+     - 4.236 to 7.116
+   * - ``cfg_n_err``
+     - 1
+     - input
+     - north
+     - M5
+     - 7.308
+   * - ``cfg_n_rdata``
+     - 32
+     - input
+     - north
+     - M5
+     - 7.500 to 13.452
+   * - ``cfg_n_req``
+     - 1
+     - output
+     - north
+     - M5
+     - 13.644
+   * - ``cfg_n_wdata``
+     - 32
+     - output
+     - north
+     - M5
+     - 13.836 to 19.788
+   * - ``cfg_n_write``
+     - 1
+     - output
+     - north
+     - M5
+     - 19.980
+   * - ``mem_req_addr``
+     - 44
+     - output
+     - east
+     - M4, M6
+     - 3.996 to 14.800
+   * - ``mem_req_ready``
+     - 1
+     - input
+     - east
+     - M4
+     - 15.036
+   * - ``mem_req_tag``
+     - 4
+     - output
+     - east
+     - M4, M6
+     - 15.312 to 16.044
+   * - ``mem_req_valid``
+     - 1
+     - output
+     - east
+     - M6
+     - 16.336
+   * - ``mem_req_wdata``
+     - 128
+     - output
+     - east
+     - M4, M6
+     - 16.572 to 48.464
+   * - ``mem_req_write``
+     - 1
+     - output
+     - east
+     - M4
+     - 48.732
+   * - ``mem_req_wstrb``
+     - 16
+     - output
+     - east
+     - M4, M6
+     - 48.976 to 52.716
+   * - ``mem_rsp_rdata``
+     - 128
+     - input
+     - east
+     - M4, M6
+     - 54.732 to 101.264
+   * - ``mem_rsp_ready``
+     - 1
+     - output
+     - east
+     - M4
+     - 101.628
+   * - ``mem_rsp_tag``
+     - 4
+     - input
+     - east
+     - M4, M6
+     - 101.968 to 103.116
+   * - ``mem_rsp_valid``
+     - 1
+     - input
+     - east
+     - M6
+     - 103.440
+
+The table is written by ``scripts/pin_table.py`` from the final DEF.
+
+Abutment
+--------
+
+Instances of one column are stacked with no gap and no mirroring. Every
+north pin lies at the x offset and on the layer (M5) of its south twin
+(``cfg_n_req`` over ``cfg_s_req``, ``scan_out[i]`` over ``scan_in[i]`` and
+so on), so each instance's north pins touch the south pins of the one
+above. ``make check-pins`` checks the 92 pairs in the database and in the
+LEF abstract.
+
+- Configuration chain. The chain's master drives the south pins of the
+  bottom instance. Tie ``cfg_id[3:0]`` of each instance to a number unique
+  in its column, since address bits 15:12 of an access select the
+  instance. At the top of the column connect ``cfg_n_req`` to
+  ``cfg_n_ack``, tie ``cfg_n_err`` high and ``cfg_n_rdata`` low, so an
+  access that no instance claims completes with an error. A constant
+  acknowledge would never return low and would stop the column.
+- Scan chains. The eight chains of the bottom instance start at the tester's
+  ``scan_in[7:0]``, each instance's ``scan_out[i]`` feeds ``scan_in[i]`` of
+  the one above, and the top instance's ``scan_out[7:0]`` go to the tester.
+  Chain 0 holds the 132 ``cfg_clk`` flops of an instance, chains 1 to 7
+  hold 1,455 ``clk`` flops each, and every ``clk`` chain inverts. All
+  instances of a column share ``scan_en``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -32,35 +327,65 @@ Clocks and resets
      - 800 MHz, from the core's clock. It must run whenever ``rst_n`` is high.
    * - ``cfg_clk``
      - 100 MHz, common to the column, asynchronous to ``clk``
-   * - ``rst_n``
-     - core reset, asynchronous, active low, held for at least three
-       ``clk`` cycles
-   * - ``cfg_rst_n``
-     - configuration reset, asynchronous, active low, held for at least
-       three ``cfg_clk`` cycles
    * - ``scan_en``
-     - 0 in functional operation
+     - 0 in functional operation, 1 to shift, with both clocks at 100 MHz
 
-The clock insertion delay of ``clk`` is at most 350 ps and the skew within
-80 ps over every sink, SRAM clock pins included, so the chip's tree can
-balance all 16 instances with their cores. The measured values are in the
-README and the Liberty models.
+Clock insertion from the pin to every sink, SRAM clock pins and spare flops
+included, with the final parasitics (``make check-clocks``):
 
-Configuration column
---------------------
+.. list-table::
+   :header-rows: 1
 
-- Tie ``cfg_id[3:0]`` of each instance to a number unique in its column.
-  Address bits 15:12 of a configuration access select the instance.
-- At the top of each column connect ``cfg_n_req`` to ``cfg_n_ack``, tie
-  ``cfg_n_err`` high and ``cfg_n_rdata`` low. An access that no instance
-  claims then completes with an error. A constant acknowledge would never
-  return low and would stop the column.
-- Assert ``cfg_rst_n`` on a whole column and its master together. An access
-  cut by that reset then takes effect once or not at all. Resetting one
-  instance alone can replay an access that another instance has already
-  performed.
-- An access to an instance whose core is in reset completes with an error,
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 10,197
+     - 225.0
+     - 233.3
+     - 261.1
+   * - ``clk``
+     - FF
+     - 10,197
+     - 124.2
+     - 132.1
+     - 151.1
+   * - ``cfg_clk``
+     - SS
+     - 132
+     - 83.7
+     - 86.8
+     - 88.1
+   * - ``cfg_clk``
+     - FF
+     - 132
+     - 47.0
+     - 49.2
+     - 50.4
+
+The chip's tree balances the 16 instances and their cores on the mean. The
+Liberty models carry the same insertion in their port arcs.
+
+Resets
+------
+
+- ``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
+  asynchronous at the pins, and each is synchronized by two flops of its own
+  clock. Hold each low for at least three cycles of its clock.
+- Release ``cfg_rst_n`` of a column and of its master together, and assert
+  it on the whole column at once. An access cut by that reset then takes
+  effect once or not at all, while resetting one instance alone can replay
+  an access that another has already performed.
+- ``rst_n`` can be asserted and released in any order with ``cfg_rst_n``.
+  An access to an instance whose core is in reset completes with an error,
   so boot code can configure the column in any order.
+- Do not assert a core reset twice in a row less than one L2 round trip
+  after the previous release (see Memory port). Two resets at any distance
+  are safe.
 
 Memory port
 -----------
@@ -68,10 +393,7 @@ Memory port
 The L2 slice must answer every request exactly once and in request order,
 and a read must see every earlier write. After each core reset the unit
 first sends a read of word 0 with tag 15 and ignores all responses until
-that one. The L2 slice must therefore keep answering requests across a
-core reset. Because every marker looks the same, the chip must not, twice in
-a row, assert a core reset less than one L2 round trip after the previous
-reset was released. Two resets at any distance are safe.
+that one, so the L2 slice must keep answering requests across a core reset.
 
 Writes carry byte enables (``mem_req_wstrb``), and the L2 slice must write
 only the enabled bytes. A store rewrites the bits around the value in its
@@ -80,27 +402,68 @@ writers away from a byte that a stored value covers only in part until the
 store has completed. Bytes that the value does not touch can be written by
 anyone at any time.
 
+Power
+-----
+
+The block's grid uses M1 and M2 followpins, an M5 and M6 mesh at a 5.4 um
+pitch, and M7 straps 0.544 um wide, which are the block's supply pins:
+
+- ``VDD``: 15 straps, centres at x 8.020 to 159.220 um, 10.8 um apart
+- ``VSS``: 15 straps, centres at x 2.620 to 153.820 um, 10.8 um apart
+
+M8 and M9 are left free for the chip. The block's IR-drop analysis assumes
+the chip's horizontal M8 straps cross every M7 strap every 10.8 um for each
+rail, and feeds the grid only at those crossings. With that feed the
+block's own static drop at SS is 0.43% on ``VDD`` (2.73 mV) and 0.46% on
+``VSS`` (2.87 mV), within its share of 2% of the supply on each rail. The
+chip's grid from M8 up adds its own drop, so the chip's budget must leave
+the block this share.
+
+In the sustained workload at SS each instance draws 20.3 mW. The six SRAMs
+account for 14.4 mW of it, 5.4 mW from their Liberty model and the stated
+1.5 mW each on top, so that part is an estimate.
+
+Timing views and constraints
+----------------------------
+
+- Liberty models at SS, TT and FF, each written in a session of its own.
+  Every port's setup and hold agree with flat timing with parasitics within
+  10 ps at each corner (``make check-views``).
+- ``saone_vpu_func.sdc`` and ``saone_vpu_shift.sdc`` need nothing but the
+  netlist, SPEF and libraries. They give the port budgets of the interface
+  specification against the clock arrival at one register near the mean
+  (``u_sequencer/meta[544]`` for ``clk``, ``u_config/south_rdata[7]`` for
+  ``cfg_clk``), which they name in ``-reference_pin``. Sign-off picks that
+  register at each corner on its own, so its port slacks can differ from a
+  two-corner session with these files by up to about 11 ps
+  (``make check-handoff-sdc`` prints the largest difference).
+- The LEF abstract obstructs M1 to M7 over the whole block, less each pin
+  with one track pitch round it, and has nothing on M8 or M9.
+
 Hand-off views
 --------------
+
+``make handoff`` writes them from the signed-off database into
+``build/handoff``, with ``SHA256SUMS``:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-   * - GDS
-     - ``make gds``
-   * - LEF abstract
-     - ``make views``
-   * - Liberty at SS, TT and FF
-     - ``make views``
-   * - gate-level netlist, SPEF, SDC by mode
-     - ``make final``
-   * - C reference model
-     - ``model/``
-
-``make handoff`` collects all of them, with this note and the interface
-specification, in ``build/handoff`` with a list of checksums.
-
-Every timing figure that involves an SRAM rests on the macros' typical-only
-model with a 10% derate, so it is an estimate.
+   * - File
+     - Content
+   * - ``saone_vpu.gds``
+     - layout, the SRAMs as empty cells of their own name
+   * - ``saone_vpu.lef``
+     - abstract
+   * - ``saone_vpu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models
+   * - ``saone_vpu.v``
+     - gate-level netlist without fill and taps
+   * - ``saone_vpu.spef``
+     - parasitics of the final layout
+   * - ``saone_vpu_func.sdc``, ``saone_vpu_shift.sdc``
+     - constraints by mode
+   * - ``vpu_model.c``, ``vpu_model.h``
+     - C reference model
+   * - ``interface.rst``, ``integration.rst``
+     - interface specification and these notes

@@ -18,7 +18,7 @@ coprocessor of "Variable Precision Capabilities in RISC-V Processors"
 up to eight 64-bit chunks and a load-store unit that realigns a
 self-describing memory format.
 
-We harden one level. At about 57,000 placed cells and six SRAMs a flat block
+We harden one level. At about 56,000 placed cells and six SRAMs a flat block
 fits the flow and sign-off, and a partition would only add a flat timing step
 and a split of the IR-drop budget.
 
@@ -188,9 +188,9 @@ design has about 10,300 flops instead of 7,000, most of them in the
 multiplier's operand and product buffers and the adder's double-buffered
 chunk and result buffers, which the throughput targets need. At B = 16
 synthesis gives 47,863 cells and 7,636 um2 of scan-swapped standard cells,
-and placement, port buffers, the clock trees and timing repair bring the
-block to about 57,000 placed cells (``runs/r08.rst``). That is the planned
-size now. Neither padding nor a cut in function would bring it to 48,000.
+and placement, port buffers, spare cells, the clock trees and timing repair
+bring the block to about 56,000 placed cells (``runs/r11.rst``). That is the
+planned size now. Neither padding nor a cut in function would bring it to 48,000.
 
 Starting utilization counts the scan-swapped standard cells, the taps and
 the macros over the core area at the floorplan. The outline is fixed from
@@ -289,6 +289,42 @@ Each column is also moved west, by whole sites, until its pins lie midway
 between two M5 tracks, which places copy A at x 103.896, copy B at x 122.472
 and the staging SRAMs at x 141.048.
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs gates already in place near where it is wanted,
+so placement puts one group of spares at each point of a 19.74 x 17.55 um
+grid (an eighth of the core's width and a sixth of its height), and leaves
+out the points on the SRAMs, their halos and pin keep-outs. The 36 groups
+hold 576 cells, about 1% of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the block
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - 108 each
+   * - INVx2, BUFx2
+     - 2 each
+     - 72 each
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - 36 each
+   * - SDFHx1 (RVT)
+     - 1
+     - 36
+   * - TIELOx1
+     - 2
+     - 72
+
+Every gate input is tied low, and gates, ties and their nets are
+dont_touch. The flops are clocked by ``clk`` and sit on the scan chains like
+every other flop. They are the RVT flop, so hold repair has no slower one
+to swap them to, and the tree builder is free to move their clock pins.
+
 Pins
 ~~~~
 
@@ -317,6 +353,9 @@ buffers on M5 and M6 with double-width, double-spacing trunks. Clock gates
 are placed at their unit's centroid, and the tree builder gets a skew bound.
 The SRAM clock pins are connected to the register tree after it is built,
 which keeps the tree builder from balancing them on a separate macro tree.
+An SRAM clock pin loads as much as fifty flop clock pins, so each gets a
+buffer of its own, fed from the net of its branch and sized so that it
+arrives nearest the mean of the registers around it.
 We aim at 300 ps of insertion and 60 ps of skew at SS, against targets of
 350 ps and 80 ps over every sink (flops and SRAM clock pins) at SS and FF.
 ``cfg_clk`` gets its own small tree with the same targets.
@@ -333,6 +372,11 @@ which leaves about 1,000 ps of logic and wire. The core ports keep
 The SRAMs have only a typical timing model (about 218 ps read). They are
 timed with a 10% derate at every corner, and every figure that rests on them
 is an estimate.
+
+Hold is repaired to 14 ps at the route stage, on global routes. That covers
+the largest drop we measured from that estimate to sign-off's extraction on
+the same endpoints (13.6 ps) and the Liberty models' difference from flat
+timing in hold (0.3 ps). The clock-tree stage repairs only real misses.
 
 The multiplier's column accumulator and the adder's chunk carry are
 one-cycle loops, because a further stage there costs throughput instead of
