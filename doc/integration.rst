@@ -416,6 +416,7 @@ the chip's horizontal M8 straps cross every M7 strap every 10.8 um for each
 rail, and feeds the grid only at those crossings. With that feed the
 block's own static drop at SS is 0.43% on ``VDD`` (2.73 mV) and 0.46% on
 ``VSS`` (2.87 mV), within its share of 2% of the supply on each rail. The
+SRAMs' share of the current is an estimate, so these figures are too. The
 chip's grid from M8 up adds its own drop, so the chip's budget must leave
 the block this share.
 

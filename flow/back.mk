@@ -193,4 +193,4 @@ cell-growth: final
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
 signoff: gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks check-floorplan equiv || status=1; exit $$status
