@@ -71,3 +71,11 @@ goal. B = 32 is therefore the narrowest width that meets
 the goal, and the block stays about 15% over the planned cell count. The
 -6.2 ps at B = 32 is a divider path after the first placement; the clock-tree
 stage's repair closes it (r05).
+
+Decision
+--------
+
+The goal on the multiply figure was later set to at most 256 cycles, which
+every accepted width meets. B = 16 then comes nearest the planned size, and
+the block moved to it, with a new RTL freeze and outline (r08). The
+multiply takes 256 cycles there, exactly 8 x ceil(512/16).
