@@ -149,3 +149,13 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r14 <r14.rst>`_
+     - 0ac7784
+     - release (f01eb48), clean rebuild
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329
