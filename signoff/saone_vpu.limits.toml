@@ -73,4 +73,4 @@ max = 256
 
 [[goal]]
 figure = "die_area_um2"
-max = 17940
+max = 17321.5
