@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_read",
-      "+test=random"
+      "+test=random",
+      "+test=halt"
     ]
   },
   "spec": "doc/interface.rst",

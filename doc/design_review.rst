@@ -286,3 +286,38 @@ was turned into a test and run on the design as it stood.
        for a pulse of any length.
      - reset_read run (180 core resets of 4 to 16 ``clk`` cycles swept
        against PREC and RMODE writes claimed before, during and after them)
+
+Release 1.1 register change
+---------------------------
+
+Release 1.1 adds the layout revision to ID and HALT to RMODE. The 1.0
+testbench was run on the changed RTL before its cases were written again from
+the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - RMODE bit 1 was ignored in release 1.0, so code may write it as one.
+       The 1.0 configuration case writes 0xFFFFFFFE and then 3 to RMODE, and
+       on the 1.1 RTL its later CMDCNT read gave 0xDEADBF89 against
+       0xDEADBF9B, because HALT had stopped the count. Its ID reads gave
+       0x5650_0103 against 0x5650_0003.
+     - wrong results (release 1.0 software)
+     - No design change. The specification defines RMODE bit 1 as HALT and
+       ID bits 11:8 as the layout revision, so software can tell the
+       releases apart. The integration notes say that such code stops the
+       counters. The reference model holds HALT, and every case was written
+       again from it.
+     - halt run: ID at ``cfg_id`` 3, 0, 9, 15 and 6 beside a second 1.1
+       instance, both counters read exactly while halted across responses,
+       multiplies, divisions and a held response port, counter writes while
+       halted, CMDCNT exact and MULCNT within one cycle of the division table
+       after HALT clears, HALT kept by a configuration reset and cleared by
+       a core reset, each RMODE value with its rounding checked; config run

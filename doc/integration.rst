@@ -387,6 +387,36 @@ Resets
   after the previous release (see Memory port). Two resets at any distance
   are safe.
 
+Configuration registers
+-----------------------
+
+The interface specification (Configuration port, Registers) defines the
+register map. Two fields concern code that runs at chip level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits
+     - Use
+   * - 0x000
+     - ID
+     - 11:8
+     - Layout revision, 0 in release 1.0 and 1 in release 1.1. An instance
+       of release 1.1 reads 0x5650_010N and one of release 1.0 reads
+       0x5650_000N, where N is its ``cfg_id``.
+   * - 0x008
+     - RMODE
+     - 1
+     - HALT. While it is 1, CMDCNT and MULCNT hold their values, so both can
+       be read as of one moment. A counter write still loads the value.
+
+RMODE bit 0 is still the rounding mode, and every RMODE write sets both
+bits. Code written for release 1.0 that writes RMODE with bit 1 set stops the
+counters on release 1.1. A core reset clears HALT, and a configuration reset
+leaves it as it is.
+
 Memory port
 -----------
 

@@ -566,8 +566,8 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
    * - 0x000
      - ID
      - read only
-     - 0x5650_000N
-     - bits 3:0 are ``cfg_id``
+     - 0x5650_010N
+     - bits 11:8 are the layout revision, bits 3:0 are ``cfg_id``
    * - 0x004
      - PREC
      - read, write
@@ -577,7 +577,8 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
      - RMODE
      - read, write
      - 0
-     - bit 0 is the rounding mode (0 to nearest even, 1 toward zero)
+     - bit 0 is the rounding mode (0 to nearest even, 1 toward zero), bit 1
+       is HALT
    * - 0x00C
      - FLAGS
      - read, write one to clear
@@ -594,11 +595,24 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
      - 0
      - cycles of ``clk`` in which the multiplier was busy
 
+The layout revision is 0 in release 1.0 and 1 in release 1.1.
+
 The sticky flags collect the flags of every response as it is sent. A flag
 set in the same cycle as a write that clears it stays set. A write to a
 counter loads the written value, and a count in that same cycle is lost. An
 access to any other offset, and a write to ID, completes with
 ``cfg_s_err`` high, changes nothing and returns zero.
+
+While HALT is 1, neither counter counts. CMDCNT keeps its value however many
+responses are sent, and MULCNT keeps its value however long the multiplier is
+busy. A write to either counter still loads the written value, which the
+counter then holds until HALT is cleared. Once HALT is back at 0, both
+counters count on from the values they hold. HALT changes nothing else.
+Commands, responses and the sticky flags go on as usual, and bit 0 alone
+sets the rounding mode. Every write to RMODE sets both bits, so
+software that changes one of them writes the other back as it read it. A
+write to RMODE that lands in ``clk`` cycle c sets HALT for the counts of the
+cycles after c.
 
 Clocks and resets
 -----------------
@@ -622,15 +636,16 @@ effect, and ends, two or three cycles of that clock after the pin changes.
 ``clk`` must run whenever ``rst_n`` is high.
 
 - A core reset (``rst_n``) clears the sequencer, every unit, the register
-  metadata and the configuration registers. Commands accepted before it get
-  no response. ``cmd_ready``, ``rsp_valid``, ``mem_req_valid`` and
-  ``mem_rsp_ready`` are low while it lasts. After it ends, the marker read
-  of the memory port goes first.
+  metadata and the configuration registers, HALT included. Commands
+  accepted before it get no response. ``cmd_ready``, ``rsp_valid``,
+  ``mem_req_valid`` and ``mem_rsp_ready`` are low while it lasts. After it
+  ends, the marker read of the memory port goes first.
 - A configuration reset (``cfg_rst_n``) clears the chain registers and the
-  configuration port's own state, and leaves the configuration registers
-  alone. ``cfg_s_ack`` and ``cfg_n_req`` are low while it lasts. The chip
-  resets a whole column and its master together, so an access cut by it
-  takes effect once or not at all.
+  configuration port's own state. It leaves the configuration registers
+  alone, so HALT and the counters keep their values. ``cfg_s_ack`` and
+  ``cfg_n_req`` are low while it lasts. The chip resets a whole column and
+  its master together, so an access cut by it takes effect once or not at
+  all.
 - A configuration access that an instance claims while its core is in reset
   completes with ``cfg_s_err`` high, writes nothing and returns zero. This
   includes reads of ID. Requests for other instances pass through as usual.

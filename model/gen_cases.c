@@ -7,7 +7,7 @@
 enum {
   K_CMD = 1, K_DRAIN = 2, K_CFG = 3, K_CFGWAIT = 4, K_RESET = 5, K_WAIT = 6,
   K_MEMINIT = 7, K_MEMEXP = 8, K_MEMDC = 9, K_MEMCHECK = 10, K_SETUP = 11,
-  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_FOREIGN = 15, K_MEMCOUNT = 16, K_END = 255
+  K_FIG = 12, K_MEMREQ = 13, K_HOLD = 14, K_FOREIGN = 15, K_MEMCOUNT = 16, K_TIEOFF = 17, K_END = 255
 };
 
 /* command options */
@@ -40,6 +40,8 @@ static int meta_known[32];
 static unsigned flags_unknown;
 static int inflight;                 /* commands since the last drain */
 static uint32_t north_reg[1024];
+static unsigned own_id;              /* cfg_id of the unit */
+static unsigned north_id;            /* cfg_id of the instance north of it */
 
 /* RANDOM NUMBERS */
 
@@ -77,7 +79,7 @@ static void setup(unsigned cmd_gap, unsigned rsp_stall, unsigned req_stall, unsi
 {
   uint64_t a = cmd_gap | rsp_stall << 8 | req_stall << 16 | (uint64_t)mem_rsp_stall << 24 |
                (uint64_t)latency_min << 32 | (uint64_t)latency_max << 48;
-  uint64_t b = north_mode | NORTH_ID << 8 | cfg_gap << 16 | (uint64_t)OWN_ID << 24;
+  uint64_t b = north_mode | north_id << 8 | cfg_gap << 16 | (uint64_t)own_id << 24;
   emit(K_SETUP, 0, 0, a, b, 0, 0, 0, 0, 0);
 }
 
@@ -231,22 +233,22 @@ static void cfg_access(int write, unsigned addr, uint32_t wdata, unsigned opt, u
   uint64_t mask = 0;
   int err;
 
-  if (id == OWN_ID) {
+  if (id == own_id) {
     err = vpu_cfg(&model, write, offset, wdata, &rdata);
     if (!write && !err) {
       mask = 0xFFFFFFFF;
       if (offset == CFG_FLAGS)
         mask &= ~(uint64_t)flags_unknown;
-      if (offset == CFG_MULCNT)
+      if (offset == CFG_MULCNT && !model.mulcnt_known)
         mask = 0;
     }
     if (err)
       mask = 0xFFFFFFFF;
-  } else if (north_mode == 1 && id == NORTH_ID) {
+  } else if (north_mode == 1 && id == north_id) {
     err = 0;
     if (offset == 0) {
       err = write;
-      rdata = write ? 0 : 0x56500000u | NORTH_ID;
+      rdata = write ? 0 : vpu_id_value(north_id);
     } else if (write) {
       north_reg[offset >> 2] = wdata;
     } else {
@@ -264,17 +266,17 @@ static int north_mode_now;
 
 static void cfg_write(unsigned offset, uint32_t wdata)
 {
-  cfg_access(1, cfg_address(OWN_ID, offset), wdata, 0, north_mode_now);
+  cfg_access(1, cfg_address(own_id, offset), wdata, 0, north_mode_now);
 }
 
 static void cfg_read(unsigned offset)
 {
-  cfg_access(0, cfg_address(OWN_ID, offset), 0, 0, north_mode_now);
+  cfg_access(0, cfg_address(own_id, offset), 0, 0, north_mode_now);
 }
 
 static void mulcnt_range(uint32_t low, uint32_t high)
 {
-  emit(K_CFG, A_RANGE, cfg_address(OWN_ID, CFG_MULCNT), 0, 0, low, high, 0, 0, 0xFFFFFFFF);
+  emit(K_CFG, A_RANGE, cfg_address(own_id, CFG_MULCNT), 0, 0, low, high, 0, 0, 0xFFFFFFFF);
 }
 
 static void set_mode(unsigned p, unsigned rmode)
@@ -286,7 +288,7 @@ static void set_mode(unsigned p, unsigned rmode)
   if (model.prec_m1 != p - 1)
     cfg_write(CFG_PREC, p - 1);
   if (model.rmode != rmode)
-    cfg_write(CFG_RMODE, rmode);
+    cfg_write(CFG_RMODE, rmode | model.halt << 1);
 }
 
 static void clear_flags(void)
@@ -453,6 +455,19 @@ static void cfg_reset(unsigned hold_cycles, unsigned phase_ps)
   emit(K_RESET, 0, 0, 2, 0, 0, 0, 0, 0, phase_ps);
 }
 
+/* The tie-offs change only while the configuration reset holds the chain, so the unit comes
+   out of it as another instance of the column. */
+static void cfg_reset_renumber(unsigned hold_cycles, unsigned phase_ps, unsigned id, unsigned north)
+{
+  emit(K_RESET, 0, 0, 2, 1, 0, 0, 0, 0, phase_ps);
+  emit(K_TIEOFF, 0, 0, id, north, 0, 0, 0, 0, 0);
+  wait_for(hold_cycles, W_CFG);
+  emit(K_RESET, 0, 0, 2, 0, 0, 0, 0, 0, phase_ps);
+  own_id = id;
+  north_id = north;
+  vpu_cfg_reset(&model, id);
+}
+
 /* RUN FILES */
 
 static void begin(const char *dir, const char *name, uint64_t seed)
@@ -468,7 +483,9 @@ static void begin(const char *dir, const char *name, uint64_t seed)
           (unsigned long long)seed);
   records = 0;
   rng_state = seed;
-  vpu_init(&model, OWN_ID);
+  own_id = OWN_ID;
+  north_id = NORTH_ID;
+  vpu_init(&model, own_id);
   for (int r = 0; r < 32; r++)
     meta_known[r] = 1;
   flags_unknown = 0;
@@ -1648,9 +1665,9 @@ static void run_ordering(const char *dir)
     arith(OP_MUL, 29, 1 + (unsigned)k, 2 + (unsigned)k);
     wait_for(32, W_CLK);
     if (k < 2) {
-      cfg_access(1, cfg_address(OWN_ID, CFG_RMODE), 1 - ((unsigned)k & 1), A_NB, 0);
+      cfg_access(1, cfg_address(own_id, CFG_RMODE), 1 - ((unsigned)k & 1), A_NB, 0);
     } else {
-      cfg_access(1, cfg_address(OWN_ID, CFG_PREC), 300 - 1, A_NB, 0);
+      cfg_access(1, cfg_address(own_id, CFG_PREC), 300 - 1, A_NB, 0);
     }
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     arith(OP_ADD, 30, 1 + (unsigned)k, 3);
@@ -1672,7 +1689,7 @@ static void run_ordering(const char *dir)
     vpu_cfg(&model, 1, offset, value, &ignored);
     for (unsigned i = 0; i < 4; i++)
       arith(i % 2 ? OP_MUL : OP_ADD, 10 + i, 1 + i, 2 + i);
-    emit(K_CFG, A_NB, cfg_address(OWN_ID, offset), 1, value, 0, 0, 0, 0, 0);
+    emit(K_CFG, A_NB, cfg_address(own_id, offset), 1, value, 0, 0, 0, 0, 0);
     for (unsigned i = 0; i < 12; i++)
       arith(i % 3 ? OP_ADD : OP_MUL, 14 + i, 1 + i % 6, 1 + (i + 3) % 6);
     close_window();
@@ -1699,7 +1716,7 @@ static void run_ordering(const char *dir)
       arith(i % 2 ? OP_SUB : OP_ADD, 8 + i, 1 + i % 6, 1 + (i + 1) % 6);
     arith(OP_MUL, 24, 1 + k % 6, 2);
     wait_free(250, W_CLK);
-    emit(K_CFG, A_NB, cfg_address(OWN_ID, offset), 1, value, 0, 0, 0, 0, 0);
+    emit(K_CFG, A_NB, cfg_address(own_id, offset), 1, value, 0, 0, 0, 0, 0);
     close_window();
     arith(OP_ADD, 25, 1 + k % 6, 3);
     drain();
@@ -1724,7 +1741,7 @@ static void run_ordering(const char *dir)
     for (unsigned i = 0; i < 6; i++)
       flag_command(i, 10 + i);
     drain();
-    emit(K_CFG, A_NB | A_MARKWIN, cfg_address(OWN_ID, CFG_FLAGS), 1, 0x1F, 0, 0, 0, 0, 0);
+    emit(K_CFG, A_NB | A_MARKWIN, cfg_address(own_id, CFG_FLAGS), 1, 0x1F, 0, 0, 0, 0, 0);
     vpu_cfg(&model, 1, CFG_FLAGS, 0x1F, &(uint32_t){0});
 
     /* every kind but kind k after the request, later each time */
@@ -1738,7 +1755,7 @@ static void run_ordering(const char *dir)
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     drain();
     flags_unknown = 0x1F;
-    emit(K_CFG, A_FLAGWIN, cfg_address(OWN_ID, CFG_FLAGS), 0, 0, 0, 0x1F, 0, 0, 0);
+    emit(K_CFG, A_FLAGWIN, cfg_address(own_id, CFG_FLAGS), 0, 0, 0, 0x1F, 0, 0, 0);
   }
   clear_flags();
   cfg_read(CFG_FLAGS);
@@ -1821,8 +1838,8 @@ static void run_config(const char *dir)
   /* offsets that are not registers */
   static const unsigned bad_offsets[] = {0x001, 0x002, 0x003, 0x018, 0x01C, 0x020, 0x100, 0x804, 0xFFC};
   for (unsigned i = 0; i < 9; i++) {
-    cfg_access(1, cfg_address(OWN_ID, bad_offsets[i]), 0xFFFFFFFF, 0, 0);
-    cfg_access(0, cfg_address(OWN_ID, bad_offsets[i]), 0, 0, 0);
+    cfg_access(1, cfg_address(own_id, bad_offsets[i]), 0xFFFFFFFF, 0, 0);
+    cfg_access(0, cfg_address(own_id, bad_offsets[i]), 0, 0, 0);
   }
   cfg_read(CFG_PREC);
   cfg_read(CFG_RMODE);
@@ -1830,20 +1847,20 @@ static void run_config(const char *dir)
 
   /* the column top: an unclaimed request completes with an error */
   for (unsigned id = 0; id < 16; id++)
-    if (id != OWN_ID) {
+    if (id != own_id) {
       cfg_access(id & 1, cfg_address(id, CFG_PREC), 0x77, 0, 0);
       cfg_access(0, cfg_address(id, CFG_ID), 0, 0, 0);
     }
 
   /* a second instance to the north */
   set_north_mode(1, 10, 10);
-  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+  cfg_access(0, cfg_address(north_id, CFG_ID), 0, 0, 1);
   for (unsigned i = 0; i < 8; i++) {
     unsigned offset = 4 * (1 + below(64));
-    cfg_access(1, cfg_address(NORTH_ID, offset), (uint32_t)rnd(), 0, 1);
-    cfg_access(0, cfg_address(NORTH_ID, offset), 0, 0, 1);
+    cfg_access(1, cfg_address(north_id, offset), (uint32_t)rnd(), 0, 1);
+    cfg_access(0, cfg_address(north_id, offset), 0, 0, 1);
   }
-  cfg_access(1, cfg_address(NORTH_ID, CFG_ID), 1, 0, 1);
+  cfg_access(1, cfg_address(north_id, CFG_ID), 1, 0, 1);
   cfg_access(0, cfg_address(9, CFG_ID), 0, 0, 1);
   cfg_read(CFG_ID);
 
@@ -1865,11 +1882,11 @@ static void run_config(const char *dir)
       arith(OP_ADD, 16 + (unsigned)j, 1, 2 + (unsigned)j % 2);
     unsigned pick = below(4);
     if (pick == 0)
-      cfg_access(0, cfg_address(OWN_ID, CFG_ID), 0, A_NB, 1);
+      cfg_access(0, cfg_address(own_id, CFG_ID), 0, A_NB, 1);
     else if (pick == 1)
-      cfg_access(0, cfg_address(OWN_ID, CFG_PREC), 0, A_NB, 1);
+      cfg_access(0, cfg_address(own_id, CFG_PREC), 0, A_NB, 1);
     else if (pick == 2)
-      cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, A_NB, 1);
+      cfg_access(0, cfg_address(north_id, CFG_ID), 0, A_NB, 1);
     else
       cfg_access(0, cfg_address(2, CFG_ID), 0, A_NB, 1);
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -1878,7 +1895,7 @@ static void run_config(const char *dir)
   clear_flags();
   north_mode_now = 0;
   setup(10, 10, 10, 10, 4, 12, 0, 0);
-  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 0);
+  cfg_access(0, cfg_address(north_id, CFG_ID), 0, 0, 0);
   finish("config");
 }
 
@@ -1940,7 +1957,7 @@ static void run_reset_core(const char *dir)
     random_traffic(12);
     wait_for(below(60), W_CLK);
     core_reset(6 + below(20), below(1250), k == 4);
-    cfg_access(0, cfg_address(OWN_ID, CFG_PREC), 0, A_NB | A_ERROK, 1);
+    cfg_access(0, cfg_address(own_id, CFG_PREC), 0, A_NB | A_ERROK, 1);
     cmd_full(vpu_inst(OP_GETM, 0, below(32), 0, 0), 0, 0, C_NOGAP, 0);
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     cmd(vpu_inst(OP_LOAD, 1, 0, 0, 0), (0x3100ULL << 7) + 5, 0);
@@ -2128,12 +2145,12 @@ static void run_reset_core(const char *dir)
   cfg_write(CFG_PREC, 77);
   emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
   wait_for(6, W_CFG);
-  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_PREC), 1, 0x1FF, 0, 0, 1, 0, 0xFFFFFFFF);
-  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_PREC), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
-  emit(K_CFG, 0, cfg_address(OWN_ID, CFG_ID), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
-  cfg_access(1, cfg_address(NORTH_ID, 0x40), 0xC0FFEE, 0, 1);
-  cfg_access(0, cfg_address(NORTH_ID, 0x40), 0, 0, 1);
-  cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+  emit(K_CFG, 0, cfg_address(own_id, CFG_PREC), 1, 0x1FF, 0, 0, 1, 0, 0xFFFFFFFF);
+  emit(K_CFG, 0, cfg_address(own_id, CFG_PREC), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
+  emit(K_CFG, 0, cfg_address(own_id, CFG_ID), 0, 0, 0, 0, 1, 0, 0xFFFFFFFF);
+  cfg_access(1, cfg_address(north_id, 0x40), 0xC0FFEE, 0, 1);
+  cfg_access(0, cfg_address(north_id, 0x40), 0, 0, 1);
+  cfg_access(0, cfg_address(north_id, CFG_ID), 0, 0, 1);
   cfg_access(0, cfg_address(11, CFG_ID), 0, 0, 1);
   wait_for(4, W_CFG);
   emit(K_RESET, 0, 0, 1, 0, 0, 0, 0, 0, 0);
@@ -2169,14 +2186,14 @@ static void run_reset_cfg(const char *dir)
   for (int k = 0; k < 4; k++) {
     random_traffic(16);
     if (k % 2)
-      cfg_access(0, cfg_address(k == 1 ? OWN_ID : NORTH_ID, CFG_ID), 0, A_NB, 1);
+      cfg_access(0, cfg_address(k == 1 ? own_id : north_id, CFG_ID), 0, A_NB, 1);
     wait_for(below(3), W_CFG);
     cfg_reset(3 + below(5), below(10000));
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     /* the first cycle after the reset */
     cfg_read(CFG_PREC);
     cfg_read(CFG_RMODE);
-    cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, 0, 1);
+    cfg_access(0, cfg_address(north_id, CFG_ID), 0, 0, 1);
     random_traffic(8);
     drain();
     cfg_read(CFG_CMDCNT);
@@ -2194,7 +2211,7 @@ static void run_reset_cfg(const char *dir)
     arith(OP_ADD, 22, 20, 21);
     drain();
     cfg_read(CFG_FLAGS);
-    emit(K_CFG, A_NB, cfg_address(OWN_ID, CFG_FLAGS), 1, FLAG_NX | FLAG_NV, 0, 0, 0, 0, 0);
+    emit(K_CFG, A_NB, cfg_address(own_id, CFG_FLAGS), 1, FLAG_NX | FLAG_NV, 0, 0, 0, 0, 0);
     wait_for(k / 2, W_CFG);
     wait_for(1000 * (uint64_t)(k % 2) + 300, W_PS);
     emit(K_RESET, 0, 0, 2, 1, 0, 0, 0, 0, 0);
@@ -2236,7 +2253,7 @@ static void run_reset_read(const char *dir)
     cfg_write(CFG_PREC, 255);
     cfg_read(CFG_PREC);
     /* the read returns 255 or an error, whatever the reset's offset */
-    emit(K_CFG, A_NB | A_ERROK, cfg_address(OWN_ID, CFG_PREC), 0, 0, 255, 0, 0, 0, 0xFFFFFFFF);
+    emit(K_CFG, A_NB | A_ERROK, cfg_address(own_id, CFG_PREC), 0, 0, 255, 0, 0, 0, 0xFFFFFFFF);
     wait_for(1337 * (uint64_t)k + 137, W_PS);
     emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
     wait_for(6, W_CFG);
@@ -2256,7 +2273,7 @@ static void run_reset_read(const char *dir)
         unsigned offset = k % 2 ? CFG_RMODE : CFG_PREC;
         uint32_t value = offset == CFG_PREC ? 0x100 + k : 1;
         uint32_t reset_value = offset == CFG_PREC ? 0x3F : 0;
-        unsigned addr = cfg_address(OWN_ID, offset);
+        unsigned addr = cfg_address(own_id, offset);
         if (edge == 1) {
           emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
           wait_for(6, W_CFG);
@@ -2291,7 +2308,7 @@ static void run_reset_read(const char *dir)
       unsigned offset = k % 2 ? CFG_RMODE : CFG_PREC;
       uint32_t value = offset == CFG_PREC ? 0x100 + k : 1;
       uint32_t reset_value = offset == CFG_PREC ? 0x3F : 0;
-      unsigned addr = cfg_address(OWN_ID, offset);
+      unsigned addr = cfg_address(own_id, offset);
       unsigned hold = k % 12;
       wait_for(1, W_CFG);
       if (order == 0) {
@@ -2324,7 +2341,7 @@ static void run_reset_read(const char *dir)
       emit(K_RESET, 0, 0, 1, 1, 0, 0, 0, 0, 0);
       wait_for(1337 * (uint64_t)(k / 2) + 211, W_PS);
     }
-    emit(K_CFG, A_NB | A_ERROK | A_TIMED, cfg_address(OWN_ID, CFG_ID), 0, 0, 0x56500000u | OWN_ID, 0, 0, 0,
+    emit(K_CFG, A_NB | A_ERROK | A_TIMED, cfg_address(own_id, CFG_ID), 0, 0, vpu_id_value(own_id), 0, 0, 0,
          0xFFFFFFFF);
     if (read_first) {
       wait_for(1337 * (uint64_t)(k / 2) + 211, W_PS);
@@ -2338,6 +2355,186 @@ static void run_reset_read(const char *dir)
   }
   cfg_read(CFG_ID);
   finish("reset_read");
+}
+
+/* HALT AND THE LAYOUT REVISION */
+
+static void write_rmode(unsigned rmode, unsigned halt)
+{
+  if (inflight)
+    drain();
+  cfg_write(CFG_RMODE, rmode | halt << 1);
+}
+
+static void read_counters(void)
+{
+  drain();
+  cfg_read(CFG_CMDCNT);
+  cfg_read(CFG_MULCNT);
+}
+
+/* reads and writes of the own registers while commands are in flight */
+static void access_in_traffic(int write, unsigned offset, uint32_t wdata)
+{
+  cfg_access(write, cfg_address(own_id, offset), wdata, A_NB, north_mode_now);
+}
+
+/* one inexact division at p = 64 on one-chunk operands, alone in the unit */
+static void timed_division(uint32_t mulcnt_before)
+{
+  static const unsigned p = 64;
+  vpu_value_t a, b, q;
+  do {
+    a = normal_value(1, (int32_t)below(64) - 32, (int)below(2));
+    b = normal_value(1, (int32_t)below(64) - 32, (int)below(2));
+  } while ((vpu_arith(OP_DIV, &a, &b, p, model.rmode, &q) & FLAG_NX) == 0);
+  set_reg(1, &a);
+  set_reg(2, &b);
+  set_mode(p, model.rmode);
+  drain();
+  setup(0, 0, 0, 0, 4, 4, 1, 0);
+  arith(OP_DIV, 3, 1, 2);
+  drain();
+  mulcnt_range(mulcnt_before + div_cycles_one[1], mulcnt_before + div_cycles_one[1] + 1);
+  setup(10, 10, 10, 10, 4, 16, 1, 0);
+}
+
+static void run_halt(const char *dir)
+{
+  begin(dir, "halt", 1111);
+  setup(10, 10, 10, 10, 4, 16, 1, 0);
+  north_mode_now = 1;
+  for (unsigned r = 0; r < 12; r++) {
+    vpu_value_t v = random_value(0);
+    set_reg(r, &v);
+  }
+  drain();
+
+  /* both counters count before HALT */
+  cfg_read(CFG_ID);
+  cfg_read(CFG_RMODE);
+  cfg_write(CFG_CMDCNT, 0);
+  cfg_write(CFG_MULCNT, 0);
+  random_traffic(30);
+  drain();
+  cfg_read(CFG_CMDCNT);
+  mulcnt_range(1, 200000);
+
+  /* HALT holds both counters across responses and multiplier-busy cycles */
+  cfg_write(CFG_MULCNT, 0x00C0FFEE);
+  write_rmode(0, 1);
+  cfg_read(CFG_RMODE);
+  read_counters();
+  for (int k = 0; k < 4; k++) {
+    random_traffic(16);
+    arith(OP_MUL, 20 + (unsigned)k, 1 + (unsigned)k, 2 + (unsigned)k);
+    arith(OP_DIV, 24 + (unsigned)k, 3 + (unsigned)k, 4 + (unsigned)k);
+    if (k == 2)
+      hold_responses(600);
+    access_in_traffic(0, k % 2 ? CFG_MULCNT : CFG_CMDCNT, 0);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    random_traffic(8);
+  }
+  read_counters();
+
+  /* the sticky flags still collect while halted */
+  clear_flags();
+  cmd(vpu_inst(0x7F, 0, 0, 0, 0), 0, 0);
+  drain();
+  cfg_read(CFG_FLAGS);
+  clear_flags();
+
+  /* a counter write while halted loads the value, and the counter then stays */
+  vpu_value_t wide_a = normal_value(8, 5, 0);
+  vpu_value_t wide_b = normal_value(8, -3, 1);
+  set_reg(13, &wide_a);
+  set_reg(14, &wide_b);
+  set_mode(512, model.rmode);
+  drain();
+  for (int k = 0; k < 3; k++) {
+    arith(OP_DIV, 15, 13, 14);
+    random_traffic(6);
+    wait_for(40 + below(200), W_CLK);
+    access_in_traffic(1, CFG_CMDCNT, 0x100u * (uint32_t)(k + 1) + 0x0F);
+    access_in_traffic(1, CFG_MULCNT, 0xFFFFFFF0u + (uint32_t)k);
+    access_in_traffic(0, CFG_MULCNT, 0);
+    access_in_traffic(0, CFG_CMDCNT, 0);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    random_traffic(10);
+    read_counters();
+  }
+
+  /* RMODE bit 0 sets the rounding and bit 1 the counting, each on its own */
+  static const unsigned modes[][2] = {{1, 1}, {0, 1}, {1, 0}, {0, 0}, {1, 1}, {0, 0}};
+  for (unsigned k = 0; k < 6; k++) {
+    unsigned rmode = modes[k][0];
+    unsigned halt = modes[k][1];
+    write_rmode(rmode, halt);
+    cfg_read(CFG_RMODE);
+    halfway_add(precisions[k % 7], rmode);
+    halfway_mul(precisions[(k + 3) % 7], rmode);
+    read_counters();
+  }
+
+  /* counting resumes from the held values once HALT is clear */
+  write_rmode(0, 1);
+  cfg_write(CFG_CMDCNT, 0x7FFFFFF0u);
+  cfg_write(CFG_MULCNT, 5000);
+  random_traffic(10);
+  read_counters();
+  write_rmode(0, 0);
+  for (unsigned i = 0; i < 25; i++)
+    cmd(vpu_inst(OP_GETM, 0, i, 0, 0), 0, 0);
+  drain();
+  cfg_read(CFG_CMDCNT);
+  cfg_read(CFG_MULCNT);
+  timed_division(5000);
+  cfg_read(CFG_CMDCNT);
+
+  /* a configuration reset keeps HALT, and the tie-offs give the ID at each number */
+  write_rmode(1, 1);
+  cfg_write(CFG_CMDCNT, 0x13579BDFu);
+  cfg_write(CFG_MULCNT, 0x2468ACE0u);
+  static const unsigned numbers[][2] = {{0, 1}, {9, 8}, {15, 0}, {6, 7}};
+  for (unsigned k = 0; k < 4; k++) {
+    unsigned id = numbers[k][0];
+    unsigned north = numbers[k][1];
+    random_traffic(12);
+    cfg_reset_renumber(3 + below(5), below(10000), id, north);
+    cfg_read(CFG_ID);
+    cfg_access(0, cfg_address(north, CFG_ID), 0, 0, 1);
+    cfg_access(1, cfg_address(id, CFG_ID), 0, 0, 1);
+    cfg_access(0, cfg_address(id ^ 10, CFG_ID), 0, 0, 1);
+    cfg_read(CFG_RMODE);
+    random_traffic(8);
+    read_counters();
+  }
+
+  /* a core reset clears HALT, in the middle of traffic and from idle */
+  for (int k = 0; k < 2; k++) {
+    write_rmode(1, 1);
+    cfg_write(CFG_CMDCNT, 77);
+    cfg_write(CFG_MULCNT, 88);
+    random_traffic(12);
+    if (k == 0)
+      wait_for(below(60), W_CLK);
+    else
+      drain();
+    core_reset(6 + below(20), below(1250), 0);
+    cfg_access(0, cfg_address(own_id, CFG_RMODE), 0, A_NB | A_ERROK, north_mode_now);
+    emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    cfg_read(CFG_RMODE);
+    read_counters();
+    timed_division(0);
+    for (unsigned r = 0; r < 6; r++) {
+      vpu_value_t v = random_value(0);
+      set_reg(r, &v);
+    }
+    random_traffic(10);
+    drain();
+    cfg_read(CFG_CMDCNT);
+  }
+  finish("halt");
 }
 
 /* RANDOM TRAFFIC */
@@ -2360,9 +2557,9 @@ static void run_random(const char *dir)
         cmd(vpu_inst(OP_LOAD, below(32), 0, 0, 0), addr, 0);
     }
     if (chance(50))
-      cfg_access(0, cfg_address(NORTH_ID, CFG_ID), 0, A_NB, 1);
+      cfg_access(0, cfg_address(north_id, CFG_ID), 0, A_NB, 1);
     else
-      cfg_access(0, cfg_address(OWN_ID, CFG_ID), 0, A_NB, 1);
+      cfg_access(0, cfg_address(own_id, CFG_ID), 0, A_NB, 1);
     emit(K_CFGWAIT, 0, 0, 0, 0, 0, 0, 0, 0, 0);
   }
   finish("random");
@@ -2381,5 +2578,6 @@ int main(int argc, char **argv)
   run_reset_cfg(dir);
   run_reset_read(dir);
   run_random(dir);
+  run_halt(dir);
   return 0;
 }

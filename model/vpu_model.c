@@ -490,8 +490,23 @@ void vpu_core_reset(vpu_t *s)
   }
   s->prec_m1 = 0x3F;
   s->rmode = 0;
+  s->halt = 0;
   s->flags = 0;
   s->cmdcnt = 0;
+  s->mulcnt = 0;
+  s->mulcnt_known = 1;
+}
+
+/* The registers keep their values, HALT included. Only the chain restarts, with the
+   instance number that the tie-offs now give. */
+void vpu_cfg_reset(vpu_t *s, unsigned id)
+{
+  s->id = id & 15;
+}
+
+uint32_t vpu_id_value(unsigned id)
+{
+  return ID_BASE | LAYOUT_REVISION << 8 | (id & 15);
 }
 
 static void reg_value(const vpu_t *s, unsigned r, vpu_value_t *v)
@@ -751,6 +766,10 @@ void vpu_exec(vpu_t *s, uint32_t inst, uint64_t rs1, uint64_t rs2, uint64_t *dat
     reg_value(s, vb, &b);
     *flags = vpu_arith(op, &a, &b, p, s->rmode, &r);
     write_reg(s, vd, &r);
+
+    /* the busy cycles depend on the multiplier width, so the model loses the count */
+    if ((op == OP_MUL || op == OP_DIV) && !s->halt)
+      s->mulcnt_known = 0;
     *data = vpu_meta_word(r.meta);
     break;
   case OP_LOAD:
@@ -777,7 +796,8 @@ void vpu_exec(vpu_t *s, uint32_t inst, uint64_t rs1, uint64_t rs2, uint64_t *dat
     break;
   }
   s->flags |= *flags;
-  s->cmdcnt++;
+  if (!s->halt)
+    s->cmdcnt++;
 }
 
 int vpu_cfg(vpu_t *s, int write, unsigned offset, uint32_t wdata, uint32_t *rdata)
@@ -787,7 +807,7 @@ int vpu_cfg(vpu_t *s, int write, unsigned offset, uint32_t wdata, uint32_t *rdat
   case CFG_ID:
     if (write)
       return 1;
-    *rdata = 0x56500000u | s->id;
+    *rdata = vpu_id_value(s->id);
     return 0;
   case CFG_PREC:
     if (write)
@@ -795,9 +815,11 @@ int vpu_cfg(vpu_t *s, int write, unsigned offset, uint32_t wdata, uint32_t *rdat
     *rdata = s->prec_m1;
     return 0;
   case CFG_RMODE:
-    if (write)
-      s->rmode = wdata & 1;
-    *rdata = s->rmode;
+    if (write) {
+      s->rmode = wdata & RMODE_ROUND ? 1 : 0;
+      s->halt = wdata & RMODE_HALT ? 1 : 0;
+    }
+    *rdata = s->rmode | s->halt << 1;
     return 0;
   case CFG_FLAGS:
     if (write)
@@ -810,7 +832,11 @@ int vpu_cfg(vpu_t *s, int write, unsigned offset, uint32_t wdata, uint32_t *rdat
     *rdata = s->cmdcnt;
     return 0;
   case CFG_MULCNT:
-    /* the busy count depends on the multiplier width, so the model does not keep it */
+    if (write) {
+      s->mulcnt = wdata;
+      s->mulcnt_known = 1;
+    }
+    *rdata = s->mulcnt;
     return 0;
   default:
     return 1;

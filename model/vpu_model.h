@@ -22,6 +22,13 @@ enum {
   CFG_FLAGS = 0x00C, CFG_CMDCNT = 0x010, CFG_MULCNT = 0x014
 };
 
+/* ID register: bits 11:8 give the layout revision, bits 3:0 the instance */
+#define ID_BASE 0x56500000u
+#define LAYOUT_REVISION 1u
+
+/* RMODE register */
+enum { RMODE_ROUND = 1, RMODE_HALT = 2 };
+
 #define EXP_MAX 524287
 #define EXP_MIN (-524288)
 #define MEM_SLOTS 16384
@@ -50,8 +57,11 @@ typedef struct {
   vpu_reg_t reg[32];
   unsigned prec_m1;
   unsigned rmode;
+  unsigned halt;                /* 1 holds both counters */
   unsigned flags;
   uint32_t cmdcnt;
+  uint32_t mulcnt;
+  int mulcnt_known;             /* cleared by a multiplier command that counts */
   unsigned id;
   vpu_word_t mem[MEM_SLOTS];
   uint64_t store_touch[64];     /* words written by stores since the last mark */
@@ -66,6 +76,8 @@ typedef struct {
 
 void vpu_init(vpu_t *s, unsigned id);
 void vpu_core_reset(vpu_t *s);
+void vpu_cfg_reset(vpu_t *s, unsigned id);
+uint32_t vpu_id_value(unsigned id);
 
 uint64_t vpu_meta_word(vpu_meta_t m);
 vpu_meta_t vpu_word_meta(uint64_t w);

@@ -77,6 +77,12 @@ int main(int argc, char **argv)
       uint32_t rdata;
       flags = (unsigned)vpu_cfg(&s, 0, (unsigned)number(word[1]), 0, &rdata);
       data = rdata;
+    } else if (!strcmp(word[0], "corereset")) {
+      vpu_core_reset(&s);
+      continue;
+    } else if (!strcmp(word[0], "cfgreset")) {
+      vpu_cfg_reset(&s, words > 1 ? (unsigned)number(word[1]) : s.id);
+      continue;
     } else if (!strcmp(word[0], "mem") || !strcmp(word[0], "memcheck")) {
       uint64_t addr = number(word[1]);
       uint64_t hi = number(word[2]);

@@ -31,7 +31,9 @@ module vpu_config (
   input  logic        mul_busy
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5650_0000;
+  // Bits 11:8 give the layout revision: 0 for release 1.0, 1 for release 1.1.
+  localparam logic [3:0]  LAYOUT_REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = 32'h5650_0000 | {20'd0, LAYOUT_REVISION, 8'd0};
 
   // SOUTH INPUT REGISTERS
   logic        forward_req;              // drives cfg_n_req
@@ -240,6 +242,7 @@ module vpu_config (
   logic        write_flags;
   logic        write_cmdcnt;
   logic        write_mulcnt;
+  logic        halt;
   logic [4:0]  flags;
   logic [31:0] cmdcnt;
   logic [31:0] mulcnt;
@@ -275,21 +278,31 @@ module vpu_config (
       flags <= (flags & ~({5{write_flags}} & cross_wdata[4:0])) | ({5{response_sent}} & response_flags);
       if (write_cmdcnt) begin
         cmdcnt <= cross_wdata;
-      end else if (response_sent) begin
+      end else if (response_sent && !halt) begin
         cmdcnt <= cmdcnt + 32'd1;
       end
       if (write_mulcnt) begin
         mulcnt <= cross_wdata;
-      end else if (mul_busy) begin
+      end else if (mul_busy && !halt) begin
         mulcnt <= mulcnt + 32'd1;
       end
+    end
+  end
+
+  // HALT stops both counters. It is clocked by the free-running clock, like
+  // the spare flop that holds it in the layout.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halt <= 1'b0;
+    end else if (write_rmode) begin
+      halt <= cross_wdata[1];
     end
   end
 
   always_comb begin
     case (cross_select)
       3'd1: read_value = {23'd0, prec_m1};
-      3'd2: read_value = {31'd0, rmode};
+      3'd2: read_value = {30'd0, halt, rmode};
       3'd3: read_value = {27'd0, flags};
       3'd4: read_value = cmdcnt;
       default: read_value = mulcnt;

@@ -15,6 +15,8 @@ module cfg_north_model (
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam logic [31:0] ID_VALUE = 32'h5650_0100;   // a block of the same layout revision
+
   // SETTINGS
   bit         answering = 0;                  // 0 is the column-top termination
   logic [3:0] id = 4'd5;
@@ -55,7 +57,7 @@ module cfg_north_model (
       answer_err = 1'b1;
     end else if (held_addr[11:0] == 12'h000) begin
       answer_err = held_write;
-      if (!held_write) answer_rdata = 32'h5650_0000 | 32'(id);
+      if (!held_write) answer_rdata = ID_VALUE | 32'(id);
     end else if (held_write) begin
       registers[held_addr[11:2]] = held_wdata;
     end else begin

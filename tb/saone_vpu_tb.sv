@@ -34,6 +34,7 @@ module saone_vpu_tb;
   localparam int K_HOLD = 14;
   localparam int K_FOREIGN = 15;
   localparam int K_MEMCOUNT = 16;
+  localparam int K_TIEOFF = 17;
   localparam int K_END = 255;
 
   // A 512-bit multiply takes eight chunk rows of ceil(512 / B) column steps at the width that is set.
@@ -892,6 +893,11 @@ module saone_vpu_tb;
           u_l2.expect_requests_since_reset(int'(rec.a));
         end
         K_HOLD: hold_left = int'(rec.a);
+        K_TIEOFF: begin
+          if (!cfg_held) fail("tie-offs changed outside a configuration reset");
+          cfg_id = rec.a[3:0];
+          u_north.id = rec.b[3:0];
+        end
         K_END: begin
           drain();
           cfg_wait();
