@@ -14,7 +14,15 @@ DESIGN_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
 export DESIGN_TOP RTL_FILES FLOW_DIR REPORT_DIR FLOW_SDC
 
-.PHONY: synth floorplan place check-floorplan early ci-flow equiv clean-flow FORCE
+# RELEASE BASE
+# Release 1.1 is a metal-only change of release 1.0. Synthesis and every stage up to the final database are built
+# from the 1.0 RTL, kept in base/1.0 where it differs from rtl/, and the patch stage brings the 1.1 function on the
+# spare cells. The 1.1 RTL is synthesized apart, for the equivalence proof of the patched netlist.
+BASE_DIR ?= base/1.0
+LAYOUT_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_DIR)/$(file)),$(BASE_DIR)/$(file),$(file)))
+RESYNTH_DIR ?= build/resynth
+
+.PHONY: synth resynth floorplan place check-floorplan check-base early ci-flow equiv equiv-base clean-flow FORCE
 
 # INPUT CHECKSUMS
 # A stage runs again when the checksum of its inputs changes, whatever their dates. The checksum file is
@@ -25,7 +33,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(LAYOUT_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl \
   flow/settings/floorplan.tcl
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/read_libraries.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
@@ -34,17 +42,31 @@ PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/read_libraries.tcl f
   flow/scan_stitch.tcl flow/slvt_limit.tcl flow/place_reports.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
   flow/settings/scan.tcl flow/settings/place.tcl
 
+RESYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl \
+  flow/settings/floorplan.tcl
+
 $(FLOW_DIR)/synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT))
+$(RESYNTH_DIR)/synth.sum: FORCE
+	$(call checksum,$(RESYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT))
 $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v FORCE
 	$(call checksum,$(FLOORPLAN_INPUTS),$(DESIGN_TOP))
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call checksum,$(PLACE_INPUTS),$(DESIGN_TOP))
 
 # STAGES
+$(FLOW_DIR)/1_synth.v: export RTL_FILES := $(LAYOUT_RTL_FILES)
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum
 	$(SYNTH_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
 	@cat $(REPORT_DIR)/synth_units.txt
+
+# The 1.1 RTL on its own, in a folder of its own.
+$(RESYNTH_DIR)/1_synth.v: export FLOW_DIR := $(RESYNTH_DIR)
+$(RESYNTH_DIR)/1_synth.v: export REPORT_DIR := $(RESYNTH_DIR)/reports
+$(RESYNTH_DIR)/1_synth.v: $(RESYNTH_DIR)/synth.sum
+	$(SYNTH_RUN) > $(RESYNTH_DIR)/1_synth.log 2>&1 || { tail -20 $(RESYNTH_DIR)/1_synth.log; exit 1; }
+	@cat $(RESYNTH_DIR)/reports/synth_units.txt
+resynth: $(RESYNTH_DIR)/1_synth.v
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_floorplan.log; exit 1; }
@@ -68,8 +90,19 @@ early: $(FLOW_DIR)/3_place.odb
 
 ci-flow: place check-floorplan early
 
-equiv: $(FLOW_DIR)/3_place.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv
+# The placed base against the 1.0 RTL, and the patched layout against the 1.1 RTL, each with the hints of its own
+# synthesis.
+equiv-base: export RTL_FILES := $(LAYOUT_RTL_FILES)
+equiv-base: $(FLOW_DIR)/3_place.odb
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv_base
+
+equiv: $(FLOW_DIR)/$(LAYOUT).odb $(RESYNTH_DIR)/1_synth.v
+	FLOW_DIR=$(RESYNTH_DIR) $(EQUIV_RUN) $(FLOW_DIR)/$(LAYOUT).v $(FLOW_DIR)/equiv
+
+# The base is release 1.0's layout when its netlist and final DEF are byte for byte those of the release.
+check-base: $(FLOW_DIR)/7_final.odb
+	cd $(FLOW_DIR) && sha256sum -c $(abspath $(BASE_DIR)/layout.sha256) && echo "PASS base: 1.0 netlist and final DEF" \
+	  || { echo "FAIL base: the rebuilt 1.0 layout differs from release 1.0"; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -83,7 +116,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
-ci: ci-rtl ci-flow equiv
+ci: ci-rtl ci-flow equiv-base
 
 # IR-DROP FEED POINTS
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed

@@ -8,17 +8,20 @@ VIEW_DIR ?= $(FLOW_DIR)/views
 VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
 PYTHON_EXE ?= python3
-export SHIFT_SDC VIEW_DIR
+# The layout that sign-off, the views and the hand-off read: the 1.0 final database with the 1.1 patch.
+LAYOUT ?= 8_patch
+export SHIFT_SDC VIEW_DIR LAYOUT
 
-.PHONY: cts route eco final gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
+.PHONY: cts route eco final patch gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl
 FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACK_COMMON) flow/final.tcl
-GDS_INPUTS = $(FLOW_DIR)/7_final.def flow/gds_merge.py
-VIEW_INPUTS = $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(FLOW_SDC) flow/corners.tcl flow/views.tcl
+PATCH_INPUTS = $(FLOW_DIR)/7_final.odb $(BACK_COMMON) flow/patch.tcl flow/settings/patch.tcl
+GDS_INPUTS = $(FLOW_DIR)/$(LAYOUT).def flow/gds_merge.py
+VIEW_INPUTS = $(FLOW_DIR)/$(LAYOUT).odb $(FLOW_DIR)/$(LAYOUT).spef $(FLOW_SDC) flow/corners.tcl flow/views.tcl
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
 	$(call checksum,$(CTS_INPUTS),$(DESIGN_TOP))
@@ -28,10 +31,12 @@ $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/5_route.odb FORCE
 	$(call checksum,$(ECO_INPUTS),$(DESIGN_TOP))
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb FORCE
 	$(call checksum,$(FINAL_INPUTS),$(DESIGN_TOP))
-$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/7_final.odb FORCE
-	$(call checksum,$(GDS_INPUTS),$(DESIGN_TOP))
-$(FLOW_DIR)/views.sum: $(FLOW_DIR)/7_final.odb FORCE
-	$(call checksum,$(VIEW_INPUTS),$(DESIGN_TOP) $(VIEW_CORNERS))
+$(FLOW_DIR)/patch.sum: $(FLOW_DIR)/7_final.odb FORCE
+	$(call checksum,$(PATCH_INPUTS),$(DESIGN_TOP))
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
+	$(call checksum,$(GDS_INPUTS),$(DESIGN_TOP) $(LAYOUT))
+$(FLOW_DIR)/views.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
+	$(call checksum,$(VIEW_INPUTS),$(DESIGN_TOP) $(VIEW_CORNERS) $(LAYOUT))
 
 # STAGES
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
@@ -47,18 +52,27 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/final.sum
 	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/7_final.log 2>&1 || { tail -20 $(FLOW_DIR)/7_final.log; exit 1; }
 $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb
 
+# RELEASE 1.1 PATCH
+# The 1.1 function on spare cells of the routed 1.0 database, rerouting only the nets it touches.
+$(FLOW_DIR)/8_patch.odb: $(FLOW_DIR)/patch.sum
+	PATCH_BASE=7_final PATCH_STAGE=8_patch $(PNR_RUN) flow/patch.tcl > $(FLOW_DIR)/8_patch.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/8_patch.log; exit 1; }
+	@grep -E '^(spares used|  [a-z_0-9]+ +spare_|spares left|nets rerouted|cells moved|before|after)| through a changed net' \
+	  $(REPORT_DIR)/patch.txt
+$(FLOW_DIR)/8_patch.def $(FLOW_DIR)/8_patch.v $(FLOW_DIR)/8_patch.spef: $(FLOW_DIR)/8_patch.odb
+
 # GDS
 # The SRAMs have no layout, so they stay empty cells of their own name.
 CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 CELL_GDS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/gds.sum
-	python3 flow/gds_merge.py --def $(FLOW_DIR)/7_final.def --out $@ \
+$(FLOW_DIR)/$(LAYOUT).gds: $(FLOW_DIR)/gds.sum
+	python3 flow/gds_merge.py --def $(FLOW_DIR)/$(LAYOUT).def --out $@ \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
-	  --empty fakeregfile_128x64 --empty fakeregfile_64x64 > $(FLOW_DIR)/7_final_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/7_final_gds.log; exit 1; }
-	@cat $(FLOW_DIR)/7_final_gds.log
+	  --empty fakeregfile_128x64 --empty fakeregfile_64x64 > $(FLOW_DIR)/$(LAYOUT)_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(LAYOUT)_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/$(LAYOUT)_gds.log
 
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from constraints without a
@@ -96,7 +110,7 @@ $(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum
 # PICTURE
 # Placed cells coloured by unit, with the SRAMs, from the final DEF.
 PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
-$(PICTURE): $(FLOW_DIR)/7_final.def scripts/layout_picture.py
+$(PICTURE): $(FLOW_DIR)/$(LAYOUT).def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --out $@ \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
@@ -104,7 +118,8 @@ cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/7_final.odb
-gds: $(FLOW_DIR)/7_final.gds
+patch: $(FLOW_DIR)/8_patch.odb
+gds: $(FLOW_DIR)/$(LAYOUT).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
@@ -113,47 +128,47 @@ picture: $(PICTURE)
 HANDOFF_DIR ?= build/handoff
 handoff: gds views $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/7_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(FLOW_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp $(FLOW_DIR)/$(LAYOUT).v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_DIR)/$(LAYOUT).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout.
-checks: check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef scan-test reset-x-test
+checks: check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-lef-base scan-test reset-x-test
 
-check-clocks: final
-	CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
+check-clocks: $(FLOW_DIR)/$(LAYOUT).odb
+	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef \
 	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
 	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; exit $$status
 
-check-pins: final views
-	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_pins.tcl > $(FLOW_DIR)/check_pins.log 2>&1; \
+check-pins: $(FLOW_DIR)/$(LAYOUT).odb views
+	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb $(PNR_RUN) scripts/check_pins.tcl > $(FLOW_DIR)/check_pins.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_pins.log; \
 	  python3 scripts/check_lef_pins.py $(VIEW_DIR)/$(DESIGN_TOP).lef $(DESIGN_TOP) || status=1; exit $$status
 
-check-slvt: final
-	CHECK_DB=$(FLOW_DIR)/7_final.odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
+check-slvt: $(FLOW_DIR)/$(LAYOUT).odb
+	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_slvt.log; exit $$status
 
 check-views: views
 	failed=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$(FLOW_DIR)/7_final.spef \
+	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef \
 	    CHECK_SDC=$(VIEW_DIR)/view.sdc CHECK_MODEL=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.lib \
 	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL) [a-z]+:' $(FLOW_DIR)/check_views_$$corner.log; \
 	done; exit $$failed
 
 .PHONY: check-handoff-sdc check-lef
-check-handoff-sdc: final $(HANDOFF_SDCS)
+check-handoff-sdc: $(FLOW_DIR)/$(LAYOUT).odb $(HANDOFF_SDCS)
 	failed=0; \
 	for pair in func:$(FLOW_SDC) shift:$(SHIFT_SDC); do \
 	  mode=$${pair%%:*}; \
-	  CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$(FLOW_DIR)/7_final.spef CHECK_NETLIST=$(FLOW_DIR)/7_final.v \
+	  CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef CHECK_NETLIST=$(FLOW_DIR)/$(LAYOUT).v \
 	    CHECK_MODE_SDC=$${pair#*:} CHECK_HANDOFF_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$$mode.sdc \
 	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(FLOW_DIR)/check_handoff_sdc_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO)' $(FLOW_DIR)/check_handoff_sdc_$$mode.log; \
@@ -162,18 +177,29 @@ check-handoff-sdc: final $(HANDOFF_SDCS)
 # M8 and M9 belong to the chip's power grid.
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 BLOCK_TOP_LAYER = M7
-check-lef: final views
-	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(FLOW_DIR)/7_final.def \
+check-lef: $(FLOW_DIR)/$(LAYOUT).odb views
+	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(FLOW_DIR)/$(LAYOUT).def \
 	  --tech $(TECH_LEF) --top $(DESIGN_TOP) --top-layer $(BLOCK_TOP_LAYER)
+
+# PINS AGAINST RELEASE 1.0
+# The abstract of the 1.0 final database, written as the hand-off's is, against the hand-off's, pin by pin.
+BASE_VIEW_DIR ?= $(FLOW_DIR)/views_base
+$(BASE_VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/7_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	LAYOUT=7_final VIEW_LEF=$@ $(PNR_RUN) flow/views.tcl > $(BASE_VIEW_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(BASE_VIEW_DIR)/abstract.log; exit 1; }
+.PHONY: check-lef-base
+check-lef-base: $(BASE_VIEW_DIR)/$(VIEW_TOP).lef $(VIEW_DIR)/$(VIEW_TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef_pins.py $^ $(DESIGN_TOP)
 
 # HOLD CORRELATION
 # Hold slack by endpoint at FF in the route stage's estimate, the flow's extraction and sign-off's extraction, which
 # sets the route stage's hold margin. Sign-off's parasitics come from its last run.
 SIGNOFF_SPEF ?= build/signoff/$(DESIGN_TOP)/parasitics/FF.spef
 .PHONY: hold-correlation
-hold-correlation: final
-	for source in final:$(FLOW_DIR)/7_final.spef signoff:$(SIGNOFF_SPEF); do \
-	  CHECK_DB=$(FLOW_DIR)/7_final.odb CHECK_SPEF=$${source#*:} CHECK_OUT=$(REPORT_DIR)/$${source%%:*}_hold_endpoints.txt \
+hold-correlation: $(FLOW_DIR)/$(LAYOUT).odb
+	for source in final:$(FLOW_DIR)/$(LAYOUT).spef signoff:$(SIGNOFF_SPEF); do \
+	  CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SPEF=$${source#*:} CHECK_OUT=$(REPORT_DIR)/$${source%%:*}_hold_endpoints.txt \
 	    $(PNR_RUN) scripts/hold_endpoints.tcl > $(FLOW_DIR)/hold_$${source%%:*}.log 2>&1 || exit 1; \
 	done
 	python3 scripts/hold_correlation.py --below 30 route=$(REPORT_DIR)/route_hold_endpoints.txt \
@@ -193,4 +219,5 @@ cell-growth: final
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
 signoff: gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks check-floorplan equiv || status=1; exit $$status
+	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) -k checks check-floorplan equiv || status=1; exit $$status

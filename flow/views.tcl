@@ -9,7 +9,7 @@ set top $::env(DESIGN_TOP)
 # round it.
 if {[info exists ::env(VIEW_LEF)]} {
   set lef $::env(VIEW_LEF)
-  read_db $::env(FLOW_DIR)/7_final.odb
+  read_db $::env(FLOW_DIR)/$::env(LAYOUT).odb
   source flow/settings/platform.tcl
   write_abstract_lef -bloat_occupied_layers $lef.written
 
@@ -120,11 +120,11 @@ if {[info exists ::env(VIEW_LEF)]} {
 # One corner a session, so no other corner's delays reach the model.
 set corner $::env(VIEW_CORNER)
 set corners [dict create $corner [string toupper $corner]]
-read_db $::env(FLOW_DIR)/7_final.odb
+read_db $::env(FLOW_DIR)/$::env(LAYOUT).odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $view_dir/view.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_DIR)/7_final.spef
+read_spef $::env(FLOW_DIR)/$::env(LAYOUT).spef
 
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib

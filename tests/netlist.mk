@@ -1,6 +1,6 @@
 # NETLIST SIMULATIONS
 # Both targets read the netlist named by NETLIST and fail when it is missing.
-NETLIST ?= build/flow/7_final.v
+NETLIST ?= $(FLOW_DIR)/$(LAYOUT).v
 NETSIM_DIR ?= build/netsim
 SCAN_SEED ?= 1
 NETSIM = SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) tools/netsim.sh
