@@ -4,12 +4,19 @@ patience = 3
 
 [vars]
 flow = "build/flow"
-stage = "7_final"
+stage = "8_patch"
 
+# The layout is release 1.0's with the 1.1 patch on its spare cells; the netlist it is proved against is the 1.1 RTL
+# synthesized on its own.
 [files]
-synth = "$flow/1_synth.v"
+synth = "build/resynth/1_synth.v"
 def = "$flow/$stage.def"
-gds = "$flow/7_final.gds"
+gds = "$flow/$stage.gds"
+
+# A metal-only change: every cell, the clock tree, the ports, pins and outline stay as in release 1.0.
+[frozen]
+start = "$flow/7_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "fakeregfile_128x64"
