@@ -192,6 +192,22 @@ $(BASE_VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/7_final.odb flow/views.tcl
 check-lef-base: $(BASE_VIEW_DIR)/$(VIEW_TOP).lef $(VIEW_DIR)/$(VIEW_TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef_pins.py $^ $(DESIGN_TOP)
 
+# TIMING VIEWS AGAINST RELEASE 1.0
+# The 1.0 final database's Liberty at each corner, written as the hand-off's are, against the hand-off's: the pins
+# whose arcs or values changed by more than 0.5 ps or fF.
+$(BASE_VIEW_DIR)/$(VIEW_TOP)_%.lib: $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(VIEW_DIR)/view.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	cp $(VIEW_DIR)/view.sdc $(BASE_VIEW_DIR)/view.sdc
+	LAYOUT=7_final VIEW_DIR=$(BASE_VIEW_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(BASE_VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(BASE_VIEW_DIR)/views_$*.log; exit 1; }
+.PHONY: compare-liberty-base
+compare-liberty-base: $(foreach corner,$(VIEW_CORNERS),$(BASE_VIEW_DIR)/$(VIEW_TOP)_$(corner).lib) views
+	for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner:"; \
+	  $(PYTHON_EXE) scripts/compare_liberty.py --bound 0.5 $(BASE_VIEW_DIR)/$(VIEW_TOP)_$$corner.lib \
+	    $(VIEW_DIR)/$(VIEW_TOP)_$$corner.lib || exit 1; \
+	done
+
 # HOLD CORRELATION
 # Hold slack by endpoint at FF in the route stage's estimate, the flow's extraction and sign-off's extraction, which
 # sets the route stage's hold margin. Sign-off's parasitics come from its last run.
