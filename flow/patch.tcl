@@ -295,6 +295,10 @@ read_spef $results/$stage.spef
 set timing_after [mode_timing after]
 
 # REPORT
+# The RTL register that each used spare flop holds, for the equivalence proof.
+set names [open $::env(REPORT_DIR)/patch_registers.txt w]
+puts $names "[$flop getName] $patch_flop_register"
+close $names
 say "spares used"
 say [format "  %-12s %-16s %-22s %-12s %s" role instance master group "place (um)"]
 dict for {role inst} $chosen {

@@ -14,6 +14,7 @@
 # HALT register: next state rst_n & (write_rmode ? cross_wdata[1] : halt). It is chosen near the RMODE flop.
 set patch_flop_near {u_config/rmode$_SDFFE_PP0P_}
 set patch_flop_d eco_halt_next
+set patch_flop_register u_config/halt          ;# the RTL register it holds, for the equivalence proof
 
 # Gates: role, master, inputs (pin net), output net. The gates of each master take the free spares of that master
 # that put them nearest, in sum, to the 1.0 cells they join (drivers of their inputs, loads they take over, the HALT
