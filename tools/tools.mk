@@ -12,6 +12,10 @@ SYNTH_EFFORT ?= medium
 # Place and route runs one flow script a session.
 PNR_RUN = $(PNR) -threads $(THREADS) -exit
 
+# The hand-off SDC is written and checked in the open timer that sign-off runs (tools/README.rst says why).
+TIMER_RUN = openroad -no_splash -threads $(THREADS) -exit
+PLAIN_TIMER_RUN = sta -no_splash -threads $(THREADS) -exit
+
 # Simulation compiles and runs a file list at once.
 SIM_RUN = $(SIM) sim
 
