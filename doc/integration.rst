@@ -460,14 +460,27 @@ Timing views and constraints
 - Liberty models at SS, TT and FF, each written in a session of its own.
   Every port's setup and hold agree with flat timing with parasitics within
   10 ps at each corner (``make check-views``).
-- ``saone_vpu_func.sdc`` and ``saone_vpu_shift.sdc`` need nothing but the
-  netlist, SPEF and libraries. They give the port budgets of the interface
-  specification against the clock arrival at one register near the mean
-  (``u_sequencer/meta[544]`` for ``clk``, ``u_config/south_rdata[7]`` for
-  ``cfg_clk``), which they name in ``-reference_pin``. Sign-off picks that
-  register at each corner on its own, so its port slacks can differ from a
-  two-corner session with these files by up to about 11 ps
-  (``make check-handoff-sdc`` prints the largest difference).
+- ``saone_vpu_MODE_CORNER.sdc`` holds the constraints of one mode (``func``,
+  ``shift``) at one corner (``ss``, ``tt``, ``ff``) and needs nothing but the
+  netlist, SPEF and that corner's libraries. It gives the port budgets of the
+  interface specification against the clock arrival at the register nearest
+  the mean at its own corner, which it names in ``-reference_pin``. Each file
+  is written in a session with only its corner loaded, on sign-off's
+  extraction, so it names the register that sign-off picks. Read at its
+  corner, it gives sign-off's setup and hold slack at every timed port within
+  0.5 ps (``make check-handoff-sdc``) with sign-off's extraction,
+  ``saone_vpu_signoff.spef``, which serves every corner. Its names keep the
+  hierarchy's ``/`` as a plain character under the divider ``|``, so a
+  timer has to take that divider while it reads the file (in OpenSTA,
+  ``sta::set_path_divider |`` around ``read_spef``). With
+  ``saone_vpu.spef``, the flow's own extraction that the Liberty models are
+  built on, the port slacks at SS in the functional mode differ from
+  sign-off's by up to 16.9 ps.
+- The kit's clock gates pass the clock only under a ``when`` condition on
+  their enables, which OpenSTA takes as false with ``scan_en`` high. Shift
+  mode must therefore be timed with sequential libraries whose clock gate
+  arc has no such condition, or the registers behind each gate are left
+  without a clock. The check reads such a copy of the libraries.
 - The LEF abstract obstructs M1 to M7 over the whole block, less each pin
   with one track pitch round it, and has nothing on M8 or M9.
 
@@ -491,9 +504,13 @@ Hand-off views
    * - ``saone_vpu.v``
      - gate-level netlist without fill and taps
    * - ``saone_vpu.spef``
-     - parasitics of the final layout
-   * - ``saone_vpu_func.sdc``, ``saone_vpu_shift.sdc``
-     - constraints by mode
+     - parasitics of the final layout, the flow's extraction (the Liberty
+       models' basis)
+   * - ``saone_vpu_signoff.spef``
+     - parasitics of the final layout, sign-off's extraction (the SDC files'
+       basis)
+   * - ``saone_vpu_func_ss.sdc`` to ``saone_vpu_shift_ff.sdc``
+     - constraints by mode and corner
    * - ``vpu_model.c``, ``vpu_model.h``
      - C reference model
    * - ``interface.rst``, ``integration.rst``

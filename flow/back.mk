@@ -93,19 +93,41 @@ $(VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/views.sum
 	VIEW_LEF=$@ $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
 views: $(VIEW_DIR)/$(VIEW_TOP).lef
 
-# Stand-alone constraints of each mode, with the port delays' reference registers
-# taken from the final layout, for a session that has no sign-off installation.
-HANDOFF_SDC_INPUTS = $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(FLOW_SDC) $(SHIFT_SDC) flow/corners.tcl \
-  flow/handoff_sdc.tcl
-HANDOFF_SDCS = $(VIEW_DIR)/$(VIEW_TOP)_func.sdc $(VIEW_DIR)/$(VIEW_TOP)_shift.sdc
-$(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/7_final.odb FORCE
-	$(call checksum,$(HANDOFF_SDC_INPUTS),$(DESIGN_TOP))
-$(VIEW_DIR)/$(VIEW_TOP)_func.sdc: MODE_SDC = $(FLOW_SDC)
-$(VIEW_DIR)/$(VIEW_TOP)_shift.sdc: MODE_SDC = $(SHIFT_SDC)
-$(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum
+# Stand-alone constraints of each mode at each corner, with the port delays' reference registers taken from the final
+# layout at that corner alone. They are written in the open timer that sign-off runs, on sign-off's extraction, because
+# the router's own timer chose another register, 2.1 ps from sign-off's port slacks at SS.
+SIGNOFF_DIR ?= build/signoff/$(VIEW_TOP)
+HANDOFF_MODES = func shift
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_TOP)_$(mode)_$(corner).sdc))
+corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+sdc_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
+SIGNOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(call corner_tag,$(corner)).spef)
+HANDOFF_SDC_INPUTS = $(FLOW_DIR)/$(LAYOUT).def $(SIGNOFF_SPEFS) $(FLOW_SDC) $(SHIFT_SDC) flow/corners.tcl \
+  flow/settings/platform.tcl flow/handoff_sdc.tcl
+# The kit's clock gates pass the clock only under a condition on their enables that the open timer takes as false with
+# scan_en high, so in shift mode the registers behind them lose their clock. The hand-off sessions read a run-time
+# copy of the platform whose sequential libraries leave that condition out.
+TIMING_KIT = $(VIEW_DIR)/timing_kit
+KIT_LIBRARIES = $(TIMING_KIT)/platforms/asap7/lib/NLDM
+$(TIMING_KIT)/kit.done:
+	rm -rf $(TIMING_KIT) && mkdir -p $(KIT_LIBRARIES)
+	ln -s $(FLOW_HOME)/platforms/asap7/lef $(TIMING_KIT)/platforms/asap7/lef
+	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(KIT_LIBRARIES)/
+	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $(KIT_LIBRARIES)/$$(basename $$lib); \
+	  sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $(KIT_LIBRARIES)/$$(basename $$lib); \
+	done
+	touch $@
+
+$(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/$(LAYOUT).def FORCE
+	$(call checksum,$(HANDOFF_SDC_INPUTS),$(DESIGN_TOP) $(LAYOUT))
+$(VIEW_DIR)/$(VIEW_TOP)_func_%.sdc: MODE_SDC = $(FLOW_SDC)
+$(VIEW_DIR)/$(VIEW_TOP)_shift_%.sdc: MODE_SDC = $(SHIFT_SDC)
+$(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum $(TIMING_KIT)/kit.done
 	@mkdir -p $(@D)
-	MODE_SDC=$(MODE_SDC) HANDOFF_SDC=$@ $(PNR_RUN) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 \
-	  || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+	LAYOUT=$(LAYOUT) MODE_SDC=$(MODE_SDC) HANDOFF_CORNER=$(call sdc_corner,$@) \
+	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$(call corner_tag,$(call sdc_corner,$@)).spef HANDOFF_SDC=$@ \
+	  FLOW_HOME=$(TIMING_KIT) $(TIMER_RUN) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
 
 # PICTURE
 # Placed cells coloured by unit, with the SRAMs, from the final DEF.
@@ -132,6 +154,8 @@ handoff: gds views $(HANDOFF_SDCS)
 	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/$(LAYOUT).v $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/$(LAYOUT).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cmp -s $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef
+	cp $(SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_signoff.spef
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
@@ -164,15 +188,15 @@ check-views: views
 	done; exit $$failed
 
 .PHONY: check-handoff-sdc check-lef
-check-handoff-sdc: $(FLOW_DIR)/$(LAYOUT).odb $(HANDOFF_SDCS)
+check-handoff-sdc: $(HANDOFF_SDCS) $(TIMING_KIT)/kit.done
 	failed=0; \
-	for pair in func:$(FLOW_SDC) shift:$(SHIFT_SDC); do \
-	  mode=$${pair%%:*}; \
-	  CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef CHECK_NETLIST=$(FLOW_DIR)/$(LAYOUT).v \
-	    CHECK_MODE_SDC=$${pair#*:} CHECK_HANDOFF_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$$mode.sdc \
-	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(FLOW_DIR)/check_handoff_sdc_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|INFO)' $(FLOW_DIR)/check_handoff_sdc_$$mode.log; \
-	done; exit $$failed
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  file=$(VIEW_DIR)/$(VIEW_TOP)_$${mode}_$$corner; tag=$$(echo $$corner | tr a-z A-Z); \
+	  CHECK_HANDOFF_SDC=$$file.sdc CHECK_CORNER=$$corner CHECK_NETLIST=$(FLOW_DIR)/$(LAYOUT).v \
+	    CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$$tag.spef CHECK_REFERENCE=$(SIGNOFF_DIR)/timing/$$mode/$$tag/sta.tsv \
+	    FLOW_HOME=$(TIMING_KIT) $(PLAIN_TIMER_RUN) scripts/check_handoff_sdc.tcl > $${file}_check.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)' $${file}_check.log || { echo "FAIL $$file.sdc: no result, see $${file}_check.log"; failed=1; }; \
+	done; done; exit $$failed
 
 # M8 and M9 belong to the chip's power grid.
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -236,4 +260,4 @@ cell-growth: final
 # The whole sign-off run, then the project's own checks.
 signoff: gds views
 	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) -k checks check-floorplan equiv || status=1; exit $$status
+	  $(MAKE) -k -j 3 checks check-floorplan equiv || status=1; exit $$status

@@ -1,30 +1,35 @@
-set results $::env(FLOW_DIR)
-set target $::env(HANDOFF_SDC)
+source flow/settings/platform.tcl
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "7_final"}]
 
-# TIMED FINAL LAYOUT
-# The port delays are taken against a register near the mean clock arrival,
-# so the constraints are read on the extracted layout at both corners, where
-# the chosen register is near the mean at each.
-read_db $results/7_final.odb
+# FINAL LAYOUT AT ONE CORNER
+# The port delays count from the register nearest the mean clock arrival,
+# which the committed constraints choose at every corner loaded. Sign-off
+# loads one corner a session, reads the layout in this timer and uses its own
+# extraction, so the file is written in the same way to name its register.
+set corner $::env(HANDOFF_CORNER)
+set corners [dict create $corner [string toupper $corner]]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_spef $results/7_final.spef
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $target.written
+read_def $::env(FLOW_DIR)/$layout.def
+
+# Names in this extraction hold the hierarchy separator as a plain character,
+# so the file's own divider is set while it is read, or many nets stay bare.
+set parasitics $::env(HANDOFF_SPEF)
+set file [open $parasitics]
+while {[gets $file line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+close $file
+sta::set_path_divider $divider
+read_spef $parasitics
+sta::set_path_divider /
 
 # STAND-ALONE CONSTRAINTS
-# The writer names the slow library in every driving cell, which a session
-# of another corner does not hold, so the cell is left to be found by name.
-# Its stamp and list of library files stay out too.
-set written [open $target.written]
-set text [read $written]
-close $written
-set output [open $target w]
-foreach line [split [string trimright $text \n] \n] {
-  if {[regexp {^# (generated-by|libraries):} $line]} continue
-  regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
-  puts $output $line
-}
-close $output
-file delete $target.written
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(HANDOFF_SDC)
