@@ -17,6 +17,9 @@ def read(path):
         text = open(path).read()
     except OSError as error:
         sys.exit(f"FAIL cannot read {path}: {error}")
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        templates[name] = tuple(re.findall(r'index_\d\("([^"]*)"\)', body))
     pins = {}
     starts = [m for m in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M)]
     if not starts:
@@ -36,8 +39,10 @@ def read(path):
             sense = re.search(r"timing_sense : (\w+)", timing)
             key = (related[1] if related else "", kind[1] if kind else "combinational", sense[1] if sense else "")
             tables = {}
-            for table, values in re.findall(r"(\w+)\(\w+\)\s*\{\s*values\(([^;]*)\);", timing, re.S):
-                tables[table] = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", values)]
+            for table, template, values in re.findall(r"(\w+)\((\w+)\)\s*\{\s*values\(([^;]*)\);", timing, re.S):
+                # A table is its template's indices and its values; tables on other indices are not compared by value.
+                tables[table] = (templates.get(template),
+                                 [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", values)])
             arcs[key] = tables
         pins[start[1]] = (scalars, arcs)
     return pins
@@ -57,11 +62,12 @@ for name in sorted(set(base) | set(new)):
     largest = max([abs(new_scalars.get(k, 0) - v) for k, v in base_scalars.items()] or [0])
     for key, tables in base_arcs.items():
         other = new_arcs[key]
-        if set(tables) != set(other) or any(len(tables[t]) != len(other[t]) for t in tables):
-            changed.append((name, f"tables of arc {key} differ"))
+        if set(tables) != set(other) or any(tables[t][0] != other[t][0] or len(tables[t][1]) != len(other[t][1])
+                                            for t in tables):
+            changed.append((name, f"tables of arc {key} are on other indices"))
             break
-        for table, values in tables.items():
-            largest = max([largest] + [abs(a - b) for a, b in zip(values, other[table])])
+        for table, (indices, values) in tables.items():
+            largest = max([largest] + [abs(a - b) for a, b in zip(values, other[table][1])])
     else:
         if largest > args.bound:
             changed.append((name, f"values move by up to {largest:.2f}"))
