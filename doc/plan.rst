@@ -325,6 +325,11 @@ dont_touch. The flops are clocked by ``clk`` and sit on the scan chains like
 every other flop. They are the RVT flop, so hold repair has no slower one
 to swap them to, and the tree builder is free to move their clock pins.
 
+Release 1.1 spends 12 of them (``runs/r15.rst``): the flop and ten gates of
+the group beside the configuration registers, and one NOR2 of the next group
+east. Every later layout is built as release 1.0's, from the 1.0 RTL kept in
+``base/1.0``, and then patched, so that the base layers stay those of 1.0.
+
 Pins
 ~~~~
 

@@ -159,3 +159,13 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r15 <r15.rst>`_
+     - 769b312 (1.1), base 0ac7784
+     - metal-only patch, sign-off (30c7ba9)
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329

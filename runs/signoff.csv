@@ -4,13 +4,13 @@ saone_vpu,bench_mul512_cycles,256
 saone_vpu,cell_area_um2,8329.17
 saone_vpu,core_area_um2,16632.1
 saone_vpu,die_area_um2,17321.5
-saone_vpu,excepted_endpoints,600
+saone_vpu,excepted_endpoints,604
 saone_vpu,exceptions,14
-saone_vpu,hold_slack_ns,0.008837
+saone_vpu,hold_slack_ns,0.008839
 saone_vpu,max_delays_ns,1.25
 saone_vpu,period_ns,1.25
-saone_vpu,power_mw,20.3004
+saone_vpu,power_mw,20.3006
 saone_vpu,setup_slack_ns,0.048299
-saone_vpu,synth_cells,47857
-saone_vpu,timed_endpoints,42910
-saone_vpu,wire_length_um,391186
+saone_vpu,synth_cells,47803
+saone_vpu,timed_endpoints,42912
+saone_vpu,wire_length_um,391300
