@@ -5,6 +5,7 @@ REPORT_DIR ?= $(FLOW_DIR)/reports
 FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 VIEW_DIR ?= $(FLOW_DIR)/views
+RESYNTH_DIR ?= build/resynth
 VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
 PYTHON_EXE ?= python3
@@ -258,6 +259,6 @@ cell-growth: final
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks.
-signoff: gds views
+signoff: gds views $(RESYNTH_DIR)/1_synth.v
 	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) -k -j 3 checks check-floorplan equiv || status=1; exit $$status
