@@ -287,12 +287,13 @@ was turned into a test and run on the design as it stood.
      - reset_read run (180 core resets of 4 to 16 ``clk`` cycles swept
        against PREC and RMODE writes claimed before, during and after them)
 
-Release 1.1 register change
----------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the layout revision to ID and HALT to RMODE. The 1.0
 testbench was run on the changed RTL before its cases were written again from
-the reference model.
+the reference model. The release also answers a finding on the 1.0 hand-off
+views.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +322,17 @@ the reference model.
        halted, CMDCNT exact and MULCNT within one cycle of the division table
        after HALT clears, HALT kept by a configuration reset and cleared by
        a core reset, each RMODE value with its rounding checked; config run
+   * - R28
+     - The 1.0 hand-off SDC named one reference register for each clock,
+       chosen with SS and FF loaded in one session, while sign-off chooses
+       one at each corner alone. Read at SS with sign-off's extraction, the
+       1.0 ``func`` file gave port slacks 0.789 ps (setup) and 1.885 ps
+       (hold) from sign-off's, and 0.659 ps (hold) at TT; the router's own
+       timer put the difference at up to 10.7 ps.
+     - wrong port budgets at chip level
+     - One file for each mode and corner, written with only that corner
+       loaded, on sign-off's extraction and in the timer sign-off runs, so
+       each names sign-off's register. The hand-off adds sign-off's
+       extraction.
+     - ``make check-handoff-sdc``: every port path of sign-off's report timed
+       again from each of the six files, 0.001 ps at most (r15, r16)
