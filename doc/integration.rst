@@ -474,8 +474,8 @@ Timing views and constraints
   timer has to take that divider while it reads the file (in OpenSTA,
   ``sta::set_path_divider |`` around ``read_spef``). With
   ``saone_vpu.spef``, the flow's own extraction that the Liberty models are
-  built on, the port slacks at SS in the functional mode differed from
-  sign-off's by up to 16.9 ps on the release 1.0 layout.
+  built on, the port slacks at SS in the functional mode differ from
+  sign-off's by up to 16.8 ps (``cfg_s_err``).
 - The kit's clock gates pass the clock only under a ``when`` condition on
   their enables, which OpenSTA takes as false with ``scan_en`` high. Shift
   mode must therefore be timed with sequential libraries whose clock gate
