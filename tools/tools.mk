@@ -16,10 +16,13 @@ PNR_RUN = $(PNR) -threads $(THREADS) -exit
 TIMER_RUN = openroad -no_splash -threads $(THREADS) -exit
 PLAIN_TIMER_RUN = sta -no_splash -threads $(THREADS) -exit
 
+# Sessions that write or judge timing for sign-off time the gates as its timer does.
+SIGNOFF_TIMING_HOOK = tools/signoff_timing.tcl
+
 # Simulation compiles and runs a file list at once.
 SIM_RUN = $(SIM) sim
 
 # Equivalence of a netlist against the RTL: netlist, work folder.
 EQUIV_RUN = tools/equiv.sh
 
-export SYNTH_EFFORT THREADS
+export SYNTH_EFFORT THREADS TIMER_RUN SIGNOFF_TIMING_HOOK
