@@ -331,7 +331,8 @@ Clocks
      - 0 in functional operation, 1 to shift, with both clocks at 100 MHz
 
 Clock insertion from the pin to every sink, SRAM clock pins and spare flops
-included, with the final parasitics (``make check-clocks``):
+included, with sign-off's extraction, one corner at a time
+(``make check-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -345,27 +346,27 @@ included, with the final parasitics (``make check-clocks``):
    * - ``clk``
      - SS
      - 10,197
-     - 225.0
-     - 233.3
-     - 261.1
+     - 228.3
+     - 235.8
+     - 265.2
    * - ``clk``
      - FF
      - 10,197
-     - 124.2
-     - 132.1
-     - 151.1
+     - 125.8
+     - 133.7
+     - 153.5
    * - ``cfg_clk``
      - SS
      - 132
-     - 83.7
-     - 86.8
-     - 88.1
+     - 84.2
+     - 86.4
+     - 87.7
    * - ``cfg_clk``
      - FF
      - 132
-     - 47.0
-     - 49.2
-     - 50.4
+     - 47.3
+     - 49.1
+     - 50.2
 
 The chip's tree balances the 16 instances and their cores on the mean. The
 Liberty models carry the same insertion in their port arcs.
@@ -457,9 +458,33 @@ account for 14.4 mW of it, 5.4 mW from their Liberty model and the stated
 Timing views and constraints
 ----------------------------
 
-- Liberty models at SS, TT and FF, each written in a session of its own.
-  Every port's setup and hold agree with flat timing with parasitics within
-  10 ps at each corner (``make check-views``).
+- Liberty models at SS, TT and FF, each written in a session of its own
+  with sign-off's extraction at that corner (``saone_vpu_signoff.spef``).
+  They describe the functional mode, with ``scan_en`` at 0. The scan ports'
+  arcs are the same in shift mode, where the other ports are not timed.
+  ``make check-views`` times each model against flat timing of the block on
+  the same extraction, arc by arc: each input's setup and hold against each
+  clock that captures it and each output's maximum and minimum
+  clock-to-output from each clock that launches it in ``func``, and the
+  scan ports' arcs in ``shift``. Every arc agrees within 10 ps at every
+  corner.
+- Release 1.1's models were written on the flow's own extraction, with
+  the inputs of each gate taken as switching together, which sign-off's
+  timer does not do. Against them, the configuration chain's ports move
+  most, since their paths run over long routes on M6 and M7, where the
+  flow's extraction had less capacitance than sign-off's. At SS, by the
+  largest change in any table:
+
+  - ``cfg_s_err`` clock-to-output 16.4 ps, ``cfg_s_wdata`` setup and hold
+    13.8 ps, ``cfg_s_rdata`` clock-to-output 13.4 ps, ``cfg_s_addr``
+    11.3 ps;
+  - ``mem_req_ready`` 14.0 ps, ``cmd_tag`` 13.0 ps and ``cmd_rs1``
+    12.2 ps, whose paths meet other inputs at the same gates;
+  - the minimum period of the registers, from 830.1 to 808.2 ps for
+    ``cfg_clk`` and from 1,211.9 to 1,201.8 ps for ``clk``;
+  - every other pin by at most 8.9 ps.
+
+  ``make compare-liberty-base`` lists each pin at each corner.
 - ``saone_vpu_MODE_CORNER.sdc`` holds the constraints of one mode (``func``,
   ``shift``) at one corner (``ss``, ``tt``, ``ff``) and needs nothing but the
   netlist, SPEF and that corner's libraries. It gives the port budgets of the
@@ -472,10 +497,7 @@ Timing views and constraints
   ``saone_vpu_signoff.spef``, which serves every corner. Its names keep the
   hierarchy's ``/`` as a plain character under the divider ``|``, so a
   timer has to take that divider while it reads the file (in OpenSTA,
-  ``sta::set_path_divider |`` around ``read_spef``). With
-  ``saone_vpu.spef``, the flow's own extraction that the Liberty models are
-  built on, the port slacks at SS in the functional mode differ from
-  sign-off's by up to 16.8 ps (``cfg_s_err``).
+  ``sta::set_path_divider |`` around ``read_spef``).
 - The kit's clock gates pass the clock only under a ``when`` condition on
   their enables, which OpenSTA takes as false with ``scan_en`` high. Shift
   mode must therefore be timed with sequential libraries whose clock gate
@@ -503,12 +525,9 @@ Hand-off views
      - timing models
    * - ``saone_vpu.v``
      - gate-level netlist without fill and taps
-   * - ``saone_vpu.spef``
-     - parasitics of the final layout, the flow's extraction (the Liberty
-       models' basis)
    * - ``saone_vpu_signoff.spef``
-     - parasitics of the final layout, sign-off's extraction (the SDC files'
-       basis)
+     - parasitics of the final layout, sign-off's extraction, the same at
+       SS, TT and FF (the basis of the models and the SDC files)
    * - ``saone_vpu_func_ss.sdc`` to ``saone_vpu_shift_ff.sdc``
      - constraints by mode and corner
    * - ``vpu_model.c``, ``vpu_model.h``

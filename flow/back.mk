@@ -13,6 +13,10 @@ PYTHON_EXE ?= python3
 LAYOUT ?= 8_patch
 export SHIFT_SDC VIEW_DIR LAYOUT
 
+# The root Makefile names the top only after it has read this file, so the
+# names of the files below take it from the design file here.
+VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(DESIGN_JSON),design.json)"))["top"])')
+
 .PHONY: cts route eco final patch gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
@@ -22,7 +26,24 @@ ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/e
 FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACK_COMMON) flow/final.tcl
 PATCH_INPUTS = $(FLOW_DIR)/7_final.odb $(BACK_COMMON) flow/patch.tcl flow/settings/patch.tcl
 GDS_INPUTS = $(FLOW_DIR)/$(LAYOUT).def flow/gds_merge.py
-VIEW_INPUTS = $(FLOW_DIR)/$(LAYOUT).odb $(FLOW_DIR)/$(LAYOUT).spef $(FLOW_SDC) flow/corners.tcl flow/views.tcl
+VIEW_INPUTS = $(FLOW_DIR)/$(LAYOUT).odb $(FLOW_SDC) flow/corners.tcl flow/views.tcl $(SIGNOFF_TIMING_HOOK)
+ABSTRACT_INPUTS = $(FLOW_DIR)/$(LAYOUT).odb flow/settings/platform.tcl flow/abstract.tcl
+
+# SIGN-OFF EXTRACTION
+# The timing models, their check, the clock check and the hand-off read the parasitics that sign-off's timing reads,
+# one file per corner, from its last whole run. Each file holds the date of that run, so their checksum leaves the
+# date out, and a run that extracts the same parasitics again writes no new models.
+SIGNOFF_DIR ?= build/signoff/$(VIEW_TOP)
+corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+signoff_spef = $(SIGNOFF_DIR)/parasitics/$(call corner_tag,$(1)).spef
+SIGNOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,$(corner)))
+$(VIEW_DIR)/parasitics.sum: FORCE
+	@mkdir -p $(@D)
+	@for spef in $(SIGNOFF_SPEFS); do \
+	  test -s $$spef || { echo "$$spef is missing: make signoff extracts it"; exit 1; }; \
+	  echo "$$(sed '/^\*DATE /d' $$spef | sha256sum | cut -d' ' -f1)  $$spef"; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
 	$(call checksum,$(CTS_INPUTS),$(DESIGN_TOP))
@@ -36,8 +57,10 @@ $(FLOW_DIR)/patch.sum: $(FLOW_DIR)/7_final.odb FORCE
 	$(call checksum,$(PATCH_INPUTS),$(DESIGN_TOP))
 $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
 	$(call checksum,$(GDS_INPUTS),$(DESIGN_TOP) $(LAYOUT))
-$(FLOW_DIR)/views.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
-	$(call checksum,$(VIEW_INPUTS),$(DESIGN_TOP) $(VIEW_CORNERS) $(LAYOUT))
+$(FLOW_DIR)/views.sum: $(FLOW_DIR)/$(LAYOUT).odb $(VIEW_DIR)/parasitics.sum FORCE
+	$(call checksum,$(VIEW_INPUTS) $(VIEW_DIR)/parasitics.sum,$(DESIGN_TOP) $(VIEW_CORNERS) $(LAYOUT))
+$(FLOW_DIR)/abstract.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
+	$(call checksum,$(ABSTRACT_INPUTS),$(DESIGN_TOP) $(LAYOUT))
 
 # STAGES
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
@@ -75,39 +98,11 @@ $(FLOW_DIR)/$(LAYOUT).gds: $(FLOW_DIR)/gds.sum
 	  || { tail -20 $(FLOW_DIR)/$(LAYOUT)_gds.log; exit 1; }
 	@cat $(FLOW_DIR)/$(LAYOUT)_gds.log
 
-# HAND-OFF VIEWS
-# Each corner is written in a session of its own, from constraints without a
-# driving cell, which the model would otherwise count into every arc.
-$(VIEW_DIR)/view.sdc: $(FLOW_SDC)
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-$(VIEW_DIR)/views_%.log: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
-
-# The root Makefile names the top only after it has read this file, so the
-# names of the files below take it from the design file here.
-VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(DESIGN_JSON),design.json)"))["top"])')
-
-# The abstract is written once, in a session of its own.
-$(VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/views.sum
-	@mkdir -p $(@D)
-	VIEW_LEF=$@ $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
-views: $(VIEW_DIR)/$(VIEW_TOP).lef
-
-# Stand-alone constraints of each mode at each corner, with the port delays' reference registers taken from the final
-# layout at that corner alone. They are written in the open timer that sign-off runs, on sign-off's extraction, because
-# the router's own timer chose another register, 2.1 ps from sign-off's port slacks at SS.
-SIGNOFF_DIR ?= build/signoff/$(VIEW_TOP)
-HANDOFF_MODES = func shift
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_TOP)_$(mode)_$(corner).sdc))
-corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
-sdc_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
-SIGNOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(call corner_tag,$(corner)).spef)
-HANDOFF_SDC_INPUTS = $(FLOW_DIR)/$(LAYOUT).def $(SIGNOFF_SPEFS) $(FLOW_SDC) $(SHIFT_SDC) flow/corners.tcl \
-  flow/settings/platform.tcl flow/handoff_sdc.tcl
+# TIMING KIT
 # The kit's clock gates pass the clock only under a condition on their enables that the open timer takes as false with
-# scan_en high, so in shift mode the registers behind them lose their clock. The hand-off sessions read a run-time
-# copy of the platform whose sequential libraries leave that condition out.
+# scan_en high, so in shift mode the registers behind them lose their clock. Sign-off's timing reads its libraries
+# without that condition, and so do the timing models, the hand-off SDC and their checks, from a run-time copy of the
+# platform.
 TIMING_KIT = $(VIEW_DIR)/timing_kit
 KIT_LIBRARIES = $(TIMING_KIT)/platforms/asap7/lib/NLDM
 $(TIMING_KIT)/kit.done:
@@ -120,14 +115,43 @@ $(TIMING_KIT)/kit.done:
 	done
 	touch $@
 
-$(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/$(LAYOUT).def FORCE
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own, on sign-off's extraction at that corner, from constraints without
+# a driving cell, which the model would otherwise count into every arc. The models describe func, and read the
+# libraries that sign-off's timing reads.
+$(VIEW_DIR)/view.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+$(VIEW_DIR)/view_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+$(VIEW_DIR)/views_%.log: $(FLOW_DIR)/views.sum $(VIEW_DIR)/view.sdc $(TIMING_KIT)/kit.done
+	VIEW_CORNER=$* VIEW_SPEF=$(call signoff_spef,$*) FLOW_HOME=$(abspath $(TIMING_KIT)) $(PNR_RUN) flow/views.tcl \
+	  > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
+
+# The abstract is written once, in a session of its own.
+$(VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/abstract.sum
+	@mkdir -p $(@D)
+	VIEW_LEF=$@ $(PNR_RUN) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
+views: $(VIEW_DIR)/$(VIEW_TOP).lef
+
+# Stand-alone constraints of each mode at each corner, with the port delays' reference registers taken from the final
+# layout at that corner alone. They are written in the open timer that sign-off runs, on sign-off's extraction, because
+# the router's own timer chose another register, 2.1 ps from sign-off's port slacks at SS.
+HANDOFF_MODES = func shift
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_TOP)_$(mode)_$(corner).sdc))
+sdc_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
+HANDOFF_SDC_INPUTS = $(FLOW_DIR)/$(LAYOUT).def $(VIEW_DIR)/parasitics.sum $(FLOW_SDC) $(SHIFT_SDC) flow/corners.tcl \
+  flow/settings/platform.tcl flow/handoff_sdc.tcl
+
+$(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/$(LAYOUT).def $(VIEW_DIR)/parasitics.sum FORCE
 	$(call checksum,$(HANDOFF_SDC_INPUTS),$(DESIGN_TOP) $(LAYOUT))
 $(VIEW_DIR)/$(VIEW_TOP)_func_%.sdc: MODE_SDC = $(FLOW_SDC)
 $(VIEW_DIR)/$(VIEW_TOP)_shift_%.sdc: MODE_SDC = $(SHIFT_SDC)
 $(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum $(TIMING_KIT)/kit.done
 	@mkdir -p $(@D)
 	LAYOUT=$(LAYOUT) MODE_SDC=$(MODE_SDC) HANDOFF_CORNER=$(call sdc_corner,$@) \
-	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$(call corner_tag,$(call sdc_corner,$@)).spef HANDOFF_SDC=$@ \
+	  HANDOFF_SPEF=$(call signoff_spef,$(call sdc_corner,$@)) HANDOFF_SDC=$@ \
 	  FLOW_HOME=$(TIMING_KIT) $(TIMER_RUN) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
 
 # PICTURE
@@ -147,16 +171,18 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/views_$(corner).log)
 picture: $(PICTURE)
 
 # HAND-OFF
-# Everything a chip integrator takes, copied from the final stage into one folder, with the reference model.
+# Everything a chip integrator takes, copied from the final stage into one folder, with the reference model. ASAP7
+# has one set of extraction rules, so sign-off's three corners read the same parasitics, and the hand-off carries
+# one file once the three are shown equal.
 HANDOFF_DIR ?= build/handoff
 handoff: gds views $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/$(LAYOUT).v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(FLOW_DIR)/$(LAYOUT).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cmp -s $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef
-	cp $(SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_signoff.spef
+	sha256sum $(SIGNOFF_SPEFS)
+	for spef in $(SIGNOFF_SPEFS); do cmp $(call signoff_spef,ss) $$spef || exit 1; done
+	cp $(call signoff_spef,ss) $(HANDOFF_DIR)/$(DESIGN_TOP)_signoff.spef
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
@@ -165,10 +191,21 @@ handoff: gds views $(HANDOFF_SDCS)
 # The targets that sign-off does not measure, on the final layout.
 checks: check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-lef-base scan-test reset-x-test
 
+# One corner a session. CHECK_EXTRACTION=flow reads the flow's own extraction instead of sign-off's.
+CHECK_EXTRACTION ?= signoff
+check_spef = $(if $(filter flow,$(CHECK_EXTRACTION)),$(FLOW_DIR)/$(LAYOUT).spef,$(call signoff_spef,$(1)))
+CLOCK_CORNERS = ss ff
 check-clocks: $(FLOW_DIR)/$(LAYOUT).odb
-	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef \
-	  $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/check_clocks.log 2>&1; \
-	  status=$$?; sed -n '/^clock /,$$p' $(FLOW_DIR)/check_clocks.log; exit $$status
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(FLOW_DIR)/check_clocks_$${corner}_$(CHECK_EXTRACTION).log; \
+	  spef=$$(case $$corner in ss) echo $(call check_spef,ss);; ff) echo $(call check_spef,ff);; esac); \
+	  test -s "$$spef" || { echo "FAIL $$corner: no parasitics ($$spef)"; failed=1; continue; }; \
+	  echo "$$corner, $(CHECK_EXTRACTION) extraction: $$spef"; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$$spef \
+	    $(PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
+	  sed -n '/^clock /,$$p' $$log | grep . || { echo "FAIL $$corner: no result, see $$log"; failed=1; }; \
+	done; exit $$failed
 
 check-pins: $(FLOW_DIR)/$(LAYOUT).odb views
 	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb $(PNR_RUN) scripts/check_pins.tcl > $(FLOW_DIR)/check_pins.log 2>&1; \
@@ -179,24 +216,35 @@ check-slvt: $(FLOW_DIR)/$(LAYOUT).odb
 	CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb $(PNR_RUN) scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_slvt.log; exit $$status
 
-check-views: views
-	failed=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_DIR)/$(LAYOUT).spef \
-	    CHECK_SDC=$(VIEW_DIR)/view.sdc CHECK_MODEL=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.lib \
-	    $(PNR_RUN) scripts/check_views.tcl > $(FLOW_DIR)/check_views_$$corner.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL) [a-z]+:' $(FLOW_DIR)/check_views_$$corner.log; \
-	done; exit $$failed
+# Each model against flat timing on sign-off's extraction at its corner, in the timer that sign-off runs, on the
+# platform copy that sign-off's timing reads too. VIEW_MODEL_DIR names other models to judge, such as an earlier
+# release's.
+VIEW_MODEL_DIR ?= $(VIEW_DIR)
+VIEW_CHECKS = $(addprefix check-views-,$(VIEW_CORNERS))
+.PHONY: $(VIEW_CHECKS)
+check-views: $(VIEW_CHECKS)
+$(VIEW_CHECKS): check-views-%: $(if $(filter $(VIEW_DIR),$(VIEW_MODEL_DIR)),views) $(VIEW_DIR)/view.sdc \
+  $(VIEW_DIR)/view_shift.sdc $(FLOW_DIR)/$(LAYOUT).def $(TIMING_KIT)/kit.done
+	@log=$(VIEW_MODEL_DIR)/check_views_$*.log; spef=$(call check_spef,$*); \
+	test -s "$$spef" || { echo "FAIL $*: no parasitics ($$spef)"; exit 1; }; \
+	CHECK_CORNER=$* CHECK_DEF=$(FLOW_DIR)/$(LAYOUT).def CHECK_SPEF=$$spef \
+	  CHECK_SDC=$(VIEW_DIR)/view.sdc CHECK_SHIFT_SDC=$(VIEW_DIR)/view_shift.sdc \
+	  CHECK_MODEL=$(VIEW_MODEL_DIR)/$(DESIGN_TOP)_$*.lib CHECK_MODEL_TIMER="$(PLAIN_TIMER_RUN)" \
+	  FLOW_HOME=$(abspath $(TIMING_KIT)) $(TIMER_RUN) scripts/check_views.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) [a-z]+:' $$log || { echo "FAIL $*: no result, see $$log"; status=1; }; \
+	grep -E '^FAIL (func|shift) ' $$log | head -5; exit $$status
 
 .PHONY: check-handoff-sdc check-lef
 check-handoff-sdc: $(HANDOFF_SDCS) $(TIMING_KIT)/kit.done
 	failed=0; \
 	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
 	  file=$(VIEW_DIR)/$(VIEW_TOP)_$${mode}_$$corner; tag=$$(echo $$corner | tr a-z A-Z); \
+	  log=$${file}_check$(if $(filter flow,$(CHECK_EXTRACTION)),_flow).log; \
+	  spef=$$(case $$corner in ss) echo $(call check_spef,ss);; tt) echo $(call check_spef,tt);; ff) echo $(call check_spef,ff);; esac); \
 	  CHECK_HANDOFF_SDC=$$file.sdc CHECK_CORNER=$$corner CHECK_NETLIST=$(FLOW_DIR)/$(LAYOUT).v \
-	    CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$$tag.spef CHECK_REFERENCE=$(SIGNOFF_DIR)/timing/$$mode/$$tag/sta.tsv \
-	    FLOW_HOME=$(TIMING_KIT) $(PLAIN_TIMER_RUN) scripts/check_handoff_sdc.tcl > $${file}_check.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL)' $${file}_check.log || { echo "FAIL $$file.sdc: no result, see $${file}_check.log"; failed=1; }; \
+	    CHECK_SPEF=$$spef CHECK_REFERENCE=$(SIGNOFF_DIR)/timing/$$mode/$$tag/sta.tsv \
+	    FLOW_HOME=$(TIMING_KIT) $(PLAIN_TIMER_RUN) scripts/check_handoff_sdc.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL $$file.sdc: no result, see $$log"; failed=1; }; \
 	done; done; exit $$failed
 
 # M8 and M9 belong to the chip's power grid.
@@ -209,29 +257,42 @@ check-lef: $(FLOW_DIR)/$(LAYOUT).odb views
 # PINS AGAINST RELEASE 1.0
 # The abstract of the 1.0 final database, written as the hand-off's is, against the hand-off's, pin by pin.
 BASE_VIEW_DIR ?= $(FLOW_DIR)/views_base
-$(BASE_VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/7_final.odb flow/views.tcl
+$(BASE_VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/7_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
-	LAYOUT=7_final VIEW_LEF=$@ $(PNR_RUN) flow/views.tcl > $(BASE_VIEW_DIR)/abstract.log 2>&1 \
+	LAYOUT=7_final VIEW_LEF=$@ $(PNR_RUN) flow/abstract.tcl > $(BASE_VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(BASE_VIEW_DIR)/abstract.log; exit 1; }
 .PHONY: check-lef-base
 check-lef-base: $(BASE_VIEW_DIR)/$(VIEW_TOP).lef $(VIEW_DIR)/$(VIEW_TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef_pins.py $^ $(DESIGN_TOP)
 
-# TIMING VIEWS AGAINST RELEASE 1.0
-# The 1.0 final database's Liberty at each corner, written as the hand-off's are, against the hand-off's: the pins
-# whose arcs or values changed by more than 0.5 ps or fF.
-$(BASE_VIEW_DIR)/$(VIEW_TOP)_%.lib: $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(VIEW_DIR)/view.sdc flow/views.tcl
+# TIMING VIEWS AGAINST EARLIER RELEASES
+# The Liberty of release 1.1 (the patched layout) and of release 1.0 (the 1.0 final database), written at each corner
+# as those releases wrote them, in the router on its own extraction with the 1.1 script kept in base/1.1, against the
+# hand-off's: the pins whose arcs or values changed by more than 0.5 ps or fF.
+RELEASE_VIEW_DIR ?= $(FLOW_DIR)/views_1.1
+RELEASE_VIEW_SCRIPT = base/1.1/flow/views.tcl
+$(RELEASE_VIEW_DIR)/$(VIEW_TOP)_%.lib: $(FLOW_DIR)/$(LAYOUT).odb $(FLOW_DIR)/$(LAYOUT).spef $(VIEW_DIR)/view.sdc \
+  $(RELEASE_VIEW_SCRIPT)
+	@mkdir -p $(@D)
+	cp $(VIEW_DIR)/view.sdc $(RELEASE_VIEW_DIR)/view.sdc
+	VIEW_DIR=$(RELEASE_VIEW_DIR) VIEW_CORNER=$* $(PNR_RUN) $(RELEASE_VIEW_SCRIPT) \
+	  > $(RELEASE_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(RELEASE_VIEW_DIR)/views_$*.log; exit 1; }
+$(BASE_VIEW_DIR)/$(VIEW_TOP)_%.lib: $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(VIEW_DIR)/view.sdc \
+  $(RELEASE_VIEW_SCRIPT)
 	@mkdir -p $(@D)
 	cp $(VIEW_DIR)/view.sdc $(BASE_VIEW_DIR)/view.sdc
-	LAYOUT=7_final VIEW_DIR=$(BASE_VIEW_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(BASE_VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(BASE_VIEW_DIR)/views_$*.log; exit 1; }
-.PHONY: compare-liberty-base
-compare-liberty-base: $(foreach corner,$(VIEW_CORNERS),$(BASE_VIEW_DIR)/$(VIEW_TOP)_$(corner).lib) views
-	for corner in $(VIEW_CORNERS); do \
+	LAYOUT=7_final VIEW_DIR=$(BASE_VIEW_DIR) VIEW_CORNER=$* $(PNR_RUN) $(RELEASE_VIEW_SCRIPT) \
+	  > $(BASE_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(BASE_VIEW_DIR)/views_$*.log; exit 1; }
+compare_views = for corner in $(VIEW_CORNERS); do \
 	  echo "$$corner:"; \
-	  $(PYTHON_EXE) scripts/compare_liberty.py --bound 0.5 $(BASE_VIEW_DIR)/$(VIEW_TOP)_$$corner.lib \
-	    $(VIEW_DIR)/$(VIEW_TOP)_$$corner.lib || exit 1; \
+	  $(PYTHON_EXE) scripts/compare_liberty.py --bound 0.5 $(1)/$(VIEW_TOP)_$$corner.lib $(VIEW_DIR)/$(VIEW_TOP)_$$corner.lib \
+	    || exit 1; \
 	done
+.PHONY: compare-liberty-base compare-liberty-1.0
+compare-liberty-base: $(foreach corner,$(VIEW_CORNERS),$(RELEASE_VIEW_DIR)/$(VIEW_TOP)_$(corner).lib) views
+	$(call compare_views,$(RELEASE_VIEW_DIR))
+compare-liberty-1.0: $(foreach corner,$(VIEW_CORNERS),$(BASE_VIEW_DIR)/$(VIEW_TOP)_$(corner).lib) views
+	$(call compare_views,$(BASE_VIEW_DIR))
 
 # HOLD CORRELATION
 # Hold slack by endpoint at FF in the route stage's estimate, the flow's extraction and sign-off's extraction, which
@@ -258,7 +319,7 @@ cell-growth: final
 	python3 scripts/cell_growth.py $(foreach stage,$(GROWTH_STAGES),$(word 2,$(subst _, ,$(stage)))=$(REPORT_DIR)/cells_$(stage).txt)
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks.
-signoff: gds views $(RESYNTH_DIR)/1_synth.v
+# The whole sign-off run, then the project's own checks, which read its extraction, as the views do.
+signoff: gds $(RESYNTH_DIR)/1_synth.v
 	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) -k -j 3 checks check-floorplan equiv || status=1; exit $$status

@@ -1,9 +1,12 @@
 # Insertion delay and skew of every clock over all of its sinks, flops and
-# SRAM clock pins alike, at the slow and the fast corner. Arrivals are the
-# late ones of each corner, derates included.
+# SRAM clock pins alike, at the slow and the fast corner or at the one corner
+# given. Arrivals are the late ones of each corner, derates included.
 set insertion_limit 350              ;# ps
 set skew_limit 80                    ;# ps
 
+if {[info exists ::env(CHECK_CORNER)]} {
+  set corners [dict create $::env(CHECK_CORNER) [string toupper $::env(CHECK_CORNER)]]
+}
 read_db $::env(CHECK_DB)
 source flow/corners.tcl
 read_sdc $::env(CHECK_SDC)
