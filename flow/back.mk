@@ -19,7 +19,8 @@ VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(
 
 .PHONY: cts route eco final patch gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
-BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl
+BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl \
+  flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK)
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl
@@ -323,3 +324,60 @@ cell-growth: final
 signoff: gds $(RESYNTH_DIR)/1_synth.v
 	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) -k -j 3 checks check-floorplan equiv || status=1; exit $$status
+
+# EXTRACTION CORRELATION
+# Slack by endpoint in the functional mode (setup at SS, hold at FF) on the patched layout, with the flow's final
+# extraction and with the route stage's global-route estimate, each against sign-off's extraction, all in the
+# router's own timer. The estimate is made again from the clock tree database by the route stage's own script, cut
+# before its antenna step, in a folder of its own. Its hold report must match the route stage's byte for byte.
+CORR_DIR ?= build/corr
+CORR_SPEF = $(FLOW_DIR)/$(LAYOUT).spef
+CORR_INPUTS = $(FLOW_DIR)/$(LAYOUT).odb $(CORR_SPEF) $(FLOW_DIR)/4_cts.odb $(REPORT_DIR)/route_hold_endpoints.txt \
+  $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef
+CORR_TIMING = CHECK_DB=$(FLOW_DIR)/$(LAYOUT).odb $(PNR_RUN) scripts/endpoint_slacks.tcl
+CORR_ESTIMATE = FLOW_DIR=$(CORR_DIR)/route REPORT_DIR=$(CORR_DIR)/route $(PNR_RUN) $(CORR_DIR)/route/estimate.tcl
+.PHONY: extraction-correlation
+extraction-correlation:
+	@for file in $(CORR_INPUTS); do test -s $$file || { echo "extraction-correlation: no $$file"; exit 1; }; done
+	rm -rf $(CORR_DIR)/route && mkdir -p $(CORR_DIR)/route
+	ln -s $(abspath $(FLOW_DIR)/4_cts.odb) $(CORR_DIR)/route/4_cts.odb
+	sed '/^# ANTENNAS/,$$d' flow/route.tcl > $(CORR_DIR)/route/estimate.tcl
+	echo 'source scripts/endpoint_slacks.tcl' >> $(CORR_DIR)/route/estimate.tcl
+	CHECK_OUT=$(CORR_DIR)/estimate.txt $(CORR_ESTIMATE) > $(CORR_DIR)/estimate.log 2>&1 \
+	  || { tail -20 $(CORR_DIR)/estimate.log; exit 1; }
+	cmp $(CORR_DIR)/route/route_hold_endpoints.txt $(REPORT_DIR)/route_hold_endpoints.txt
+	for run in final:ss:$(CORR_SPEF) final:ff:$(CORR_SPEF) signoff:ss:$(SIGNOFF_DIR)/parasitics/SS.spef \
+	           signoff:ff:$(SIGNOFF_DIR)/parasitics/FF.spef; do \
+	  source=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); spef=$${run#*:*:}; \
+	  CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_OUT=$(CORR_DIR)/$${source}_$$corner.txt $(CORR_TIMING) \
+	    > $(CORR_DIR)/$${source}_$$corner.log 2>&1 || { tail -20 $(CORR_DIR)/$${source}_$$corner.log; exit 1; }; \
+	done
+
+# The worst path to each endpoint of the largest differences, with every source, for the nets behind them.
+	$(PYTHON_EXE) scripts/extraction_correlation.py --name final --candidate $(CORR_DIR)/final_ss.txt \
+	  $(CORR_DIR)/final_ff.txt --reference $(CORR_DIR)/signoff_ss.txt $(CORR_DIR)/signoff_ff.txt \
+	  --pick $(CORR_DIR)/final_picked.txt > /dev/null
+	$(PYTHON_EXE) scripts/extraction_correlation.py --name estimate --candidate $(CORR_DIR)/estimate.txt \
+	  --reference $(CORR_DIR)/signoff_ss.txt $(CORR_DIR)/signoff_ff.txt --pick $(CORR_DIR)/estimate_picked.txt > /dev/null
+	sort -u $(CORR_DIR)/final_picked.txt $(CORR_DIR)/estimate_picked.txt > $(CORR_DIR)/signoff_picked.txt
+	CHECK_PATHS=$(CORR_DIR)/estimate_picked.txt CHECK_OUT=$(CORR_DIR)/estimate_paths.txt $(CORR_ESTIMATE) \
+	  > $(CORR_DIR)/estimate_paths.log 2>&1 || { tail -20 $(CORR_DIR)/estimate_paths.log; exit 1; }
+	for run in final:ss:$(CORR_SPEF) final:ff:$(CORR_SPEF) signoff:ss:$(SIGNOFF_DIR)/parasitics/SS.spef \
+	           signoff:ff:$(SIGNOFF_DIR)/parasitics/FF.spef; do \
+	  source=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); spef=$${run#*:*:}; \
+	  CHECK_PATHS=$(CORR_DIR)/$${source}_picked.txt CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    CHECK_OUT=$(CORR_DIR)/$${source}_$${corner}_paths.txt $(CORR_TIMING) > $(CORR_DIR)/$${source}_$${corner}_paths.log 2>&1 \
+	    || { tail -20 $(CORR_DIR)/$${source}_$${corner}_paths.log; exit 1; }; \
+	done
+	{ $(PYTHON_EXE) scripts/extraction_correlation.py --name "flow's final extraction" \
+	    --candidate $(CORR_DIR)/final_ss.txt $(CORR_DIR)/final_ff.txt \
+	    --reference $(CORR_DIR)/signoff_ss.txt $(CORR_DIR)/signoff_ff.txt \
+	    --candidate-paths $(CORR_DIR)/final_ss_paths.txt $(CORR_DIR)/final_ff_paths.txt \
+	    --reference-paths $(CORR_DIR)/signoff_ss_paths.txt $(CORR_DIR)/signoff_ff_paths.txt \
+	    --candidate-spef $(CORR_SPEF) --reference-spef $(SIGNOFF_DIR)/parasitics/SS.spef && echo && \
+	  $(PYTHON_EXE) scripts/extraction_correlation.py --name "route stage's estimate" \
+	    --candidate $(CORR_DIR)/estimate.txt --reference $(CORR_DIR)/signoff_ss.txt $(CORR_DIR)/signoff_ff.txt \
+	    --candidate-paths $(CORR_DIR)/estimate_paths.txt \
+	    --reference-paths $(CORR_DIR)/signoff_ss_paths.txt $(CORR_DIR)/signoff_ff_paths.txt; \
+	  } > $(CORR_DIR)/extraction_correlation.txt
+	cat $(CORR_DIR)/extraction_correlation.txt

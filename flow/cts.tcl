@@ -10,6 +10,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 source flow/settings/cts.tcl
 source flow/repair.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set block [ord::get_db_block]
 
 # CLOCK GATES AT THEIR UNIT

@@ -7,6 +7,10 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 source flow/settings/eco.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 set_thread_count $route_threads
@@ -14,7 +18,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING OF BOTH MODES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+if {$signoff_correlation} {
+  extract_as_signoff $results/6_eco_before
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+}
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side}
   regexp {worst slack \S+ (\S+)} $text match slack
@@ -81,5 +89,9 @@ check_placement
 write_db $results/6_eco.odb
 write_def $results/6_eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+if {$signoff_correlation} {
+  extract_as_signoff $results/6_eco_extraction
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+}
 report_modes

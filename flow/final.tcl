@@ -5,6 +5,10 @@ source flow/settings/platform.tcl
 source flow/corners.tcl
 source $platform/setRC.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 
@@ -30,9 +34,14 @@ write_verilog -remove_cells $physical_only $results/7_final.v
 # ASAP7 has one set of extraction rules, so the same SPEF serves every corner.
 # Faults that the router left are counted in its report and fail sign-off.
 # Extraction keeps going past them so that the views can still be written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $results/7_final.spef
-read_spef $results/7_final.spef
+if {$signoff_correlation} {
+  extract_as_signoff $results/7_final_extraction
+  file copy -force $results/7_final_extraction.spef $results/7_final.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $results/7_final.spef
+  read_spef $results/7_final.spef
+}
 
 # CONSTRAINTS BY MODE
 read_mode $::env(SHIFT_SDC)

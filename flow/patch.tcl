@@ -10,6 +10,10 @@ source flow/corners.tcl
 source $platform/setRC.tcl
 source flow/settings/patch.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 set_thread_count $route_threads
@@ -40,7 +44,11 @@ proc mode_timing {label} {
   }
   return $lines
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+if {$signoff_correlation} {
+  extract_as_signoff $results/${stage}_before
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+}
 set timing_before [mode_timing before]
 
 # PLACES AND PINS BEFORE THE PATCH
@@ -289,9 +297,14 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $results/$stage.v
 
 # PARASITICS AND TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $results/$stage.spef
-read_spef $results/$stage.spef
+if {$signoff_correlation} {
+  extract_as_signoff $results/${stage}_extraction
+  file copy -force $results/${stage}_extraction.spef $results/$stage.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $results/$stage.spef
+  read_spef $results/$stage.spef
+}
 set timing_after [mode_timing after]
 
 # REPORT

@@ -7,6 +7,10 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 source flow/settings/route.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 set_thread_count $route_threads
@@ -56,6 +60,10 @@ write_def $results/5_route.def
 # EXTRACTED TIMING
 # Faults that the router left are counted in its report. Extraction keeps
 # going past them so that the timing of this stage is still reported.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+if {$signoff_correlation} {
+  extract_as_signoff $results/5_route_extraction
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+}
 report_modes
 report_clock_skew

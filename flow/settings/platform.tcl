@@ -26,3 +26,11 @@ set tie_high TIEHIx1_ASAP7_75t_L
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# SIGN-OFF CORRELATION
+# The router's own extraction reads setup up to 25 ps and hold up to 13 ps from sign-off's on the same layout, and its
+# timer takes the inputs of a gate as switching together where sign-off's takes them one by one. A new layout sets
+# signoff_correlation to 1, so that the stages from the clock tree on time the gates as sign-off does, and those from
+# routing on extract in sign-off's engine with the platform's cut resistances. Releases 1.0 and 1.1 were built with 0.
+set signoff_correlation 0
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}   ;# ohms per cut
