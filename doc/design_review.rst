@@ -336,3 +336,19 @@ views.
        extraction.
      - ``make check-handoff-sdc``: every port path of sign-off's report timed
        again from each of the six files, 0.001 ps at most (r15, r16)
+   * - R29
+     - The 1.1 Liberty models were written on the flow's own extraction and
+       checked against flat timing on that same extraction, while sign-off
+       times the layout on its own. On sign-off's extraction the 1.1 models
+       miss flat timing by up to 17.3 ps at SS and 10.8 ps at TT, both at
+       ``cfg_s_err``'s clock-to-output. The router's timer also takes the
+       inputs of a gate as switching together, which sign-off's timer does
+       not: on sign-off's extraction a model written that way missed flat
+       timing by 13.4 ps (``cmd_tag[1]`` hold, SS).
+     - wrong port timing at chip level
+     - Models written on sign-off's extraction at each corner, with the
+       gates timed as sign-off times them, and checked arc by arc against
+       flat timing in sign-off's timer on that extraction. The hand-off
+       carries sign-off's extraction only.
+     - ``make check-views`` on sign-off's extraction, seen failing on the
+       release 1.1 models (r17); the release 1.1.1 run (r18)

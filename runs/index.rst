@@ -179,3 +179,14 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r17 <r17.rst>`_
+     - 769b312 (1.1), base 0ac7784
+     - timing models and checks on sign-off's extraction; extraction
+       correlation
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329
