@@ -190,3 +190,13 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r18 <r18.rst>`_
+     - 769b312 (1.1), base 0ac7784
+     - release 1.1.1 (0e013e7), clean rebuild
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329

@@ -160,7 +160,9 @@ Clocks and the hand-off SDC
 
 ``make check-handoff-sdc`` already read sign-off's extraction and still
 gives 0.001 ps at most in all six files. Read with the flow's extraction
-instead, its largest difference is the one given in the README.
+instead (``CHECK_EXTRACTION=flow``), the ``func`` files miss sign-off's port
+slacks by up to 16.8 ps (setup) and 15.2 ps (hold) at SS, 10.4 and 9.8 ps
+at TT and 7.1 and 6.5 ps at FF, each at ``cfg_s_err``.
 
 The hand-off now carries ``saone_vpu_signoff.spef`` only; ``make handoff``
 prints the three corners' checksums and stops unless they are equal.
