@@ -211,7 +211,10 @@ sign-off's extraction, in ``func``:
      - 7.07
      - +0.69
 
-The ten largest of each, from ``build/corr/extraction_correlation.txt``::
+The target stops on a missing or unreadable input: without sign-off's
+files it ended with ``extraction-correlation: no .../parasitics/SS.spef``,
+and on a cut-off SPEF with the timer's syntax error, both exit 2. The ten
+largest of each, from ``build/corr/extraction_correlation.txt``::
 
   setup  u_multiplier/m2_rows[18]$_DFFE_PP_/D        142.65    167.40  -24.75  u_multiplier/_18565_ (-6.74)
   setup  u_multiplier/m2_rows[60]$_DFFE_PP_/D        143.58    167.21  -23.63  u_multiplier/_12262_ (-5.76)
