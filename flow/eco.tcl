@@ -36,8 +36,25 @@ foreach sdc [list $::env(SHIFT_SDC) $::env(FLOW_SDC)] {
   puts [format "%s: setup %.1f ps, hold %.1f ps" [file tail $sdc] $setup $hold]
   if {$setup < 0 || $hold < 0} { incr misses }
 }
+# On sign-off's extraction the round also answers slew and capacitance beyond the libraries' limits, which the route
+# stage repaired on its estimate only. The router's timer gives a net that case analysis holds constant no slew from
+# its driver, where sign-off's timer does, so these checks read the functional mode with the ports that select a mode
+# left free.
+proc electrical_misses {} {
+  read_mode $::env(FLOW_SDC)
+  unset_case_analysis [get_ports $::mode_ports]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "electrical, mode ports free: $slews slew and $caps capacitance violations"
+  read_mode $::env(FLOW_SDC)
+  return [expr {$slews + $caps}]
+}
+set electrical 0
+if {$signoff_correlation} {
+  set electrical [electrical_misses]
+}
 
-if {$misses == 0} {
+if {$misses == 0 && $electrical == 0} {
   puts "ECO: no extracted corner misses, the routed database goes on unchanged"
   write_db $results/6_eco.odb
   write_def $results/6_eco.def
@@ -63,7 +80,14 @@ set before [net_pins $block]
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_modes $setup_margin $hold_margin $hold_buffer_limit
+if {$electrical > 0} {
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_mode $::env(FLOW_SDC)
+}
+if {$misses > 0} {
+  repair_modes $setup_margin $hold_margin $hold_buffer_limit
+}
 source flow/slvt_limit.tcl
 detailed_placement
 
@@ -95,3 +119,4 @@ if {$signoff_correlation} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 }
 report_modes
+if {$signoff_correlation} { electrical_misses }
