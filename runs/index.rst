@@ -200,3 +200,14 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r19 <r19.rst>`_
+     - 769b312 (1.1), base 0ac7784
+     - release 1.1.1 rebuilt on a new machine (3ceab6b); a layout with
+       ``signoff_correlation`` on through 18 of sign-off's checks
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329
