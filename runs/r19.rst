@@ -23,8 +23,9 @@ took 816 s and ended::
 with the ``record`` check equal to ``runs/signoff.csv`` and mutants 6, 15 and
 18 surviving as in r18. The own checks in the same call passed with r18's
 figures: ``check-views`` 0.7, 0.5 and 0.4 ps at SS, TT and FF
-(1,441 arcs each), the twelve hand-off SDC files within 0.001 ps, both
-equivalence steps ``EQUIVALENT``, the floorplan, LEF, pin and SLVT checks,
+(1,441 arcs each), the six hand-off SDC files within 0.001 ps in setup
+and hold, both equivalence steps ``EQUIVALENT``, the floorplan, LEF, pin
+and SLVT checks,
 the scan shift (8 chains, 3,614 cycles) and the four-state reset test.
 ``make handoff`` then passed. ``.ci/run`` from a fresh clone with an empty
 ``HOME`` passed in 379 s.
