@@ -3,7 +3,8 @@
 # Proves a netlist equal to the RTL in RTL_FILES in functional mode (scan_en held at 0, scan outputs left out).
 # With EQUIV_GOLDEN set to a synthesized netlist, the netlist is proved equal to that one instead. EQUIV_RENAME names
 # a file of lines 'INSTANCE REGISTER': each instance of the netlist takes the name that the golden netlist gives the
-# RTL register, as the patch's spare flops have names of their own.
+# RTL register, as the patch's spare flops have names of their own. Against the RTL, EQUIV_NAMES names the synthesized
+# netlist whose names the instances take.
 set -e
 netlist=$(readlink -f "$1")
 mkdir -p "$2"
@@ -88,7 +89,7 @@ else
   # REFERENCE
   gatesyn ref --top "$DESIGN_TOP" --remove-port scan_out --threads "$THREADS" $lib_flags \
     -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1
-  strip_scan "$netlist" "$work/in/netlist.v" "$DESIGN_TOP"
+  strip_scan "$netlist" "$work/in/netlist.v" "$DESIGN_TOP" "${EQUIV_NAMES:-}" "${EQUIV_RENAME:-}"
   golden_inputs="['in/reference.v', 'in/reference.v.boxes']"
   candidate_inputs="['in/netlist.v', 'in/reference.v.boxes']"
   hints="hints: ['in/stages']"
