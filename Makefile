@@ -95,12 +95,15 @@ equiv-base: export RTL_FILES := $(LAYOUT_RTL_FILES)
 equiv-base: $(FLOW_DIR)/3_place.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv_base
 
-# The patched layout against the 1.1 RTL in two proofs: the 1.1 synthesized netlist against the RTL, then the patched
-# netlist against that netlist, with the patch's spare flop under its register's name.
+# The patched layout against the 1.1 RTL in two proofs, the 1.1 synthesized netlist against the RTL, then the patched
+# netlist against that netlist, and in one, the patched netlist straight against the RTL. The patch's spare flop takes
+# its register's name as the 1.1 synthesis gives it.
 equiv: $(FLOW_DIR)/$(LAYOUT).odb $(RESYNTH_DIR)/1_synth.v
 	FLOW_DIR=$(RESYNTH_DIR) $(EQUIV_RUN) $(RESYNTH_DIR)/1_synth.v $(RESYNTH_DIR)/equiv
 	EQUIV_GOLDEN=$(RESYNTH_DIR)/1_synth.v EQUIV_RENAME=$(REPORT_DIR)/patch_registers.txt \
 	  $(EQUIV_RUN) $(FLOW_DIR)/$(LAYOUT).v $(FLOW_DIR)/equiv
+	FLOW_DIR=$(RESYNTH_DIR) EQUIV_NAMES=$(RESYNTH_DIR)/1_synth.v EQUIV_RENAME=$(REPORT_DIR)/patch_registers.txt \
+	  $(EQUIV_RUN) $(FLOW_DIR)/$(LAYOUT).v $(FLOW_DIR)/equiv_rtl
 
 # The base is release 1.0's layout when its netlist and final DEF are byte for byte those of the release.
 check-base: $(FLOW_DIR)/7_final.odb
