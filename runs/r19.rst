@@ -1,5 +1,5 @@
 r19: rebuild on a new machine, and a correlation layout through sign-off's layout checks
-======================================================================================
+========================================================================================
 
 Two things are recorded here: the release 1.1.1 layout rebuilt from commit
 ``3ceab6b`` on a new machine with an empty ``build/``, and a layout built
@@ -115,8 +115,44 @@ on VSS, both at an SRAM, so 18 of sign-off's checks passed on that layout.
 Not run on the correlation layout: the checks bound to the 1.1 RTL and its
 bench (design, bench, coverage, mutants, gatesim, size, equiv, rtl),
 ``frozen``, which compares against the 1.0 layout, and the project checks
-(lock, goals, record), so it has not passed a whole run. Why its setup comes out
-at +141 ps, against the release layout's +48.3 ps, was not analysed.
+(lock, goals, record), so it has not passed a whole run.
+
+Why that layout has +141 ps of setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both builds are equal up to placement (``3_place.odb`` is the same file)
+and differ from the clock-tree stage on, where the setting times gates
+input by input. The difference in setup comes from the route stage's setup
+repair on global routes (``5_route.log`` of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func`` setup at SS, flow's reading
+     - Release layout
+     - Correlation layout
+   * - after the clock-tree stage
+     - +45.3 ps
+     - +38.6 ps
+   * - global routes, before repair
+     - +32.9 ps
+     - +40.7 ps
+   * - global routes, after repair
+     - +32.9 ps: the repair sized 412 cells, read +28.6 ps timed in full
+       and was taken back
+     - +129.2 ps: a sizing of all cells together before detailed routing
+       kept 751 changes (669 of them threshold-voltage swaps)
+   * - final report
+     - +38.1 ps (sign-off +48.3)
+     - +141.0 ps (sign-off +141.0)
+
+So the gain comes from that repair being kept in this build, not from the
+extraction; why the router kept it here and took it back in the release
+build was not traced further. The repair raised the
+SLVT share from 1.34% to 2.3% of the cells (753 to 1,273), and left
+55,859 cells, 8,323 um2 and 20.35 mW against 56,127, 8,329 um2 and
+20.30 mW. Whether the repair is kept on a layout decides its setup margin;
+r09 to r12 ended between +36 and +115 ps for the same reason.
 
 Equivalence straight from the 1.1 RTL
 -------------------------------------
