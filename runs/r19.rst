@@ -162,12 +162,10 @@ only through the 1.1 synthesized netlist: straight from the RTL the proof
 ended undecided at 900 s. The two-step proof already gave the HALT spare
 flop (``spare_0_5_15``) the name that the 1.1 synthesis gives the register
 (``u_config/halt``); the straight proof now does the same, with the 1.1
-synthesis's stages as hints. It ended ``EQUIVALENT`` in 18 s, and
-``make equiv`` runs it as a third proof (all three in 53 s)::
-
-  spare_0_5_15 takes the name \u_config/halt$_SDFFE_PP0P_
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-    (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+synthesis's stages as hints (``spare_0_5_15`` takes the name
+``u_config/halt$_SDFFE_PP0P_``). It ended ``EQUIVALENT`` (exit 0) in 18 s,
+with registers free and ``scan_en`` at 0, and ``make equiv`` runs it as a
+third proof (all three in 53 s).
 
 The name is a hint only: registers are not paired one to one. With the
 spare flop's D pin moved from ``eco_halt_next`` to ``eco_rmode_sel_n`` in a
