@@ -12,7 +12,10 @@ SIGNOFF_CONFIG ?= signoff/saone_vpu.toml
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); v = d["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
-export DESIGN_TOP RTL_FILES FLOW_DIR REPORT_DIR FLOW_SDC
+# A derivative names its settings file in FLOW_SETTINGS (flow/settings/variant.tcl); the released block leaves it empty.
+FLOW_SETTINGS ?=
+SETTINGS_FILES = flow/settings/variant.tcl $(FLOW_SETTINGS)
+export DESIGN_TOP RTL_FILES FLOW_DIR REPORT_DIR FLOW_SDC FLOW_SETTINGS
 
 # RELEASE BASE
 # Release 1.1 is a metal-only change of release 1.0. Synthesis and every stage up to the final database are built
@@ -34,16 +37,16 @@ define checksum
 endef
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(LAYOUT_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl \
-  flow/settings/floorplan.tcl
+  flow/settings/floorplan.tcl $(SETTINGS_FILES)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/read_libraries.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
-  flow/settings/pdn.tcl
+  flow/settings/pdn.tcl $(SETTINGS_FILES)
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/read_libraries.tcl flow/place.tcl flow/spares.tcl \
   flow/scan_stitch.tcl flow/slvt_limit.tcl flow/place_reports.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
-  flow/settings/scan.tcl flow/settings/place.tcl
+  flow/settings/scan.tcl flow/settings/place.tcl $(SETTINGS_FILES)
 
 RESYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl \
-  flow/settings/floorplan.tcl
+  flow/settings/floorplan.tcl flow/settings/variant.tcl
 
 $(FLOW_DIR)/synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT))
@@ -90,6 +93,13 @@ early: $(FLOW_DIR)/3_place.odb
 
 ci-flow: place check-floorplan early
 
+# The final netlist of a layout built from the RTL itself (a derivative) against that RTL, with the hints of its
+# synthesis.
+.PHONY: equiv-layout
+equiv-layout: export RTL_FILES := $(LAYOUT_RTL_FILES)
+equiv-layout: $(FLOW_DIR)/$(LAYOUT).odb
+	$(EQUIV_RUN) $(FLOW_DIR)/$(LAYOUT).v $(FLOW_DIR)/equiv
+
 # The placed base against the 1.0 RTL, with the hints of its synthesis.
 equiv-base: export RTL_FILES := $(LAYOUT_RTL_FILES)
 equiv-base: $(FLOW_DIR)/3_place.odb
@@ -128,5 +138,22 @@ ci: ci-rtl ci-flow equiv-base
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed
 # points are their crossings with the block's M7 straps.
 .PHONY: power-sources
+POWER_SOURCES ?= signoff/saone_vpu.power.toml
 power-sources: $(FLOW_DIR)/2_floorplan.odb
-	python3 scripts/power_sources.py $(FLOW_DIR)/2_floorplan.def --out signoff/saone_vpu.power.toml
+	python3 scripts/power_sources.py $(FLOW_DIR)/2_floorplan.def --out $(POWER_SOURCES)
+
+# DERIVATIVE: SAONE_VPU-DENSE
+# The same 1.1 RTL on a denser outline (doc/plan.rst, Derivative), synthesized and laid out anew in a build folder of
+# its own, with the settings of flow/settings/dense.tcl over the release's and no patch stage. Any target of the
+# released block runs on it as TARGET-dense, such as place-dense, signoff-dense or handoff-dense. make signoff stays
+# the released block's.
+DENSE_DIR ?= build/dense
+DENSE_SETTINGS ?= flow/settings/dense.tcl
+DENSE_VARS = FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENSE_DIR)/reports VIEW_DIR=$(DENSE_DIR)/views \
+  FLOW_SETTINGS=$(DENSE_SETTINGS) BASE_DIR=none LAYOUT=7_final \
+  SIGNOFF_CONFIG=signoff/saone_vpu_dense.toml SIGNOFF_DIR=build/signoff/saone_vpu-dense \
+  POWER_SOURCES=signoff/saone_vpu_dense.power.toml PICTURE=doc/layout_dense.png HANDOFF_DIR=build/handoff_dense \
+  NETSIM_DIR=$(DENSE_DIR)/netsim CORR_DIR=$(DENSE_DIR)/corr SIGNOFF_PRECHECKS= OWN_CHECKS="checks check-floorplan equiv-layout" \
+  CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pin-order scan-test reset-x-test"
+%-dense: FORCE
+	$(MAKE) $(DENSE_VARS) $*

@@ -20,7 +20,7 @@ VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(
 .PHONY: cts route eco final patch gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl \
-  flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK)
+  flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK) flow/settings/variant.tcl $(FLOW_SETTINGS)
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl
@@ -190,7 +190,8 @@ handoff: gds views $(HANDOFF_SDCS)
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout.
-checks: check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-lef-base scan-test reset-x-test
+CHECK_TARGETS ?= check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-lef-base scan-test reset-x-test
+checks: $(CHECK_TARGETS)
 
 # One corner a session. CHECK_EXTRACTION=flow reads the flow's own extraction instead of sign-off's.
 CHECK_EXTRACTION ?= signoff
@@ -255,6 +256,15 @@ check-lef: $(FLOW_DIR)/$(LAYOUT).odb views
 	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(FLOW_DIR)/$(LAYOUT).def \
 	  --tech $(TECH_LEF) --top $(DESIGN_TOP) --top-layer $(BLOCK_TOP_LAYER)
 
+# PIN ORDER AGAINST THE RELEASED BLOCK
+# A derivative keeps the released block's pins, their layers and edges, and their order along each edge; only their
+# positions move with its outline. RELEASE_LEF is the released block's abstract, which make signoff writes.
+RELEASE_LEF ?= build/flow/views/$(VIEW_TOP).lef
+.PHONY: check-pin-order
+check-pin-order: views
+	@test -s $(RELEASE_LEF) || { echo "FAIL no released abstract $(RELEASE_LEF): make views first"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_lef_pins.py --order $(RELEASE_LEF) $(VIEW_DIR)/$(VIEW_TOP).lef $(DESIGN_TOP)
+
 # PINS AGAINST RELEASE 1.0
 # The abstract of the 1.0 final database, written as the hand-off's is, against the hand-off's, pin by pin.
 BASE_VIEW_DIR ?= $(FLOW_DIR)/views_base
@@ -298,7 +308,7 @@ compare-liberty-1.0: $(foreach corner,$(VIEW_CORNERS),$(BASE_VIEW_DIR)/$(VIEW_TO
 # HOLD CORRELATION
 # Hold slack by endpoint at FF in the route stage's estimate, the flow's extraction and sign-off's extraction, which
 # sets the route stage's hold margin. Sign-off's parasitics come from its last run.
-SIGNOFF_SPEF ?= build/signoff/$(DESIGN_TOP)/parasitics/FF.spef
+SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/parasitics/FF.spef
 .PHONY: hold-correlation
 hold-correlation: $(FLOW_DIR)/$(LAYOUT).odb
 	for source in final:$(FLOW_DIR)/$(LAYOUT).spef signoff:$(SIGNOFF_SPEF); do \
@@ -321,9 +331,12 @@ cell-growth: final
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks, which read its extraction, as the views do.
+# A derivative names its own checks before the run (SIGNOFF_PRECHECKS) and after it (OWN_CHECKS).
+SIGNOFF_PRECHECKS ?= check-base
+OWN_CHECKS ?= checks check-floorplan equiv
 signoff: gds $(RESYNTH_DIR)/1_synth.v
-	status=0; $(MAKE) check-base || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) -k -j 3 checks check-floorplan equiv || status=1; exit $$status
+	status=0; $(if $(SIGNOFF_PRECHECKS),$(MAKE) $(SIGNOFF_PRECHECKS) || status=1;) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; exit $$status
 
 # EXTRACTION CORRELATION
 # Slack by endpoint in the functional mode (setup at SS, hold at FF) on the patched layout, with the flow's final
@@ -381,3 +394,28 @@ extraction-correlation:
 	    --reference-paths $(CORR_DIR)/signoff_ss_paths.txt $(CORR_DIR)/signoff_ff_paths.txt; \
 	  } > $(CORR_DIR)/extraction_correlation.txt
 	cat $(CORR_DIR)/extraction_correlation.txt
+
+# GLOBAL-ROUTE JUDGEMENT
+# The route stage's own script up to its antenna step, from the clock-tree database, in a folder of its own, then the
+# reports of flow/global_route_reports.tcl, the congestion map and the density by band. The stage's database is not
+# touched.
+GR_DIR ?= $(FLOW_DIR)/gr
+GR_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+GR_PICTURE ?= $(GR_DIR)/congestion.png
+.PHONY: global-route
+global-route: $(FLOW_DIR)/4_cts.odb
+	rm -rf $(GR_DIR) && mkdir -p $(GR_DIR)
+	ln -s $(abspath $(FLOW_DIR)/4_cts.odb) $(GR_DIR)/4_cts.odb
+	sed '/^# ANTENNAS/,$$d' flow/route.tcl > $(GR_DIR)/global_route.tcl
+	echo 'source flow/global_route_reports.tcl' >> $(GR_DIR)/global_route.tcl
+	FLOW_DIR=$(GR_DIR) REPORT_DIR=$(GR_DIR) $(PNR_RUN) $(GR_DIR)/global_route.tcl > $(GR_DIR)/global_route.log 2>&1 \
+	  || { tail -20 $(GR_DIR)/global_route.log; exit 1; }
+	grep -E '^(FLOW_SDC|SHIFT_SDC|worst slack|tns)' $(GR_DIR)/global_route.log
+	sed -n '/Final congestion report/,/Tightest/p' $(GR_DIR)/global_route.log | tail -n +2
+	$(PYTHON_EXE) scripts/band_density.py --def $(GR_DIR)/gr.def --floorplan $(REPORT_DIR)/floorplan.txt \
+	  --keepout $$(sed -n 's/^pin_keepout //p' $(GR_DIR)/gr_settings.txt) $(addprefix --lef ,$(GR_LEFS)) \
+	  | tee $(GR_DIR)/density.txt
+	$(PYTHON_EXE) scripts/congestion_map.py --guide $(GR_DIR)/gr.guide --def $(GR_DIR)/gr.def $(addprefix --lef ,$(GR_LEFS)) \
+	  --settings $(GR_DIR)/gr_settings.txt --out $(GR_PICTURE) \
+	  | tee $(GR_DIR)/congestion.txt

@@ -28,13 +28,16 @@ proc worst_slack {side} {
   regexp {worst slack \S+ (\S+)} $text match slack
   return $slack
 }
+# A round runs where setup or hold is below round_below (setup and hold in ps), by default where either misses.
+if {![info exists round_below]} { set round_below {0 0} }
+lassign $round_below setup_below hold_below
 set misses 0
 foreach sdc [list $::env(SHIFT_SDC) $::env(FLOW_SDC)] {
   read_mode $sdc
   set setup [worst_slack max]
   set hold [worst_slack min]
   puts [format "%s: setup %.1f ps, hold %.1f ps" [file tail $sdc] $setup $hold]
-  if {$setup < 0 || $hold < 0} { incr misses }
+  if {$setup < $setup_below || $hold < $hold_below} { incr misses }
 }
 # On sign-off's extraction the round also answers slew and capacitance beyond the libraries' limits, which the route
 # stage repaired on its estimate only. The router's timer gives a net that case analysis holds constant no slew from
@@ -55,7 +58,7 @@ if {$signoff_correlation} {
 }
 
 if {$misses == 0 && $electrical == 0} {
-  puts "ECO: no extracted corner misses, the routed database goes on unchanged"
+  puts "ECO: no extracted corner is below [join $round_below { / }] ps, the routed database goes on unchanged"
   write_db $results/6_eco.odb
   write_def $results/6_eco.def
   exit

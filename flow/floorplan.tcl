@@ -186,9 +186,47 @@ foreach inst $macros {
 }
 
 # TAPS
-# Rows stop at the keep-out in front of the pins, which also keeps endcaps out of the blockages.
+# Rows stop at the keep-out in front of the pins, which also keeps endcaps out of the blockages. Where the macros'
+# other sides take a narrower halo (macro_side_halo), the rows in front of the pins are cut here first, and the taps
+# cut the rest at that halo.
+proc cut_rows_in {x0 y0 x1 y1} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set count [$row getSiteCount]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set west_sites [expr {max(0, ($x0 - $origin_x) / $step)}]
+    set east_start [expr {int(ceil(($x1 - $origin_x) / double($step)))}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_start < $count} {
+      odb::dbRow_create $::block ${name}_e $site [expr {$origin_x + $east_start * $step}] $origin_y $orient \
+        HORIZONTAL [expr {$count - $east_start}] $step
+    }
+  }
+}
+if {![info exists macro_side_halo]} { set macro_side_halo $pin_keepout }
+if {$macro_side_halo < $pin_keepout} {
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set depth [expr {round($pin_keepout * $dbu)}]
+    set halo_y [expr {round($macro_halo * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+      cut_rows_in [expr {[$box xMin] - $depth}] [expr {[$box yMin] - $halo_y}] [$box xMin] [expr {[$box yMax] + $halo_y}]
+    } else {
+      cut_rows_in [$box xMax] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $depth}] [expr {[$box yMax] + $halo_y}]
+    }
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $pin_keepout -halo_width_y $macro_halo
+  -halo_width_x $macro_side_halo -halo_width_y $macro_halo
 set blocked_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
@@ -313,6 +351,35 @@ foreach band $unit_bands {
   }
   note [format "%-10s %8.2f %8.2f   %.3f  (%d cells)" $name $x0 $x1 \
     [expr {[dict get $band_cells $name] / [free_area $x0 $x1]}] $members]
+}
+
+# DENSITY CAPS
+# A derivative may cap the density that global placement gives a band (band_density_caps, band and percent) and the
+# rows in front of the first register-file column's pins (pin_front_cap, depth in um and percent), so that the hot
+# spots keep room for their wires when the block is denser. They are partial placement blockages, which the spares
+# and the pin keep-out checks leave aside.
+if {![info exists band_density_caps]} { set band_density_caps {} }
+if {![info exists pin_front_cap]} { set pin_front_cap {} }
+foreach {name percent} $band_density_caps {
+  lassign [dict get $band_box $name] x0 x1
+  create_blockage -region [list $x0 $core_y0 $x1 $core_y1] -max_density $percent
+  note [format "density cap %-10s x %8.2f to %8.2f um, %d%%" $name $x0 $x1 $percent]
+}
+if {[llength $pin_front_cap]} {
+  lassign $pin_front_cap depth percent
+  set column_x0 1e9
+  set column_y0 1e9
+  set column_y1 -1e9
+  foreach name $copy_a {
+    set box [[$block findInst $name] getBBox]
+    set column_x0 [expr {min($column_x0, [$box xMin] / double($dbu))}]
+    set column_y0 [expr {min($column_y0, [$box yMin] / double($dbu))}]
+    set column_y1 [expr {max($column_y1, [$box yMax] / double($dbu))}]
+  }
+  set front_x1 [expr {$column_x0 - $pin_keepout}]
+  create_blockage -region [list [expr {$front_x1 - $depth}] $column_y0 $front_x1 $column_y1] -max_density $percent
+  note [format "density cap in front of copy A x %8.2f to %8.2f um, y %.2f to %.2f um, %d%%" \
+    [expr {$front_x1 - $depth}] $front_x1 $column_y0 $column_y1 $percent]
 }
 
 # POWER GRID

@@ -27,7 +27,12 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-global_placement -timing_driven -density $place_density -incremental
+global_placement -timing_driven -density $place_density -incremental {*}$place_options
+
+# Density caps of the floorplan hold global placement only: the legaliser would take them as full blockages.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 source flow/spares.tcl
 
 # SCAN CHAINS

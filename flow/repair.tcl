@@ -8,8 +8,10 @@ proc read_mode {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# A stage's settings may give setup_repair_options, more options of its setup repair; none by default.
 proc repair_modes {setup_margin hold_margin buffer_limit} {
-  repair_timing -setup -setup_margin $setup_margin
+  set options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
+  repair_timing -setup -setup_margin $setup_margin {*}$options
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_limit
   read_mode $::env(SHIFT_SDC)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_limit

@@ -11,6 +11,7 @@ foreach inst [$block getInsts] {
   lappend avoid [list [$inst getBBox] [expr {round(($macro_halo + $spare_clearance) * $dbu)}]]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} continue
   lappend avoid [list [$blockage getBBox] [expr {round($spare_clearance * $dbu)}]]
 }
 

@@ -35,8 +35,22 @@ foreach {- master} [regexp -all -inline {\n\s*- \S+ (\S+)} $components] {
 }
 lassign $core_box cx0 cy0 cx1 cy1
 set utilization [expr {$area / (($cx1 - $cx0) * double($cy1 - $cy0))}]
-if {abs($core_utilization - 0.56) > 1e-6} { fail "the flow's starting utilization is $core_utilization, not 0.56" }
-if {abs($utilization - 0.56) > 0.005} { fail [format "starting utilization %.4f is not 0.56" $utilization] }
+# The released block starts at the requirements' 56%. A derivative of its own outline (outline_check) is held to that
+# outline's rows and sites and to its die area instead, and to the same aspect.
+if {![info exists outline_check]} {
+  if {abs($core_utilization - 0.56) > 1e-6} { fail "the flow's starting utilization is $core_utilization, not 0.56" }
+  if {abs($utilization - 0.56) > 0.005} { fail [format "starting utilization %.4f is not 0.56" $utilization] }
+} else {
+  lassign $outline_check want_rows want_sites want_die_area
+  set row_count [expr {[llength $rows] / 5}]
+  set row_y {}
+  foreach {- x y count step} $rows { lappend row_y $y }
+  set row_lines [llength [lsort -unique -integer $row_y]]
+  set sites [expr {round(($cx1 - $cx0) / ($site_width * $dbu))}]
+  if {$row_lines != $want_rows} { fail "the core has $row_lines rows, not $want_rows" }
+  if {$sites != $want_sites} { fail "the core is $sites sites wide, not $want_sites" }
+  puts [format "outline: %d rows by %d sites" $row_lines $sites]
+}
 if {abs($aspect_ratio - 1.5) > 1e-6} { fail "the flow's aspect ratio is $aspect_ratio, not 1.5" }
 puts [format "starting utilization %.4f" $utilization]
 
@@ -51,6 +65,11 @@ foreach {name box} [list die $die core $core] {
   if {abs($aspect - 1.5) > 0.01} { fail [format "%s aspect %.4f is not 1.5" $name $aspect] }
 }
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+if {[info exists outline_check]} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  if {$die_area > $want_die_area + 1e-6} { fail [format "die area %.1f um2 is over %.1f um2" $die_area $want_die_area] }
+  puts [format "die area %.1f um2 (at most %.1f um2)" $die_area $want_die_area]
+}
 
 # MACROS
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
@@ -89,6 +108,7 @@ foreach inst $macros {
   lassign $keepout kx0 ky0 kx1 ky1
   set covered 0
   foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
     set blocked [$blockage getBBox]
     if {[$blocked xMin] <= $kx0 && [$blocked xMax] >= $kx1 && [$blocked yMin] <= $ky0 && [$blocked yMax] >= $ky1} { set covered 1 }
   }

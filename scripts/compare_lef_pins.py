@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
-"""Compares the pins of two LEF abstracts of one macro: its size, and each pin's direction, use and shapes."""
+"""Compares the pins of two LEF abstracts of one macro: its size, and each pin's direction, use and shapes.
+
+With --order, for a block of another outline: each pin's direction, use and layers, the edge it stands on, and the
+order of the pins along each edge, but not the size or the positions.
+"""
 import re
 import sys
 
-if len(sys.argv) != 4:
-    sys.exit("usage: compare_lef_pins.py BASE.lef NEW.lef MACRO")
-base_path, new_path, macro = sys.argv[1:]
+order = "--order" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--order"]
+if len(arguments) != 3:
+    sys.exit("usage: compare_lef_pins.py [--order] BASE.lef NEW.lef MACRO")
+base_path, new_path, macro = arguments
 
 
 def read(path):
@@ -42,6 +48,43 @@ def read(path):
 base_size, base_pins = read(base_path)
 new_size, new_pins = read(new_path)
 faults = []
+if order:
+    def placement(size, pins):
+        """Each signal pin's kind (direction, use, layers) and edge, and the pins of each edge in order."""
+        width, height = float(size[0]), float(size[1])
+        kinds, edges = {}, {}
+        for name, fields in pins.items():
+            rects = [field for field in fields if field[0] not in ("DIRECTION", "USE", "SHAPE")]
+            kind = tuple(field for field in fields if field[0] in ("DIRECTION", "USE")) + \
+                tuple(sorted({rect[0] for rect in rects}))
+            kinds[name] = kind
+            if ("USE", "POWER") in kind or ("USE", "GROUND") in kind or not rects:
+                continue
+            x0, y0, x1, y1 = (float(value) for value in rects[0][1:5])
+            gaps = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+            edge = min(gaps, key=gaps.get)
+            edges.setdefault(edge, []).append(((y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2, name))
+        return kinds, {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+
+    base_kinds, base_edges = placement(base_size, base_pins)
+    new_kinds, new_edges = placement(new_size, new_pins)
+    for name in sorted(set(base_kinds) | set(new_kinds)):
+        if name not in new_kinds:
+            faults.append(f"pin {name} is gone")
+        elif name not in base_kinds:
+            faults.append(f"pin {name} is new")
+        elif base_kinds[name] != new_kinds[name]:
+            faults.append(f"pin {name} differs in direction, use or layers")
+    for edge in sorted(set(base_edges) | set(new_edges)):
+        if base_edges.get(edge, []) != new_edges.get(edge, []):
+            faults.append(f"the pins of the {edge} edge stand in another order or set")
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    verdict = "FAIL" if faults else "PASS"
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(new_edges.items()))
+    print(f"{verdict} {len(new_kinds)} pins of {macro}, kinds, edges and order along each edge ({counts}) against "
+          f"{base_path}: {len(faults)} differences; size {new_size[0]} x {new_size[1]}, was {base_size[0]} x {base_size[1]}")
+    sys.exit(1 if faults else 0)
 if base_size != new_size:
     faults.append(f"size {new_size[0]} x {new_size[1]}, was {base_size[0]} x {base_size[1]}")
 for name in sorted(set(base_pins) | set(new_pins)):

@@ -1,8 +1,12 @@
-# Hold slack by endpoint at FF, on the final database with the parasitics given.
+# Hold slack by endpoint at FF, on the final database with the parasitics given, timed as the flow's stages time it.
 set corners [dict create ff FF]
 read_db $::env(CHECK_DB)
 source flow/corners.tcl
 source flow/repair.tcl
+source flow/settings/platform.tcl
+if {$signoff_correlation} {
+  source $::env(SIGNOFF_TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 read_spef $::env(CHECK_SPEF)

@@ -18,3 +18,6 @@ set clock_trunk_spacing *2
 set setup_margin 10                  ;# ps
 set hold_margin 0                    ;# ps, the route stage repairs to its own margin
 set hold_buffer_limit 30             ;# percent of cells
+
+set settings_group cts
+source flow/settings/variant.tcl

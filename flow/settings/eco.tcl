@@ -13,3 +13,6 @@ set fill_cells {}
 foreach flavor {L R SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
 }
+
+set settings_group eco
+source flow/settings/variant.tcl

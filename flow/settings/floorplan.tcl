@@ -40,3 +40,6 @@ set west_groups {{cmd_*} {clk rst_n cfg_clk cfg_rst_n scan_en cfg_id*} {rsp_*}}
 set east_groups {{mem_req_*} {mem_rsp_*}}
 set scan_pin_gap 5.0                       ;# least distance between scan pins of neighbouring chains
 set scan_zero_x 3.0                       ;# chain 0 holds the cfg_clk flops, just west of the chain pins
+
+set settings_group floorplan
+source flow/settings/variant.tcl

@@ -49,3 +49,6 @@ set patch_moves {
 # ROUTING
 set route_threads 4
 set route_iterations 64
+
+set settings_group patch
+source flow/settings/variant.tcl

@@ -1,6 +1,7 @@
 # GLOBAL PLACEMENT
 set place_density 0.62
 set layer_adjustment 0.25
+set place_options {}                      ;# more options of the second, incremental pass
 
 # THRESHOLD MIX
 set slvt_share_limit 0.28
@@ -25,3 +26,6 @@ set spare_pitch {19.74 17.55}             ;# um in x and y, an eighth of the cor
 set spare_group_width 2.16                ;# um, a group fills rows of this width
 set spare_clearance 2.0                   ;# um from a macro's halo or pin keep-out to a group
 set spare_tie_fanout 16                   ;# spare inputs on one tie cell
+
+set settings_group place
+source flow/settings/variant.tcl

@@ -34,3 +34,6 @@ set clock_layers M4-M7
 # routing on extract in sign-off's engine with the platform's cut resistances. Releases 1.0 and 1.1 were built with 0.
 set signoff_correlation 0
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}   ;# ohms per cut
+
+set settings_group platform
+source flow/settings/variant.tcl

@@ -3,3 +3,6 @@ set config_clock_port cfg_clk
 set core_clock_port clk
 set strip_height 2.16                     ;# height of the strips that each chain crosses in alternate directions
 set asynchronous_inputs {rst_n cfg_rst_n}  ;# resets that enter through synchronizers
+
+set settings_group scan
+source flow/settings/variant.tcl
