@@ -125,14 +125,15 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 # The RTL checks and the flow through global placement, with the early
-# constraint check and equivalence of the placed netlist.
+# constraint check and equivalence of the placed netlist, and the derivative
+# through global placement with its own floorplan and early checks.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-rtl
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
-ci: ci-rtl ci-flow equiv-base
+ci: ci-rtl ci-flow equiv-base ci-flow-dense
 
 # IR-DROP FEED POINTS
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed

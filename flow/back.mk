@@ -258,12 +258,15 @@ check-lef: $(FLOW_DIR)/$(LAYOUT).odb views
 
 # PIN ORDER AGAINST THE RELEASED BLOCK
 # A derivative keeps the released block's pins, their layers and edges, and their order along each edge; only their
-# positions move with its outline. RELEASE_LEF is the released block's abstract, which make signoff writes.
+# positions move with its outline. The configuration chain's pins keep the released block's offsets. The scan pins
+# stand where their chains run, so they keep their order among themselves only. RELEASE_LEF is the released block's
+# abstract, which make signoff writes.
 RELEASE_LEF ?= build/flow/views/$(VIEW_TOP).lef
 .PHONY: check-pin-order
 check-pin-order: views
 	@test -s $(RELEASE_LEF) || { echo "FAIL no released abstract $(RELEASE_LEF): make views first"; exit 1; }
-	$(PYTHON_EXE) scripts/compare_lef_pins.py --order $(RELEASE_LEF) $(VIEW_DIR)/$(VIEW_TOP).lef $(DESIGN_TOP)
+	$(PYTHON_EXE) scripts/compare_lef_pins.py --order --apart scan_ --fixed cfg_s_ --fixed cfg_n_ \
+	  $(RELEASE_LEF) $(VIEW_DIR)/$(VIEW_TOP).lef $(DESIGN_TOP)
 
 # PINS AGAINST RELEASE 1.0
 # The abstract of the 1.0 final database, written as the hand-off's is, against the hand-off's, pin by pin.
@@ -419,3 +422,22 @@ global-route: $(FLOW_DIR)/4_cts.odb
 	$(PYTHON_EXE) scripts/congestion_map.py --guide $(GR_DIR)/gr.guide --def $(GR_DIR)/gr.def $(addprefix --lef ,$(GR_LEFS)) \
 	  --settings $(GR_DIR)/gr_settings.txt --out $(GR_PICTURE) \
 	  | tee $(GR_DIR)/congestion.txt
+
+# CELL CLASSES
+# Growth from the synthesized netlist to the placed cells by class (clock, hold, repair and port buffers, ties,
+# spares, taps), from the floorplan and final databases of the released block and the derivative, in one table.
+CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p build/cell_classes
+	@for product in $(CLASS_PRODUCTS); do \
+	  name=$${product%%:*}; rest=$${product#*:}; dir=$${rest%%:*}; layout=$${rest#*:}; \
+	  for stage in 2_floorplan $$layout; do \
+	    test -s $$dir/$$stage.odb || { echo "cell-classes: no $$dir/$$stage.odb"; exit 1; }; \
+	    CHECK_DB=$$dir/$$stage.odb CHECK_OUT=build/cell_classes/$${name}_$$stage.txt $(PNR_RUN) scripts/list_cells.tcl \
+	      > build/cell_classes/$${name}_$$stage.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON_EXE) scripts/cell_classes.py $(addprefix --lef ,$(filter-out %fakeregfile_128x64.lef %fakeregfile_64x64.lef,$(GR_LEFS))) \
+	  $(foreach product,$(CLASS_PRODUCTS),$(word 1,$(subst :, ,$(product)))=build/cell_classes/$(word 1,$(subst :, ,$(product)))_2_floorplan.txt,build/cell_classes/$(word 1,$(subst :, ,$(product)))_$(word 3,$(subst :, ,$(product))).txt) \
+	  | tee build/cell_classes/cell_classes.txt
