@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in
-it and were given only the requirements and the plan. Each fault below was
-worked as a concrete case and fixed in the plan before the RTL was written.
-The last column names the test or run that covers it.
+Each finding of the plan's review below was worked as a concrete case and
+fixed in the plan before the RTL was written; D1 to D4 review the plan of the
+derivative ``saone_vpu-dense`` before its layout. The last column names the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,49 @@ views.
        carries sign-off's extraction only.
      - ``make check-views`` on sign-off's extraction, seen failing on the
        release 1.1 models (r17); the release 1.1.1 run (r18)
+   * - D1
+     - The derivative starts at 66.5%, not at the requirements' 56%, and
+       the floorplan check held every layout to 56%, so it would fail that
+       check or read as an eased target.
+     - a requirement, stated plainly
+     - ``saone_vpu`` keeps the 56% outline and its check. The derivative's
+       floorplan check holds its own outline (358 rows by 2,685 sites), its
+       die-area goal and 1.5:1; the README, the plan and the integration
+       notes say that it departs from the 56% start by design.
+     - ``make check-floorplan`` and ``make check-floorplan-dense`` in the
+       release record (r22); README, Release 1.2
+   * - D2
+     - Density budgeted on starting utilization, which counts the SRAMs as
+       full: the derivative's free rows start near 0.70 and end near 0.77,
+       against 0.57 and 0.63 in the release, whose worst congestion was in
+       front of copy A's pins.
+     - costs the routability of the outline
+     - Budget on free-row density by band at each stage. Halos cut to the
+       tracks counted on the release's layout (3 um pin keep-out, 1 um
+       elsewhere, 829 um2 of rows won), and global placement capped at 85%
+       on the multiplier and the 10 um in front of copy A.
+     - free-row density by band and the congestion map per layer at global
+       route for each try (r20, ``make global-route-dense``); the plan's
+       table
+   * - D3
+     - The stated outline (145.4 x 96.9 um core) gave a 14,724.3 um2 die,
+       over the 14,723 um2 goal, and 96.9 um is 358.9 rows.
+     - blocks the goal
+     - 358 rows by 2,685 sites: a 144.990 x 96.660 um core and a
+       148.230 x 98.820 um die, 14,648 um2 (84.6%); one row more is over
+       the goal (plan, Derivative).
+     - sign-off's ``die_area_um2`` goal in ``signoff/saone_vpu_dense.toml``
+       and the derivative's floorplan check (r21, r22)
+   * - D4
+     - An outline over the goal could only end SIGNOFF OPEN, and if
+       ``make signoff`` built the derivative too the released block's run
+       would lose its SIGNOFF PASS.
+     - release
+     - The derivative has its own targets (``make TARGET-dense``), build
+       folder (``build/dense``) and configuration; the released block's
+       stages and patch stay byte for byte (``make check-base``). Had the
+       outline missed, its run would have ended SIGNOFF OPEN with a pending
+       row giving the best die area and its cause. The first outline met
+       the goal (r20).
+     - ``make signoff`` and ``make signoff-dense`` run apart in the release
+       record (r22)

@@ -392,3 +392,166 @@ are LVT. An RVT scan flop's clock-to-output and setup are about 140 to 165
 ps at SS, which would cut the stage budget to about 930 ps and push the
 clock tree past 350 ps. RVT serves logic with slack, and SLVT only where
 repair needs it, with a script that holds SLVT to 28% of cells.
+
+Derivative: saone_vpu-dense
+---------------------------
+
+``saone_vpu-dense`` is a second product: the same 1.1 RTL, function, ID and
+pins, synthesized and laid out anew on a die of at most 85% of release
+1.0's, 14,723 um2 against 17,321.5 um2, still 1.5:1 and with the same
+core-to-die margins. It departs by design from the requirements' 56%
+starting utilization: it starts at 66.5%. The released ``saone_vpu`` keeps
+the 56% outline and its floorplan check. The derivative is built by
+``make TARGET-dense`` in ``build/dense`` from the release's flow with the
+settings of ``flow/settings/dense.tcl`` over the release's, and signed off by
+``signoff/saone_vpu_dense.toml``.
+
+Outline
+~~~~~~~
+
+The release's margins are four rows (1.08 um) at top and bottom and 1.62 um
+at each side. With the core at 1.5:1 on the row and site grid, 358 rows of
+0.27 um by 2,685 sites of 0.054 um give a 144.990 x 96.660 um core and a
+148.230 x 98.820 um die, 14,648.1 um2 (84.6% of release 1.0's). One row more
+(359 rows, 96.930 um, by 2,693 sites) gives a 148.662 x 99.090 um die of
+14,731.1 um2, over the goal, so 358 rows is the largest outline that meets it.
+The 1.1 netlist (47,793 cells, 7,637.0 um2 of scan-swapped standard cells)
+with its taps and the 1,591.7 um2 of SRAMs starts at 66.46% of that core
+(``build/dense/reports/floorplan.txt``).
+
+Free rows
+~~~~~~~~~
+
+Starting utilization counts the SRAMs as full and so hides how full the rows
+are. The budget is the density of the free rows: the core less the SRAMs,
+their halos and pin keep-outs, and the taps. The release had 13,133 um2 of
+free rows and its cells started at 0.58 of them and ended at 0.634 after the
+flow's additions. The derivative's core has 14,015 um2; with the release's
+4 um halo all round each SRAM its free rows would be 10,519 um2 (a start of
+0.726), so the halos are cut first.
+
+The halos were counted on the release's routed layout (``7_final.def``),
+slice by slice of 1 um in front of and beside each SRAM column, in wire
+length over the column's height (full-height tracks used):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice (copy A, the fullest)
+     - M3
+     - M5
+     - M7
+     - M4 across (um)
+   * - pin side, 0-1 um
+     - 2.1 / 3.2
+     - 8.4 / 7.7
+     - 3.6 / 3.4
+     - 227 / 239
+   * - pin side, 3-4 um
+     - 3.9 / 1.3
+     - 10.0 / 7.3
+     - 1.7 / 3.1
+     - 273 / 286
+   * - other side, 0-1 um
+     - 0.1 / 0.8
+     - 4.0 / 5.2
+     - 0.2 / 1.2
+     - 118 / 102
+
+(lower / upper bank). In the 4 um in front of copy A the vertical wiring
+took about 58 full-height tracks (36 on M5, 12 on M3, 11 on M7). At the
+route stage's adjustments (M3 0.35, M5 0.20, M7 0.15) one micron of rows
+holds 18.1 + 16.7 + 13.3 = 48 such tracks, so 1.2 um holds that wiring; the
+keep-out stays at 3 um, 2.5 times it, since the pins' M4 stubs and vias land
+there. On the SRAMs' other sides no pin needs the rows, and the wiring there
+passes over cells anyway: the halo is 1 um, which keeps the rows' rails and
+endcaps off the SRAM edge. That wins 829 um2 of rows: the derivative has
+11,351 um2 of free rows, and the netlist starts at 0.673 of them.
+
+Bands and density caps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bands are cut as in the release, west to east, with the multiplier at
+0.90 of the others' density. In the release's first placed run the worst
+congestion was in front of copy A's pins (107%), and the multiplier has the
+densest wiring. Left to itself, placement then evens every band out, and the
+flow adds its buffers on top. Global placement therefore gets two density
+caps in the derivative: 85% on the multiplier band and 85% on the 10 um of
+rows in front of copy A's keep-out. They are partial placement blockages
+that the placement stage removes before legalisation.
+
+.. list-table:: Free-row density by band (derivative, ``runs/r20.rst``)
+   :header-rows: 1
+
+   * - Band
+     - Start
+     - Placed
+     - Global route
+     - Final
+     - Release final
+   * - block
+     - 0.673
+     - 0.706
+     - 0.736
+     - 0.745
+     - 0.634
+   * - control
+     - 0.703
+     - 0.772
+     - 0.793
+     - 0.802
+     - 0.636
+   * - multiplier
+     - 0.633
+     - 0.645
+     - 0.657
+     - 0.664
+     - 0.617
+   * - adder
+     - 0.704
+     - 0.735
+     - 0.788
+     - 0.801
+     - 0.649
+   * - load-store
+     - 0.703
+     - 0.776
+     - 0.829
+     - 0.838
+     - 0.661
+   * - 10 um in front of copy A
+     - (no unit)
+     - 0.664
+     - 0.690
+     - 0.701
+     - 0.651
+
+The multiplier and the rows in front of copy A end 0.05 above the release's
+final density, the most that the other bands leave: holding them at the
+release's 0.62 and 0.65 would leave control and load-store more than full.
+The other bands route at 0.80 to 0.86 (0 faults after detailed routing,
+``runs/r20.rst``).
+
+Spares, pins and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid is scaled to the new core, 18.12 x 16.11 um (an eighth of its
+width and a sixth of its height), and again holds 576 cells in 36 groups.
+The port pins are spread again on the west and east edges, 8.6 um shorter;
+the chain pins keep x 4 to 20 with their north and south twins. The power
+grid keeps its pitch and layers, and the IR-drop feed points are written
+from the derivative's floorplan (``signoff/saone_vpu_dense.power.toml``).
+
+Closure
+~~~~~~~
+
+``signoff_correlation`` is on, so the stages from the clock tree on time
+the gates input by input and those from routing extract in sign-off's engine.
+On the derivative the final hold at FF read at most 9.2 ps below the route
+stage's estimate on the same endpoints (0.1% of them 6.3 ps, median 0.3 ps),
+so the route stage repairs hold to 10 ps, and the ECO stage, which reads
+sign-off's extraction, runs a round where hold is under 9 ps and repairs it
+to 9 ps, the release's sign-off margin. The route stage repairs setup on
+global routes by a stated threshold: every path under 60 ps, a few cells at
+a time, so that the result no longer hangs on whether a sizing of all cells
+together is kept (r09 to r12 ranged +36 to +115 ps on one netlist).
