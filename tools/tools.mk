@@ -19,10 +19,13 @@ PLAIN_TIMER_RUN = sta -no_splash -threads $(THREADS) -exit
 # Sessions that write or judge timing for sign-off time the gates as its timer does.
 SIGNOFF_TIMING_HOOK = tools/signoff_timing.tcl
 
+# Setup repair limited to the paths under its margin, for a stage whose settings ask for it.
+SETUP_REPAIR_HOOK = tools/failing_paths.tcl
+
 # Simulation compiles and runs a file list at once.
 SIM_RUN = $(SIM) sim
 
 # Equivalence of a netlist against the RTL: netlist, work folder.
 EQUIV_RUN = tools/equiv.sh
 
-export SYNTH_EFFORT THREADS TIMER_RUN SIGNOFF_TIMING_HOOK
+export SYNTH_EFFORT THREADS TIMER_RUN SIGNOFF_TIMING_HOOK SETUP_REPAIR_HOOK
