@@ -552,6 +552,8 @@ stage's estimate on the same endpoints (0.1% of them 6.3 ps, median 0.3 ps),
 so the route stage repairs hold to 10 ps, and the ECO stage, which reads
 sign-off's extraction, runs a round where hold is under 9 ps and repairs it
 to 9 ps, the release's sign-off margin. The route stage repairs setup on
-global routes by a stated threshold: every path under 60 ps, a few cells at
-a time, so that the result no longer hangs on whether a sizing of all cells
-together is kept (r09 to r12 ranged +36 to +115 ps on one netlist).
+global routes by a stated threshold: it changes only the cells of the paths
+under 60 ps (``setup_repair_scope failing``; the tools' hook gives the
+router's option for it), so that the result no longer hangs on whether a
+resizing of the whole netlist is kept (r09 to r12 ranged +36 to +115 ps on
+one netlist).

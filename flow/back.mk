@@ -20,7 +20,8 @@ VIEW_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(or $(
 .PHONY: cts route eco final patch gds views picture handoff checks check-clocks check-pins check-slvt check-views signoff
 
 BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.tcl flow/repair.tcl flow/slvt_limit.tcl flow/settings/place.tcl \
-  flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK) flow/settings/variant.tcl $(FLOW_SETTINGS)
+  flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK) $(SETUP_REPAIR_HOOK) flow/settings/variant.tcl \
+  $(FLOW_SETTINGS)
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl

@@ -362,7 +362,9 @@ if {![info exists band_density_caps]} { set band_density_caps {} }
 if {![info exists pin_front_cap]} { set pin_front_cap {} }
 foreach {name percent} $band_density_caps {
   lassign [dict get $band_box $name] x0 x1
-  create_blockage -region [list $x0 $core_y0 $x1 $core_y1] -max_density $percent
+  set cap [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+  $cap setMaxDensity $percent
   note [format "density cap %-10s x %8.2f to %8.2f um, %d%%" $name $x0 $x1 $percent]
 }
 if {[llength $pin_front_cap]} {
@@ -377,7 +379,9 @@ if {[llength $pin_front_cap]} {
     set column_y1 [expr {max($column_y1, [$box yMax] / double($dbu))}]
   }
   set front_x1 [expr {$column_x0 - $pin_keepout}]
-  create_blockage -region [list [expr {$front_x1 - $depth}] $column_y0 $front_x1 $column_y1] -max_density $percent
+  set cap [odb::dbBlockage_create $block [expr {round(($front_x1 - $depth) * $dbu)}] [expr {round($column_y0 * $dbu)}] \
+    [expr {round($front_x1 * $dbu)}] [expr {round($column_y1 * $dbu)}]]
+  $cap setMaxDensity $percent
   note [format "density cap in front of copy A x %8.2f to %8.2f um, y %.2f to %.2f um, %d%%" \
     [expr {$front_x1 - $depth}] $front_x1 $column_y0 $column_y1 $percent]
 }

@@ -8,9 +8,14 @@ proc read_mode {sdc} {
   set_propagated_clock [all_clocks]
 }
 
-# A stage's settings may give setup_repair_options, more options of its setup repair; none by default.
+# A stage's settings may set setup_repair_scope to failing: its setup repair then changes only the cells of the paths
+# under the margin, with the options that the tools' hook gives (SETUP_REPAIR_HOOK).
 proc repair_modes {setup_margin hold_margin buffer_limit} {
-  set options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
+  set options {}
+  if {[info exists ::setup_repair_scope] && $::setup_repair_scope eq "failing"} {
+    source $::env(SETUP_REPAIR_HOOK)
+    set options $::setup_repair_options
+  }
   repair_timing -setup -setup_margin $setup_margin {*}$options
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_limit
   read_mode $::env(SHIFT_SDC)

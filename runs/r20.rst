@@ -43,8 +43,8 @@ the other sides), no density caps, and the release's route and ECO settings
 * Placement: setup +64.3 ps; the second placement pass evened the bands
   out to 0.700 to 0.719 (block 0.706).
 * Global route, before repair: setup +28.5 ps, hold -14.9 ps. After repair:
-  +99.3 ps, because a sizing of all cells together (1,485 cells, 1,176 of
-  them threshold swaps) was kept; 3,836 hold buffers to the 14 ps margin.
+  +99.3 ps, because a resizing of the whole netlist (1,485 cells, 1,176
+  of them threshold swaps) was kept; 3,836 hold buffers to the 14 ps margin.
   Usage 39.2% (M6 43.4%), 60 edges over the adjusted capacity (48 on M6,
   all with free tracks), tightest 110% at (92.3, 47.9) um, 2.3% of the die
   above 100%. Map: 9.93% of gcells above 85%, 0.55% above 100%
@@ -72,7 +72,7 @@ What it showed, and the cause:
   so the 14 ps route margin, set for the flow's old extraction, bought
   3,836 hold buffers (365 um2 in the final layout's count) that the
   derivative does not need at that stage.
-* Setup hung on whether the sizing of all cells together was kept.
+* Setup hung on whether that resizing of the whole netlist was kept.
 
 Probes on try 1's floorplan and tree
 ------------------------------------
@@ -91,10 +91,10 @@ Probes on try 1's floorplan and tree
   adder 0.788, load-store 0.829 at global route; placement setup +69.6 ps;
   45 edges over capacity, 9.05% of gcells above 85%, 0.37% above 100%.
   Carried.
-* Setup repair on global routes limited to failing paths (a few cells at a
-  time) with a 60 ps threshold, on try 1's tree: 29 cells changed (7 up,
-  1 down, 21 threshold swaps), setup 28.5 -> 72.2 ps, whatever the sizing of
-  all cells would have done. Carried.
+* Setup repair on global routes limited to the paths under a 60 ps
+  threshold (``setup_repair_scope failing``), on try 1's tree: 29 cells
+  changed (7 up, 1 down, 21 threshold swaps), setup 28.5 -> 72.2 ps,
+  whatever a resizing of the whole netlist would have done. Carried.
 * Route hold margin 10 ps (the 9.22 ps measured, rounded up): 1,763 hold
   buffers instead of 3,903. Carried, with the ECO stage, which reads
   sign-off's extraction, running a round where hold is under 9 ps and
@@ -103,8 +103,7 @@ Probes on try 1's floorplan and tree
 Try 2: the derivative
 ---------------------
 
-The settings now in ``flow/settings/dense.tcl`` (commit ``96caf63`` and the
-ECO round below a stated slack).
+The settings now in ``flow/settings/dense.tcl`` (commit ``96caf63``).
 
 * Placement: setup +69.6 ps; free rows block 0.706, multiplier 0.645,
   in front of copy A 0.664, control 0.772, adder 0.735, load-store 0.776.

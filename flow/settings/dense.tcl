@@ -28,10 +28,10 @@ switch -- $settings_group {
     set spare_pitch {18.12 16.11}
   }
   route {
-    # Setup repair on global routes changes only the cells of paths under 60 ps, a few at a time, so that it acts by
-    # this threshold and not by whether a sizing of all cells together happens to be kept.
+    # Setup repair on global routes changes only the cells of the paths under 60 ps, so that it acts by this
+    # threshold and not by whether a resizing of the whole netlist happens to be kept.
     set setup_margin 60
-    set setup_repair_options -few_cells
+    set setup_repair_scope failing
     # Hold at the final extraction read at most 9.2 ps below this stage's estimate on the derivative (r20), so the
     # stage repairs hold to 10 ps and the ECO stage, on sign-off's extraction, the rest.
     set hold_margin 10
