@@ -534,3 +534,353 @@ Hand-off views
      - C reference model
    * - ``interface.rst``, ``integration.rst``
      - interface specification and these notes
+
+Derivative: saone_vpu-dense
+---------------------------
+
+``saone_vpu-dense`` is a second product with the same 1.1 RTL on a die of
+84.6% of the released block's. It departs by design from the requirements'
+56% starting utilization (it starts at 66.5%); every other target of the
+requirements is met and signed off on it (README, Release 1.2). A chip
+places either product in all sixteen places. Its hand-off is written by
+``make handoff-dense`` into ``build/handoff_dense`` with the same file names.
+
+What the chip sees the same:
+
+- function, the configuration registers and the ID (revision 1, with HALT),
+  the reset rules, the memory port's rules and the interface specification;
+- the ports: names, directions, widths, the module's port order, the layers
+  and edges of the pins and their order along each edge
+  (``make check-pin-order-dense`` against the released abstract);
+- the configuration chain's pins (``cfg_s_*``, ``cfg_n_*``) at the same x
+  offsets, 4.044 to 19.980 um, with their north and south twins exact;
+- the port budgets, modes and constraint files, and the SRAMs' stated power.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``saone_vpu``
+     - ``saone_vpu-dense``
+   * - die (um)
+     - 161.190 x 107.460
+     - 148.230 x 98.820
+   * - die area (um2)
+     - 17,321.5
+     - 14,648.1
+   * - pin offsets on the west and east edges
+     - table above
+     - spread again over the 8.64 um shorter edges (table below)
+   * - ``scan_in[i]``, ``scan_out[i]`` x offsets (um)
+     - 3.036, 9.900, 26.364, 45.516, 68.172, 85.068, 106.620, 144.204
+     - 3.036, 8.556, 27.516, 46.572, 67.884, 82.284, 104.988, 138.300
+   * - supply straps (M7, 10.8 um pitch)
+     - 15 ``VDD`` (x 8.020 to 159.220 um) and 15 ``VSS`` (x 2.620 to 153.820 um)
+     - 13 ``VDD`` (x 8.020 to 137.620 um) and 14 ``VSS`` (x 2.620 to 143.020 um)
+   * - power in the sustained workload at SS
+     - 20.3 mW
+     - 20.8 mW
+   * - static IR drop, worst rail, block alone
+     - 0.46%
+     - 0.49%
+   * - ``clk`` insertion at SS, earliest / mean / latest (ps)
+     - 228.3 / 235.8 / 265.2
+     - 233.0 / 249.4 / 280.4
+   * - ``clk`` insertion at FF, earliest / mean / latest (ps)
+     - 125.8 / 133.7 / 153.5
+     - 127.7 / 141.7 / 166.7
+   * - ``cfg_clk`` insertion at SS and FF, mean (ps)
+     - 86.4 and 49.1
+     - 84.9 and 48.2
+
+A column may not mix the two products. The configuration chain would abut,
+since its pins keep their offsets, but each scan chain's pins stand where
+that chain runs in the block, so ``scan_out[i]`` of one product does not lie
+over ``scan_in[i]`` of the other, and the dies differ in width. Both
+products are also the same cell, ``saone_vpu``, in their LEF, Liberty and
+netlist, so one chip takes one of them. The chip's clock tree balances the
+derivative on its own insertion (above, and in its Liberty models).
+
+Pins of the derivative, written by ``scripts/pin_table.py`` from its final
+DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Direction
+     - Edge
+     - Layer
+     - Offset (um)
+   * - ``cmd_inst``
+     - 32
+     - input
+     - west
+     - M4, M6
+     - 3.996 to 12.048
+   * - ``cmd_ready``
+     - 1
+     - output
+     - west
+     - M4
+     - 12.300
+   * - ``cmd_rs1``
+     - 64
+     - input
+     - west
+     - M4, M6
+     - 12.560 to 28.860
+   * - ``cmd_rs2``
+     - 64
+     - input
+     - west
+     - M4, M6
+     - 29.136 to 45.468
+   * - ``cmd_tag``
+     - 5
+     - input
+     - west
+     - M4, M6
+     - 45.712 to 46.736
+   * - ``cmd_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - 47.004
+   * - ``rst_n``
+     - 1
+     - input
+     - west
+     - M6
+     - 47.824
+   * - ``cfg_id``
+     - 4
+     - input
+     - west
+     - M4, M6
+     - 48.208 to 50.220
+   * - ``cfg_clk``
+     - 1
+     - input
+     - west
+     - M6
+     - 49.040
+   * - ``clk``
+     - 1
+     - input
+     - west
+     - M4
+     - 49.404
+   * - ``cfg_rst_n``
+     - 1
+     - input
+     - west
+     - M4
+     - 50.604
+   * - ``scan_en``
+     - 1
+     - input
+     - west
+     - M4
+     - 50.988
+   * - ``rsp_data``
+     - 64
+     - output
+     - west
+     - M4, M6
+     - 51.804 to 87.952
+   * - ``rsp_flags``
+     - 5
+     - output
+     - west
+     - M4, M6
+     - 88.524 to 90.828
+   * - ``rsp_ready``
+     - 1
+     - input
+     - west
+     - M6
+     - 91.408
+   * - ``rsp_tag``
+     - 5
+     - output
+     - west
+     - M4, M6
+     - 91.932 to 94.236
+   * - ``rsp_valid``
+     - 1
+     - output
+     - west
+     - M6
+     - 94.800
+   * - ``scan_in``
+     - 8
+     - input
+     - south
+     - M5
+     - 3.036 to 138.300
+   * - ``cfg_s_ack``
+     - 1
+     - output
+     - south
+     - M5
+     - 4.044
+   * - ``cfg_s_addr``
+     - 16
+     - input
+     - south
+     - M5
+     - 4.236 to 7.116
+   * - ``cfg_s_err``
+     - 1
+     - output
+     - south
+     - M5
+     - 7.308
+   * - ``cfg_s_rdata``
+     - 32
+     - output
+     - south
+     - M5
+     - 7.500 to 13.452
+   * - ``cfg_s_req``
+     - 1
+     - input
+     - south
+     - M5
+     - 13.644
+   * - ``cfg_s_wdata``
+     - 32
+     - input
+     - south
+     - M5
+     - 13.836 to 19.788
+   * - ``cfg_s_write``
+     - 1
+     - input
+     - south
+     - M5
+     - 19.980
+   * - ``scan_out``
+     - 8
+     - output
+     - north
+     - M5
+     - 3.036 to 138.300
+   * - ``cfg_n_ack``
+     - 1
+     - input
+     - north
+     - M5
+     - 4.044
+   * - ``cfg_n_addr``
+     - 16
+     - output
+     - north
+     - M5
+     - 4.236 to 7.116
+   * - ``cfg_n_err``
+     - 1
+     - input
+     - north
+     - M5
+     - 7.308
+   * - ``cfg_n_rdata``
+     - 32
+     - input
+     - north
+     - M5
+     - 7.500 to 13.452
+   * - ``cfg_n_req``
+     - 1
+     - output
+     - north
+     - M5
+     - 13.644
+   * - ``cfg_n_wdata``
+     - 32
+     - output
+     - north
+     - M5
+     - 13.836 to 19.788
+   * - ``cfg_n_write``
+     - 1
+     - output
+     - north
+     - M5
+     - 19.980
+   * - ``mem_req_addr``
+     - 44
+     - output
+     - east
+     - M4, M6
+     - 3.996 to 13.840
+   * - ``mem_req_ready``
+     - 1
+     - input
+     - east
+     - M4
+     - 14.076
+   * - ``mem_req_tag``
+     - 4
+     - output
+     - east
+     - M4, M6
+     - 14.288 to 14.988
+   * - ``mem_req_valid``
+     - 1
+     - output
+     - east
+     - M6
+     - 15.248
+   * - ``mem_req_wdata``
+     - 128
+     - output
+     - east
+     - M4, M6
+     - 15.468 to 44.496
+   * - ``mem_req_write``
+     - 1
+     - output
+     - east
+     - M4
+     - 44.748
+   * - ``mem_req_wstrb``
+     - 16
+     - output
+     - east
+     - M4, M6
+     - 45.008 to 48.396
+   * - ``mem_rsp_rdata``
+     - 128
+     - input
+     - east
+     - M4, M6
+     - 50.412 to 92.816
+   * - ``mem_rsp_ready``
+     - 1
+     - output
+     - east
+     - M4
+     - 93.132
+   * - ``mem_rsp_tag``
+     - 4
+     - input
+     - east
+     - M4, M6
+     - 93.456 to 94.476
+   * - ``mem_rsp_valid``
+     - 1
+     - input
+     - east
+     - M6
+     - 94.800
+
+Supply straps of the derivative:
+
+- ``VDD``: 13 M7 straps, centres 8.020 to 137.620 um, pitch 10.800 um
+- ``VSS``: 14 M7 straps, centres 2.620 to 143.020 um, pitch 10.800 um

@@ -211,3 +211,25 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r20 <r20.rst>`_
+     - 769b312 (1.1), derivative
+     - ``saone_vpu-dense``: outline and closure settings judged at global
+       route; two tries to the final database (sign-off's extraction)
+     - +82.7
+     - 0
+     - +9.2 (FF)
+     - 45 edges at global route, all with free tracks
+     - 0 router markers
+     - 57,531
+     - 8,462
+   * - `r21 <r21.rst>`_
+     - 769b312 (1.1), derivative
+     - ``saone_vpu-dense``: whole sign-off run, recorded; own checks
+       (sign-off's figures)
+     - +82.8
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 57,531
+     - 8,462

@@ -14,3 +14,18 @@ saone_vpu,setup_slack_ns,0.048299
 saone_vpu,synth_cells,47803
 saone_vpu,timed_endpoints,42912
 saone_vpu,wire_length_um,391300
+saone_vpu-dense,bench_add512_cycles,9
+saone_vpu-dense,bench_mul512_cycles,256
+saone_vpu-dense,cell_area_um2,8461.84
+saone_vpu-dense,core_area_um2,14014.7
+saone_vpu-dense,die_area_um2,14648.1
+saone_vpu-dense,excepted_endpoints,604
+saone_vpu-dense,exceptions,14
+saone_vpu-dense,hold_slack_ns,0.00917
+saone_vpu-dense,max_delays_ns,1.25
+saone_vpu-dense,period_ns,1.25
+saone_vpu-dense,power_mw,20.779
+saone_vpu-dense,setup_slack_ns,0.082783
+saone_vpu-dense,synth_cells,47803
+saone_vpu-dense,timed_endpoints,42914
+saone_vpu-dense,wire_length_um,379078
