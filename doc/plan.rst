@@ -466,7 +466,11 @@ keep-out stays at 3 um, 2.5 times it, since the pins' M4 stubs and vias land
 there. On the SRAMs' other sides no pin needs the rows, and the wiring there
 passes over cells anyway: the halo is 1 um, which keeps the rows' rails and
 endcaps off the SRAM edge. That wins 829 um2 of rows: the derivative has
-11,351 um2 of free rows, and the netlist starts at 0.673 of them.
+11,351 um2 of free rows, and the netlist starts at 0.673 of them. The 10 um
+channels between the columns and to the east edge stay: their rows are free
+rows, of which only the halos beside the SRAMs are lost, and copy B's and
+the staging SRAMs' pins, and the memory port's registers, are fed through
+them.
 
 Bands and density caps
 ~~~~~~~~~~~~~~~~~~~~~~
