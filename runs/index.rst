@@ -233,3 +233,14 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 57,531
      - 8,462
+   * - `r22 <r22.rst>`_
+     - 769b312 (1.1), base 0ac7784, derivative
+     - release 1.2 (1252851), clean rebuild of both products, both
+       ``--release`` runs
+     - +48.3 / +82.8
+     - 0
+     - +8.8 / +9.2 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127 / 57,531
+     - 8,329 / 8,462

@@ -125,6 +125,11 @@ The settings now in ``flow/settings/dense.tcl`` (commit ``96caf63``).
   1,368 hold buffers and 137 cells resized in both modes, 2,987 nets routed
   again, 0 violations. Final: setup +82.7 ps, hold +9.2 ps, 57,531 cells,
   8,461.8 um2, SLVT 3.18% of cells.
+* ``make hold-correlation-dense`` on this layout: sign-off's extraction and
+  the flow's final one alike read hold at most 8.00 ps below the route
+  stage's estimate on the 10,687 endpoints under 30 ps (0.1% of them
+  5.28 ps, median 0.17 ps; the ECO round's buffers included), within the
+  10 ps margin.
 * Free rows at the end: block 0.745, multiplier 0.664, adder 0.801,
   control 0.802, load-store 0.838, in front of copy A 0.701, of copy B
   0.863, of the staging SRAMs 0.841.

@@ -49,7 +49,10 @@ In the same ``make signoff-dense``, on sign-off's extraction:
      - Result
    * - ``check-floorplan``
      - pass: 358 rows by 2,685 sites, die 148.230 x 98.820 um
-       (14,648.1 um2, at most 14,723), 1.5:1, macros and keep-outs
+       (14,648.1 um2, at most 14,723), 1.5:1, macros and keep-outs. Seen
+       failing with the outline set to 359 rows and 14,600 um2 (two
+       faults), and on the released layout held to the derivative's outline
+       (three faults)
    * - ``check-clocks``
      - ``clk`` over 10,198 sinks: SS earliest 233.0, mean 249.4, latest
        280.4 ps, skew 47.5 ps; FF 127.7, 141.7, 166.7 ps, skew 39.1 ps.
@@ -70,7 +73,9 @@ In the same ``make signoff-dense``, on sign-off's extraction:
        against 9.900 um in the release and so falls elsewhere among the
        configuration chain's pins; the check now holds the chain's pins at
        the release's offsets and the scan pins in order among themselves
-       (``cc256f9``), and passes: 767 pins, 168 at the same offsets
+       (``cc256f9``), and passes: 767 pins, 168 at the same offsets. Seen
+       failing on the released abstract with two pins' names swapped and
+       with ``cfg_s_req`` moved by one pitch
    * - ``scan-test``, ``reset-x-test``
      - eight chains shift (3,616 cycles); no control output unknown after
        reset (9,355 samples)
