@@ -1,5 +1,12 @@
+# PERIODS
+# clk's period in the functional mode, in ps: 1,250 for the released block, or a speed grade's from the environment's
+# FUNC_CLK_PERIOD_PS. It bounds the resets and the crossings in both modes.
+set functional_period [expr {[info exists ::env(FUNC_CLK_PERIOD_PS)] ? $::env(FUNC_CLK_PERIOD_PS) : 1250}]
+# clk's period in this mode: the functional period.
+set clk_period $functional_period
+
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -51,8 +58,8 @@ set_output_delay {*}$config_clock -max 5000 $chain_outputs
 set_output_delay {*}$config_clock -min 0 $chain_outputs
 
 # SCAN PORTS
-# Stacked instances join scan_out to the next scan_in by abutment, so each side takes half of the clk period, also on
-# chain 0, whose cfg_clk is slower.
+# The scan ports carry nothing in this mode. Stacked instances join scan_out to the next scan_in by abutment, so they
+# take the memory port's budget, 625 ps on each side whatever the clk period, also on chain 0, whose cfg_clk is slower.
 set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 625 $scan_inputs
@@ -65,16 +72,16 @@ set_output_delay {*}$config_clock -max 625 [get_ports {scan_out[0]}]
 set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[0]}]
 
 # ASYNCHRONOUS RESETS
-# Both resets enter through two-flop synchronizers, so only their wire to the first stage is bounded, to one clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# Both resets enter through two-flop synchronizers, so only their wire to the first stage is bounded, to one functional clk period.
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers take any arrival, so the reset inputs have no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
-# Every crossing between clk and cfg_clk goes through a two-flop synchronizer or holds its data stable behind one, so its delay is bounded to one clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Every crossing between clk and cfg_clk goes through a two-flop synchronizer or holds its data stable behind one, so its delay is bounded to one functional clk period.
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The reverse direction has the same synchronizers and the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The same holds from cfg_clk to clk.

@@ -1,5 +1,12 @@
+# PERIODS
+# clk's period in the functional mode, in ps: 1,250 for the released block, or a speed grade's from the environment's
+# FUNC_CLK_PERIOD_PS. It bounds the resets and the crossings in both modes.
+set functional_period [expr {[info exists ::env(FUNC_CLK_PERIOD_PS)] ? $::env(FUNC_CLK_PERIOD_PS) : 1250}]
+# clk's period in this mode: scan shift runs at 100 MHz in every product.
+set clk_period 10000
+
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -46,15 +53,15 @@ set_output_delay {*}$config_clock -min 0 $chain_outputs
 
 # ASYNCHRONOUS RESETS
 # Both resets enter through two-flop synchronizers, so only their wire to the first stage is bounded, to one functional clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers take any arrival, so the reset inputs have no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # Functional crossings keep the bound of the functional mode, one functional clk period, because the layout is the same.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The reverse direction has the same synchronizers and the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The same holds from cfg_clk to clk.
