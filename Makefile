@@ -16,6 +16,13 @@ RTL_FILES := $(call design_field,files)
 FLOW_SETTINGS ?=
 SETTINGS_FILES = flow/settings/variant.tcl $(FLOW_SETTINGS)
 export DESIGN_TOP RTL_FILES FLOW_DIR REPORT_DIR FLOW_SDC FLOW_SETTINGS
+# A speed grade gives clk's functional period in ps, which the constraints read; the released block leaves it unset,
+# and its constraints keep 1,250 ps. The stages' input checksums carry it.
+FUNC_CLK_PERIOD_PS ?=
+ifneq ($(FUNC_CLK_PERIOD_PS),)
+export FUNC_CLK_PERIOD_PS
+endif
+STAGE_TAG = $(DESIGN_TOP)$(if $(FUNC_CLK_PERIOD_PS), clk $(FUNC_CLK_PERIOD_PS) ps)
 
 # RELEASE BASE
 # Release 1.1 is a metal-only change of release 1.0. Synthesis and every stage up to the final database are built
@@ -49,13 +56,13 @@ RESYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/se
   flow/settings/floorplan.tcl flow/settings/variant.tcl
 
 $(FLOW_DIR)/synth.sum: FORCE
-	$(call checksum,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT))
+	$(call checksum,$(SYNTH_INPUTS),$(STAGE_TAG) $(SYNTH_EFFORT))
 $(RESYNTH_DIR)/synth.sum: FORCE
 	$(call checksum,$(RESYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT))
 $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v FORCE
-	$(call checksum,$(FLOORPLAN_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(FLOORPLAN_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call checksum,$(PLACE_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(PLACE_INPUTS),$(STAGE_TAG))
 
 # STAGES
 $(FLOW_DIR)/1_synth.v: export RTL_FILES := $(LAYOUT_RTL_FILES)
@@ -91,7 +98,9 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
-ci-flow: place check-floorplan early
+# A product names more checks of its placed layout in CI_FLOW_CHECKS.
+CI_FLOW_CHECKS ?=
+ci-flow: place check-floorplan early $(CI_FLOW_CHECKS)
 
 # The final netlist of a layout built from the RTL itself (a derivative) against that RTL, with the hints of its
 # synthesis.
@@ -126,14 +135,16 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # The RTL checks and the flow through global placement, with the early
 # constraint check and equivalence of the placed netlist, and the derivative
-# through global placement with its own floorplan and early checks.
+# and the speed grade through global placement with their own floorplan and
+# early checks, the grade also with the full comparison of its pins with the
+# released abstract's.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-rtl
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
-ci: ci-rtl ci-flow equiv-base ci-flow-dense
+ci: ci-rtl ci-flow equiv-base ci-flow-dense ci-flow-900
 
 # IR-DROP FEED POINTS
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed
@@ -160,3 +171,24 @@ DENSE_VARS = FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENSE_DIR)/reports VIEW_DIR=$(DE
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pin-order scan-test reset-x-test"
 %-dense: FORCE
 	$(MAKE) $(DENSE_VARS) $*
+
+# SPEED GRADE: SAONE_VPU-900
+# The same 1.1 RTL with clk at 900 MHz (doc/plan.rst, Speed grade) on the released outline and pins, synthesized and
+# laid out anew in a build folder of its own, with the settings of flow/settings/900.tcl over the release's and no
+# patch stage. Its design description gives clk's period, which the constraints read from FUNC_CLK_PERIOD_PS. Any
+# target of the released block runs on it as TARGET-900, such as place-900, signoff-900 or handoff-900.
+GRADE_DIR ?= build/900
+GRADE_DESIGN ?= design_900.json
+GRADE_SETTINGS ?= flow/settings/900.tcl
+GRADE_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * next(c["period_ns"] for c in json.load(open("$(GRADE_DESIGN)"))["clocks"] if c["port"] == "clk")))')
+# The grade's layout is made on 8 threads, and runs repeat exactly at a fixed count.
+GRADE_THREADS ?= 8
+GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) FUNC_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_DIR=$(GRADE_DIR) \
+  REPORT_DIR=$(GRADE_DIR)/reports VIEW_DIR=$(GRADE_DIR)/views FLOW_SETTINGS=$(GRADE_SETTINGS) BASE_DIR=none \
+  LAYOUT=7_final THREADS=$(GRADE_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_900.toml \
+  SIGNOFF_DIR=build/signoff/saone_vpu-900 POWER_SOURCES=signoff/saone_vpu_900.power.toml PICTURE=doc/layout_900.png \
+  HANDOFF_DIR=build/handoff_900 NETSIM_DIR=$(GRADE_DIR)/netsim CORR_DIR=$(GRADE_DIR)/corr SIGNOFF_PRECHECKS= \
+  OWN_CHECKS="checks check-floorplan equiv-layout" CI_FLOW_CHECKS=check-pins-placed \
+  CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
+%-900: FORCE
+	$(MAKE) $(GRADE_VARS) $*

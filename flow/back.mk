@@ -48,21 +48,21 @@ $(VIEW_DIR)/parasitics.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
-	$(call checksum,$(CTS_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(CTS_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call checksum,$(ROUTE_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(ROUTE_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/5_route.odb FORCE
-	$(call checksum,$(ECO_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(ECO_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb FORCE
-	$(call checksum,$(FINAL_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(FINAL_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/patch.sum: $(FLOW_DIR)/7_final.odb FORCE
-	$(call checksum,$(PATCH_INPUTS),$(DESIGN_TOP))
+	$(call checksum,$(PATCH_INPUTS),$(STAGE_TAG))
 $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
-	$(call checksum,$(GDS_INPUTS),$(DESIGN_TOP) $(LAYOUT))
+	$(call checksum,$(GDS_INPUTS),$(STAGE_TAG) $(LAYOUT))
 $(FLOW_DIR)/views.sum: $(FLOW_DIR)/$(LAYOUT).odb $(VIEW_DIR)/parasitics.sum FORCE
-	$(call checksum,$(VIEW_INPUTS) $(VIEW_DIR)/parasitics.sum,$(DESIGN_TOP) $(VIEW_CORNERS) $(LAYOUT))
+	$(call checksum,$(VIEW_INPUTS) $(VIEW_DIR)/parasitics.sum,$(STAGE_TAG) $(VIEW_CORNERS) $(LAYOUT))
 $(FLOW_DIR)/abstract.sum: $(FLOW_DIR)/$(LAYOUT).odb FORCE
-	$(call checksum,$(ABSTRACT_INPUTS),$(DESIGN_TOP) $(LAYOUT))
+	$(call checksum,$(ABSTRACT_INPUTS),$(STAGE_TAG) $(LAYOUT))
 
 # STAGES
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
@@ -147,7 +147,7 @@ HANDOFF_SDC_INPUTS = $(FLOW_DIR)/$(LAYOUT).def $(VIEW_DIR)/parasitics.sum $(FLOW
   flow/settings/platform.tcl flow/handoff_sdc.tcl
 
 $(FLOW_DIR)/handoff_sdc.sum: $(FLOW_DIR)/$(LAYOUT).def $(VIEW_DIR)/parasitics.sum FORCE
-	$(call checksum,$(HANDOFF_SDC_INPUTS),$(DESIGN_TOP) $(LAYOUT))
+	$(call checksum,$(HANDOFF_SDC_INPUTS),$(STAGE_TAG) $(LAYOUT))
 $(VIEW_DIR)/$(VIEW_TOP)_func_%.sdc: MODE_SDC = $(FLOW_SDC)
 $(VIEW_DIR)/$(VIEW_TOP)_shift_%.sdc: MODE_SDC = $(SHIFT_SDC)
 $(HANDOFF_SDCS): $(FLOW_DIR)/handoff_sdc.sum $(TIMING_KIT)/kit.done
@@ -268,6 +268,25 @@ check-pin-order: views
 	@test -s $(RELEASE_LEF) || { echo "FAIL no released abstract $(RELEASE_LEF): make views first"; exit 1; }
 	$(PYTHON_EXE) scripts/compare_lef_pins.py --order --apart scan_ --fixed cfg_s_ --fixed cfg_n_ \
 	  $(RELEASE_LEF) $(VIEW_DIR)/$(VIEW_TOP).lef $(DESIGN_TOP)
+
+# PINS AGAINST THE RELEASED ABSTRACT
+# A product on the released footprint keeps all 767 pins of the released abstract, each with its direction, use,
+# layer, shape and offset, and the abstract's size. RELEASE_PINS holds them, written from the abstract of release
+# 1.1.1 by make release-pins. check-pins-release compares the final abstract; check-pins-placed writes the abstract
+# of the placed database as the hand-off's is written and compares that, so that a moved pin fails at placement.
+RELEASE_PINS ?= base/1.1/pins.lef
+.PHONY: release-pins check-pins-release check-pins-placed
+release-pins: views
+	$(PYTHON_EXE) scripts/pin_reference.py $(VIEW_DIR)/$(VIEW_TOP).lef $(VIEW_TOP) $(RELEASE_PINS)
+check-pins-release: views
+	$(PYTHON_EXE) scripts/compare_lef_pins.py $(RELEASE_PINS) $(VIEW_DIR)/$(VIEW_TOP).lef $(DESIGN_TOP)
+PLACED_VIEW_DIR = $(FLOW_DIR)/views_placed
+$(PLACED_VIEW_DIR)/$(VIEW_TOP).lef: $(FLOW_DIR)/3_place.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	LAYOUT=3_place VIEW_LEF=$@ $(PNR_RUN) flow/abstract.tcl > $(PLACED_VIEW_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(PLACED_VIEW_DIR)/abstract.log; exit 1; }
+check-pins-placed: $(PLACED_VIEW_DIR)/$(VIEW_TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef_pins.py $(RELEASE_PINS) $< $(DESIGN_TOP)
 
 # PINS AGAINST RELEASE 1.0
 # The abstract of the 1.0 final database, written as the hand-off's is, against the hand-off's, pin by pin.
@@ -415,7 +434,8 @@ global-route: $(FLOW_DIR)/4_cts.odb
 	echo 'source flow/global_route_reports.tcl' >> $(GR_DIR)/global_route.tcl
 	FLOW_DIR=$(GR_DIR) REPORT_DIR=$(GR_DIR) $(PNR_RUN) $(GR_DIR)/global_route.tcl > $(GR_DIR)/global_route.log 2>&1 \
 	  || { tail -20 $(GR_DIR)/global_route.log; exit 1; }
-	grep -E '^(FLOW_SDC|SHIFT_SDC|worst slack|tns)' $(GR_DIR)/global_route.log
+	grep -E '^(FLOW_SDC|SHIFT_SDC|worst slack|tns|SLVT)' $(GR_DIR)/global_route.log
+	$(PYTHON_EXE) scripts/endpoint_classes.py $(GR_DIR)/gr_setup.txt | tee $(GR_DIR)/classes.txt
 	sed -n '/Final congestion report/,/Tightest/p' $(GR_DIR)/global_route.log | tail -n +2
 	$(PYTHON_EXE) scripts/band_density.py --def $(GR_DIR)/gr.def --floorplan $(REPORT_DIR)/floorplan.txt \
 	  --keepout $$(sed -n 's/^pin_keepout //p' $(GR_DIR)/gr_settings.txt) $(addprefix --lef ,$(GR_LEFS)) \
@@ -426,8 +446,9 @@ global-route: $(FLOW_DIR)/4_cts.odb
 
 # CELL CLASSES
 # Growth from the synthesized netlist to the placed cells by class (clock, hold, repair and port buffers, ties,
-# spares, taps), from the floorplan and final databases of the released block and the derivative, in one table.
-CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final
+# spares, taps), from the floorplan and final databases of the released block, the derivative and the speed grade,
+# in one table.
+CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final saone_vpu-900:build/900:7_final
 .PHONY: cell-classes
 cell-classes:
 	@mkdir -p build/cell_classes

@@ -139,7 +139,8 @@ foreach unit [lsort -real -index 0 $core_units] {
 
 # SCAN PINS
 # Each pair moves over the median x of its chain's flops, on an M5 track that no other south pin takes, and at least
-# the scan pin gap east of the pair before it.
+# the scan pin gap east of the pair before it. A product on the released footprint gives the pins' offsets in
+# scan_pin_x instead: each pair stands there, and its chain's slice of equal flop count is stitched to it.
 proc on_track {x} { expr {0.012 + ceil(($x - 0.012) / 0.048 - 1e-6) * 0.048} }
 proc pin_center {name} {
   set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
@@ -153,10 +154,15 @@ foreach bterm [$block getBTerms] {
 set pin_x [dict create 0 [pin_center {scan_in[0]}]]
 set least [expr {[dict get $pin_x 0] + $scan_pin_gap}]
 for {set chain 1} {$chain <= $core_chains} {incr chain} {
-  set xs [lsort -real [lmap unit [dict get $members_of $chain] { lindex $unit 0 }]]
-  set x [on_track [expr {max([lindex $xs [expr {[llength $xs] / 2}]], $least)}]]
-  while {[llength [lmap other $south_x { expr {abs($other - $x) < 0.09 ? $other : [continue]} }]]} {
-    set x [expr {$x + 0.048}]
+  if {[llength $scan_pin_x]} {
+    set x [dict get $scan_pin_x $chain]
+    if {abs([on_track $x] - $x) > 1e-6} { error "scan stitch: scan pin x $x of chain $chain is off the M5 tracks" }
+  } else {
+    set xs [lsort -real [lmap unit [dict get $members_of $chain] { lindex $unit 0 }]]
+    set x [on_track [expr {max([lindex $xs [expr {[llength $xs] / 2}]], $least)}]]
+    while {[llength [lmap other $south_x { expr {abs($other - $x) < 0.09 ? $other : [continue]} }]]} {
+      set x [expr {$x + 0.048}]
+    }
   }
   place_pin -pin_name "scan_in\[$chain\]" -layer $side_layers_v -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length] -force_to_die_boundary
