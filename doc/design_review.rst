@@ -3,8 +3,9 @@ Design review
 
 Each finding of the plan's review below was worked as a concrete case and
 fixed in the plan before the RTL was written; D1 to D4 review the plan of the
-derivative ``saone_vpu-dense`` before its layout. The last column names the
-test or run that covers it.
+derivative ``saone_vpu-dense`` before its layout, and S1 to S5 the plan of
+the speed grade ``saone_vpu-900`` against its budgets and mode changes. The
+last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,75 @@ views.
        the goal (r20).
      - ``make signoff`` and ``make signoff-dense`` run apart in the release
        record (r22)
+   * - S1
+     - With the released design description, sign-off runs the bench and the
+       power workload at ``clk``'s 1.25 ns; its power check wants the SDC's
+       period within 1%, so 1.111 ns fails it, IR drop is judged at 800 MHz
+       activity, and ``target_ns`` 1.25 accepts any period up to 1.25 ns. A
+       period written as 1,000/0.9 ps reads 1.11111 ns, over a goal of 1.111.
+     - blocks a target
+     - The grade has its own description, ``design_900.json`` (the same
+       sources and bench, ``clk`` ``period_ns`` and ``target_ns`` 1.111),
+       named by ``design =``; the period is exactly 1,111 ps in the
+       description, the constraints' variable and the goal.
+     - the grade's whole sign-off run (r24): ``bench``, ``power`` (the
+       workload runs ``clk`` at 1.112 ns, the simulator's half period rounded
+       to whole ps, against the SDC's 1.111 ns) and ``ir`` at the grade's
+       clock; goal ``period_ns`` at most 1.111
+   * - S2
+     - The scan stitch puts ``scan_in[i]`` and ``scan_out[i]`` of chains 1
+       to 7 over the median x of each chain's flops, so a new synthesis and
+       placement moves them, 14 of 767 pins leave the released offsets, and
+       a chip's column no longer connects.
+     - blocks the drop-in footprint
+     - The 14 pins are fixed at the released abstract's offsets
+       (``scan_pin_x``) and each chain's slice of equal flop count is
+       stitched to its pin. All 767 pins are compared with the released
+       abstract at placement (CI) and at sign-off. Cutting the chains at the
+       midpoints between the pins (try 1) left them 32% apart in length,
+       which the floorplan check failed; equal slices fixed it (try 2).
+     - ``make check-pins-placed-900`` and ``check-pins-release`` (767 pins,
+       0 differences; seen failing on a pin moved by one track, r24);
+       ``make check-pins-900``; ``check-floorplan`` chain lengths (r23)
+   * - S3
+     - The core stays 16,632.1 um2 and the floorplan check held 56% within
+       0.5 points, which leaves about 1% of cell growth; a synthesis for a
+       1,071 ps stage that grew the cells by 3% would start at 57.4% and
+       fail.
+     - a requirement, stated plainly
+     - The outline is the released one; the grade's start is reported and,
+       above 56%, stated as a departure by design; the synthesized cell area
+       grows by at most 5%, and free-row density is budgeted per band after
+       the flow's additions. The grade starts at 56.11% (+0.15% cell area).
+     - the grade's floorplan check (outline, 1.5:1, start reported); free-row
+       density by band at global route (r23) and the cell-growth table by
+       class (r24)
+   * - S4
+     - Reset and crossing bounds of 1,250 ps (one ``clk`` period) and the
+       scan ports' 625 ps (half the period) written from the 800 MHz clock:
+       if only the clock follows the period the bounds and their reasons are
+       wrong, and if everything follows the mode's period the shift bounds
+       become 10 ns and the scan ports' 555.5 ps fall under the
+       configuration's 0.625 ns entry.
+     - wrong constraints in both modes
+     - Two variables in the same SDC files: the mode's ``clk`` period and
+       the functional period. Resets and crossings bounded by the functional
+       period in both modes; the scan ports keep 625 ps in ``func`` as the
+       memory port's budget; the flow and the hand-off SDC read the same
+       variable. The released products read no variable and rebuilt byte for
+       byte.
+     - sign-off's ``sdc``, ``constrained`` and ``crossings`` checks in both
+       modes on the grade (r24); ``make check-base``, the patched DEF and the
+       derivative's DEF unchanged (r24, r25)
+   * - S5
+     - The SRAM paths' expected margin at 1.111 ns came from an early layout
+       read by the flow's own extraction, which read setup up to 24.8 ps from
+       sign-off's, so the class might start about 20 ps short with no lever
+       planned.
+     - could block setup
+     - The first timing of the released layout at 1.111 ns reads the SRAM
+       paths on sign-off's extraction as a class of their own; if short,
+       threshold and placement act on their cones. They started at +14.3 ps
+       (read data) and +31.3 ps (address), so no lever was needed.
+     - the first sort of failing endpoints by class (r23); the grade's
+       sign-off slack at SS (r24)

@@ -884,3 +884,70 @@ Supply straps of the derivative:
 
 - ``VDD``: 13 M7 straps, centres 8.020 to 137.620 um, pitch 10.800 um
 - ``VSS``: 14 M7 straps, centres 2.620 to 143.020 um, pitch 10.800 um
+
+Speed grade: saone_vpu-900
+--------------------------
+
+``saone_vpu-900`` is the same 1.1 RTL on the released footprint, closed with
+``clk`` at 900 MHz, a period of 1,111 ps (README, Release 1.3). It starts at
+56.11% of the released core, 0.11 points over the requirements' 56%, by
+design, since the outline stays the released one. Its hand-off is written by
+``make handoff-900`` into ``build/handoff_900`` with the same file names.
+
+What the chip sees the same:
+
+- function, the configuration registers and the ID, the reset rules, the
+  memory port's rules and the interface specification;
+- the footprint and every pin: the die, 161.190 x 107.460 um, and all 767
+  pins with their layers, shapes and offsets, the scan pins of chains 1 to 7
+  among them (``make check-pins-release-900`` against the released abstract:
+  0 differences), with their north and south twins exact; the supply straps
+  and the M8 feed points;
+- the port budgets in ns (core ports 440 ps, memory port 625 ps,
+  configuration chain 5 ns, scan ports 625 ps in ``func``), the modes, the
+  uncertainty and derates, and the SRAMs' stated power.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``saone_vpu``
+     - ``saone_vpu-900``
+   * - ``clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - constraints
+     - ``clk`` 1,250 ps; reset and crossing bounds 1,250 ps
+     - ``clk`` 1,111 ps; reset and crossing bounds 1,111 ps in both modes
+       (the same files, ``FUNC_CLK_PERIOD_PS`` = 1111)
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +48.3 ps, +8.8 ps
+     - +79.9 ps, +11.1 ps
+   * - power in the sustained workload at SS
+     - 20.3 mW
+     - 21.8 mW
+   * - static IR drop, worst rail, block alone
+     - 0.46%
+     - 0.48%
+   * - ``clk`` insertion at SS, earliest / mean / latest (ps)
+     - 228.3 / 235.8 / 265.2
+     - 230.7 / 239.5 / 270.7
+   * - ``clk`` insertion at FF, earliest / mean / latest (ps)
+     - 125.8 / 133.7 / 153.5
+     - 127.7 / 135.2 / 156.3
+   * - ``cfg_clk`` insertion at SS and FF, mean (ps)
+     - 86.4 and 49.1
+     - 87.1 and 49.6
+   * - Liberty models
+     - the released layout's
+     - the grade's own, written and checked as the release's (within 0.5 ps
+       of flat timing at each corner)
+
+A chip whose cores run at 900 MHz takes the grade in all sixteen places, on
+the same floorplan and the same column abutment; one at 800 MHz takes the
+released block. A column may not mix the two: the pins would abut, but both
+products are the same cell, ``saone_vpu``, in their LEF, Liberty and
+netlist, and the grade is signed off at 1,111 ps only. The chip's clock tree
+balances the grade on its own insertion (above, and in its Liberty models).

@@ -561,3 +561,108 @@ under 60 ps (``setup_repair_scope failing``; the tools' hook gives the
 router's option for it), so that the result no longer hangs on whether a
 resizing of the whole netlist is kept (r09 to r12 ranged +36 to +115 ps on
 one netlist).
+
+Speed grade: saone_vpu-900
+--------------------------
+
+``saone_vpu-900`` is a third product: the released block's function, ports,
+outline and every pin position, closed with ``clk`` at 900 MHz, a period of
+exactly 1,111 ps, and every other target of the requirements unchanged, so
+that a chip whose cores run faster places it in the same sixteen places. It
+is the 1.1 RTL synthesized and laid out anew by ``make TARGET-900`` in
+``build/900``, with the settings of ``flow/settings/900.tcl`` over the
+release's, and signed off by ``signoff/saone_vpu_900.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``saone_vpu`` (release 1.1.1)
+     - ``saone_vpu-900``
+   * - clocks
+     - ``clk`` 1,250 ps; ``cfg_clk`` and shift 10 ns
+     - ``clk`` 1,111 ps; ``cfg_clk`` and shift 10 ns
+   * - uncertainty, OCV, port budgets
+     - 40 / 10 ps, 5%; core 440 ps, memory 625 ps, configuration 5 ns
+     - the same in ns, so the block's inside time falls from 770 to 631 ps
+       on the core ports and from 585 to 446 ps on the memory port
+   * - outline and pins
+     - 390 rows by 2,925 sites, die 161.190 x 107.460 um
+     - the same; all 767 pins at the released abstract's offsets and
+       layers, the scan pins of chains 1 to 7 too
+   * - design description
+     - ``design.json``
+     - ``design_900.json``: the same sources and bench, ``clk``
+       ``period_ns`` and ``target_ns`` 1.111
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - the same files; ``FUNC_CLK_PERIOD_PS`` = 1111
+
+Constraints. Each SDC sets two variables: the mode's ``clk`` period and
+``clk``'s functional period, 1,250 ps unless the environment gives
+``FUNC_CLK_PERIOD_PS``. The functional mode clocks ``clk`` at the
+functional period and the shift mode at 10 ns; the reset and crossing bounds
+are one functional period in both modes, because the layout is the same; the
+scan ports keep 625 ps in ``func``, the memory port's budget, whatever the
+period. The grade's make targets export the period from its design
+description, the flow's stages and the hand-off SDC read it from there, and
+sign-off reads it from the configuration's mode variables. The released
+products read no variable and keep 1,250 ps; their stages rebuilt with the
+new files came out byte for byte.
+
+Outline and pins. The outline is the released one, fixed at the RTL freeze.
+The grade's netlist starts at 56.11% of it (the release 56.03%), so it
+departs from the requirements' 56% start by 0.11 points, by design; its
+floorplan check holds the outline, 1.5:1 and the start within 0.5 points.
+Synthesis at 1,111 ps grew the cell area by 0.15% over the 1.1 netlist's
+(8,459.7 against 8,446.9 um2), well inside the 5% allowed. The pins are
+placed by the release's rules from the same outline, so they come out at the
+released offsets; only the scan pins of chains 1 to 7, which the release put
+over the median x of each chain's flops, are fixed at the released abstract's
+offsets (``scan_pin_x``), and each chain, the release's slice of equal flop
+count, is stitched to its pin. ``make check-pins-placed-900`` compares all
+767 pins of the placed layout's abstract with the released abstract's
+(``base/1.1/pins.lef``), in CI too, and ``check-pins-release`` the final
+one's. Spares stay 576 on the release's grid; the feed points are the
+release's (``signoff/saone_vpu_900.power.toml``, written from the grade's
+floorplan).
+
+First timing and levers. At 1,111 ps a ``clk`` stage has 1,071 ps after
+setup uncertainty, 139 ps less than at 800 MHz. The released layout timed at
+the new period on sign-off's extraction missed by 90.7 ps at SS, 151
+endpoints, all in long control and compare cones inside the units (143 of
+them in the multiplier's round and compare stage); the SRAM paths started at
++14.3 ps, and no port or clock-gate path failed (``runs/r23.rst``). The
+levers, cheapest first, each carried only where that sort shows its cause:
+
+1. synthesis at 1,111 ps with its uncertainty (carried: the failing cones
+   are mapped for a 1,210 ps stage);
+2. SLVT only on the paths under a stated threshold, counted at every stage;
+3. timing-driven placement with the multiplier band at the release's density,
+   the port registers beside their pins, and the SRAM cones beside the SRAMs
+   if that class starts short;
+4. a clock tree within 350 ps insertion and 80 ps skew over every sink at SS
+   and FF, with useful skew only inside that window and off the port
+   registers, and the clock gates' enable paths read with setup;
+5. RTL, last, for a path class that the others cannot close.
+
+The first try with lever 1 met setup with +82.4 ps at SS, and the second
+(chains of equal length) +79.9 ps, with no endpoint class within 50 ps at
+global route, so levers 2 to 5 had nothing to act on and were not carried:
+SLVT stays where synthesis and the repairs put it, which only touch paths
+under their stated margins, 3.96% of cells at the end.
+
+Closure. ``signoff_correlation`` is on from the first run. On the grade's
+first layout hold on sign-off's extraction read at most 8.2 ps below the route
+stage's estimate (median 0.2 ps), so the route stage repairs hold to 10 ps and
+the ECO stage, on sign-off's extraction, runs a round where hold is under
+9 ps and repairs it to 9 ps. The route stage repairs setup by a stated
+threshold, on the paths under 60 ps only. Power rises with the clock, to
+21.8 mW in the workload at SS, of which the SRAMs' stated 1.5 mW each is not
+scaled with the clock; IR drop stays under 0.5%. Throughput stays 9 cycles a
+512-bit addition and 256 a multiply, 284 ns a multiply instead of 320.
+
+Had 1,111 ps not closed after three well-founded tries, the fastest period
+that closes every other target would have been the grade's result, its
+description and SDC taking that period together so that only the goal fails,
+and its run ending SIGNOFF OPEN with a pending row.

@@ -244,3 +244,26 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127 / 57,531
      - 8,329 / 8,462
+   * - `r23 <r23.rst>`_
+     - 769b312 (1.1), speed grade
+     - ``saone_vpu-900``: the released layout timed at 1,111 ps and sorted by
+       class; two tries judged at global route and routed (sign-off's
+       extraction)
+     - -90.7 (released layout), +82.4, +79.9
+     - -3,417 (released layout), 0, 0
+     - +11.1 (FF)
+     - 8 and 12 edges at global route, all on M6 over copy A
+     - 0 router markers
+     - 56,460 / 56,957
+     - 8,366 / 8,418
+   * - `r24 <r24.rst>`_
+     - 769b312 (1.1), speed grade
+     - ``saone_vpu-900``: whole sign-off run, recorded; own checks; hand-off
+       (sign-off's figures)
+     - +79.9
+     - 0
+     - +11.1 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,957
+     - 8,418

@@ -14,6 +14,21 @@ saone_vpu,setup_slack_ns,0.048299
 saone_vpu,synth_cells,47803
 saone_vpu,timed_endpoints,42912
 saone_vpu,wire_length_um,391300
+saone_vpu-900,bench_add512_cycles,9
+saone_vpu-900,bench_mul512_cycles,256
+saone_vpu-900,cell_area_um2,8418.48
+saone_vpu-900,core_area_um2,16632.1
+saone_vpu-900,die_area_um2,17321.5
+saone_vpu-900,excepted_endpoints,604
+saone_vpu-900,exceptions,14
+saone_vpu-900,hold_slack_ns,0.011108
+saone_vpu-900,max_delays_ns,1.111
+saone_vpu-900,period_ns,1.111
+saone_vpu-900,power_mw,21.7946
+saone_vpu-900,setup_slack_ns,0.079884
+saone_vpu-900,synth_cells,48104
+saone_vpu-900,timed_endpoints,42914
+saone_vpu-900,wire_length_um,396293
 saone_vpu-dense,bench_add512_cycles,9
 saone_vpu-dense,bench_mul512_cycles,256
 saone_vpu-dense,cell_area_um2,8461.84
