@@ -5,8 +5,7 @@ The speed grade's layout of r23 (try 2), built on 8 flow threads from the
 1.1 RTL with ``flow/settings/900.tcl`` at 1,111 ps, judged by the whole
 sign-off run of ``signoff/saone_vpu_900.toml`` and by the project's own
 checks in ``make signoff-900``, then handed off by ``make handoff-900``.
-The files are those of commit ``312934e`` with the settings' comments of
-r23.
+The flow's files are those of commit ``312934e``.
 
 Whole sign-off run
 ------------------
