@@ -267,3 +267,14 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,957
      - 8,418
+   * - `r25 <r25.rst>`_
+     - 769b312 (1.1), base 0ac7784, derivative, speed grade
+     - release 1.3 (8e5f041), clean rebuild of the three products, three
+       ``--release`` runs
+     - +48.3 / +82.8 / +79.9
+     - 0
+     - +8.8 / +9.2 / +11.1 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127 / 57,531 / 56,957
+     - 8,329 / 8,462 / 8,418
