@@ -166,7 +166,9 @@ Threshold flavors, leakage and power
 ------------------------------------
 
 ``scripts/power_by_flavor.py`` on sign-off's per-instance power at SS
-(the SRAMs' stated 1.5 mW each comes on top of their row):
+(the SRAMs' stated 1.5 mW each comes on top of their row; the script fails
+on a table without per-instance leakage, as ``scripts/pin_reference.py``
+fails on a file without the macro, both seen on such a file):
 
 .. list-table::
    :header-rows: 1
