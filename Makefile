@@ -12,10 +12,14 @@ SIGNOFF_CONFIG ?= signoff/saone_vpu.toml
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); v = d["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
+# A product whose description switches RTL features on lists their defines; the others have none.
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 # A derivative names its settings file in FLOW_SETTINGS (flow/settings/variant.tcl); the released block leaves it empty.
 FLOW_SETTINGS ?=
 SETTINGS_FILES = flow/settings/variant.tcl $(FLOW_SETTINGS)
-export DESIGN_TOP RTL_FILES FLOW_DIR REPORT_DIR FLOW_SDC FLOW_SETTINGS
+export DESIGN_TOP RTL_FILES RTL_DEFINES FLOW_DIR REPORT_DIR FLOW_SDC FLOW_SETTINGS
 # A speed grade gives clk's functional period in ps, which the constraints read; the released block leaves it unset,
 # and its constraints keep 1,250 ps. The stages' input checksums carry it.
 FUNC_CLK_PERIOD_PS ?=
@@ -145,6 +149,27 @@ ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
 ci: ci-rtl ci-flow equiv-base ci-flow-dense ci-flow-900
+
+# WORKLOAD POWER
+# The workload's clock activity on the RTL (each clock gate's enabled share, each SRAM clock pin's edges against its
+# reads and writes, each register group's loads), and sign-off's power of the last whole run by class and unit.
+ACTIVITY_DIR ?= $(FLOW_DIR)/activity
+ACTIVITY_REGISTERS ?= $(REPORT_DIR)/synth_registers.tsv
+SRAM_MODELS = tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+.PHONY: power-activity power-breakdown
+power-activity:
+	@test -s $(ACTIVITY_REGISTERS) || { echo "power-activity: no $(ACTIVITY_REGISTERS)"; exit 1; }
+	mkdir -p $(ACTIVITY_DIR)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) > $(ACTIVITY_DIR)/files.f
+	SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) tools/workload_vcd.sh $(ACTIVITY_DIR)/files.f $(BENCH_TOP) \
+	  $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/workload.log +test=workload +period_ns=1.25
+	python3 scripts/power_activity.py $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_REGISTERS) $(RTL_FILES) \
+	  > $(REPORT_DIR)/power_activity.txt
+	cat $(REPORT_DIR)/power_activity.txt
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(notdir $(SIGNOFF_DIR))=$(SIGNOFF_DIR) | tee $(REPORT_DIR)/power_breakdown.txt
+	python3 scripts/power_by_flavor.py $(notdir $(SIGNOFF_DIR))=$(SIGNOFF_DIR)/power/instances.tsv | tee -a $(REPORT_DIR)/power_breakdown.txt
 
 # IR-DROP FEED POINTS
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed

@@ -278,3 +278,13 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127 / 57,531 / 56,957
      - 8,329 / 8,462 / 8,418
+   * - `r26 <r26.rst>`_
+     - 769b312 (1.1), base 0ac7784
+     - release 1.3's layout, power measured by class, unit and activity
+     - +48.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127
+     - 8,329
