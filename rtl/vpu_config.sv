@@ -266,7 +266,9 @@ module vpu_config (
       prec_m1 <= 9'h03F;
       rmode <= 1'b0;
       flags <= '0;
+`ifndef VPU_LOW_POWER
       cmdcnt <= '0;
+`endif
       mulcnt <= '0;
     end else begin
       if (write_prec) begin
@@ -276,11 +278,13 @@ module vpu_config (
         rmode <= cross_wdata[0];
       end
       flags <= (flags & ~({5{write_flags}} & cross_wdata[4:0])) | ({5{response_sent}} & response_flags);
+`ifndef VPU_LOW_POWER
       if (write_cmdcnt) begin
         cmdcnt <= cross_wdata;
       end else if (response_sent && !halt) begin
         cmdcnt <= cmdcnt + 32'd1;
       end
+`endif
       if (write_mulcnt) begin
         mulcnt <= cross_wdata;
       end else if (mul_busy && !halt) begin
@@ -288,6 +292,29 @@ module vpu_config (
       end
     end
   end
+
+`ifdef VPU_LOW_POWER
+  // The command counter has a gate of its own, which opens on a count, on a
+  // write to it and on the reset.
+  logic cmdcnt_clk;
+
+  vpu_clock_gate u_cmdcnt_gate (
+    .clk         (gated_clk),
+    .enable      (write_cmdcnt | (response_sent & !halt) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cmdcnt_clk)
+  );
+
+  always_ff @(posedge cmdcnt_clk) begin
+    if (!rst_n) begin
+      cmdcnt <= '0;
+    end else if (write_cmdcnt) begin
+      cmdcnt <= cross_wdata;
+    end else begin
+      cmdcnt <= cmdcnt + 32'd1;
+    end
+  end
+`endif
 
   // HALT stops both counters. It is clocked by the free-running clock, like
   // the spare flop that holds it in the layout.
@@ -310,10 +337,26 @@ module vpu_config (
   end
 
   // Not reset, so a core reset cannot change data the cfg_clk side samples.
+`ifdef VPU_LOW_POWER
+  // For the same reason its gate opens on an access alone, never on the reset.
+  logic hold_clk;
+
+  vpu_clock_gate u_hold_gate (
+    .clk         (gated_clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_rdata <= cross_write ? 32'd0 : read_value;
+  end
+`else
   always_ff @(posedge gated_clk) begin
     if (access) begin
       hold_rdata <= cross_write ? 32'd0 : read_value;
     end
   end
+`endif
 
 endmodule

@@ -541,8 +541,31 @@ module vpu_lsu
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+`ifdef VPU_LOW_POWER
+    logic read_clk;
+    logic write_clk;
+
+    vpu_clock_gate u_read_gate (
+      .clk         (gated_clk),
+      .enable      (stage_read[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    vpu_clock_gate u_write_gate (
+      .clk         (gated_clk),
+      .enable      (stage_write[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    vpu_stage_sram u_sram (
+      .read_clk     (read_clk),
+      .write_clk    (write_clk),
+`else
     vpu_stage_sram u_sram (
       .clk          (gated_clk),
+`endif
       .read_enable  (stage_read[bank]),
       .read_addr    (stage_read_addr[bank]),
       .read_data    (stage_data[bank]),

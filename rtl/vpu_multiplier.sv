@@ -666,6 +666,25 @@ module vpu_multiplier
     end
   end
 
+`ifdef VPU_LOW_POWER
+  // One gate for each 64-bit entry, which loads in a few cycles of a multiply.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_operand_copy
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_operand_entry
+      logic entry_clk;
+
+      vpu_clock_gate u_entry_gate (
+        .clk         (gated_clk),
+        .enable      (write_enable[copy][e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        operand[copy][e] <= write_data[copy][e];
+      end
+    end
+  end
+`else
   always_ff @(posedge gated_clk) begin
     for (int copy = 0; copy < 2; copy++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -675,6 +694,7 @@ module vpu_multiplier
       end
     end
   end
+`endif
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -1085,6 +1105,51 @@ module vpu_multiplier
   // The carry into the tail takes bit 0 of the carry row, which is always zero.
   assign tail_carry_in = column_carry[acc_slot];
 
+`ifdef VPU_LOW_POWER
+  // Each slot's product, job and tail load only when the slot opens or takes a column.
+  for (genvar s = 0; s < 2; s++) begin : g_product_slot
+    logic slot_start;
+    logic slot_column;
+    logic slot_clk;
+    logic tail_clk;
+
+    assign slot_start = slot_open && m0_slot == 1'(s);
+    assign slot_column = column_done && m3_slot == 1'(s);
+
+    vpu_clock_gate u_slot_gate (
+      .clk         (gated_clk),
+      .enable      (slot_start | slot_column),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    vpu_clock_gate u_tail_gate (
+      .clk         (gated_clk),
+      .enable      (acc_final && acc_slot == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_start) begin
+        product[s] <= '0;
+        product_sticky[s] <= 1'b0;
+        column_carry[s] <= 1'b0;
+        slot_job[s] <= op_cur.job;
+        slot_a_count[s] <= op_cur.a_count;
+        slot_b_count[s] <= op_cur.b_count;
+      end else begin
+        product[s] <= {column_bits, product[s][PB_WIDTH-1:B]};
+        product_sticky[s] <= product_sticky[s] | (|product[s][B-1:0]);
+        column_carry[s] <= column_carry_out;
+      end
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail[s] <= acc_sum + {acc_carry[ACC_WIDTH-1:1], tail_carry_in};
+    end
+  end
+`else
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (slot_open && m0_slot == 1'(s)) begin
@@ -1104,6 +1169,7 @@ module vpu_multiplier
       end
     end
   end
+`endif
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

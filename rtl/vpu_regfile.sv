@@ -98,8 +98,42 @@ module vpu_regfile (
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+`ifdef VPU_LOW_POWER
+      // Each macro clock pin is gated by its own port in the same cycle. The
+      // read gate opens on any request for this copy and bank, a superset of
+      // the read enable that leaves the address compare off the gate's path.
+      logic read_wanted;
+      logic read_clk;
+      logic write_clk;
+
+      always_comb begin
+        read_wanted = 1'b0;
+        for (int client = 0; client < CLIENTS; client++) begin
+          read_wanted = read_wanted | read_req[copy][client][bank];
+        end
+      end
+
+      vpu_clock_gate u_read_gate (
+        .clk         (gated_clk),
+        .enable      (read_wanted),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+      );
+
+      vpu_clock_gate u_write_gate (
+        .clk         (gated_clk),
+        .enable      (sram_write[bank]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+      );
+
+      vpu_rf_sram u_sram (
+        .read_clk     (read_clk),
+        .write_clk    (write_clk),
+`else
       vpu_rf_sram u_sram (
         .clk          (gated_clk),
+`endif
         .read_enable  (sram_read[copy][bank]),
         .read_addr    (sram_read_addr[copy][bank]),
         .read_data    (sram_read_data[copy][bank]),

@@ -103,6 +103,31 @@ module vpu_sequencer
     end
   end
 
+`ifdef VPU_LOW_POWER
+  // The skid register loads only when a command meets a stalled head. It has
+  // no reset, so its gate does not open on one.
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = cmd_ready && head_valid && !issue_fire;
+
+  vpu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || issue_fire) begin
+      head <= skid_valid ? skid : incoming;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
+  end
+`else
   always_ff @(posedge clk) begin
     if (!head_valid || issue_fire) begin
       head <= skid_valid ? skid : incoming;
@@ -111,6 +136,7 @@ module vpu_sequencer
       skid <= incoming;
     end
   end
+`endif
 
   // DECODE
   logic [6:0] op;
@@ -454,6 +480,31 @@ module vpu_sequencer
     end
   end
 
+`ifdef VPU_LOW_POWER
+  // The response skid register has no reset either.
+  logic response_skid_load;
+  logic response_skid_clk;
+
+  assign response_skid_load = response_push && rsp_valid && !response_pop;
+
+  vpu_clock_gate u_response_skid_gate (
+    .clk         (clk),
+    .enable      (response_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_skid_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rsp_valid || response_pop) begin
+      response_out <= response_skid_valid ? response_skid : response_in;
+    end
+    response_flags <= response_out.flags;
+  end
+
+  always_ff @(posedge response_skid_clk) begin
+    response_skid <= response_in;
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rsp_valid || response_pop) begin
       response_out <= response_skid_valid ? response_skid : response_in;
@@ -463,6 +514,7 @@ module vpu_sequencer
     end
     response_flags <= response_out.flags;
   end
+`endif
 
   assign rsp_tag = response_out.tag;
   assign rsp_flags = response_out.flags;
