@@ -87,7 +87,11 @@ if [ -n "${EQUIV_GOLDEN:-}" ]; then
   hints=""
 else
   # REFERENCE
-  gatesyn ref --top "$DESIGN_TOP" --remove-port scan_out --threads "$THREADS" $lib_flags \
+  defines=""
+  for define in ${RTL_DEFINES:-}; do
+    defines="$defines -D $define"
+  done
+  gatesyn ref --top "$DESIGN_TOP" --remove-port scan_out --threads "$THREADS" $lib_flags $defines \
     -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1
   strip_scan "$netlist" "$work/in/netlist.v" "$DESIGN_TOP" "${EQUIV_NAMES:-}" "${EQUIV_RENAME:-}"
   golden_inputs="['in/reference.v', 'in/reference.v.boxes']"

@@ -26,6 +26,10 @@ set_tie_cells -high [list $tie_high H] -low [list $tie_low L] -per_port
 
 # SOURCES
 # Each unit of the floorplan's bands keeps its own module, so that its cells can be counted and placed by band.
+# A product that switches RTL features on names their defines.
+foreach define [expr {[info exists env(RTL_DEFINES)] ? $env(RTL_DEFINES) : ""}] {
+  read_rtl -define $define
+}
 read_rtl -top $env(DESIGN_TOP) -ignore_assertions {*}$env(RTL_FILES)
 foreach band $unit_bands {
   foreach unit [lindex $band 1] {
