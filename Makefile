@@ -148,7 +148,21 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
 
-ci: ci-rtl ci-flow equiv-base ci-flow-dense ci-flow-900
+ci: ci-rtl ci-flow equiv-base ci-flow-dense ci-flow-900 ci-flow-lp
+
+# GATING PROOF
+# Each unit with new clock gates, built with the product's defines, against the same unit with them off, with the SRAM
+# models read as logic so that their words are state on both sides (tools/gating_proof.sh). Only a proof passes.
+GATED_UNITS = vpu_regfile vpu_lsu vpu_multiplier vpu_sequencer vpu_config
+.PHONY: equiv-gating
+equiv-gating:
+	@test -n "$(RTL_DEFINES)" || { echo "equiv-gating: the design description names no define"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/gating
+	@status=0; for unit in $(GATED_UNITS); do \
+	  THREADS=$(THREADS) tools/gating_proof.sh $$unit $(FLOW_DIR)/gating/$$unit > $(FLOW_DIR)/gating/$$unit.log 2>&1; \
+	  result=$$?; grep -h 'Verdict' $(FLOW_DIR)/gating/$$unit.log | tail -1; \
+	  if [ $$result -eq 0 ]; then echo "PASS gating $$unit"; else echo "FAIL gating $$unit (exit $$result)"; status=1; fi; \
+	done; exit $$status
 
 # WORKLOAD POWER
 # The workload's clock activity on the RTL (each clock gate's enabled share, each SRAM clock pin's edges against its
@@ -170,6 +184,29 @@ power-activity:
 power-breakdown:
 	python3 scripts/power_breakdown.py $(notdir $(SIGNOFF_DIR))=$(SIGNOFF_DIR) | tee $(REPORT_DIR)/power_breakdown.txt
 	python3 scripts/power_by_flavor.py $(notdir $(SIGNOFF_DIR))=$(SIGNOFF_DIR)/power/instances.tsv | tee -a $(REPORT_DIR)/power_breakdown.txt
+
+# STAGE POWER
+# The workload's power of a stage's database (STAGE, such as 3_place or 4_cts) at SS with estimated wires, before
+# sign-off's extraction is possible: the stage's netlist runs the workload in the testbench with waves, the router's
+# power analysis reads them, and scripts/power_breakdown.py sums the result as it does a sign-off run.
+STAGE ?= 4_cts
+STAGE_POWER_DIR = $(FLOW_DIR)/power_$(STAGE)
+.PHONY: stage-power
+stage-power: NETLIST = $(STAGE_POWER_DIR)/netlist.v
+stage-power: $(FLOW_DIR)/$(STAGE).odb
+	rm -rf $(STAGE_POWER_DIR) && mkdir -p $(STAGE_POWER_DIR)/power
+	STAGE_DB=$(FLOW_DIR)/$(STAGE).odb STAGE_NETLIST=$(NETLIST) $(PNR_RUN) flow/stage_netlist.tcl \
+	  > $(STAGE_POWER_DIR)/netlist.log 2>&1 || { tail -20 $(STAGE_POWER_DIR)/netlist.log; exit 1; }
+	$(call netsim_files,$(STAGE_POWER_DIR),$(filter %_pkg.sv,$(RTL_FILES)) $(BENCH_FILES))
+	SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) tools/workload_vcd.sh $(STAGE_POWER_DIR)/files.f $(BENCH_TOP) \
+	  $(STAGE_POWER_DIR)/workload.vcd $(STAGE_POWER_DIR)/workload.log +test=workload +period_ns=1.25
+	STAGE_DB=$(FLOW_DIR)/$(STAGE).odb STAGE_VCD=$(STAGE_POWER_DIR)/workload.vcd STAGE_POWER_DIR=$(STAGE_POWER_DIR) \
+	  $(PNR_RUN) flow/stage_power.tcl > $(STAGE_POWER_DIR)/power.log 2>&1 || { tail -20 $(STAGE_POWER_DIR)/power.log; exit 1; }
+	python3 scripts/stage_power_figures.py $(STAGE_POWER_DIR)/report_power.txt signoff/saone_vpu.limits.toml \
+	  $(STAGE_POWER_DIR)/power/instances.tsv > $(STAGE_POWER_DIR)/report.json
+	rm $(STAGE_POWER_DIR)/workload.vcd
+	python3 scripts/power_breakdown.py $(notdir $(SIGNOFF_DIR))-$(STAGE)=$(STAGE_POWER_DIR) \
+	  | tee $(REPORT_DIR)/power_$(STAGE).txt
 
 # IR-DROP FEED POINTS
 # The chip's M8 straps are assumed every 10.8 um for each rail; the feed
@@ -217,3 +254,22 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) FUNC_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) F
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
 %-900: FORCE
 	$(MAKE) $(GRADE_VARS) $*
+
+# POWER PRODUCT: SAONE_VPU-LP
+# The 1.1 RTL with the clock gates of VPU_LOW_POWER (doc/plan.rst, Power recovery) on the released outline and pins,
+# synthesized and laid out anew in a build folder of its own, with the settings of flow/settings/lp.tcl over the
+# release's and no patch stage. Any target of the released block runs on it as TARGET-lp, such as place-lp,
+# signoff-lp or handoff-lp. equiv-gating proves each new gate against the sources with the define off.
+LP_DIR ?= build/lp
+LP_DESIGN ?= design_lp.json
+LP_SETTINGS ?= flow/settings/lp.tcl
+# The product's layout is made on 8 threads, and runs repeat exactly at a fixed count.
+LP_THREADS ?= 8
+LP_VARS = DESIGN_JSON=$(LP_DESIGN) FLOW_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/reports VIEW_DIR=$(LP_DIR)/views \
+  FLOW_SETTINGS=$(LP_SETTINGS) BASE_DIR=none LAYOUT=7_final THREADS=$(LP_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_lp.toml \
+  SIGNOFF_DIR=build/signoff/saone_vpu-lp POWER_SOURCES=signoff/saone_vpu_lp.power.toml PICTURE=doc/layout_lp.png \
+  HANDOFF_DIR=build/handoff_lp NETSIM_DIR=$(LP_DIR)/netsim CORR_DIR=$(LP_DIR)/corr SIGNOFF_PRECHECKS= \
+  OWN_CHECKS="checks check-floorplan equiv-layout equiv-gating" CI_FLOW_CHECKS=check-pins-placed \
+  CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
+%-lp: FORCE
+	$(MAKE) $(LP_VARS) $*

@@ -24,7 +24,7 @@ BACK_COMMON = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/platform.tcl flow/corners.t
   $(FLOW_SETTINGS)
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(BACK_COMMON) flow/cts.tcl flow/settings/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(BACK_COMMON) flow/route.tcl flow/settings/route.tcl
-ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(BACK_COMMON) flow/eco.tcl flow/settings/eco.tcl flow/vt_recovery.tcl
 FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACK_COMMON) flow/final.tcl
 PATCH_INPUTS = $(FLOW_DIR)/7_final.odb $(BACK_COMMON) flow/patch.tcl flow/settings/patch.tcl
 GDS_INPUTS = $(FLOW_DIR)/$(LAYOUT).def flow/gds_merge.py
@@ -446,9 +446,10 @@ global-route: $(FLOW_DIR)/4_cts.odb
 
 # CELL CLASSES
 # Growth from the synthesized netlist to the placed cells by class (clock, hold, repair and port buffers, ties,
-# spares, taps), from the floorplan and final databases of the released block, the derivative and the speed grade,
-# in one table.
-CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final saone_vpu-900:build/900:7_final
+# spares, taps), from the floorplan and final databases of the released block, the derivative, the speed grade and
+# the power product, in one table.
+CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final saone_vpu-900:build/900:7_final \
+  saone_vpu-lp:build/lp:7_final
 .PHONY: cell-classes
 cell-classes:
 	@mkdir -p build/cell_classes

@@ -42,14 +42,25 @@ detailed_placement
 # The SRAM clock pins leave the net before the tree is built and join a leaf
 # of the register tree afterwards. Left on, they make a macro branch that the
 # builder balances apart from the flops.
+# With sram_pin_gates, a pin driven by a clock gate of its own is aimed
+# through that gate, and both gates of a macro are fed from one net.
 set sram_clock_pins {}
+set sram_pin_gate {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend sram_clock_pins [list $iterm [$net getName]]
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    if {$sram_pin_gates && $driver ne "NULL" && [llength [$net getITerms]] == 2
+        && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      dict set sram_pin_gate $iterm [list $gate $net]
+      set name [[[$gate findITerm CLK] getNet] getName]
+    }
+    lappend sram_clock_pins [list $iterm $name]
     $iterm disconnect
   }
 }
@@ -139,6 +150,14 @@ proc drives_macro {net} {
   return 0
 }
 
+proc move_sram_pins {inputs movers feed places} {
+  foreach input $inputs mover $movers place $places {
+    $input disconnect
+    $input connect $feed
+    foreach inst $mover at $place { $inst setLocation {*}$at }
+  }
+}
+
 set sram_pins_by_net {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm name
@@ -184,37 +203,49 @@ dict for {key iterms} $sram_pins_by_net {
   set pins {}
   set buffers {}
   set location [list [expr {($pin_x - 2 * $microns) / double($microns)}] [expr {$pin_y / double($microns)}]]
+  # The tries move each pin's input (its buffer's, or its gate's clock) to
+  # a feed, and its buffer and gate beside the SRAM or the feed's driver.
+  set inputs {}
+  set movers {}
   foreach iterm $iterms {
-    $iterm connect [lindex $feeds 0]
+    if {[dict exists $sram_pin_gate $iterm]} {
+      lassign [dict get $sram_pin_gate $iterm] gate gated_net
+      $iterm connect $gated_net
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [lindex $feeds 0]
+      $gate setLocation {*}[lmap value $location {expr {round($value * $microns)}}]
+    } else {
+      $iterm connect [lindex $feeds 0]
+      set gate ""
+    }
     set pin [string map {\\ {}} [$sram getName]]/[[$iterm getMTerm] getName]
     lappend pins $pin
     set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [list $pin] -location $location \
       -buffer_name clkbuf_sram -net_name clknet_sram]
-    lappend buffers [$block findInst [get_full_name $buffer]]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend buffers $buffer
+    lappend inputs [expr {$gate eq "" ? [$buffer findITerm A] : [$gate findITerm CLK]}]
+    lappend movers [concat $buffer $gate]
   }
 
   # The keep-out in front of the pins pushes the buffers west, so their spots
   # beside the SRAM are taken after legalizing.
   detailed_placement
-  set beside [lmap buffer $buffers {$buffer getLocation}]
+  set beside [lmap mover $movers {lmap inst $mover {$inst getLocation}}]
   set spots {}
   foreach feed $feeds {
     lappend spots [list $feed $beside]
     set driver [$feed getFirstOutput]
     if {$driver ne "NULL"} {
-      lappend spots [list $feed [lrepeat [llength $buffers] [[$driver getInst] getLocation]]]
+      set at [[$driver getInst] getLocation]
+      lappend spots [list $feed [lmap mover $movers {lrepeat [llength $mover] $at}]]
     }
   }
 
   set best ""
   foreach spot $spots {
     lassign $spot feed places
-    foreach buffer $buffers place $places {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $feed
-      $buffer setLocation {*}$place
-    }
+    move_sram_pins $inputs $movers $feed $places
     foreach cell $sram_clock_buffers {
       foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster $cell] }
       set error [sram_error $pins $neighbours]
@@ -226,12 +257,11 @@ dict for {key iterms} $sram_pins_by_net {
     error "[$sram getName]: no feed keeps the slew at its clock pins within $sram_max_slew ps"
   }
   lassign $best error feed places cell
-  foreach buffer $buffers place $places {
-    set input [$buffer findITerm A]
+  foreach input $inputs mover $movers place $places {
     $input disconnect
     $input connect $feed
-    $buffer setLocation {*}$place
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    foreach inst $mover at $place { $inst setLocation {*}$at }
+    [lindex $mover 0] swapMaster [[ord::get_db] findMaster $cell]
   }
   puts [format "%s clocked from %s by %s, best of %d tries, %.1f ps from its neighbours" [$sram getName] \
     [$feed getName] $cell [expr {[llength $spots] * [llength $sram_clock_buffers]}] $error]

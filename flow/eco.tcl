@@ -23,6 +23,8 @@ if {$signoff_correlation} {
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 }
+source flow/vt_recovery.tcl
+
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side}
   regexp {worst slack \S+ (\S+)} $text match slack

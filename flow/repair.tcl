@@ -17,10 +17,18 @@ proc repair_modes {setup_margin hold_margin buffer_limit} {
     set options $::setup_repair_options
   }
   repair_timing -setup -setup_margin $setup_margin {*}$options
+  # A product may free delay cells for hold repair alone (hold_delay_cells), so that one cell takes the place of a
+  # chain of buffers.
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_limit
   read_mode $::env(SHIFT_SDC)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_limit
   read_mode $::env(FLOW_SDC)
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+  }
 }
 
 proc report_modes {} {

@@ -8,6 +8,7 @@ set clock_small_tree_buffer BUFx4_ASAP7_75t_L
 set sram_leaf_choices 6              ;# nearest leaf buffers, whose registers set the SRAM's aim
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_max_slew 50                 ;# ps at SS on SRAM clock pins, where leaves reach about 45 at their flops
+set sram_pin_gates 0                 ;# SRAM clock pins with gates of their own are aimed through them
 
 # Trunks get twice the width and spacing of the layer on every routing layer.
 set clock_trunk_rule clock_trunk
