@@ -314,6 +314,8 @@ module vpu_config (
       cmdcnt <= cmdcnt + 32'd1;
     end
   end
+
+  assert property (@(posedge clk) !(write_cmdcnt | (response_sent & !halt) | !rst_n) |=> $stable(cmdcnt));
 `endif
 
   // HALT stops both counters. It is clocked by the free-running clock, like
@@ -351,6 +353,9 @@ module vpu_config (
   always_ff @(posedge hold_clk) begin
     hold_rdata <= cross_write ? 32'd0 : read_value;
   end
+
+  assert property (@(posedge clk) access |=> hold_rdata == $past(cross_write ? 32'd0 : read_value));
+  assert property (@(posedge clk) !access |=> $stable(hold_rdata));
 `else
   always_ff @(posedge gated_clk) begin
     if (access) begin

@@ -682,6 +682,11 @@ module vpu_multiplier
       always_ff @(posedge entry_clk) begin
         operand[copy][e] <= write_data[copy][e];
       end
+
+      // The entry loads where the hold multiplexer it replaces did, and holds otherwise.
+      assert property (@(posedge clk) gate_enable && write_enable[copy][e]
+                       |=> operand[copy][e] == $past(write_data[copy][e]));
+      assert property (@(posedge clk) !write_enable[copy][e] |=> $stable(operand[copy][e]));
     end
   end
 `else

@@ -127,6 +127,9 @@ module vpu_regfile (
         .gated_clk   (write_clk)
       );
 
+      // The read gate is open whenever the macro reads.
+      assert property (@(posedge clk) sram_read[copy][bank] |-> read_wanted);
+
       vpu_rf_sram u_sram (
         .read_clk     (read_clk),
         .write_clk    (write_clk),

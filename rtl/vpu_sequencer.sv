@@ -127,6 +127,9 @@ module vpu_sequencer
   always_ff @(posedge skid_clk) begin
     skid <= incoming;
   end
+
+  assert property (@(posedge clk) skid_load |=> skid == $past(incoming));
+  assert property (@(posedge clk) !skid_load |=> $stable(skid));
 `else
   always_ff @(posedge clk) begin
     if (!head_valid || issue_fire) begin
@@ -504,6 +507,9 @@ module vpu_sequencer
   always_ff @(posedge response_skid_clk) begin
     response_skid <= response_in;
   end
+
+  assert property (@(posedge clk) response_skid_load |=> response_skid == $past(response_in));
+  assert property (@(posedge clk) !response_skid_load |=> $stable(response_skid));
 `else
   always_ff @(posedge clk) begin
     if (!rsp_valid || response_pop) begin
