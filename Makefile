@@ -138,10 +138,10 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 # The RTL checks and the flow through global placement, with the early
-# constraint check and equivalence of the placed netlist, and the derivative
-# and the speed grade through global placement with their own floorplan and
-# early checks, the grade also with the full comparison of its pins with the
-# released abstract's.
+# constraint check and equivalence of the placed netlist, and the derivative,
+# the speed grade and the power product through global placement with their
+# own floorplan and early checks, the grade and the power product also with
+# the full comparison of their pins with the released abstract's.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-rtl

@@ -3,9 +3,11 @@ Design review
 
 Each finding of the plan's review below was worked as a concrete case and
 fixed in the plan before the RTL was written; D1 to D4 review the plan of the
-derivative ``saone_vpu-dense`` before its layout, and S1 to S5 the plan of
-the speed grade ``saone_vpu-900`` against its budgets and mode changes. The
-last column names the test or run that covers it.
+derivative ``saone_vpu-dense`` before its layout, S1 to S5 the plan of
+the speed grade ``saone_vpu-900`` against its budgets and mode changes, and
+P1 to P5 the plan of the power product ``saone_vpu-lp`` at its limits, errors
+and mode changes and against its budgets. The last column names the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +473,75 @@ views.
        (read data) and +31.3 ps (address), so no lever was needed.
      - the first sort of failing endpoints by class (r23); the grade's
        sign-off slack at SS (r24)
+   * - P1
+     - ``hold_rdata`` (32 flops, no reset, loads on an access) gated by
+       ``access | !rst_n`` with its hold multiplexer removed: a read loads
+       it and raises the acknowledge, a core reset falls before the
+       ``cfg_clk`` side samples it, the gate opens in the reset and the flops
+       take the reset cycle's value, so the read returns 0 with no error.
+     - wrong data at a port
+     - A gate opens on the reset only over registers with a synchronous
+       reset (``cmdcnt``); a group without one (``hold_rdata``, the
+       sequencer's two skid registers) is gated by its load condition
+       alone.
+     - the locked testbench's configuration read across a core reset
+       (``reset_read``) and four-state reset test on the product (r28); the
+       configuration unit's gating proof from every start state, no reset
+       assumed (r28); the assertions on ``hold_rdata``
+   * - P2
+     - The clock-gate wrapper is an ICGx1; into an SRAM clock pin (about
+       23 fF) it takes 128 to 140 ps at SS with 268 to 272 ps of slew, and
+       the clock tree stage, which disconnects the SRAM pins before the tree,
+       would leave a gate whose only load is a macro unbuffered, about
+       100 ps after its neighbours.
+     - skew over 80 ps
+     - Each gate drives its pin through the release's BUFx16f; the SRAM
+       clock step places gate and buffer beside the macro and feeds both
+       gates of a macro from the branch net that brings the pins nearest
+       the mean arrival of their neighbours (``sram_pin_gates``, the
+       product's setting only).
+     - the product's clock check on sign-off's extraction: 269.8 ps latest
+       and 46.2 ps skew at SS, 154.5 ps and 29.6 ps at FF over 10,198 sinks
+       with the SRAM pins (r28); the released products' final DEFs byte for
+       byte (r29)
+   * - P3
+     - The testbench is locked, so no check can be added to it, and
+       sign-off's equivalence compares the macros at their pins, where a
+       gated ``rclk`` or ``wclk`` differs from 1.1's in every cycle the
+       macro idles.
+     - no check of the new gates
+     - Each gated unit is proved against the same unit with the define off,
+       with the SRAM models read as logic so that a skipped edge with both
+       enables low is no change (``make equiv-gating-lp``): all five units
+       equivalent at every output from every start state, with ``scan_en``
+       at 0. The register-by-register form is undecided, because the
+       equivalence tool pairs no register with a gate latch that only one
+       side has; RTL assertions on the gated groups stand for it and run in
+       every testbench run.
+     - ``make equiv-gating-lp`` (r28; seen failing on four broken gates);
+       the assertions (seen failing on an operand entry gated by its
+       neighbour's enable); ``equiv`` of the final netlist against its own
+       RTL in sign-off
+   * - P4
+     - The power budget counted the SRAMs' leakage, 6 x 128.9 uW, as clock
+       energy that could be saved.
+     - wrong budget
+     - The plan counts the SRAM leakage as fixed, so the design controls
+       10.53 mW and the goal asks for 29% of it; the measured breakdown
+       replaced the rough split before any lever was chosen; the goal rests
+       on the SRAMs' typical-only models and stated 1.5 mW.
+     - the measured breakdown of the released block (r26) and of the
+       product (r28)
+   * - P5
+     - An enable registered a cycle early: the register file's read enable
+       is the arbitration's ``taken`` and the collision test, and the
+       staging buffers' read follows ``launch``, none known a cycle ahead,
+       so a registered enable loses a write or loads a stale word.
+     - wrong data
+     - Each SRAM gate takes the port's own enable in the same cycle, or for
+       the register file's read the unarbitrated requests for that copy and
+       bank, timed with setup at SS against the gate's clock.
+     - the locked testbench on the product's RTL and final netlist (bench
+       and gatesim, r28); the assertion that each read gate is open whenever
+       its macro reads; the gates' enable paths in sign-off's slack at SS
+       (r28)

@@ -951,3 +951,69 @@ released block. A column may not mix the two: the pins would abut, but both
 products are the same cell, ``saone_vpu``, in their LEF, Liberty and
 netlist, and the grade is signed off at 1,111 ps only. The chip's clock tree
 balances the grade on its own insertion (above, and in its Liberty models).
+
+Power product: saone_vpu-lp
+---------------------------
+
+``saone_vpu-lp`` is the same 1.1 function on the released footprint with
+38 more clock gates, which stop the SRAM clock pins and the lightly loaded
+register groups in the cycles they do nothing (README, Release 1.4). It
+starts at 55.11% of the released core, 0.89 points under the requirements'
+56%, by design, since the outline stays the released one and its netlist is
+smaller. Its hand-off is written by ``make handoff-lp`` into
+``build/handoff_lp`` with the same file names.
+
+What the chip sees the same:
+
+- function, cycle behaviour at every port, the configuration registers and
+  the ID, the reset rules, the memory port's rules and the interface
+  specification;
+- the footprint and every pin: the die, 161.190 x 107.460 um, and all 767
+  pins with their layers, shapes and offsets, the scan pins of chains 1 to 7
+  among them (``make check-pins-release-lp`` against the released abstract:
+  0 differences), with their north and south twins exact; the supply straps
+  and the M8 feed points;
+- ``clk`` at 1,250 ps, the port budgets (core ports 440 ps, memory port
+  625 ps, configuration chain 5 ns, scan ports 625 ps in ``func``), the
+  modes, the uncertainty and derates, the SDC files, and the SRAMs' stated
+  power.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``saone_vpu``
+     - ``saone_vpu-lp``
+   * - power in the sustained workload at SS
+     - 20.3 mW
+     - 14.8 mW
+   * - leakage at SS
+     - 0.973 mW
+     - 0.963 mW
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +48.3 ps, +8.8 ps
+     - +60.3 ps, +4.5 ps
+   * - ``clk`` insertion at SS, earliest / mean / latest (ps)
+     - 228.3 / 235.8 / 265.2
+     - 223.6 / 237.0 / 269.8
+   * - ``clk`` insertion at FF, earliest / mean / latest (ps)
+     - 125.8 / 133.7 / 153.5
+     - 124.9 / 134.3 / 154.5
+   * - ``cfg_clk`` insertion at SS and FF, mean (ps)
+     - 86.4 and 49.1
+     - 86.7 and 49.6
+   * - Liberty models
+     - the released layout's
+     - the product's own, written and checked as the release's (within
+       1.0 ps of flat timing at each corner)
+
+A column may mix the power product with the released block as far as the
+footprint goes: the pins abut and the budgets are the same. Both are the
+same cell, ``saone_vpu``, in their LEF, Liberty and netlist, though, so a
+chip that takes both in one netlist must rename one of them, and its clock
+tree must balance each on its own insertion (above, and in its Liberty
+models). The simplest chip takes one product in all sixteen places. The
+power figures rest on the SRAMs' typical-only models and their stated
+1.5 mW each, about 10.9 of the 14.8 mW.

@@ -666,3 +666,108 @@ Had 1,111 ps not closed after three well-founded tries, the fastest period
 that closes every other target would have been the grade's result, its
 description and SDC taking that period together so that only the goal fails,
 and its run ending SIGNOFF OPEN with a pending row.
+
+Power recovery: saone_vpu-lp
+----------------------------
+
+``saone_vpu-lp`` is a fourth product: the released block's function, ID,
+ports, cycle behaviour, outline and every pin position, closed with ``clk``
+at 1,250 ps and every target of the requirements, drawing at most
+17.25 mW in the workload at SS, 15% under the released block's 20.30 mW,
+with leakage at most 0.973 mW. A chip that places sixteen instances saves
+at least 49 mW with no change to its floorplan (88 mW at the product's
+14.82 mW). It is the 1.1 RTL with the
+define ``VPU_LOW_POWER``, set only by its design description
+``design_lp.json``, synthesized and laid out anew by ``make TARGET-lp`` in
+``build/lp`` with the settings of ``flow/settings/lp.tcl`` over the
+release's, and signed off by ``signoff/saone_vpu_lp.toml``. With the define
+off the sources give the 1.1 netlist byte for byte, and the three released
+products rebuild unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``saone_vpu`` (release 1.1.1)
+     - ``saone_vpu-lp``
+   * - function, ports, cycles
+     - 1.1 RTL
+     - the same at every port, cycle for cycle; 9 cycles a 512-bit
+       addition, 256 a multiply
+   * - RTL
+     - 1.1
+     - the same files with ``VPU_LOW_POWER``: 38 more clock gates, no unit
+       file copied
+   * - clocks, budgets
+     - ``clk`` 1,250 ps; 40 / 10 ps, 5% OCV; core 440 ps, memory 625 ps,
+       configuration 5 ns
+     - the same, the same SDC files
+   * - outline and pins
+     - 390 rows by 2,925 sites, 767 pins
+     - the same; all 767 pins at the released abstract's offsets, the scan
+       pins of chains 1 to 7 fixed there; start 55.11%
+   * - power in the workload at SS
+     - 20.30 mW
+     - at most 17.25 mW, leakage at most 0.973 mW (goals of the product's
+       configuration)
+
+Where the power goes. We measured the released block before choosing any
+lever (``runs/r26.rst``). Of its 20.30 mW, the SRAMs' stated 9.0 mW and
+their leakage of 0.77 mW are fixed, so the design controls 10.53 mW. The
+SRAM clock pins take 4.62 mW of it, because each macro's ``rclk`` and
+``wclk`` take 1.345 pJ an edge and run in every cycle their unit's gate is
+open, while 75 to 88% of those edges access nothing. The flops take
+3.36 mW (the multiplier's 2.21 mW), the clock tree 1.55 mW, and logic,
+repair and hold buffers 0.89 mW. The logic's leakage is 0.20 mW.
+
+The levers, largest measured share first:
+
+1. SRAM clocks. Each register-file and staging macro takes ``rclk`` and
+   ``wclk`` from a gate of its own, fed from its unit's gated clock. The
+   write gate opens on the port's write enable; the register file's read
+   gate opens on any request for that copy and bank, a superset of the read
+   enable that leaves the address compare of the collision test off the
+   gate's enable path, and the staging read gate on its read enable. Both
+   are enables of the same cycle, never registered a cycle early. The
+   wrappers take ``read_clk`` and ``write_clk`` apart under the define.
+   Each gate drives its pin through the release's BUFx16f, and the clock
+   tree stage places gate and buffer beside the macro and feeds both gates
+   of a macro from the branch net that brings the pins nearest the mean
+   arrival of the neighbouring registers (``sram_pin_gates``, a setting of
+   this product alone). r26 put this lever at about 3.5 mW.
+2. Register groups of at least 8 flops that load in few of their unit's
+   active cycles, each gated by its load condition in place of its hold
+   multiplexer: the multiplier's 18 operand entries (64 bits each, loaded on
+   4.3% of the unit's edges), its two product slots with their job and
+   counts, its two tails, the sequencer's two skid registers, the command
+   counter and the configuration read data. A counter's gate opens on a
+   count, on a configuration write to it and on the reset; a group without
+   a reset (the skid registers, ``hold_rdata``) is gated by its load
+   condition alone. Registers that load in most cycles (``mulcnt``, the
+   pipeline rows, ``head``, ``response_out``) are no candidates, and groups
+   worth about 0.03 mW (``meta``, the adder's ``cmd_meta``) are not gated.
+3. Threshold by slack. In the ECO stage, on sign-off's extraction, SLVT and
+   LVT logic cells go to their RVT twin where every path through the cell
+   keeps 60 ps of setup at SS, one cell at a time from the most slack down
+   (``vt_recovery_margin``). Flops, clock gates, clock and hold buffers
+   keep their flavor. No wire changes, since the twins share footprint and
+   pins.
+4. Hold buffers. Hold repair may use the kit's RVT delay cells in place of
+   chains of buffers (``hold_delay_cells``), and the margins come from this
+   layout's correlation: the ECO stage's extraction equals sign-off's, so
+   it repairs to 3 ps, and the route stage pads to 5 ps.
+
+Every new gate is the project's clock-gate wrapper with ``scan_en`` as its
+test enable, so shift clocks every flop. The gating is proved unit by unit
+against the sources with the define off, with the SRAM models read as logic
+(``make equiv-gating-lp``); the register-by-register form of that proof is
+undecided, so RTL assertions check each gated group's loads and holds in
+the testbench's runs. Power is judged on sign-off's power check, which
+counts gated clocks from the workload; each try was also read at placement
+and after the clock tree with the stage method of ``make stage-power``.
+
+Result. The first well-founded try reached 14.84 mW and the second, with
+the hold margins from correlation, 14.82 mW with 0.963 mW of leakage and
++60.3 ps of setup at SS (``runs/r27.rst``, ``runs/r28.rst``). The goal
+rests on the SRAMs' typical-only models and their stated 1.5 mW, which are
+about 10.9 of the 14.8 mW.

@@ -288,3 +288,24 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127
      - 8,329
+   * - `r27 <r27.rst>`_
+     - 769b312 (1.1) with ``VPU_LOW_POWER``
+     - ``saone_vpu-lp``, two tries to sign-off; power 14.84 and 14.82 mW
+     - +60.1 / +60.3
+     - 0
+     - +11.2 / +4.5 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 57,500
+     - 8,158
+   * - `r28 <r28.rst>`_
+     - 769b312 (1.1) with ``VPU_LOW_POWER``
+     - ``saone_vpu-lp``, whole sign-off run, own checks, gating proof,
+       hand-off
+     - +60.3
+     - 0
+     - +4.5 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 57,500
+     - 8,158

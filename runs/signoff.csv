@@ -44,3 +44,18 @@ saone_vpu-dense,setup_slack_ns,0.082783
 saone_vpu-dense,synth_cells,47803
 saone_vpu-dense,timed_endpoints,42914
 saone_vpu-dense,wire_length_um,379078
+saone_vpu-lp,bench_add512_cycles,9
+saone_vpu-lp,bench_mul512_cycles,256
+saone_vpu-lp,cell_area_um2,8158.37
+saone_vpu-lp,core_area_um2,16632.1
+saone_vpu-lp,die_area_um2,17321.5
+saone_vpu-lp,excepted_endpoints,608
+saone_vpu-lp,exceptions,14
+saone_vpu-lp,hold_slack_ns,0.004514
+saone_vpu-lp,max_delays_ns,1.25
+saone_vpu-lp,period_ns,1.25
+saone_vpu-lp,power_mw,14.8214
+saone_vpu-lp,setup_slack_ns,0.060255
+saone_vpu-lp,synth_cells,46282
+saone_vpu-lp,timed_endpoints,42990
+saone_vpu-lp,wire_length_um,390989

@@ -13,7 +13,7 @@ switch -- $settings_group {
   floorplan {
     # The released outline, so make check-floorplan holds the rows, sites and die area, not the 56% start.
     set outline_check {390 2925 17321.5}
-    # Without the hold multiplexers the multiplier has about 1,500 cells fewer, the bands sized from the mean density
+    # Without the hold multiplexers the multiplier has about 1,200 cells fewer, the bands sized from the mean density
     # widen, and the load-store band reached into the register file's copy B column. A lower density share for the
     # multiplier band keeps copy B in the adder band.
     set multiplier_density_share 0.85
