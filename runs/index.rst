@@ -309,3 +309,14 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 57,500
      - 8,158
+   * - `r29 <r29.rst>`_
+     - 769b312 (1.1), base 0ac7784, derivative, speed grade, power product
+     - release 1.4 (4fa4b66), clean rebuild of the four products, four
+       ``--release`` runs
+     - +48.3 / +82.8 / +79.9 / +60.3
+     - 0
+     - +8.8 / +9.2 / +11.1 / +4.5 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 56,127 / 57,531 / 56,957 / 57,500
+     - 8,329 / 8,462 / 8,418 / 8,158
