@@ -296,7 +296,7 @@ macros' 1,592 um2.
      - +11.2 / +4.5 (FF)
      - none
      - 0 router markers; deck 0
-     - 57,500
+     - 54,397
      - 8,158
    * - `r28 <r28.rst>`_
      - 769b312 (1.1) with ``VPU_LOW_POWER``
@@ -307,7 +307,7 @@ macros' 1,592 um2.
      - +4.5 (FF)
      - none
      - 0 router markers; deck 0
-     - 57,500
+     - 54,397
      - 8,158
    * - `r29 <r29.rst>`_
      - 769b312 (1.1), base 0ac7784, derivative, speed grade, power product
@@ -318,5 +318,5 @@ macros' 1,592 um2.
      - +8.8 / +9.2 / +11.1 / +4.5 (FF)
      - none
      - 0 router markers; deck 0
-     - 56,127 / 57,531 / 56,957 / 57,500
+     - 56,127 / 57,531 / 56,957 / 54,397
      - 8,329 / 8,462 / 8,418 / 8,158
