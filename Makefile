@@ -141,14 +141,58 @@ clean-flow:
 # constraint check and equivalence of the placed netlist, and the derivative,
 # the speed grade and the power product through global placement with their
 # own floorplan and early checks, the grade and the power product also with
-# the full comparison of their pins with the released abstract's.
+# the full comparison of their pins with the released abstract's. The locked
+# testbench's runs are made in both simulators on the released RTL and on the
+# power product's, whose assertions are also run against the faults of
+# tests/cases/gating_faults and in the small bench of assert-hazard.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_RTL_DIR ?= build/signoff/ci_rtl
 
 .PHONY: ci ci-rtl
 ci-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_rtl
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_RTL_DIR)
 
-ci: ci-rtl ci-flow equiv-base ci-flow-dense ci-flow-900 ci-flow-lp
+ci: ci-rtl bench-sim ci-flow equiv-base ci-flow-dense ci-flow-900 ci-rtl-lp bench-sim-lp assert-hazard assert-faults-lp \
+  ci-flow-lp
+
+# BENCH IN THE PROJECT'S SIMULATOR
+# Every run of the locked testbench that sign-off's bench check makes, on the RTL of the design description with its
+# defines, in the project's simulator (tools/bench_sim.sh), so that the RTL's assertions are checked in both.
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.startswith("+test=")))')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
+BENCH_SIM_DIR ?= $(FLOW_DIR)/bench_sim
+.PHONY: bench-sim
+bench-sim:
+	@test -n "$(BENCH_TESTS)" || { echo "bench-sim: the design description names no run"; exit 1; }
+	@mkdir -p $(BENCH_SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_SIM_DIR)/files.f
+	SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) tools/bench_sim.sh $(BENCH_SIM_DIR)/files.f $(BENCH_TOP) $(BENCH_SIM_DIR) \
+	  $(BENCH_PERIOD_NS) $(BENCH_TESTS)
+
+# ASSERTIONS AGAINST FAULTS
+# Each fault of tests/cases/gating_faults must stop the locked testbench's runs on an assertion of the RTL in both
+# simulators (scripts/assert_faults.sh); the product's own RTL passes them in both (bench-sim and sign-off's bench).
+GATING_FAULTS = $(sort $(wildcard tests/cases/gating_faults/*.patch))
+.PHONY: assert-faults
+assert-faults:
+	@test -n "$(RTL_DEFINES)" || { echo "assert-faults: the design description names no define"; exit 1; }
+	@test -n "$(GATING_FAULTS)" || { echo "assert-faults: no fault in tests/cases/gating_faults"; exit 1; }
+	RTL_FILES='$(RTL_FILES)' BENCH_FILES='$(BENCH_FILES)' BENCH_TOP=$(BENCH_TOP) BENCH_TESTS='$(BENCH_TESTS)' \
+	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) MODEL_FILES='$(SRAM_MODELS)' SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) \
+	  scripts/assert_faults.sh $(FLOW_DIR)/assert_faults $(GATING_FAULTS)
+
+# The form of the RTL's assertions in a generate loop, on a small bench in both simulators (scripts/assert_hazard.sh).
+.PHONY: assert-hazard
+assert-hazard:
+	SIM_RUN='$(SIM_RUN)' scripts/assert_hazard.sh $(FLOW_DIR)/assert_hazard
+
+# Waves of the product slots and tails in both simulators with a form of their assertions (scripts/assert_waves.sh).
+ASSERT_FORM ?= tests/cases/assertion_forms/loop_names_gated_clock.patch
+.PHONY: assert-waves
+assert-waves:
+	RTL_FILES='$(RTL_FILES)' BENCH_FILES='$(BENCH_FILES)' BENCH_TOP=$(BENCH_TOP) BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
+	  MODEL_FILES='$(SRAM_MODELS)' SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) \
+	  scripts/assert_waves.sh $(FLOW_DIR)/assert_waves $(ASSERT_FORM) | tee $(REPORT_DIR)/assert_waves.txt
 
 # GATING PROOF
 # Each unit with new clock gates, built with the product's defines, against the same unit with them off, with the SRAM
@@ -229,7 +273,7 @@ DENSE_VARS = FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENSE_DIR)/reports VIEW_DIR=$(DE
   FLOW_SETTINGS=$(DENSE_SETTINGS) BASE_DIR=none LAYOUT=7_final THREADS=$(DENSE_THREADS) \
   SIGNOFF_CONFIG=signoff/saone_vpu_dense.toml SIGNOFF_DIR=build/signoff/saone_vpu-dense \
   POWER_SOURCES=signoff/saone_vpu_dense.power.toml PICTURE=doc/layout_dense.png HANDOFF_DIR=build/handoff_dense \
-  NETSIM_DIR=$(DENSE_DIR)/netsim CORR_DIR=$(DENSE_DIR)/corr SIGNOFF_PRECHECKS= OWN_CHECKS="checks check-floorplan equiv-layout" \
+  NETSIM_DIR=$(DENSE_DIR)/netsim CORR_DIR=$(DENSE_DIR)/corr SIGNOFF_PRECHECKS= OWN_CHECKS="checks check-floorplan equiv-layout bench-sim" \
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pin-order scan-test reset-x-test"
 %-dense: FORCE
 	$(MAKE) $(DENSE_VARS) $*
@@ -250,7 +294,7 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) FUNC_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) F
   LAYOUT=7_final THREADS=$(GRADE_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_900.toml \
   SIGNOFF_DIR=build/signoff/saone_vpu-900 POWER_SOURCES=signoff/saone_vpu_900.power.toml PICTURE=doc/layout_900.png \
   HANDOFF_DIR=build/handoff_900 NETSIM_DIR=$(GRADE_DIR)/netsim CORR_DIR=$(GRADE_DIR)/corr SIGNOFF_PRECHECKS= \
-  OWN_CHECKS="checks check-floorplan equiv-layout" CI_FLOW_CHECKS=check-pins-placed \
+  OWN_CHECKS="checks check-floorplan equiv-layout bench-sim" CI_FLOW_CHECKS=check-pins-placed \
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
 %-900: FORCE
 	$(MAKE) $(GRADE_VARS) $*
@@ -269,7 +313,8 @@ LP_VARS = DESIGN_JSON=$(LP_DESIGN) FLOW_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/repor
   FLOW_SETTINGS=$(LP_SETTINGS) BASE_DIR=none LAYOUT=7_final THREADS=$(LP_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_lp.toml \
   SIGNOFF_DIR=build/signoff/saone_vpu-lp POWER_SOURCES=signoff/saone_vpu_lp.power.toml PICTURE=doc/layout_lp.png \
   HANDOFF_DIR=build/handoff_lp NETSIM_DIR=$(LP_DIR)/netsim CORR_DIR=$(LP_DIR)/corr SIGNOFF_PRECHECKS= \
-  OWN_CHECKS="checks check-floorplan equiv-layout equiv-gating" CI_FLOW_CHECKS=check-pins-placed \
+  OWN_CHECKS="checks check-floorplan equiv-layout equiv-gating bench-sim assert-faults assert-hazard" \
+  CI_FLOW_CHECKS=check-pins-placed CI_SIGNOFF_CHECKS=design,bench CI_RTL_DIR=build/signoff/ci_rtl_lp \
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
 %-lp: FORCE
 	$(MAKE) $(LP_VARS) $*

@@ -356,7 +356,7 @@ cell-growth: final
 # The whole sign-off run, then the project's own checks, which read its extraction, as the views do.
 # A derivative names its own checks before the run (SIGNOFF_PRECHECKS) and after it (OWN_CHECKS).
 SIGNOFF_PRECHECKS ?= check-base
-OWN_CHECKS ?= checks check-floorplan equiv
+OWN_CHECKS ?= checks check-floorplan equiv bench-sim
 signoff: gds $(RESYNTH_DIR)/1_synth.v
 	status=0; $(if $(SIGNOFF_PRECHECKS),$(MAKE) $(SIGNOFF_PRECHECKS) || status=1;) signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; exit $$status

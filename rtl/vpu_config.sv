@@ -315,6 +315,9 @@ module vpu_config (
     end
   end
 
+  // The counter loads where the multiplexer it replaces did (the reset, a write, a count), and holds otherwise.
+  assert property (@(posedge clk) write_cmdcnt | (response_sent & !halt) | !rst_n
+                   |=> cmdcnt == $past(!rst_n ? 32'd0 : write_cmdcnt ? cross_wdata : cmdcnt + 32'd1));
   assert property (@(posedge clk) !(write_cmdcnt | (response_sent & !halt) | !rst_n) |=> $stable(cmdcnt));
 `endif
 

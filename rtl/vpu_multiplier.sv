@@ -1153,6 +1153,25 @@ module vpu_multiplier
     always_ff @(posedge tail_clk) begin
       tail[s] <= acc_sum + {acc_carry[ACC_WIDTH-1:1], tail_carry_in};
     end
+
+    // The slot and its tail load where the hold multiplexers they replace did, on a cycle of the unit's clock, and
+    // hold otherwise. The conditions are written out with the slot's index rather than by the loop's own names
+    // slot_start and slot_column: sign-off's bench simulator keeps one delayed copy of an expression that reads the
+    // same names in every pass of a loop, so that slot 1 would be checked against slot 0's condition.
+    assert property (@(posedge clk) gate_enable && slot_open && m0_slot == 1'(s)
+                     |=> product[s] == '0 && !product_sticky[s] && !column_carry[s]
+                         && slot_job[s] == $past(op_cur.job) && slot_a_count[s] == $past(op_cur.a_count)
+                         && slot_b_count[s] == $past(op_cur.b_count));
+    assert property (@(posedge clk) gate_enable && column_done && m3_slot == 1'(s) && !(slot_open && m0_slot == 1'(s))
+                     |=> {product[s], product_sticky[s], column_carry[s], slot_job[s], slot_a_count[s], slot_b_count[s]}
+                         == $past({column_bits, product[s][PB_WIDTH-1:B], product_sticky[s] | (|product[s][B-1:0]),
+                                   column_carry_out, slot_job[s], slot_a_count[s], slot_b_count[s]}));
+    assert property (@(posedge clk) !(gate_enable && (slot_open && m0_slot == 1'(s) || column_done && m3_slot == 1'(s)))
+                     |=> $stable({product[s], product_sticky[s], column_carry[s], slot_job[s], slot_a_count[s],
+                                  slot_b_count[s]}));
+    assert property (@(posedge clk) gate_enable && acc_final && acc_slot == 1'(s)
+                     |=> tail[s] == $past(acc_sum + {acc_carry[ACC_WIDTH-1:1], tail_carry_in}));
+    assert property (@(posedge clk) !(gate_enable && acc_final && acc_slot == 1'(s)) |=> $stable(tail[s]));
   end
 `else
   always_ff @(posedge gated_clk) begin
