@@ -516,11 +516,16 @@ views.
        equivalent at every output from every start state, with ``scan_en``
        at 0. The register-by-register form is undecided, because the
        equivalence tool pairs no register with a gate latch that only one
-       side has; RTL assertions on the gated groups stand for it and run in
-       every testbench run.
+       side has; RTL assertions on every gated group (each operand entry,
+       product slot and tail, skid register, ``cmdcnt`` and ``hold_rdata``:
+       loads where its hold multiplexer loaded, holds otherwise) stand for
+       it, with each loop's conditions written with the loop's index, and
+       run in every run of the locked testbench in both simulators.
      - ``make equiv-gating-lp`` (r28; seen failing on four broken gates);
-       the assertions (seen failing on an operand entry gated by its
-       neighbour's enable); ``equiv`` of the final netlist against its own
+       the assertions in sign-off's bench and ``make bench-sim-lp``, and
+       ``make assert-faults-lp``: nine faulty gates, among them a slot gate
+       opened by the other slot's enable, each stopped by an assertion in
+       both simulators (r30); ``equiv`` of the final netlist against its own
        RTL in sign-off
    * - P4
      - The power budget counted the SRAMs' leakage, 6 x 128.9 uW, as clock

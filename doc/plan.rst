@@ -762,7 +762,8 @@ test enable, so shift clocks every flop. The gating is proved unit by unit
 against the sources with the define off, with the SRAM models read as logic
 (``make equiv-gating-lp``); the register-by-register form of that proof is
 undecided, so RTL assertions check each gated group's loads and holds in
-the testbench's runs. Power is judged on sign-off's power check, which
+the testbench's runs, in sign-off's bench simulator and in the project's
+(``runs/r30.rst``). Power is judged on sign-off's power check, which
 counts gated clocks from the workload; each try was also read at placement
 and after the clock tree with the stage method of ``make stage-power``.
 

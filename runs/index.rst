@@ -320,3 +320,15 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 56,127 / 57,531 / 56,957 / 54,397
      - 8,329 / 8,462 / 8,418 / 8,158
+   * - `r30 <r30.rst>`_
+     - 6e44ad6 (1.1 with the assertions) with ``VPU_LOW_POWER``
+     - ``saone_vpu-lp``, release 1.4.1: slot and tail assertions back,
+       whole sign-off run with own checks, ``--release`` on the four
+       products
+     - +60.3
+     - 0
+     - +4.5 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 54,397
+     - 8,158

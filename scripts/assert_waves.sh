@@ -34,11 +34,14 @@ SIM_RUN="${SIM_RUN:-}" THREADS="${THREADS:-4}" tools/workload_vcd.sh "$out/files
 
 m=saone_vpu_tb.dut.u_multiplier
 g=$m.g_product_slot
-columns="gclk=$m.gated_clk@ gate_en=$m.gate_enable
-  s0_en=$g[0].u_slot_gate.enable s0_clk=$g[0].slot_clk@ s1_en=$g[1].u_slot_gate.enable s1_lat=$g[1].u_slot_gate.u_icg.enable_latch
-  s1_clk=$g[1].slot_clk@ t0_en=$g[0].u_tail_gate.enable t0_clk=$g[0].tail_clk@ t1_en=$g[1].u_tail_gate.enable
-  t1_lat=$g[1].u_tail_gate.u_icg.enable_latch t1_clk=$g[1].tail_clk@ start0=$g[0].slot_start start1=$g[1].slot_start
-  product1=$m.product[527:512] tail1=$m.tail[99:84] job1=$m.slot_job[111:56] op_job=$m.op_cur[55:0]"
+columns="g_en=$m.gate_enable g_lat=$m.u_clock_gate.u_icg.enable_latch gclk=$m.gated_clk@
+  s0_en=$g[0].u_slot_gate.enable s0_lat=$g[0].u_slot_gate.u_icg.enable_latch s0_clk=$g[0].slot_clk@
+  s1_en=$g[1].u_slot_gate.enable s1_lat=$g[1].u_slot_gate.u_icg.enable_latch s1_clk=$g[1].slot_clk@
+  t0_en=$g[0].u_tail_gate.enable t0_lat=$g[0].u_tail_gate.u_icg.enable_latch t0_clk=$g[0].tail_clk@
+  t1_en=$g[1].u_tail_gate.enable t1_lat=$g[1].u_tail_gate.u_icg.enable_latch t1_clk=$g[1].tail_clk@
+  start0=$g[0].slot_start start1=$g[1].slot_start m0_started=$m.m0_started m0_started_after=$m.m0_started@
+  product1=$m.product[527:512] tail1=$m.tail[99:84]
+  job1=$m.slot_job[111:56] op_job=$m.op_cur[55:0]"
 for simulator in verilator sim; do
   vcd=$out/$simulator.vcd
   [ -s "$vcd" ] || { echo "assert-waves: no waves from $simulator" >&2; exit 1; }
