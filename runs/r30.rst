@@ -378,3 +378,10 @@ The derivative's first release run ended ``SIGNOFF FAIL`` on ``drc`` and
 and ``make gds-900`` merged both GDS files without running a stage, the
 DEF and netlist hashes unchanged (the grade's ``d36f31f3...``,
 ``754d5f24...``, r24's), and the runs above followed.
+
+Release 1.4.1 is commit ``252891b``, which adds this record to the tree of
+``6e44ad6``. ``.ci/run`` passed on it in a fresh clone with an empty
+``HOME`` in 896 s, ``make ci`` with ``bench-sim``, ``ci-rtl-lp``
+(``design`` and ``bench`` of the product), ``bench-sim-lp``,
+``assert-hazard`` and ``PASS assert-faults: 9 faults, each stopped by an
+assertion in both simulators`` among its steps.
