@@ -1,7 +1,8 @@
 #!/bin/sh
 # Every run of the locked testbench on the RTL in poppy, the project's simulator, beside sign-off's bench runs.
 # A run passes when poppy exits 0, which it does not after a failed assertion or an $error, and its log ends the
-# bench's own check with BENCH PASS. A failed concurrent assertion is named by its file and line. Runs go side by side, at most THREADS at once, one simulator thread each.
+# bench's own check with BENCH PASS. BENCH_PLUSARGS gives plusargs that every run takes beside its test, such as
+# the folder of a product's cases. A failed concurrent assertion is named by its file and line. Runs go side by side, at most THREADS at once, one simulator thread each.
 set -eu
 [ $# -ge 5 ] || { echo "usage: tools/bench_sim.sh FILE_LIST TOP OUT_DIR PERIOD_NS TEST..." >&2; exit 2; }
 list=$1
@@ -17,9 +18,9 @@ defines=$(for define in ${RTL_DEFINES:-}; do printf ' -D%s' "$define"; done)
 for test in "$@"; do
   echo "$test"
 done | xargs -P "${THREADS:-4}" -n 1 sh -c '
-  out=$1 defines=$2 list=$3 top=$4 period=$5 test=$6
+  out=$1 defines=$2 list=$3 top=$4 period=$5 extra=$6 test=$7
   log="$out/$test.log"
-  ${SIM_RUN:-poppy sim} --timescale 1ns/1ps --threads 1 $defines -f "$list" --top "$top" +test="$test" \
+  ${SIM_RUN:-poppy sim} --timescale 1ns/1ps --threads 1 $defines -f "$list" --top "$top" +test="$test" $extra \
     +period_ns="$period" > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log"; then
@@ -34,7 +35,7 @@ done | xargs -P "${THREADS:-4}" -n 1 sh -c '
     fi
     echo "$test" >> "$out/failed"
   fi
-' sh "$out" "$defines" "$list" "$top" "$period"
+' sh "$out" "$defines" "$list" "$top" "$period" "${BENCH_PLUSARGS:-}"
 
 if [ -s "$out/failed" ]; then
   echo "FAIL bench-sim: $(wc -l < "$out/failed") of $# runs"
