@@ -12,6 +12,15 @@ This document defines everything that can be observed at the ports. A
 testbench that follows it, and the C reference model in ``model/``, must agree
 with the RTL on every response, every memory write and every register read.
 
+It covers layout revisions 1 and 2. Revision 1 is the released block
+(``saone_vpu`` from release 1.1 on, and the products built from it). Revision
+2 (``saone_vpu-r2``) adds rounding toward -infinity and toward +infinity, and
+its model is ``model/`` with ``eco/model.patch`` applied. A statement that
+names a revision holds for that revision alone, and every other statement
+holds for both. With RMODE bit 2 at 0 a revision 2 block gives the function
+of release 1.1 in every response, memory write and register read, apart
+from the layout revision in ID.
+
 Values
 ------
 
@@ -174,7 +183,8 @@ raised.
      - the rounded or stored result differs from the exact one
    * - 1
      - UF, underflow
-     - a nonzero result is below the exponent range and becomes zero
+     - a nonzero result is below the exponent range and becomes zero or, in
+       revision 2, the smallest normal
    * - 2
      - OF, overflow
      - a result is above the exponent range
@@ -201,22 +211,95 @@ Rounding
 ~~~~~~~~
 
 The exact nonzero result x is written as m x 2^e with 1 <= m < 2. It is
-rounded to p significand bits.
+rounded to p significand bits in the mode that RMODE bits 2 and 0 give. The
+modes are numbered as the RISC-V ``frm`` field.
 
-- RMODE 0 rounds to nearest, with ties to the even significand.
-- RMODE 1 rounds toward zero.
+.. list-table:: Rounding modes
+   :header-rows: 1
+
+   * - Mode
+     - RMODE bit 2
+     - RMODE bit 0
+     - Rounding
+     - Revisions
+   * - 0
+     - 0
+     - 0
+     - to nearest, ties to the even significand
+     - 1 and 2
+   * - 1
+     - 0
+     - 1
+     - toward zero
+     - 1 and 2
+   * - 2
+     - 1
+     - 0
+     - toward -infinity
+     - 2
+   * - 3
+     - 1
+     - 1
+     - toward +infinity
+     - 2
+
+The two directed modes of revision 2 are IEEE 754's roundTowardNegative and
+roundTowardPositive on this format. The result is the value of precision p
+nearest to x on the side of x that the mode names. Once the sign of x is
+known, a directed mode rounds the magnitude toward zero or away from zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - x > 0
+     - x < 0
+   * - 2, toward -infinity
+     - toward zero
+     - away from zero
+   * - 3, toward +infinity
+     - away from zero
+     - toward zero
+
+Rounding toward zero drops the bits below the top p, in mode 1 and in a
+directed mode alike. Rounding away from zero drops them and adds one unit
+in the last place if any dropped bit is one.
 
 If rounding carries m up to 2, the exponent grows by one. The result is
 inexact (NX) if the rounded value differs from x. The result then has
 ceil(p/64) chunks.
 
-If the exponent after rounding is above 524287, the result overflows. It
-becomes infinity when rounding to nearest, and the largest value of
-precision p (every one of the p bits set, exponent 524287) when rounding
-toward zero. OF and NX are raised.
+Overflow and underflow
+~~~~~~~~~~~~~~~~~~~~~~
 
-If the exponent after rounding is below -524288, the result underflows. It
-becomes a zero of the result's sign, and UF and NX are raised.
+The exponent range applies after rounding. A carry out of the top can
+therefore take a result above 524287, and a value just below 2^-524288 can
+round up into the range, in which case it does not underflow.
+
+If the exponent after rounding is above 524287, the result overflows, and
+OF and NX are raised. If it is below -524288, the result underflows, and UF
+and NX are raised. This holds for an exact x as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounding of the magnitude
+     - Overflow result
+     - Underflow result
+   * - to nearest (mode 0)
+     - infinity of the result's sign
+     - zero of the result's sign
+   * - toward zero (mode 1, or a directed mode as above)
+     - the largest value of precision p: every one of the p bits set,
+       exponent 524287
+     - zero of the result's sign
+   * - away from zero (a directed mode as above, revision 2)
+     - infinity of the result's sign
+     - the smallest normal of the result's sign: exponent -524288, only the
+       leading significand bit set, ceil(p/64) chunks
+
+An underflow away from zero gives the smallest normal rather than a zero,
+so that a bound of an interval never crosses the exact value.
 
 Special values
 ~~~~~~~~~~~~~~
@@ -243,8 +326,13 @@ A NaN operand gives a NaN result and no flag. Other cases follow IEEE 754:
      - round(x)
      - as rounding gives
    * - VADD, VSUB
-     - exact zero sum
-     - -0 if both effective operands are -0, else +0
+     - exact zero sum of effective operands of the same sign (both zero)
+     - that zero
+     - none
+   * - VADD, VSUB
+     - exact zero sum of effective operands of opposite signs (x - x,
+       x + (-x), +0 + (-0))
+     - -0 in mode 2 (revision 2), +0 in every other mode
      - none
    * - VMUL
      - zero times infinity
@@ -351,13 +439,46 @@ other masters to bytes that the value does not touch (see the memory
 port).
 
 - A normal value stores the top fss + 1 bits of its significand. The store
-  truncates, and raises NX if any dropped bit is one. Its biased exponent is
-  exp + 2^ess - 1. If that is 2^es - 1 or more, infinity is stored with OF
-  and NX, and if it is zero or less, zero is stored with UF and NX.
+  truncates in every rounding mode, and raises NX if any dropped bit is one.
+  Its biased exponent is exp + 2^ess - 1. If that is 2^es - 1 or more, the
+  value overflows the format and OF and NX are raised. If it is zero or
+  less, the value underflows the format and UF and NX are raised. The
+  stored value then follows the table below.
 - Zero and infinity store E = 0 or E = 2^es - 1 with a zero significand and
   their sign. NaN stores E = 2^es - 1, a significand whose top bit alone is
   set, and sign 0.
 - An ess above 19 writes nothing and raises NV.
+
+.. list-table:: VSTORE at the format's range limits, with the value's sign
+   :header-rows: 1
+
+   * - Mode of the command
+     - Overflow (biased exponent 2^es - 1 or more)
+     - Underflow (biased exponent 0 or less)
+   * - 0 and 1
+     - infinity: E = 2^es - 1, zero significand
+     - zero: E = 0, zero significand
+   * - directed, toward zero for the value's sign (revision 2)
+     - E = 2^es - 2 with all fss + 1 significand bits set
+     - zero: E = 0, zero significand
+   * - directed, away from zero for the value's sign (revision 2)
+     - infinity: E = 2^es - 1, zero significand
+     - E = 1 with only the leading significand bit set
+
+The toward-zero and away-from-zero sides are those of the Rounding section
+(mode 2 is toward zero for a positive value, mode 3 for a negative one).
+With ess = 0 the format holds no normal value, and the same rule writes
+E = 0 with every significand bit set toward zero, which loads as zero, and
+E = 1 with the leading bit away from zero, which loads as NaN.
+
+A store is exact only within the format's exponent range, the biased
+exponents 1 to 2^es - 2. Even at ess = 19 that range holds only the
+register exponents -524286 to 524287, so the smallest normals of a register
+(exponents -524288 and -524287) never store exactly. To store a value in a
+narrower significand under a directed mode, software first rounds it by a
+VADD of +0 at PREC = fss + 1 in that mode. The result's significand then
+stores exactly, and so does the value wherever its exponent is within the
+format's range.
 
 The response data is ``cmd_rs1[50:0] + 17 + fss + ess``, zero-extended,
 whether or not anything was written.
@@ -449,7 +570,8 @@ every VADD's response.
 
 A command takes the PREC and RMODE values in force in the clock cycle in
 which it issues. A configuration write that lands in cycle c applies to the
-commands issued after cycle c.
+commands issued after cycle c. In revision 2 this holds for both mode bits,
+and VSTORE takes the mode at issue as the arithmetic does.
 
 Throughput
 ----------
@@ -466,8 +588,9 @@ Throughput
 
 The figures are the most cycles between completions at PREC 512 with
 8-chunk normal operands and ``rsp_ready`` held high, whatever the operands'
-exponents. An addition needs the smaller operand's chunks that lie below the
-result only for its sticky bit, and reads them after the others.
+exponents and in every rounding mode. An addition needs the smaller
+operand's chunks that lie below the result only for its sticky bit, and
+reads them after the others.
 
 A VDIV whose quotient is inexact holds the multiplier from issue to
 completion for the cycles below (``MUL_B_WIDTH`` of 16, every register-file
@@ -566,7 +689,7 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
    * - 0x000
      - ID
      - read only
-     - 0x5650_010N
+     - 0x5650_010N in revision 1, 0x5650_020N in revision 2
      - bits 11:8 are the layout revision, bits 3:0 are ``cfg_id``
    * - 0x004
      - PREC
@@ -577,8 +700,7 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
      - RMODE
      - read, write
      - 0
-     - bit 0 is the rounding mode (0 to nearest even, 1 toward zero), bit 1
-       is HALT
+     - rounding mode and HALT, see the table below
    * - 0x00C
      - FLAGS
      - read, write one to clear
@@ -595,7 +717,25 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
      - 0
      - cycles of ``clk`` in which the multiplier was busy
 
-The layout revision is 0 in release 1.0 and 1 in release 1.1.
+.. list-table:: RMODE bits
+   :header-rows: 1
+
+   * - Bit
+     - Revision 1
+     - Revision 2
+   * - 0
+     - rounding mode: 0 to nearest even, 1 toward zero
+     - bit 0 of the rounding mode (see Rounding)
+   * - 1
+     - HALT
+     - HALT
+   * - 2
+     - reads as zero, ignored on writes
+     - bit 1 of the rounding mode, 1 for the directed modes
+
+The layout revision is 0 in release 1.0, 1 in release 1.1 and 2 in
+revision 2. A column may mix revisions, and each instance answers a read of
+its ID with its own revision.
 
 The sticky flags collect the flags of every response as it is sent. A flag
 set in the same cycle as a write that clears it stays set. A write to a
@@ -608,11 +748,12 @@ responses are sent, and MULCNT keeps its value however long the multiplier is
 busy. A write to either counter still loads the written value, which the
 counter then holds until HALT is cleared. Once HALT is back at 0, both
 counters count on from the values they hold. HALT changes nothing else.
-Commands, responses and the sticky flags go on as usual, and bit 0 alone
-sets the rounding mode. Every write to RMODE sets both bits, so
-software that changes one of them writes the other back as it read it. A
-write to RMODE that lands in ``clk`` cycle c sets HALT for the counts of the
-cycles after c.
+Commands, responses and the sticky flags go on as usual, and the mode bits
+alone set the rounding mode. Every write to RMODE sets all of its bits, so
+software that changes one of them writes the others back as it read them.
+Software written for revision 1 writes bit 2 as it reads it there (0), and
+so gets release 1.1's function on a revision 2 block. A write to RMODE that
+lands in ``clk`` cycle c sets HALT for the counts of the cycles after c.
 
 Clocks and resets
 -----------------
