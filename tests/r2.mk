@@ -1,0 +1,86 @@
+# LAYOUT REVISION 2: MODEL, CASES AND THEIR COMPARISON
+# The product's model, its case generator and its tests are built from the patched copy in the product's build
+# folder. Each step runs again only when the content of its inputs changes, and prints its last result.
+R2_MODEL_BUILD = $(R2_DIR)/model
+R2_CASES = $(R2_DIR)/cases
+R2_MODEL_FILES = $(R2_SRC)/model/*.c $(R2_SRC)/model/*.h $(R2_SRC)/model/Makefile
+R2_NEW_RUNS = rounding
+R2_FAULTS = $(sort $(wildcard tests/cases/r2_compare/*/*.hex))
+
+.PHONY: r2-model-test r2-cases r2-compare r2-compare-faults r2-compare-fault-cases
+
+# MODEL TESTS
+# The locked self-test expects the ID of a revision 1 block in its reads of the block's own ID. The copy that the
+# patched model runs expects revision 2 there and is the locked file in every other line.
+$(R2_DIR)/model_test.sum: $(R2_SRC)/applied FORCE
+	$(call checksum,$(R2_MODEL_FILES) tests/cases/model_selftest.txt,model test)
+$(R2_DIR)/model_test.log: $(R2_DIR)/model_test.sum
+	@mkdir -p $(R2_MODEL_BUILD)
+	$(MAKE) -s -C $(R2_SRC)/model BUILD=$(abspath $(R2_MODEL_BUILD)) all
+	sed -E '/^cfgread 0x000 /s/=> 0x565001/=> 0x565002/' tests/cases/model_selftest.txt \
+	  > $(R2_MODEL_BUILD)/model_selftest.txt
+	@moved=$$(grep -c '^cfgread 0x000 => 0x565001' tests/cases/model_selftest.txt); \
+	selftest=$$($(R2_MODEL_BUILD)/vpu_selftest $(R2_MODEL_BUILD)/model_selftest.txt 2>&1); status=$$?; \
+	rounding=$$($(R2_MODEL_BUILD)/vpu_rounding_test 2>&1); status=$$((status | $$?)); \
+	{ echo "locked self-test, with $$moved reads of the own ID at layout revision 2: $$selftest"; \
+	  echo "rounding tests: $$rounding"; } > $@.new; \
+	if [ $$status -ne 0 ]; then cat $@.new; rm -f $@.new; echo "FAIL r2-model-test"; exit 1; fi
+	@echo "PASS r2-model-test" >> $@.new
+	@mv $@.new $@
+r2-model-test: $(R2_DIR)/model_test.log
+	@cat $<
+
+# CASES
+# All twelve runs of the product's bench, with the seeds of the locked cases.
+$(R2_DIR)/cases.sum: $(R2_SRC)/applied FORCE
+	$(call checksum,$(R2_MODEL_FILES),cases)
+$(R2_DIR)/cases.log: $(R2_DIR)/cases.sum
+	@mkdir -p $(R2_MODEL_BUILD) $(R2_CASES)
+	$(MAKE) -s -C $(R2_SRC)/model BUILD=$(abspath $(R2_MODEL_BUILD)) $(abspath $(R2_MODEL_BUILD))/gen_cases
+	rm -f $(R2_CASES)/*.hex
+	$(R2_MODEL_BUILD)/gen_cases $(R2_CASES) > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+r2-cases: r2-src $(R2_DIR)/cases.log
+	@cat $(R2_DIR)/cases.log
+
+# CASE COMPARISON
+$(R2_DIR)/compare.sum: $(R2_DIR)/cases.log FORCE
+	$(call checksum,$(R2_CASES)/*.hex tests/cases/*.hex scripts/compare_cases.py,$(R2_NEW_RUNS))
+$(R2_DIR)/compare.log: $(R2_DIR)/compare.sum
+	python3 scripts/compare_cases.py tests/cases $(R2_CASES) $(addprefix --new ,$(R2_NEW_RUNS)) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+r2-compare: $(R2_DIR)/compare.log
+	@cat $<
+
+# Each faulty case names the record at which the comparison must fail. The target passes only when the comparison
+# fails on every one of them, there and nowhere earlier.
+$(R2_DIR)/compare_faults.sum: FORCE
+	$(call checksum,$(R2_FAULTS) tests/cases/*.hex scripts/compare_cases.py,compare faults)
+$(R2_DIR)/compare_faults.log: $(R2_DIR)/compare_faults.sum
+	@test -n "$(R2_FAULTS)" || { echo "FAIL r2-compare-faults: no faulty case in tests/cases/r2_compare"; exit 1; }
+	@rm -f $@.new
+	@failed=0; \
+	for fault in $(R2_FAULTS); do \
+	  test=$$(basename $$fault .hex); \
+	  record=$$(sed -n '1s/.*must fail at \(record [0-9]*\).*/\1/p' $$fault); \
+	  output=$$(python3 scripts/compare_cases.py tests/cases $$(dirname $$fault) --only $$test); \
+	  status=$$?; \
+	  first=$$(echo "$$output" | grep -m 1 '^FAIL'); \
+	  if [ $$status -ne 0 ] && [ -n "$$record" ] && echo "$$first" | grep -q "$$record[ )]"; then \
+	    echo "PASS $$fault: the comparison failed at $$record: $$first" >> $@.new; \
+	  else \
+	    echo "FAIL $$fault: expected a failure at $$record, the comparison gave status $$status: $$first" >> $@.new; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then cat $@.new; rm -f $@.new; echo "FAIL r2-compare-faults"; exit 1; fi
+	@echo "PASS r2-compare-faults: the comparison failed on all $(words $(R2_FAULTS)) faulty cases" >> $@.new
+	@mv $@.new $@
+r2-compare-faults: $(R2_DIR)/compare_faults.log
+	@cat $<
+
+# The faulty cases are committed. They are written again from the product's cases only by hand, with this target.
+r2-compare-fault-cases: $(R2_DIR)/cases.log
+	rm -rf tests/cases/r2_compare
+	python3 scripts/compare_faults.py $(R2_CASES) tests/cases/r2_compare
