@@ -158,7 +158,9 @@ ci: ci-rtl bench-sim ci-flow equiv-base ci-flow-dense ci-flow-900 ci-rtl-lp benc
 # BENCH IN THE PROJECT'S SIMULATOR
 # Every run of the locked testbench that sign-off's bench check makes, on the RTL of the design description with its
 # defines, in the project's simulator (tools/bench_sim.sh), so that the RTL's assertions are checked in both.
-BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.startswith("+test=")))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(w.split("=", 1)[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] for w in a.split() if w.startswith("+test=")))')
+# Plusargs that every run of the design description gives beside its test, such as the folder of a product's cases.
+BENCH_PLUSARGS := $(shell python3 -c 'import json; runs = [" ".join(w for w in a.split() if not w.startswith("+test=")) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]; print(runs[0] if len(set(runs)) == 1 else "+mixed_plusargs")')
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
 BENCH_SIM_DIR ?= $(FLOW_DIR)/bench_sim
 .PHONY: bench-sim
@@ -166,8 +168,9 @@ bench-sim:
 	@test -n "$(BENCH_TESTS)" || { echo "bench-sim: the design description names no run"; exit 1; }
 	@mkdir -p $(BENCH_SIM_DIR)
 	@printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_SIM_DIR)/files.f
-	SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) tools/bench_sim.sh $(BENCH_SIM_DIR)/files.f $(BENCH_TOP) $(BENCH_SIM_DIR) \
-	  $(BENCH_PERIOD_NS) $(BENCH_TESTS)
+	@test "$(BENCH_PLUSARGS)" != "+mixed_plusargs" || { echo "bench-sim: the runs differ in more than their test"; exit 1; }
+	SIM_RUN='$(SIM_RUN)' THREADS=$(THREADS) BENCH_PLUSARGS='$(BENCH_PLUSARGS)' tools/bench_sim.sh $(BENCH_SIM_DIR)/files.f \
+	  $(BENCH_TOP) $(BENCH_SIM_DIR) $(BENCH_PERIOD_NS) $(BENCH_TESTS)
 
 # ASSERTIONS AGAINST FAULTS
 # Each fault of tests/cases/gating_faults must stop the locked testbench's runs on an assertion of the RTL in both
@@ -318,3 +321,102 @@ LP_VARS = DESIGN_JSON=$(LP_DESIGN) FLOW_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/repor
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
 %-lp: FORCE
 	$(MAKE) $(LP_VARS) $*
+
+# LAYOUT REVISION 2: SAONE_VPU-R2
+# Directed rounding as an all-layer ECO on the released layout (doc/plan.rst, Layout revision 2). The released sources
+# stay as they are: the patches of eco/ are applied to a copy in the product's build folder, which its design
+# description names. Any target of the released block that runs on the product's sources runs as TARGET-r2.
+R2_DIR ?= build/r2
+R2_SRC = $(R2_DIR)/src
+R2_DESIGN ?= design_r2.json
+R2_PATCHES = eco/rtl.patch eco/model.patch
+R2_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.c) $(wildcard model/*.h) model/Makefile)
+# The product's layout is made on 8 threads, and runs repeat exactly at a fixed count.
+R2_THREADS ?= 8
+
+.PHONY: r2-src
+$(R2_DIR)/src.sum: FORCE
+	$(call checksum,$(R2_SOURCES) $(wildcard $(R2_PATCHES)),r2 sources)
+$(R2_SRC)/applied: $(R2_DIR)/src.sum
+	rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
+	cp -r rtl model $(R2_SRC)/
+	for patch in $(wildcard $(R2_PATCHES)); do patch -d $(R2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+r2-src: $(R2_SRC)/applied
+
+# The patched RTL synthesized with the release's settings: the product's netlist for the equivalence proofs and the
+# logic patch.
+R2_SYNTH_DIR = $(R2_DIR)/synth
+R2_RTL_FILES = $(addprefix $(R2_SRC)/,$(filter-out $(R2_SRC)/%,$(RTL_FILES)))
+$(R2_SYNTH_DIR)/synth.sum: $(R2_SRC)/applied FORCE
+	$(call checksum,$(R2_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
+	  flow/settings/variant.tcl,$(DESIGN_TOP) $(SYNTH_EFFORT))
+$(R2_SYNTH_DIR)/1_synth.v: $(R2_SYNTH_DIR)/synth.sum
+	FLOW_DIR=$(R2_SYNTH_DIR) REPORT_DIR=$(R2_SYNTH_DIR)/reports RTL_FILES='$(R2_RTL_FILES)' $(SYNTH_RUN) \
+	  > $(R2_SYNTH_DIR)/1_synth.log 2>&1 || { tail -20 $(R2_SYNTH_DIR)/1_synth.log; exit 1; }
+	@cat $(R2_SYNTH_DIR)/reports/synth_units.txt
+.PHONY: synth-r2 check-registers-r2
+synth-r2: $(R2_SYNTH_DIR)/1_synth.v
+
+# Every register of the 1.1 netlist keeps its name, output, polarity and clock in the product's netlist.
+check-registers-r2: $(R2_SYNTH_DIR)/1_synth.v $(RESYNTH_DIR)/1_synth.v
+	$(PYTHON_EXE) scripts/compare_registers.py $(RESYNTH_DIR)/reports/synth_registers.tsv \
+	  $(R2_SYNTH_DIR)/reports/synth_registers.tsv
+
+# LOGIC PATCH
+# scripts/eco_patch.py compares the released final netlist with the product's synthesized one, proves by ABC which
+# points differ, and writes the patch that gives the released netlist the new function: copies of new logic, with old
+# nets whose new version differs only through the new registers driven by it. eco-patch-r2 writes eco/r2_logic.patch,
+# which is committed; check-eco-patch-r2 writes it again in the build folder and compares. equiv-patch-r2 applies the
+# patch to the released netlist and proves the result equal to the product's synthesized netlist in the project's
+# equivalence check, before anything is placed.
+R2_PATCH = eco/r2_logic.patch
+R2_BASE_NETLIST = build/flow/8_patch.v
+R2_BASE_REGISTERS = build/flow/reports/patch_registers.txt
+LOGIC_LIBS = $(filter-out %FAKE.lib %SRAM_SS_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*)) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+ECO_PATCH_RUN = $(PYTHON_EXE) scripts/eco_patch.py derive --old $(R2_BASE_NETLIST) --new $(R2_SYNTH_DIR)/1_synth.v \
+  --rename $(R2_BASE_REGISTERS) $(addprefix --lib ,$(LOGIC_LIBS)) --ignore O:scan_out
+.PHONY: eco-patch-r2 check-eco-patch-r2 equiv-patch-r2
+eco-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
+	$(ECO_PATCH_RUN) --work $(R2_DIR)/patch --patch $(R2_PATCH)
+check-eco-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
+	$(ECO_PATCH_RUN) --work $(R2_DIR)/patch --patch $(R2_DIR)/patch/r2_logic.patch > $(R2_DIR)/patch/derive.log
+	cmp $(R2_DIR)/patch/r2_logic.patch $(R2_PATCH) && echo "PASS $(R2_PATCH) is the patch that the netlists give" \
+	  || { echo "FAIL $(R2_PATCH) differs from the patch that the netlists give"; exit 1; }
+equiv-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
+	@mkdir -p $(R2_DIR)/patch
+	$(PYTHON_EXE) scripts/eco_patch.py apply --old $(R2_BASE_NETLIST) --rename $(R2_BASE_REGISTERS) \
+	  $(addprefix --lib ,$(LOGIC_LIBS)) --patch $(R2_PATCH) --out $(R2_DIR)/patch/patched.v
+	DESIGN_TOP=$(DESIGN_TOP) EQUIV_GOLDEN=$(R2_SYNTH_DIR)/1_synth.v EQUIV_RENAME=$(R2_BASE_REGISTERS) \
+	  $(EQUIV_RUN) $(R2_DIR)/patch/patched.v $(R2_DIR)/patch/equiv
+
+# ECO STAGES
+# From the routed database of release 1.1.1, rebuilt from the released sources: the patch placed, scanned, clocked and
+# repaired (9_eco_place, after global routing), then detailed routing and fill (10_eco_route).
+R2_START = build/flow/8_patch.odb
+R2_LAYOUT = 10_eco_route
+R2_ECO_INPUTS = $(R2_START) $(R2_PATCH) $(FLOW_SDC) $(SHIFT_SDC) flow/r2_eco.tcl flow/settings/r2.tcl flow/repair.tcl \
+  flow/settings/platform.tcl flow/corners.tcl flow/settings/variant.tcl
+$(R2_DIR)/eco.sum: $(R2_START) FORCE
+	$(call checksum,$(R2_ECO_INPUTS),r2 eco $(R2_THREADS))
+$(R2_DIR)/$(R2_LAYOUT).odb: THREADS = $(R2_THREADS)
+$(R2_DIR)/$(R2_LAYOUT).odb: $(R2_DIR)/eco.sum
+	mkdir -p $(R2_DIR)/reports
+	cp $(R2_BASE_REGISTERS) $(R2_DIR)/reports/patch_registers.txt
+	ECO_START=$(R2_START) ECO_PATCH=$(R2_PATCH) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports \
+	  $(PNR_RUN) flow/r2_eco.tcl > $(R2_DIR)/eco.log 2>&1 || { tail -20 $(R2_DIR)/eco.log; exit 1; }
+	@grep -E '^(patch|placed|repaired|routed|start cells|nets rerouted|scan|clock)' $(R2_DIR)/reports/eco.txt
+$(R2_DIR)/$(R2_LAYOUT).def $(R2_DIR)/$(R2_LAYOUT).v $(R2_DIR)/$(R2_LAYOUT).spef: $(R2_DIR)/$(R2_LAYOUT).odb
+.PHONY: eco-r2
+eco-r2: $(R2_DIR)/$(R2_LAYOUT).odb
+
+R2_VARS = DESIGN_JSON=$(R2_DESIGN) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports VIEW_DIR=$(R2_DIR)/views \
+  RESYNTH_DIR=$(R2_SYNTH_DIR) BASE_DIR=none LAYOUT=$(R2_LAYOUT) THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_r2.toml \
+  SIGNOFF_DIR=build/signoff/saone_vpu-r2 PICTURE=doc/layout_r2.png HANDOFF_DIR=build/handoff_r2 \
+  NETSIM_DIR=$(R2_DIR)/netsim CORR_DIR=$(R2_DIR)/corr SIGNOFF_PRECHECKS= CI_SIGNOFF_CHECKS=design,bench \
+  CI_RTL_DIR=build/signoff/ci_rtl_r2
+%-r2: r2-src FORCE
+	$(MAKE) $(R2_VARS) $*
+
+-include tests/r2.mk
