@@ -6,8 +6,9 @@ fixed in the plan before the RTL was written; D1 to D4 review the plan of the
 derivative ``saone_vpu-dense`` before its layout, S1 to S5 the plan of
 the speed grade ``saone_vpu-900`` against its budgets and mode changes, and
 P1 to P5 the plan of the power product ``saone_vpu-lp`` at its limits, errors
-and mode changes and against its budgets. The last column names the test or
-run that covers it.
+and mode changes and against its budgets. E1 to E8 review layout revision 2,
+``saone_vpu-r2``, across ordinary operation, limits and mode changes, and
+against its budgets. The last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +551,104 @@ views.
        and gatesim, r28); the assertion that each read gate is open whenever
        its macro reads; the gates' enable paths in sign-off's slack at SS
        (r28)
+   * - E1
+     - RMODE 3 and PREC 64: VMUL of 2^-300000 by 2^-300000 gives
+       +2^-524288 with UF and NX, and a VSTORE with ess 19 and fss 63
+       computed a biased exponent of -1 and stored +0, below the exact
+       product. Toward -infinity at PREC 24, 1.5 x 2^200 stored with ess 7
+       wrote +infinity, which bounds nothing. The plan's VADD of +0 at
+       PREC = fss + 1 fixes only the significand, and the store's overflow
+       and underflow tests ignored the mode.
+     - wrong results (an interval bound crosses the exact value)
+     - In the directed modes VSTORE takes the command's mode at the
+       format's range limits. An underflow away from zero stores E = 1 with
+       the leading bit (``store_least``), an overflow toward zero stores
+       E = 2^es - 2 with all fss + 1 bits (``store_largest``), and the flags
+       are as before. Modes 0 and 1 store as released. The specification
+       (VSTORE) states that a store is exact only within the format's
+       exponent range.
+     - rounding run: directed stores at both range limits in each direction
+       and sign, the two failing cases among them, against the model
+   * - E2
+     - RMODE 4, adder idle, VADD of -1.0 and -2^-100 at PREC 64. The plan
+       put every new register behind its unit's gate, and the adder's gate
+       enable, ``busy | !rst_n``, is low in the issue cycle, so the mode bit
+       missed the load and the result rounded to nearest (-1.0 instead of
+       -(1 + 2^-63)). The RTL clocks ``cmd_rmode`` on ``clk``, so sign-off's
+       check of each register's clock source would fail as well.
+     - wrong results
+     - Each new register takes the clock and reset of the register it
+       widens, as the RTL clocks it (the adder's ``cmd_directed`` on
+       ``clk``), and in the layout joins the nearest leaf of that net's tree.
+     - rounding run: a mode change with the adder idle, on the RTL and the
+       final netlist (sign-off's ``bench`` and ``gatesim``); sign-off's
+       ``equiv`` and ``rtl``
+   * - E3
+     - The case generator took the north instance's ID from the model's own
+       layout revision, so at revision 2 it expected 0x5650_0205 where the
+       locked north model answers 0x5650_0105. The config, reset_core,
+       reset_cfg and random runs failed, and a comparison that accepted any
+       ID difference would have passed the error.
+     - breaks the locked bench, or hides an error
+     - The patched model reports revision 2 for the block's own ID only, and
+       the cases take the north ID from the locked north model's constant.
+       The comparison accepts a difference only by a rule of revision 2: a
+       read of the block's own ID, RMODE's read-back of bit 2, or a result
+       after a write that sets bit 2.
+     - ``make r2-compare`` on the twelve runs; ``make r2-compare-faults``,
+       which sees it fail on a changed north ID and a dropped record among
+       the five faulty cases of ``tests/cases/r2_compare``
+   * - E4
+     - The plan changed the 1.1 sources behind a define. For an ECO the
+       requirements keep the frozen design's RTL and scripts as they are,
+       with any RTL or test change a patch in ``eco/`` that make applies to
+       a copy.
+     - a requirement
+     - The RTL, model and case changes are ``eco/rtl.patch`` and
+       ``eco/model.patch``, applied by ``make r2-src`` to a copy in
+       ``build/r2/src``. The released sources and their netlists stay byte
+       for byte.
+     - the released netlists and layouts compared byte for byte with their
+       records after the change (``make check-base`` and the checksums in
+       the run records); ``signoff run --release`` on each released product
+   * - E5
+     - Directed division, the model's far-operand shortcut and the far
+       subtraction's sticky bit looked like places where a directed mode
+       could take the wrong side.
+     - none
+     - No design change. The Newton-Raphson quotient is within half a unit,
+       so exactness and the side are decided correctly; the shortcut keeps
+       every mode exact; the sticky bit gives the right result away from
+       zero.
+     - rounding run (directed VDIV at p = 1, 64, 511 and 512, far sums and
+       differences); ``make r2-model-test``
+   * - E6
+     - The smallest normal must be written chunk by chunk as a saturation is,
+       and take the no-carry outcome at the bottom limit. A sum of two zeros
+       takes its sign at classification, so the mode must reach it there.
+     - none
+     - Both are in the patch: the adder's smallest normal is the saturation
+       pattern with ``away`` set, the multiplier's is ``r_min``, and
+       ``cmd_directed`` reaches the adder's classification.
+     - rounding run (both exponent limits in each mode and sign, exact zero
+       sums in each mode)
+   * - E7
+     - Setup at SS on the multiplier's round stage (+48.3 ps released) meets
+       one more gate level, and a clock leaf that gains a sink gains hold
+       paths.
+     - none
+     - Judged at placement and after routing on the worst setup paths
+       through the patch. Hold is repaired in both modes by new buffers on
+       the paths of each leaf that gained a sink.
+     - the ECO stage's report (placed, repaired, routed) and sign-off's
+       slack at SS and FF, in the run record
+   * - E8
+     - The locked model self-test cannot take the new cases; precisions 1 to
+       512 must fit the bench's record depth and time; fill is removed for
+       the patch; 12 of the 576 spares are used since 1.1.
+     - none
+     - The patched model's rounding tests are a file of their own. The
+       rounding run samples the precisions in 12,797 of the bench's 16,384
+       records. Sign-off's placement comparison allows removed fill. The
+       564 unused spares stay where they are, for later metal-only changes.
+     - ``make r2-model-test``; the product's bench; sign-off's ``frozen``

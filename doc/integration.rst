@@ -1017,3 +1017,53 @@ tree must balance each on its own insertion (above, and in its Liberty
 models). The simplest chip takes one product in all sixteen places. The
 power figures rest on the SRAMs' typical-only models and their stated
 1.5 mW each, about 10.9 of the 14.8 mW.
+
+Layout revision 2: saone_vpu-r2
+-------------------------------
+
+``saone_vpu-r2`` is layout revision 2 of the released block. It adds
+rounding toward -infinity and toward +infinity, made as an all-layer ECO on
+the routed layout of release 1.1.1 (plan, Layout revision 2). Its hand-off
+is written by ``make handoff-r2`` into ``build/handoff_r2`` with the same
+file names.
+
+What the chip sees the same:
+
+- the footprint and every pin: the die, 161.190 x 107.460 um, and all 767
+  pins with their layers, shapes and offsets, equal to the released abstract
+  (``make check-pins-release-r2``), with their north and south twins exact;
+  the supply straps and the M8 feed points;
+- ``clk`` at 1,250 ps, the port budgets (core ports 440 ps, memory port
+  625 ps, configuration chain 5 ns, scan ports 625 ps in ``func``), the
+  modes, the uncertainty and derates, and the SDC files;
+- the cycle behaviour at the ports in all four rounding modes, the reset rules
+  and the memory port's rules.
+
+What differs:
+
+- The timing views. The Liberty models, the netlist, the SPEF and the LEF
+  and GDS are the product's own, written from its final layout and checked
+  as the release's. The new registers sit on existing leaves of the clock
+  trees, so the chip balances the product on the insertion that its own
+  models give.
+- ID bits 11:8 read 2, so an instance reads 0x5650_020N.
+- RMODE bit 2 is bit 1 of the rounding mode, and RMODE reads back bits 2:0.
+  The modes are numbered as the RISC-V ``frm`` field: 0 to nearest even,
+  1 toward zero, 2 toward -infinity, 3 toward +infinity (interface
+  specification, Rounding). A core reset clears bit 2 with the rest of the
+  mode. Software that writes bit 2 as it reads it on revision 1 (0) gets
+  release 1.1's function.
+- The scan chains. The 18 new flops are ``clk`` flops and join chains 1 to
+  7, so those chains are longer than the release's 1,455 flops. The scan
+  test's trace of the final netlist gives each chain's length. Chain 0 is
+  unchanged.
+
+A column may mix revisions. The configuration chain and every pin are the
+same, and each instance answers a read of its ID with its own revision, so
+boot code can tell the instances apart. A revision 1 instance reads RMODE
+bit 2 as zero and ignores it on writes, so modes 2 and 3 written to it round
+to nearest even and toward zero. Software should check the revision, or read
+RMODE back, before it relies on a directed mode. The tester must take each
+instance's chain lengths. Both products are the same cell, ``saone_vpu``, in
+their LEF, Liberty and netlist, so a chip that takes both in one netlist must
+rename one of them.

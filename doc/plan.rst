@@ -772,3 +772,235 @@ the hold margins from correlation, 14.82 mW with 0.963 mW of leakage and
 +60.3 ps of setup at SS (``runs/r27.rst``, ``runs/r28.rst``). The goal
 rests on the SRAMs' typical-only models and their stated 1.5 mW, which are
 about 10.9 of the 14.8 mW.
+
+Layout revision 2
+-----------------
+
+``saone_vpu-r2`` is layout revision 2 of the released block. It adds rounding
+toward -infinity and toward +infinity, which interval arithmetic needs: a
+scientific code that bounds the rounding error of a long computation carries
+a lower and an upper bound, each rounded in its own direction, and release
+1.1 rounds only to nearest even or toward zero. The change is an all-layer
+ECO on the routed layout of release 1.1.1, so the chip takes it as a new
+revision of the same hard macro.
+
+What stays:
+
+- ``saone_vpu``, ``saone_vpu-dense``, ``saone_vpu-900`` and ``saone_vpu-lp``,
+  signed off and rebuilt byte for byte from the unedited 1.1 sources;
+- the die, 161.190 x 107.460 um, all 767 pins with their layers and offsets,
+  the port budgets and the SDC files;
+- each cell of the released layout with its name, master, place and
+  orientation, apart from those that the patch removes;
+- the cycle counts of the interface specification (Throughput) in all four
+  rounding modes.
+
+Function
+~~~~~~~~
+
+The rounding mode becomes {RMODE bit 2, RMODE bit 0}, numbered as the RISC-V
+``frm`` field, and ID reads 0x5650_020N. Once the result's sign is known, a
+directed mode rounds the magnitude toward zero, as mode 1 does, or away from
+zero, which is new. Away from zero also changes the result of an underflow,
+the sign of an exact zero sum and what VSTORE writes at a format's range
+limits. The rules are given once, in the interface specification (Rounding,
+Overflow and underflow, VSTORE, and Configuration port, Registers). With
+RMODE bit 2 at 0 the block gives release 1.1's function.
+
+RTL patch
+~~~~~~~~~
+
+The change is kept as patches in ``eco/``: ``eco/rtl.patch`` for the RTL and
+``eco/model.patch`` for the reference model and its case generator.
+``make r2-src`` applies both to a copy in ``build/r2/src``, which the product's
+design description ``design_r2.json`` names. The product's configuration is
+``signoff/saone_vpu_r2.toml``: ``name = "saone_vpu-r2"``, the locked limits,
+``files.synth`` set to ``build/r2/synth/1_synth.v``, and a ``[frozen]``
+table that keeps ports, placement, pins, pin order and outline against the
+released final DEF, ``build/flow/8_patch.def``.
+
+The patch touches five units:
+
+- Configuration. A register ``directed`` holds RMODE bit 2, with the clock,
+  reset and write of ``rmode``. RMODE reads back {directed, halt, rmode},
+  and ``LAYOUT_REVISION`` is 2.
+- Sequencer. ``issue_t`` gains a ``directed`` field, placed first so that no
+  existing register's bit index moves. The same rule places the new fields
+  below.
+- Adder. ``cmd_directed`` and ``order_directed`` carry the bit to a new
+  first field of ``job_t``. The round pass's record gains ``away``, resolved
+  with the result's sign at the final stage. Away from zero increments on
+  guard OR sticky, an underflow away from zero writes the smallest normal as
+  a new pattern beside the largest value's, an exact zero sum is -0 toward
+  -infinity, and a sum of two zeros takes its sign at classification.
+- Multiplier and divider. ``cmd_directed`` is resolved into ``away`` at
+  issue with the XOR of the operands' signs, and travels with the operation
+  and the product slot. The divider gives it as the output ``job_away``. The
+  round stage increments on round OR sticky, and ``r_min`` writes the
+  smallest normal.
+- Load-store unit. ``op_away`` and ``op_toward`` are resolved at issue with
+  the stored value's sign, and ``store_least`` (E = 1 with the leading bit)
+  and ``store_largest`` (E = 2^es - 2 with all fss + 1 bits) select the
+  stored patterns.
+
+Every new bit is 0 while RMODE bit 2 is 0, and with the new registers at 0
+the logic is release 1.1's. The patch adds 18 registers, all of them scan
+flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Reset
+   * - ``cmd_directed``
+     - adder
+     - ``clk``
+     - none, as ``cmd_rmode``
+   * - ``order_directed``, ``set_job[117]``, ``buffer_job[0][117]``,
+       ``buffer_job[1][117]``, ``round_job[0][91]``, ``round_job[1][91]``
+     - adder
+     - adder gate
+     - none
+   * - ``directed``
+     - configuration
+     - configuration gate
+     - core reset, to 0
+   * - ``cmd_directed``, ``op_cur[66]``, ``op_next[66]``, ``slot_away[0]``,
+       ``slot_away[1]``, ``r_min``
+     - multiplier
+     - multiplier gate
+     - none
+   * - ``op_away``, ``op_toward``, ``store_least``, ``store_largest``
+     - load-store unit
+     - load-store gate
+     - none
+
+The registers without reset load with their command before any use, as the
+registers they widen do.
+
+Each new register takes the clock of the register it widens, as the RTL
+clocks that register. This matters in the adder. Its gate is enabled by
+``busy | !rst_n``, which is still low in the cycle a command issues to an
+idle adder, and ``cmd_rmode`` is on ``clk`` for that reason. Behind the gate,
+``cmd_directed`` would miss the load: with the adder idle and RMODE at 4, a
+VADD of -1.0 and -2^-100 at PREC 64 would give -1.0, rounded to nearest,
+instead of -(1 + 2^-63). In the layout each new register therefore joins a
+leaf of the net that its RTL names. Sign-off's ``equiv`` and ``rtl`` checks
+compare the clock source of each register, and fail on a register that the
+layout clocks from another net.
+
+Synthesis of the patched RTL with the release's settings gives 48,116 cells
+and 10,300 registers, against 47,809 and 10,282 for the 1.1 RTL. Synthesis
+moves the cell count by about 100 per unit between runs, in units that the
+patch does not touch as well, so the patch is derived from the netlists and
+not from cell counts. ``make check-registers-r2`` lists every register bit
+of the 1.1 RTL (10,447, of which synthesis keeps 10,282) under its name with
+its output, polarity and clock: 0 missing, 0 changed and 18 new.
+
+Logic patch
+~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares the released final netlist
+(``build/flow/8_patch.v``) with the product's synthesized netlist, both cut
+at their registers, which are paired by name.
+
+1. It proves with ABC which points differ: register inputs, clock-gate
+   enables, SRAM inputs and the block's outputs.
+2. An old net whose new version differs only through the new registers is
+   driven by a copy of that version, so the logic behind it stays in place.
+   The rest of the new logic is copied down to nets that the old netlist
+   already has.
+3. Cells left without loads are removed.
+4. The patched netlist is proved equal to the synthesized one at each
+   point. Where the proof fails, its counterexamples are added and the steps
+   repeat until it holds.
+
+The result is ``eco/r2_logic.patch``, a generated file that
+``make eco-patch-r2`` writes and ``make check-eco-patch-r2`` writes again
+and compares. Before anything is placed, ``make equiv-patch-r2`` applies it to
+the released netlist and proves the result equal to the synthesized netlist
+in the project's equivalence check.
+
+ECO stages
+~~~~~~~~~~
+
+``make eco-r2`` runs ``flow/r2_eco.tcl`` with the settings of
+``flow/settings/r2.tcl``, on 8 threads, from ``build/flow/8_patch.odb``.
+That is the released database rebuilt from committed files, and its DEF has
+the sha256 of release 1.1.1 (``0e9624e6...``).
+
+1. Fill is removed and the patch applied: cells added, pins moved, cells
+   removed.
+2. Each new cell starts at the mean of the placed cells on its nets and is
+   legalized with the start cells locked. The spare cells stay where they
+   are, and free for later metal-only changes.
+3. Each new register joins a scan chain after the nearest flop of its clock
+   that has a successor in its chain, and takes that flop's scan-enable net.
+   The chain pins and the order around the new flop stay.
+4. Each new register moves from the root net that its RTL names (a unit
+   gate's output, or ``clk``) to the nearest leaf of that net's tree. No tree
+   is rebuilt.
+5. The start cells are kept from repair (dont_touch), so setup is mended on
+   new cells and hold by new buffers, in both modes. Hold repair covers the
+   paths of each leaf that gained a sink.
+6. Global routing, incremental and only on the nets whose pins changed,
+   gives ``9_eco_place``. Detailed routing and fill then give
+   ``10_eco_route`` with its DEF, netlist and SPEF.
+
+The stage reports the cells added and removed, the start cells moved (which
+must be 0) and resized, the nets rerouted, the worst setup at SS and hold at
+FF as placed, repaired and routed, and the worst paths through rerouted
+nets. ``make gds-r2``, ``make signoff-r2`` and ``make handoff-r2`` then run
+as for the other products.
+
+Each try is judged twice, at ``9_eco_place`` and after routing:
+
+- the worst setup paths at SS through the patch;
+- hold at FF;
+- global-route overflow and the number of rerouted nets;
+- the layout picture ``doc/layout_r2.png``, with the new cells marked.
+
+The run record keeps these figures with the patch's size and its proof.
+Clock insertion and skew are measured again over all sinks at SS and FF,
+and the whole sign-off run of the product follows, with ``[frozen]``,
+``equiv`` against the synthesized netlist and ``rtl`` against the patched RTL.
+
+If a target cannot be met with the start cells in place, we move the fewest
+cells that meet it. Each moved cell is named in the ``except`` list of
+``[frozen]`` with its reason, as each start cell that the patch removes is.
+A relayout of the block is not part of this product. After three well-founded attempts that
+miss a target, the product stays SIGNOFF OPEN on it with its best figure, and
+the README says what limits it.
+
+Tests
+~~~~~
+
+- Cases. The patched model regenerates the eleven locked runs with their
+  seeds, and adds the run ``rounding`` (12,797 of the bench's 16,384
+  records). It covers the directed modes on VADD, VSUB, VMUL, VDIV and
+  VSTORE at precisions sampled from 1 to 512, both signs, exact, inexact and
+  tie results, carries out of the top, both exponent limits in each mode and
+  sign, directed stores at a format's range limits, exact zero sums, a mode
+  written while each unit is idle and between back-to-back commands, and the
+  cycle counts in each mode.
+- Comparison. ``make r2-compare`` compares each regenerated run with its
+  locked case record by record, and accepts a difference only by a rule of
+  revision 2: a read of the block's own ID, RMODE's read-back of bit 2, or a
+  result after a write that sets bit 2. ``make r2-compare-faults`` shows it
+  failing on the five faulty cases of ``tests/cases/r2_compare``.
+- Model. ``make r2-model-test`` runs the patched model's own rounding tests,
+  and the locked self-test with its three reads of the block's own ID at
+  revision 2.
+- Bench. All twelve runs pass in sign-off's simulator and in the project's
+  (``make bench-sim-r2``). Coverage is 99.67% of lines and 98.95% of
+  branches, and the bench catches 27 of 30 and 20 of 20 mutants. The three
+  survivors are the released block's.
+- Netlists. Sign-off runs the bench on the synthesized and the final
+  netlist. The scan shift test through every chain (``make scan-test-r2``)
+  and the four-state reset test (``make reset-x-test-r2``) run on the final
+  netlist.
+- Released products. After the change, ``make check-base`` and the
+  checksums in the run records hold their netlists and layouts byte for
+  byte, and ``signoff run --release`` runs on each of them.
