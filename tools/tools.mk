@@ -22,10 +22,13 @@ SIGNOFF_TIMING_HOOK = tools/signoff_timing.tcl
 # Setup repair limited to the paths under its margin, for a stage whose settings ask for it.
 SETUP_REPAIR_HOOK = tools/failing_paths.tcl
 
+# Repair of an ECO on a routed database that moves no cell and leaves the clock tree as it is.
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+
 # Simulation compiles and runs a file list at once.
 SIM_RUN = $(SIM) sim
 
 # Equivalence of a netlist against the RTL: netlist, work folder.
 EQUIV_RUN = tools/equiv.sh
 
-export SYNTH_EFFORT THREADS TIMER_RUN SIGNOFF_TIMING_HOOK SETUP_REPAIR_HOOK
+export SYNTH_EFFORT THREADS TIMER_RUN SIGNOFF_TIMING_HOOK SETUP_REPAIR_HOOK ECO_REPAIR_HOOK
