@@ -1,4 +1,4 @@
-include = ["signoff/saone_vpu.limits.toml", "signoff/saone_vpu.power.toml"]
+include = ["signoff/saone_vpu.limits.toml", "signoff/saone_vpu.power.toml", "signoff/saone_vpu_r2.frozen.toml"]
 name = "saone_vpu-r2"
 design = "design_r2.json"
 patience = 3
@@ -14,10 +14,8 @@ synth = "$flow/synth/1_synth.v"
 def = "$flow/$stage.def"
 gds = "$flow/$stage.gds"
 
-# Every released cell keeps its name, master, place and orientation; the ports, pins and outline stay.
-[frozen]
-start = "build/flow/8_patch.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
+# Every released cell keeps its name, master, place and orientation, but those that the logic patch removes; the
+# ports, pins and outline stay. The [frozen] table, with the removed cells, is written from the patch by make frozen-r2.
 
 [[macro]]
 name = "fakeregfile_128x64"
