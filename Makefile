@@ -144,7 +144,9 @@ clean-flow:
 # the full comparison of their pins with the released abstract's. The locked
 # testbench's runs are made in both simulators on the released RTL and on the
 # power product's, whose assertions are also run against the faults of
-# tests/cases/gating_faults and in the small bench of assert-hazard.
+# tests/cases/gating_faults and in the small bench of assert-hazard. Layout
+# revision 2 has its model's tests, its cases and their comparison with the
+# locked ones, and its bench in both simulators.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_RTL_DIR ?= build/signoff/ci_rtl
 
@@ -153,7 +155,7 @@ ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_RTL_DIR)
 
 ci: ci-rtl bench-sim ci-flow equiv-base ci-flow-dense ci-flow-900 ci-rtl-lp bench-sim-lp assert-hazard assert-faults-lp \
-  ci-flow-lp
+  ci-flow-lp r2-model-test r2-cases r2-compare r2-compare-faults ci-rtl-r2 bench-sim-r2
 
 # BENCH IN THE PROJECT'S SIMULATOR
 # Every run of the locked testbench that sign-off's bench check makes, on the RTL of the design description with its
@@ -375,7 +377,7 @@ R2_BASE_NETLIST = build/flow/8_patch.v
 R2_BASE_REGISTERS = build/flow/reports/patch_registers.txt
 LOGIC_LIBS = $(filter-out %FAKE.lib %SRAM_SS_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*)) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-ECO_PATCH_RUN = $(PYTHON_EXE) scripts/eco_patch.py derive --old $(R2_BASE_NETLIST) --new $(R2_SYNTH_DIR)/1_synth.v \
+ECO_PATCH_RUN = PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py derive --old $(R2_BASE_NETLIST) --new $(R2_SYNTH_DIR)/1_synth.v \
   --rename $(R2_BASE_REGISTERS) $(addprefix --lib ,$(LOGIC_LIBS)) --ignore O:scan_out
 .PHONY: eco-patch-r2 check-eco-patch-r2 equiv-patch-r2
 eco-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
@@ -397,11 +399,12 @@ equiv-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
 R2_START = build/flow/8_patch.odb
 R2_LAYOUT = 10_eco_route
 R2_ECO_INPUTS = $(R2_START) $(R2_PATCH) $(FLOW_SDC) $(SHIFT_SDC) flow/r2_eco.tcl flow/settings/r2.tcl flow/repair.tcl \
+  $(ECO_REPAIR_HOOK) \
   flow/settings/platform.tcl flow/corners.tcl flow/settings/variant.tcl
-$(R2_DIR)/eco.sum: $(R2_START) FORCE
+$(R2_DIR)/r2_eco.sum: $(R2_START) FORCE
 	$(call checksum,$(R2_ECO_INPUTS),r2 eco $(R2_THREADS))
 $(R2_DIR)/$(R2_LAYOUT).odb: THREADS = $(R2_THREADS)
-$(R2_DIR)/$(R2_LAYOUT).odb: $(R2_DIR)/eco.sum
+$(R2_DIR)/$(R2_LAYOUT).odb: $(R2_DIR)/r2_eco.sum
 	mkdir -p $(R2_DIR)/reports
 	cp $(R2_BASE_REGISTERS) $(R2_DIR)/reports/patch_registers.txt
 	ECO_START=$(R2_START) ECO_PATCH=$(R2_PATCH) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports \
@@ -411,11 +414,28 @@ $(R2_DIR)/$(R2_LAYOUT).def $(R2_DIR)/$(R2_LAYOUT).v $(R2_DIR)/$(R2_LAYOUT).spef:
 .PHONY: eco-r2
 eco-r2: $(R2_DIR)/$(R2_LAYOUT).odb
 
+# The [frozen] table of the product's configuration names every start cell that the patch removes.
+.PHONY: frozen-r2
+frozen-r2: $(R2_PATCH)
+	$(PYTHON_EXE) scripts/frozen_except.py $(R2_PATCH) --start $(R2_START:.odb=.def) \
+	  --keep ports,placement,pins,pin_order,outline --out signoff/saone_vpu_r2.frozen.toml
+
+.PHONY: picture-r2
+picture-r2: $(R2_DIR)/$(R2_LAYOUT).def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --start $(R2_START:.odb=.def) $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/layout_r2.png > $(R2_DIR)/picture.log 2>&1 || { tail -20 $(R2_DIR)/picture.log; exit 1; }
+
 R2_VARS = DESIGN_JSON=$(R2_DESIGN) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports VIEW_DIR=$(R2_DIR)/views \
-  RESYNTH_DIR=$(R2_SYNTH_DIR) BASE_DIR=none LAYOUT=$(R2_LAYOUT) THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_r2.toml \
+  BASE_DIR=none LAYOUT=$(R2_LAYOUT) THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/saone_vpu_r2.toml \
   SIGNOFF_DIR=build/signoff/saone_vpu-r2 PICTURE=doc/layout_r2.png HANDOFF_DIR=build/handoff_r2 \
   NETSIM_DIR=$(R2_DIR)/netsim CORR_DIR=$(R2_DIR)/corr SIGNOFF_PRECHECKS= CI_SIGNOFF_CHECKS=design,bench \
-  CI_RTL_DIR=build/signoff/ci_rtl_r2
+  CI_RTL_DIR=build/signoff/ci_rtl_r2 \
+  POWER_SOURCES=signoff/saone_vpu.power.toml OWN_CHECKS="checks bench-sim equiv-patch-r2" \
+  CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
+# The whole sign-off run needs the product's netlist and cases first.
+.PHONY: signoff-r2
+signoff-r2: r2-src synth-r2 r2-cases
+	$(MAKE) $(R2_VARS) signoff
 %-r2: r2-src FORCE
 	$(MAKE) $(R2_VARS) $*
 

@@ -357,8 +357,11 @@ cell-growth: final
 # A derivative names its own checks before the run (SIGNOFF_PRECHECKS) and after it (OWN_CHECKS).
 SIGNOFF_PRECHECKS ?= check-base
 OWN_CHECKS ?= checks check-floorplan equiv bench-sim
+# SIGNOFF_FLAGS gives the run more options, such as --record.
+SIGNOFF_FLAGS ?=
 signoff: gds $(RESYNTH_DIR)/1_synth.v
-	status=0; $(if $(SIGNOFF_PRECHECKS),$(MAKE) $(SIGNOFF_PRECHECKS) || status=1;) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; $(if $(SIGNOFF_PRECHECKS),$(MAKE) $(SIGNOFF_PRECHECKS) || status=1;) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	  $(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; exit $$status
 
 # EXTRACTION CORRELATION

@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--start", help="a DEF whose cells are drawn dim, so that the cells added since stand out")
 args = parser.parse_args()
 
 # CELL SIZES
@@ -30,6 +31,7 @@ layout.dbu = 0.001
 top = layout.create_cell("saone_vpu")
 layers = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(units)}
 macro_layer = layout.layer(20, 0)
+new_layer = layout.layer(22, 0)
 outline_layer = layout.layer(21, 0)
 
 text = open(args.def_file).read()
@@ -38,6 +40,10 @@ die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\
 top.shapes(outline_layer).insert(db.Box(*die))
 components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S)[0]
 pattern = r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)"
+start = None
+if args.start:
+    start_components = re.search(r"^COMPONENTS.*?^END COMPONENTS", open(args.start).read(), re.M | re.S)[0]
+    start = set(re.findall(r"^\s*- (\S+) ", start_components, re.M))
 for name, master, x, y, orient in re.findall(pattern, components, re.M):
     if master.startswith(("FILLER", "TAPCELL", "DECAP")) or master not in sizes:
         continue
@@ -47,6 +53,9 @@ for name, master, x, y, orient in re.findall(pattern, components, re.M):
     box = db.Box(int(x), int(y), int(x) + round(width * units_per_um), int(y) + round(height * units_per_um))
     if master.startswith("fakeregfile"):
         top.shapes(macro_layer).insert(box)
+        continue
+    if start is not None and name not in start:
+        top.shapes(new_layer).insert(box.enlarged(150, 150))
         continue
     if master.startswith(("BUFx12", "BUFx16", "BUFx24", "ICG")) and "clk" in name.lower():
         unit = "clock"
@@ -64,9 +73,9 @@ for unit, colour in units:
     properties.source = f"{units.index((unit, colour)) + 1}/0"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0
+    properties.dither_pattern = 0 if start is None else 2
     view.insert_layer(view.end_layers(), properties)
-for source, colour, dither in (("20/0", 0xf0f0f0, 5), ("21/0", 0xf0f0f0, 1)):
+for source, colour, dither in (("20/0", 0xf0f0f0, 5), ("21/0", 0xf0f0f0, 1), ("22/0", 0xfff200, 0)):
     properties = lay.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = colour
