@@ -349,7 +349,7 @@ r2-src: $(R2_SRC)/applied
 # The patched RTL synthesized with the release's settings: the product's netlist for the equivalence proofs and the
 # logic patch.
 R2_SYNTH_DIR = $(R2_DIR)/synth
-R2_RTL_FILES = $(addprefix $(R2_SRC)/,$(filter-out $(R2_SRC)/%,$(RTL_FILES)))
+R2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R2_DESIGN)"))["files"]))')
 $(R2_SYNTH_DIR)/synth.sum: $(R2_SRC)/applied FORCE
 	$(call checksum,$(R2_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
 	  flow/settings/variant.tcl,$(DESIGN_TOP) $(SYNTH_EFFORT))
