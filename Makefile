@@ -430,7 +430,7 @@ R2_VARS = DESIGN_JSON=$(R2_DESIGN) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/repor
   SIGNOFF_DIR=build/signoff/saone_vpu-r2 PICTURE=doc/layout_r2.png HANDOFF_DIR=build/handoff_r2 \
   NETSIM_DIR=$(R2_DIR)/netsim CORR_DIR=$(R2_DIR)/corr SIGNOFF_PRECHECKS= CI_SIGNOFF_CHECKS=design,bench \
   CI_RTL_DIR=build/signoff/ci_rtl_r2 \
-  POWER_SOURCES=signoff/saone_vpu.power.toml OWN_CHECKS="checks bench-sim equiv-patch-r2" \
+  POWER_SOURCES=signoff/saone_vpu.power.toml OWN_CHECKS="checks bench-sim equiv-patch-r2" HANDOFF_MODEL_DIR=$(R2_SRC)/model \
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test reset-x-test"
 # The whole sign-off run needs the product's netlist and cases first.
 .PHONY: signoff-r2

@@ -177,6 +177,8 @@ picture: $(PICTURE)
 # has one set of extraction rules, so sign-off's three corners read the same parasitics, and the hand-off carries
 # one file once the three are shown equal.
 HANDOFF_DIR ?= build/handoff
+# The reference model that goes with the hand-off; a product whose model is patched names its copy.
+HANDOFF_MODEL_DIR ?= model
 handoff: gds views $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
@@ -186,7 +188,7 @@ handoff: gds views $(HANDOFF_SDCS)
 	for spef in $(SIGNOFF_SPEFS); do cmp $(call signoff_spef,ss) $$spef || exit 1; done
 	cp $(call signoff_spef,ss) $(HANDOFF_DIR)/$(DESIGN_TOP)_signoff.spef
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
-	cp model/vpu_model.c model/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
+	cp $(HANDOFF_MODEL_DIR)/vpu_model.c $(HANDOFF_MODEL_DIR)/vpu_model.h doc/interface.rst doc/integration.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # OWN CHECKS

@@ -332,3 +332,24 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 54,397
      - 8,158
+   * - `r31 <r31.rst>`_
+     - 1.1 with ``eco/rtl.patch`` (``saone_vpu-r2``)
+     - logic patch proved equal before placement; ECO on release 1.1.1's
+       database, try 1 unroutable, try 2 routed (flow's extraction)
+     - +19.3
+     - 0
+     - +7.1 (FF)
+     - 73,112 (try 1), 3,677 (try 2, incremental global route)
+     - 0 router markers (try 2)
+     - 57,014
+     - 8,398
+   * - `r32 <r32.rst>`_
+     - 1.1 with ``eco/rtl.patch`` (``saone_vpu-r2``)
+     - release 1.5: whole sign-off run with own checks, ``--release``
+     - +31.3
+     - 0
+     - +3.1 (FF)
+     - none
+     - 0 router markers; deck 0
+     - 57,014
+     - 8,398
