@@ -84,3 +84,71 @@ r2-compare-faults: $(R2_DIR)/compare_faults.log
 r2-compare-fault-cases: $(R2_DIR)/cases.log
 	rm -rf tests/cases/r2_compare
 	python3 scripts/compare_faults.py $(R2_CASES) tests/cases/r2_compare
+
+# NEW REGISTERS: CLOCK LEAVES AND SCAN CHAINS
+# The layout check runs on the placed database before detailed routing, and on 10_eco_route when NEW_REG_NETLIST and
+# NEW_REG_DEF name it. The connection check runs on the patched netlist before placement.
+NEW_REG_NETLIST ?= $(R2_DIR)/9_eco_place.v
+NEW_REG_DEF ?= $(R2_DIR)/9_eco_place.def
+NEW_REG_PATCHED = $(R2_DIR)/patch/patched.v
+NEW_REG_CHECK = $(PYTHON_EXE) scripts/check_new_registers.py
+NEW_REG_LAYOUT = --def $(NEW_REG_DEF) --synth $(R2_SYNTH_DIR)/1_synth.v --patch $(R2_PATCH) \
+  $(addprefix --lef ,$(PICTURE_LEFS))
+NEW_REG_CONNECTIONS = connections --released $(R2_BASE_NETLIST) --patched
+NEW_REG_FAULTS = $(R2_DIR)/new_register_faults
+NEW_REG_FAULT_LOG = $(R2_DIR)/reports/new_register_faults.txt
+
+.PHONY: check-new-registers-r2 check-patch-chains-r2 check-new-registers-faults
+
+check-new-registers-r2:
+	@mkdir -p $(R2_DIR)/reports
+	@report=$(R2_DIR)/reports/new_registers_$(notdir $(basename $(NEW_REG_NETLIST))).txt; \
+	$(NEW_REG_CHECK) layout --netlist $(NEW_REG_NETLIST) $(NEW_REG_LAYOUT) > $$report; status=$$?; \
+	cat $$report; exit $$status
+
+check-patch-chains-r2:
+	@mkdir -p $(R2_DIR)/reports
+	@$(NEW_REG_CHECK) $(NEW_REG_CONNECTIONS) $(NEW_REG_PATCHED) > $(R2_DIR)/reports/patch_chains.txt; status=$$?; \
+	cat $(R2_DIR)/reports/patch_chains.txt; exit $$status
+
+# FAULT CASES
+# Each faulty input is a good one with one to three pins moved, written at run time. A faulty case passes when the
+# check fails on it with exactly the line in its .expect file, and a good case when the check passes.
+define new_register_fault
+	@$(NEW_REG_CHECK) $(2) > $(NEW_REG_FAULTS)/$(1).txt; status=$$?; \
+	expected=$$(cat $(NEW_REG_FAULTS)/$(1).expect); \
+	if [ $$status -ne 0 ] && grep -qxF "$$expected" $(NEW_REG_FAULTS)/$(1).txt; then \
+	  echo "PASS $(1): the check failed with: $$expected"; \
+	else \
+	  echo "FAIL $(1): status $$status, the check did not fail with: $$expected"; \
+	fi >> $(NEW_REG_FAULT_LOG).new
+endef
+define new_register_good
+	@$(NEW_REG_CHECK) $(2) > $(NEW_REG_FAULTS)/$(1).txt; status=$$?; \
+	verdict=$$(tail -n 1 $(NEW_REG_FAULTS)/$(1).txt); \
+	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^PASS'; then \
+	  echo "PASS $(1): the check passed: $$verdict"; \
+	else \
+	  echo "FAIL $(1): status $$status, the check did not pass: $$verdict"; \
+	fi >> $(NEW_REG_FAULT_LOG).new
+endef
+
+check-new-registers-faults:
+	@rm -rf $(NEW_REG_FAULTS) $(NEW_REG_FAULT_LOG) $(NEW_REG_FAULT_LOG).new
+	@mkdir -p $(NEW_REG_FAULTS) $(R2_DIR)/reports
+	@$(PYTHON_EXE) scripts/new_register_faults.py --netlist $(NEW_REG_NETLIST) $(NEW_REG_LAYOUT) \
+	  --released $(R2_BASE_NETLIST) --patched $(NEW_REG_PATCHED) --out $(NEW_REG_FAULTS) > $(NEW_REG_FAULT_LOG).new \
+	  || { cat $(NEW_REG_FAULT_LOG).new; rm -f $(NEW_REG_FAULT_LOG).new; echo "FAIL check-new-registers-faults"; exit 1; }
+	$(call new_register_good,good_layout,layout --netlist $(NEW_REG_NETLIST) $(NEW_REG_LAYOUT))
+	$(call new_register_good,good_connections,$(NEW_REG_CONNECTIONS) $(NEW_REG_PATCHED))
+	$(call new_register_fault,clock_leaf,layout --netlist $(NEW_REG_FAULTS)/clock_leaf.v $(NEW_REG_LAYOUT))
+	$(call new_register_fault,scan_chain,layout --netlist $(NEW_REG_FAULTS)/scan_chain.v $(NEW_REG_LAYOUT))
+	$(call new_register_fault,scan_input,$(NEW_REG_CONNECTIONS) $(NEW_REG_FAULTS)/scan_input.v)
+	@if grep -q '^FAIL' $(NEW_REG_FAULT_LOG).new; then \
+	  echo "FAIL check-new-registers-faults" >> $(NEW_REG_FAULT_LOG).new; \
+	  mv $(NEW_REG_FAULT_LOG).new $(NEW_REG_FAULT_LOG); cat $(NEW_REG_FAULT_LOG); exit 1; \
+	fi
+	@echo "PASS check-new-registers-faults: the checks failed on all 3 faulty inputs with the expected line" \
+	  "and passed on the good ones" >> $(NEW_REG_FAULT_LOG).new
+	@mv $(NEW_REG_FAULT_LOG).new $(NEW_REG_FAULT_LOG)
+	@cat $(NEW_REG_FAULT_LOG)
