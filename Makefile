@@ -395,24 +395,54 @@ equiv-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
 
 # ECO STAGES
 # From the routed database of release 1.1.1, rebuilt from the released sources: the patch placed, scanned, clocked and
-# repaired (9_eco_place, after global routing), then detailed routing and fill (10_eco_route).
+# repaired on the placement estimate, then globally routed (9_eco_place); the new registers' clock leaves and chains
+# checked; then detailed routing, rounds of repair on sign-off's extraction and fill (10_eco_route).
 R2_START = build/flow/8_patch.odb
 R2_LAYOUT = 10_eco_route
-R2_ECO_INPUTS = $(R2_START) $(R2_PATCH) $(FLOW_SDC) $(SHIFT_SDC) flow/r2_eco.tcl flow/settings/r2.tcl flow/repair.tcl \
-  $(ECO_REPAIR_HOOK) \
+R2_ECO_SETTINGS = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/r2.tcl flow/repair.tcl $(ECO_REPAIR_HOOK) \
   flow/settings/platform.tcl flow/corners.tcl flow/settings/variant.tcl
-$(R2_DIR)/r2_eco.sum: $(R2_START) FORCE
-	$(call checksum,$(R2_ECO_INPUTS),r2 eco $(R2_THREADS))
-$(R2_DIR)/$(R2_LAYOUT).odb: THREADS = $(R2_THREADS)
-$(R2_DIR)/$(R2_LAYOUT).odb: $(R2_DIR)/r2_eco.sum
+R2_PLACE_INPUTS = $(R2_START) $(R2_PATCH) flow/r2_eco_place.tcl $(R2_ECO_SETTINGS)
+R2_ROUTE_INPUTS = flow/r2_eco_route.tcl flow/extraction.tcl flow/extract.tcl $(SIGNOFF_TIMING_HOOK) $(R2_ECO_SETTINGS)
+$(R2_DIR)/r2_place.sum: $(R2_START) FORCE
+	$(call checksum,$(R2_PLACE_INPUTS),r2 place $(R2_THREADS))
+$(R2_DIR)/9_eco_place.odb: THREADS = $(R2_THREADS)
+$(R2_DIR)/9_eco_place.odb: $(R2_DIR)/r2_place.sum
 	mkdir -p $(R2_DIR)/reports
 	cp $(R2_BASE_REGISTERS) $(R2_DIR)/reports/patch_registers.txt
 	ECO_START=$(R2_START) ECO_PATCH=$(R2_PATCH) FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports \
-	  $(PNR_RUN) flow/r2_eco.tcl > $(R2_DIR)/eco.log 2>&1 || { tail -20 $(R2_DIR)/eco.log; exit 1; }
-	@grep -E '^(patch|placed|repaired|routed|start cells|nets rerouted|scan|clock)' $(R2_DIR)/reports/eco.txt
+	  $(PNR_RUN) flow/r2_eco_place.tcl > $(R2_DIR)/eco_place.log 2>&1 || { tail -20 $(R2_DIR)/eco_place.log; exit 1; }
+	@grep -E '^(patch|placed|repaired|global route|legalized|spares|nets whose|scan|clock)' $(R2_DIR)/reports/eco.txt
+	@grep -E 'overflow' $(R2_DIR)/eco_place.log | tail -3
+$(R2_DIR)/9_eco_place.def $(R2_DIR)/9_eco_place.v: $(R2_DIR)/9_eco_place.odb
+$(R2_DIR)/r2_route.sum: $(R2_DIR)/9_eco_place.odb FORCE
+	$(call checksum,$(R2_DIR)/9_eco_place.odb $(R2_ROUTE_INPUTS),r2 route $(R2_THREADS))
+$(R2_DIR)/$(R2_LAYOUT).odb: THREADS = $(R2_THREADS)
+$(R2_DIR)/$(R2_LAYOUT).odb: $(R2_DIR)/r2_route.sum
+	$(MAKE) check-new-registers-r2 NEW_REG_NETLIST=$(R2_DIR)/9_eco_place.v NEW_REG_DEF=$(R2_DIR)/9_eco_place.def
+	FLOW_DIR=$(R2_DIR) REPORT_DIR=$(R2_DIR)/reports \
+	  $(PNR_RUN) flow/r2_eco_route.tcl > $(R2_DIR)/eco_route.log 2>&1 || { tail -20 $(R2_DIR)/eco_route.log; exit 1; }
+	@grep -E '^(round|routed|start cells|nets whose)' $(R2_DIR)/reports/eco_route.txt
 $(R2_DIR)/$(R2_LAYOUT).def $(R2_DIR)/$(R2_LAYOUT).v $(R2_DIR)/$(R2_LAYOUT).spef: $(R2_DIR)/$(R2_LAYOUT).odb
-.PHONY: eco-r2
+.PHONY: eco-place-r2 eco-r2
+eco-place-r2: $(R2_DIR)/9_eco_place.odb
 eco-r2: $(R2_DIR)/$(R2_LAYOUT).odb
+
+# HOLD MARGIN BEFORE THE FIRST ROUTE
+# Hold slack at FF of the endpoints behind a patch, on the placement estimate of its placed database and on sign-off's
+# extraction of its routed one. Run on release 1.5's layout of the product, it gave the placed stage's hold margin.
+R2_MARGIN_DIR = $(R2_DIR)/hold_margin
+.PHONY: r2-hold-margin
+r2-hold-margin:
+	@test -n "$(MARGIN_PLACED)" -a -n "$(MARGIN_ROUTED)" -a -n "$(MARGIN_SPEF)" -a -n "$(MARGIN_PATCH)" || \
+	  { echo "r2-hold-margin: set MARGIN_PLACED, MARGIN_ROUTED (databases), MARGIN_SPEF and MARGIN_PATCH"; exit 1; }
+	mkdir -p $(R2_MARGIN_DIR)
+	CHECK_DB=$(MARGIN_PLACED) CHECK_SPEF=placement CHECK_OUT=$(R2_MARGIN_DIR)/placed.txt \
+	  $(PNR_RUN) scripts/hold_endpoints.tcl > $(R2_MARGIN_DIR)/placed.log 2>&1 || { tail $(R2_MARGIN_DIR)/placed.log; exit 1; }
+	CHECK_DB=$(MARGIN_ROUTED) CHECK_SPEF=$(MARGIN_SPEF) CHECK_OUT=$(R2_MARGIN_DIR)/signoff.txt \
+	  $(PNR_RUN) scripts/hold_endpoints.tcl > $(R2_MARGIN_DIR)/signoff.log 2>&1 || { tail $(R2_MARGIN_DIR)/signoff.log; exit 1; }
+	$(PYTHON_EXE) scripts/patch_endpoints.py $(basename $(MARGIN_ROUTED)).v $(MARGIN_PATCH) --out $(R2_MARGIN_DIR)/endpoints.txt
+	python3 scripts/hold_correlation.py --below 30 --only $(R2_MARGIN_DIR)/endpoints.txt placed=$(R2_MARGIN_DIR)/placed.txt \
+	  signoff=$(R2_MARGIN_DIR)/signoff.txt | tee $(R2_MARGIN_DIR)/margin.txt
 
 # The [frozen] table of the product's configuration names every start cell that the patch removes.
 .PHONY: frozen-r2

@@ -15,10 +15,15 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--below", type=float, default=30.0, help="endpoints under this slack in the first run, ps")
+    parser.add_argument("--only", help="a file of the endpoints to compare, one a line")
     parser.add_argument("runs", nargs="+", help="NAME=endpoint file, the reference first")
     args = parser.parse_args()
     runs = [(label, read(path)) for label, path in (run.split("=", 1) for run in args.runs)]
     base_label, base = runs[0]
+    if args.only:
+        listed = {line.strip() for line in open(args.only) if line.strip()}
+        base = {pin: slack for pin, slack in base.items() if pin in listed}
+        print(f"{len(base)} of the {len(listed)} listed endpoints in {base_label}")
     chosen = [pin for pin, slack in base.items() if slack < args.below]
     print(f"{len(chosen)} endpoints under {args.below:.1f} ps in {base_label}, worst {min(base.values()):.2f} ps")
     for label, slacks in runs[1:]:

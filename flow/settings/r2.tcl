@@ -9,10 +9,19 @@ set centroid_net_pins 12                  ;# nets with more pins are left out of
 set max_displacement {40 10}              ;# um, x and y
 
 # REPAIR
-# Only new cells and buffers change: every start cell is kept from repair.
+# Only new cells and buffers change: every start cell is kept from repair. On release 1.5's patch endpoints sign-off's
+# extraction gave hold at FF up to 12.6 ps below the placement estimate (9.6 ps at the 0.1% point), so the placed
+# patch is repaired to 10 ps and the route stage's rounds mend the rest on sign-off's extraction.
 set setup_margin 5                        ;# ps
-set hold_margin 5                         ;# ps
+set hold_margin 10                        ;# ps, on the placement estimate
 set hold_buffer_limit 2                   ;# percent of cells
+
+# ROUNDS ON SIGN-OFF'S EXTRACTION
+set eco_rounds 4
+set round_setup_target 0                  ;# ps
+set round_hold_target 3                   ;# ps
+set round_setup_margin 5                  ;# ps
+set round_hold_margin 5                   ;# ps
 
 # ROUTING
 set route_threads 8

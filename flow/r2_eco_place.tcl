@@ -1,6 +1,3 @@
-# Layout revision 2 on the routed database of release 1.1.1: the logic patch is placed in free sites beside the cells
-# it joins, its registers join the scan chains and clock leaves of their neighbours, repair changes only new cells and
-# buffers, and only the nets whose pins changed are routed again.
 set results $::env(FLOW_DIR)
 set reports $::env(REPORT_DIR)
 file mkdir $reports
@@ -53,6 +50,30 @@ set start_insts [dict keys $places_before]
 set start_status {}
 foreach name $start_insts {
   dict set start_status $name [[$block findInst $name] getPlacementStatus]
+}
+
+# SPARES AT THE START
+# A spare is used when an input other than its scan pins moved, or its output gained a load other than a scan input.
+proc spare_use {inst} {
+  set use {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || [[$load getMTerm] getName] eq "SI"} continue
+        lappend use "$pin>[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    } elseif {$pin ni {SI SE CLK}} {
+      lappend use "$pin=[$net getName]"
+    }
+  }
+  return [lsort $use]
+}
+set spare_start {}
+foreach name $start_insts {
+  if {[string match spare_* $name]} { dict set spare_start $name [spare_use [$block findInst $name]] }
 }
 
 remove_fillers
@@ -227,8 +248,9 @@ proc start_moved {} {
 legalize
 
 # SCAN
-# Each new register goes into a chain after the nearest flop of its clock that is followed in its chain by another,
-# so the chain pins and the order around it stay. It takes that flop's scan enable net.
+# Each new register goes into a chain after the nearest flop of its clock port (clk or cfg_clk) that is followed in its
+# chain by another, so no chain mixes the two clocks and the chain pins and the order around it stay. It takes that
+# flop's scan enable net.
 proc clock_port {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -294,7 +316,8 @@ foreach flop $new_flops {
 
 # CLOCK
 # Each new register moves from the root net that its RTL names to the nearest leaf of that net's tree: a net under the
-# root, through the tree's buffers only, that clocks registers already.
+# root, through the tree's buffers only, that clocks registers already. A leaf of another root is never taken, so a
+# register on clk stays off the leaves of a unit's gate beside it.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -381,9 +404,9 @@ mode_timing "repaired"
 
 start_firm 0
 
-# ROUTING
+# GLOBAL ROUTING
 # Only the nets whose pins changed or moved lose their wires: the global router routes them again incrementally, and
-# the detailed router then routes what has no wires.
+# the route stage's detailed router then routes what has no wires.
 set pins_after [net_pins $block]
 set rerouted {}
 dict for {name pins} $pins_after {
@@ -396,25 +419,7 @@ dict for {name pins} $pins_after {
 global_route -end_incremental
 write_db $results/9_eco_place.odb
 write_def $results/9_eco_place.def
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement
 
-# START CELLS KEPT
-set moved {}
-set resized {}
-dict for {name place} $places_before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[lindex $now 0] ne [lindex $place 0]} { lappend resized $name }
-  if {[lrange $now 1 2] ne [lrange $place 1 2]} { lappend moved $name }
-}
-
-# DATABASE, DEF AND NETLIST
-write_db $results/10_eco_route.odb
-write_def $results/10_eco_route.def
 set physical_only {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -423,51 +428,30 @@ foreach lib [$db getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $results/10_eco_route.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $results/10_eco_route.spef
-read_spef $results/10_eco_route.spef
-mode_timing "routed"
+write_verilog -remove_cells $physical_only $results/9_eco_place.v
 
-# REPORT
-set added [expr {[llength [$block getInsts]] - [dict size $places_before] + [llength $removed]}]
-say "start cells moved: [llength $moved]"
-foreach name $moved { say "  $name" }
-say "start cells resized: [llength $resized]"
-foreach name $resized { say "  $name" }
-say "start cells removed: [llength $removed]"
-foreach entry $removed { say "  [join $entry { }]" }
-say "nets rerouted: [llength $rerouted]"
-set changed {}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  lappend changed $name
-}
-foreach {mode sdc} [list shift $::env(SHIFT_SDC) func $::env(FLOW_SDC)] {
-  read_mode $sdc
-  foreach {side corner} {max ss min ff} {
-    set paths [find_timing_paths -through [get_nets $changed] -path_delay $side -corner $corner \
-                 -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      say "$mode [expr {$side eq "max" ? "setup" : "hold"}] at [string toupper $corner]: no timed path through a rerouted net"
-      continue
-    }
-    set path [lindex $paths 0]
-    foreach candidate $paths {
-      if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
-    }
-    say [format "%s %s at %s through a rerouted net: %.1f ps, %s to %s" $mode \
-      [expr {$side eq "max" ? "setup" : "hold"}] [string toupper $corner] [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# START STATE
+# The route stage compares its result with the start database: places, masters and the pins of every net.
+set state [open $results/9_eco_start.tcl w]
+puts $state [list set places_before $places_before]
+puts $state [list set pins_before $pins_before]
+puts $state [list set removed $removed]
+puts $state [list set start_status $start_status]
+close $state
+
+# SPARES
+set spares_used {}
+foreach name [dict keys $spare_start] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend spares_used "$name removed"
+  } elseif {[spare_use $inst] ne [dict get $spare_start $name]} {
+    lappend spares_used "$name [spare_use $inst]"
   }
 }
-read_mode $::env(FLOW_SDC)
-with_output_to_variable text {
-  report_checks -through [get_nets $changed] -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded
-}
-puts $report "--- worst setup paths at SS through a rerouted net"
-puts $report $text
+say "spares used: [llength $spares_used] of [dict size $spare_start]"
+foreach line $spares_used { say "  $line" }
+say "nets whose pins changed: [llength $rerouted]"
+estimate_parasitics -global_routing
+mode_timing "global route"
 close $report
-if {[llength $moved]} { error "[llength $moved] start cells moved" }
