@@ -155,7 +155,7 @@ ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_RTL_DIR)
 
 ci: ci-rtl bench-sim ci-flow equiv-base ci-flow-dense ci-flow-900 ci-rtl-lp bench-sim-lp assert-hazard assert-faults-lp \
-  ci-flow-lp r2-model-test r2-cases r2-compare r2-compare-faults ci-rtl-r2 bench-sim-r2
+  ci-flow-lp r2-model-test r2-cases r2-compare r2-compare-faults ci-rtl-r2 bench-sim-r2 scan-chain-cases
 
 # BENCH IN THE PROJECT'S SIMULATOR
 # Every run of the locked testbench that sign-off's bench check makes, on the RTL of the design description with its

@@ -152,3 +152,19 @@ check-new-registers-faults:
 	  "and passed on the good ones" >> $(NEW_REG_FAULT_LOG).new
 	@mv $(NEW_REG_FAULT_LOG).new $(NEW_REG_FAULT_LOG)
 	@cat $(NEW_REG_FAULT_LOG)
+
+# CHAIN CHECK ON SMALL CASES
+# The chain trace that the scan test and the new-register check use must pass a netlist whose chains each keep one
+# clock (a gated clk leaf counts as clk) and fail one whose chain 0 takes a clk flop after its cfg_clk flop.
+.PHONY: scan-chain-cases
+scan-chain-cases:
+	@mkdir -p $(R2_DIR)/scan_chains
+	@python3 tests/scan_trace.py tests/cases/scan_chains/one_clock.v $(R2_DIR)/scan_chains/one_clock.args \
+	  > $(R2_DIR)/scan_chains/one_clock.txt \
+	  || { cat $(R2_DIR)/scan_chains/one_clock.txt; echo "FAIL scan-chain-cases: one_clock.v did not pass"; exit 1; }
+	@if python3 tests/scan_trace.py tests/cases/scan_chains/mixed_clocks.v $(R2_DIR)/scan_chains/mixed_clocks.args \
+	  > $(R2_DIR)/scan_chains/mixed_clocks.txt; then \
+	  echo "FAIL scan-chain-cases: mixed_clocks.v passed"; exit 1; fi
+	@grep -q '^SCAN TRACE FAIL: chain 0: flops on other clocks: 1 on clk$$' $(R2_DIR)/scan_chains/mixed_clocks.txt \
+	  || { cat $(R2_DIR)/scan_chains/mixed_clocks.txt; echo "FAIL scan-chain-cases: mixed_clocks.v failed otherwise"; exit 1; }
+	@echo "PASS scan-chain-cases: one_clock.v passes, mixed_clocks.v fails on chain 0's clk flop"
