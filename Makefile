@@ -367,11 +367,12 @@ check-registers-r2: $(R2_SYNTH_DIR)/1_synth.v $(RESYNTH_DIR)/1_synth.v
 
 # LOGIC PATCH
 # scripts/eco_patch.py compares the released final netlist with the product's synthesized one, proves by ABC which
-# points differ, and writes the patch that gives the released netlist the new function: copies of new logic, with old
-# nets whose new version differs only through the new registers driven by it. eco-patch-r2 writes eco/r2_logic.patch,
-# which is committed; check-eco-patch-r2 writes it again in the build folder and compares. equiv-patch-r2 applies the
-# patch to the released netlist and proves the result equal to the product's synthesized netlist in the project's
-# equivalence check, before anything is placed.
+# points differ, and drives released nets by new functions where a proof over every point behind them accepts the
+# net (rectification nets); what no accepted net mends keeps a copy of its new cone. eco-patch-r2 writes
+# eco/r2_logic.patch and its derivation log eco/r2_logic.log, both committed; check-eco-patch-r2 writes them again in
+# the build folder and compares the patch. equiv-patch-r2 applies the patch to the released netlist and proves the
+# result equal to the product's synthesized netlist in the project's equivalence check, before anything is placed.
+# rectify-probe-r2 puts the first six nets that release 1.5's rectification took on simulation alone to the proof.
 R2_PATCH = eco/r2_logic.patch
 R2_BASE_NETLIST = build/flow/8_patch.v
 R2_BASE_REGISTERS = build/flow/reports/patch_registers.txt
@@ -379,13 +380,18 @@ LOGIC_LIBS = $(filter-out %FAKE.lib %SRAM_SS_nldm_211120.lib.gz,$(wildcard $(FLO
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_PATCH_RUN = PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py derive --old $(R2_BASE_NETLIST) --new $(R2_SYNTH_DIR)/1_synth.v \
   --rename $(R2_BASE_REGISTERS) $(addprefix --lib ,$(LOGIC_LIBS)) --ignore O:scan_out
-.PHONY: eco-patch-r2 check-eco-patch-r2 equiv-patch-r2
+.PHONY: eco-patch-r2 check-eco-patch-r2 equiv-patch-r2 rectify-probe-r2
 eco-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
-	$(ECO_PATCH_RUN) --work $(R2_DIR)/patch --patch $(R2_PATCH)
+	$(ECO_PATCH_RUN) --rectify --work $(R2_DIR)/patch --patch $(R2_PATCH) --log $(R2_PATCH:.patch=.log)
 check-eco-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
-	$(ECO_PATCH_RUN) --work $(R2_DIR)/patch --patch $(R2_DIR)/patch/r2_logic.patch > $(R2_DIR)/patch/derive.log
+	$(ECO_PATCH_RUN) --rectify --work $(R2_DIR)/patch --patch $(R2_DIR)/patch/r2_logic.patch \
+	  --log $(R2_DIR)/patch/r2_logic.log > $(R2_DIR)/patch/derive.log
 	cmp $(R2_DIR)/patch/r2_logic.patch $(R2_PATCH) && echo "PASS $(R2_PATCH) is the patch that the netlists give" \
 	  || { echo "FAIL $(R2_PATCH) differs from the patch that the netlists give"; exit 1; }
+rectify-probe-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
+	@mkdir -p $(R2_DIR)/probe
+	$(ECO_PATCH_RUN) --probe-simulation 6 --work $(R2_DIR)/probe --patch $(R2_DIR)/probe/unused.patch \
+	  | tee $(R2_DIR)/probe/probe.log
 equiv-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
 	@mkdir -p $(R2_DIR)/patch
 	$(PYTHON_EXE) scripts/eco_patch.py apply --old $(R2_BASE_NETLIST) --rename $(R2_BASE_REGISTERS) \

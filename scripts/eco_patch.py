@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Derive, apply and check a logic patch between two gate netlists of the same top."""
 import argparse
+import copy
 import gzip
 import hashlib
+import heapq
 import random
 import re
 import os
@@ -433,7 +435,7 @@ class Miter:
             self.keys[text] = f"k{len(self.keys)}"
         return self.keys[text]
 
-    def add(self, netlist, side, constants):
+    def add(self, netlist, side, constants, cells=None):
         def net(name):
             return f"{side}{name}"
 
@@ -446,7 +448,9 @@ class Miter:
                 lines.append(f".names {self.key('port:' + bit)} {net(source)}\n1 1")
         lines.append(".names " + net("1'b1") + "\n1")
         lines.append(".names " + net("1'b0"))
-        for name, (master, pins) in netlist.cells.items():
+        names = netlist.cells if cells is None else sorted(cells)
+        for name in names:
+            master, pins = netlist.cells[name]
             kind = netlist.kind(master)
             outputs = [(pin, value) for pin, value in pins.items() if netlist.is_output(master, pin)]
             if kind == "logic":
@@ -481,11 +485,13 @@ class Miter:
             handle.write(".end\n")
 
 
-def check_points(library, functions, old, new, pairs, constants, work, label, conflicts=20000):
-    """Each pair proved equal, shown different by a counterexample, or left undecided, in one run of ABC."""
+def check_points(library, functions, old, new, pairs, constants, work, label, conflicts=20000, old_cells=None,
+                 new_cells=None):
+    """Each pair proved equal, shown different by a counterexample, or left undecided, in one run of ABC; with cells
+    given, the miter holds those cells of each netlist alone (the cones of the pairs)."""
     miter = Miter(library, functions)
-    miter.add(old, "a", constants)
-    miter.add(new, "b", constants)
+    miter.add(old, "a", constants, old_cells)
+    miter.add(new, "b", constants, new_cells)
     blif = f"{work}/{label}.blif"
     miter.write(blif, pairs)
     result_blif = f"{work}/{label}_result.blif"
@@ -555,6 +561,7 @@ class Patch:
         self.removed = []
         self.copied = {}         # new net -> old net carrying its function
         self.inverters = {}
+        self.kept = set()        # loads of a rectification net that keep the released driver
         self.count = 0
         self.scan_enable = old.resolve("scan_en")
         self.old_keys = {register_key(old.register_name(name)) for name, (master, pins) in old.cells.items()
@@ -584,6 +591,23 @@ class Patch:
             for net in nets:
                 value = self.old_values[net]
                 self.available.setdefault(MASK ^ value if inverse else value, (net, inverse))
+
+    def checkpoint(self):
+        return set(self.cells), dict(self.copied), dict(self.inverters), len(self.moves)
+
+    def added_since(self, mark):
+        return [name for name in self.cells if name not in mark[0]]
+
+    def rollback(self, mark):
+        names, copied, inverters, moves = mark
+        for instance, pin, previous, net in reversed(self.moves[moves:]):
+            self.old.cells[instance][1][pin] = previous
+        del self.moves[moves:]
+        for name in self.added_since(mark):
+            del self.cells[name]
+            del self.old.cells[name]
+        self.copied = copied
+        self.inverters = inverters
 
     def add_cell(self, name, master, pins):
         self.cells[name] = [master, dict(pins)]
@@ -668,7 +692,8 @@ class Patch:
         while True:
             dead = []
             for name, (master, pins) in self.old.cells.items():
-                if name in self.cells or name not in loaded_before:
+                # Spare cells stay for later metal-only changes.
+                if name in self.cells or name not in loaded_before or name.startswith("spare_"):
                     continue
                 if self.old.kind(master) not in ("logic", "one", "zero"):
                     continue
@@ -758,43 +783,617 @@ def add_lanes(assignments):
         LANES.append(assignment)
 
 
-def build_patch(old, new, functions, constants, seed, differing, sinks_new, log, rectify):
+class Values:
+    """The new netlist's values, with the new registers free and at 0, made again when counterexamples add vectors."""
+
+    def __init__(self, new, functions, constants, seed, new_registers):
+        self.simulator = Simulator(new, functions)
+        self.constants = constants
+        self.seed = seed
+        self.zero_keys = set(new_registers)
+        self.lanes = -1
+        self.refresh()
+
+    def refresh(self):
+        if self.lanes == len(LANES):
+            return False
+        self.lanes = len(LANES)
+        self.full = self.simulator.run(self.seed, self.constants)
+        self.zero = self.simulator.run(self.seed, self.constants, zero_keys=self.zero_keys)
+        return True
+
+
+# RECTIFICATION BY PROOF
+# A released net n is a rectification net for a set of points when, with its functional loads driven by a new function
+# f, each of those points equals the product's netlist for every input and register state. The candidates are the
+# released nets whose values equal, with every new register at 0, those of a net of the product's netlist that the new
+# registers change: n then carries the released version of that net, and f is a copy of the new version's cells, down
+# to nets that the patched netlist has (functions accepted before and the new registers among them). Simulation
+# proposes and rejects candidates; a candidate is accepted only when ABC proves every point behind its moved loads,
+# and an undecided proof rejects it. Scan input, scan enable and clock pins stay on the released driver, and so do
+# loads through which no open point is reached.
+SCAN_PINS = {"SI", "SE", "CLK"}
+COPY_LIMIT = 400                          # cells of a new function beyond which a candidate is not tried
+FACTOR_LIMIT = 16                         # cells of a factor that a gate joins to a released net
+PAIR_FACTOR_LIMIT = 6                     # cells of a factor that a gate of its own joins to a second net
+PAIR_TRIES = 8                            # factors tried for each gate of a made factor
+GATES = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R", "xor": "XOR2xp5_ASAP7_75t_R"}
+
+
+def cone_cells(netlist, roots):
+    """Cells behind the given nets: logic, through to the registers, gates, macros and ties that start it."""
+    cells = set()
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] in cells:
+            continue
+        cells.add(driver[0])
+        master, pins = netlist.cells[driver[0]]
+        if netlist.kind(master) == "logic":
+            stack.extend(value for pin, value in pins.items() if not netlist.is_output(master, pin))
+    return cells
+
+
+class Prover:
+    """Proofs of chosen points of the patched netlist against the new one, on the cones of those points alone."""
+
+    def __init__(self, library, functions, new, sinks_new, constants, work):
+        self.library = library
+        self.functions = functions
+        self.new = new
+        self.sinks_new = sinks_new
+        self.constants = constants
+        self.work = work
+        self.count = 0
+
+    def __call__(self, old, keys, label):
+        keys = sorted(keys)
+        sinks_old = sinks_of(old)
+        pairs = [(sinks_old[key], self.sinks_new[key]) for key in keys]
+        self.count += 1
+        proved, differ, undecided = check_points(
+            self.library, self.functions, old, self.new, pairs, self.constants, self.work, f"{label}{self.count}",
+            old_cells=cone_cells(old, [a for a, b in pairs]), new_cells=cone_cells(self.new, [b for a, b in pairs]))
+        return ({keys[index] for index in proved}, {keys[index]: cex for index, cex in differ.items()},
+                [keys[index] for index in undecided])
+
+
+def point_pin(key, renamed):
+    if key.startswith("O:"):
+        return None
+    return sink_pin(None, key, renamed)
+
+
+def point_group(key):
+    return re.sub(r"\[\d+\]", "", key.split("$", 1)[0])
+
+
+class Rectifier:
+    def __init__(self, patch, old, new, sinks_new, values, tainted, prover, log, renamed):
+        self.patch = patch
+        self.old = old
+        self.new = new
+        self.sinks_new = sinks_new
+        self.values = values
+        self.tainted = tainted
+        self.prover = prover
+        self.log = log
+        # Each register point by its instance, the new registers under their own names.
+        self.renamed = dict(renamed)
+        self.renamed.update(patch.new_registers)
+        self.point_of_pin = {}
+        self.outputs = {net: bit for bit, net in old.outputs_net.items()}
+        self.ports = {old.resolve(bit) for bit in old.inputs} | set(old.outputs_net.values())
+        self.made = []
+        self.index_changed()
+
+    def index_changed(self):
+        """The new versions of released nets, by their values with the new registers at 0."""
+        self.changed = {}
+        full, zero = self.values.full, self.values.zero
+        for net in sorted(self.tainted):
+            value = zero.get(net)
+            if value is None or value in (0, MASK) or value == full.get(net):
+                continue
+            self.changed.setdefault(value, []).append((net, False))
+            self.changed.setdefault(MASK ^ value, []).append((net, True))
+        self.patch.new_values = full
+        self.patch.simulate()
+
+    def points(self):
+        self.sinks_old = sinks_of(self.old)
+        self.point_of_pin = {}
+        for key in self.sinks_old:
+            pin = point_pin(key, self.renamed)
+            if pin:
+                self.point_of_pin[pin] = key
+
+    def copy_cost(self, net, limit=COPY_LIMIT):
+        """Cells that a copy of a new net takes, or limit + 1 where it takes more."""
+        patch, new = self.patch, self.new
+        full = self.values.full
+        seen = set()
+        stack = [net]
+        cells = 0
+        while stack:
+            other = stack.pop()
+            if other in seen or other.startswith("1'b") or other in patch.copied or full.get(other) in patch.available:
+                continue
+            seen.add(other)
+            driver = new.driver.get(other)
+            if driver is None:
+                continue
+            master, pins = new.cells[driver[0]]
+            if new.kind(master) != "logic":
+                continue
+            cells += 1
+            if cells > limit:
+                return limit + 1
+            stack.extend(value for pin, value in pins.items() if not new.is_output(master, pin))
+        return cells
+
+    def factors(self):
+        """Nets that a two-input gate can join to a released net: the new registers and the cheap nets behind them,
+        each with its value, the cells its copy takes and how it is made, and the factors made by earlier gates."""
+        full = self.values.full
+        self.factor_list = []
+        self.factor_by_value = {}
+        entries = []
+        for net in sorted(self.tainted):
+            value = full.get(net)
+            if value is None or value in (0, MASK):
+                continue
+            cost = self.copy_cost(net, FACTOR_LIMIT)
+            if cost > FACTOR_LIMIT:
+                continue
+            for inverse in (False, True):
+                entries.append((MASK ^ value if inverse else value, cost + inverse, ("new", net, inverse)))
+        for net in self.made:
+            value = self.patch.old_values.get(net)
+            if value is not None and value not in (0, MASK):
+                entries.append((value, 0, ("made", net)))
+                entries.append((MASK ^ value, 1, ("made inverted", net)))
+        entries.sort(key=lambda entry: (entry[1], entry[2]))
+        self.factor_list = entries
+        for entry in entries:
+            self.factor_by_value.setdefault(entry[0], entry)
+
+    def pair(self, care, want):
+        """A factor that is want on care, made of one factor and one more net by a two-input gate: (cells, recipe), or
+        None. The first factor is chosen to leave the least to the second: for AND the factors that are 1 wherever
+        want is, fewest 1 where want is 0; for OR the factors that are 0 wherever want is 0, most 1 where want is."""
+        ones = want & care
+        zeros = ~want & care & MASK
+        options = []
+        for gate in ("and", "or"):
+            if gate == "and":
+                fitting = [(((value & zeros).bit_count(), cost), value, cost, recipe)
+                           for value, cost, recipe in self.factor_list if not ones & ~value]
+            else:
+                fitting = [((-(value & ones).bit_count(), cost), value, cost, recipe)
+                           for value, cost, recipe in self.factor_list if not value & zeros]
+            fitting.sort(key=lambda entry: entry[0])
+            for score, value, cost, recipe in fitting[:PAIR_TRIES]:
+                if cost > PAIR_FACTOR_LIMIT:
+                    continue
+                if gate == "and":
+                    need_ones, forbid = ones, value & zeros
+                else:
+                    need_ones, forbid = ones & ~value & MASK, zeros
+                for other, (net, inverse) in self.patch.available.items():
+                    if (need_ones & ~other) == 0 and (other & forbid) == 0:
+                        options.append((cost + inverse + 1, (gate, recipe, ("net", net, inverse))))
+                        break
+                else:
+                    for other, other_cost, other_recipe in self.factor_list:
+                        if other_cost <= PAIR_FACTOR_LIMIT and (need_ones & ~other) == 0 and (other & forbid) == 0:
+                            options.append((cost + other_cost + 1, (gate, recipe, other_recipe)))
+                            break
+        return min(options, key=lambda option: option[0]) if options else None
+
+    def realize(self, recipe):
+        """The patched netlist's net for a factor, made as its recipe says."""
+        patch = self.patch
+        kind = recipe[0]
+        if kind == "new":
+            net = patch.net_for(recipe[1])
+            return patch.inverted(net) if recipe[2] else net
+        if kind == "made":
+            return recipe[1]
+        if kind == "made inverted":
+            return patch.inverted(recipe[1])
+        if kind == "net":
+            return patch.inverted(recipe[1]) if recipe[2] else recipe[1]
+        gate, inner, outer = recipe
+        first = self.realize(inner)
+        second = self.realize(outer)
+        output = patch.fresh("n")
+        patch.add_cell(patch.fresh("c"), GATES[gate], {"A": first, "B": second, "Y": output})
+        self.made.append(output)
+        return output
+
+    def describe(self, recipe):
+        kind = recipe[0]
+        if kind == "new":
+            return f"{recipe[1]}{' inverted' if recipe[2] else ''}"
+        if kind in ("made", "made inverted"):
+            return f"the made factor {recipe[1]}{' inverted' if kind == 'made inverted' else ''}"
+        if kind == "net":
+            return f"{recipe[1]}{' inverted' if recipe[2] else ''}"
+        gate, inner, outer = recipe
+        return f"{gate.upper()}({self.describe(inner)}, {self.describe(outer)})"
+
+    def combine(self, net, target, pairs=False):
+        """The cheapest gate of the released net and one factor that gives the target values: (cells, gate, recipe),
+        or None. With pairs, a factor may also be made of two nets by a gate of its own."""
+        value = self.patch.old_values.get(net)
+        if value is None or value == target:
+            return None
+        options = []
+        exact = self.factor_by_value.get(target ^ value)
+        if exact:
+            options.append((exact[1] + 1, "xor", exact[2]))
+        for gate, care, fits in (("and", value, (target & ~value & MASK) == 0),
+                                 ("or", MASK ^ value, (value & ~target) == 0)):
+            if not fits or care.bit_count() < CARE_LEAST:
+                continue
+            found = None
+            for factor_value, cost, recipe in self.factor_list:
+                if (factor_value ^ target) & care == 0:
+                    found = (cost + 1, gate, recipe)
+                    break
+            if pairs and (found is None or found[0] > 2):
+                made = self.pair(care, target)
+                if made and (found is None or made[0] + 1 < found[0]):
+                    found = (made[0] + 1, gate, made[1])
+            if found:
+                options.append(found)
+        return min(options, key=lambda option: option[0]) if options else None
+
+    def reach_of(self, loads):
+        """The points behind load pins, and the logic cells between."""
+        old = self.old
+        cells = set()
+        keys = set()
+        stack = []
+        for load, pin in loads:
+            if old.kind(old.cells[load][0]) == "logic":
+                stack.append(load)
+            elif (load, pin) in self.point_of_pin:
+                keys.add(self.point_of_pin[load, pin])
+        while stack:
+            name = stack.pop()
+            if name in cells:
+                continue
+            cells.add(name)
+            master, pins = old.cells[name]
+            for pin, net in pins.items():
+                if not old.is_output(master, pin):
+                    continue
+                if net in self.outputs:
+                    keys.add("O:" + self.outputs[net])
+                for load, load_pin in old.loads.get(net, []):
+                    if old.kind(old.cells[load][0]) == "logic":
+                        stack.append(load)
+                    elif (load, load_pin) in self.point_of_pin:
+                        keys.add(self.point_of_pin[load, load_pin])
+        return keys, cells
+
+    def coverage(self, open_points):
+        """For each net of the patched netlist, the open points behind it, as a bit set."""
+        old = self.old
+        bits = {key: 1 << index for index, key in enumerate(sorted(open_points))}
+        behind = defaultdict(int)
+        for key, bit in bits.items():
+            behind[self.sinks_old[key]] |= bit
+        for name in reversed(self.patch.simulator.sequence):
+            master, pins = old.cells[name]
+            reach = 0
+            for pin, net in pins.items():
+                if old.is_output(master, pin):
+                    reach |= behind.get(net, 0)
+            if reach:
+                for pin, net in pins.items():
+                    if not old.is_output(master, pin):
+                        behind[net] |= reach
+        return behind
+
+    def candidates(self, open_points, tried):
+        """Candidates by the open points behind them for each cell of their new function, best first."""
+        old, patch = self.old, self.patch
+        behind = self.coverage(open_points)
+        scored = []
+        for net in sorted(behind):
+            if net in self.ports or net.startswith("r2_") or net.startswith("1'b") or net not in old.driver:
+                continue
+            if old.driver[net][0] in patch.cells:
+                continue
+            value = patch.old_values.get(net)
+            for other, inverse in self.changed.get(value, []):
+                if (net, other, inverse) in tried:
+                    continue
+                cost = self.copy_cost(other) + inverse
+                target = MASK ^ self.values.full[other] if inverse else self.values.full[other]
+                joined = self.combine(net, target)
+                if joined:
+                    cost = min(cost, joined[0])
+                if cost <= COPY_LIMIT:
+                    reach = behind[net].bit_count()
+                    scored.append([-reach / (cost + 1), cost, net, other, inverse])
+        heapq.heapify(scored)
+        return scored
+
+    def simulate_trial(self, net, other, inverse, moving, cells):
+        """Values of the points behind the moved loads with the new version's values on them."""
+        old, patch = self.old, self.patch
+        full = self.values.full
+        trial = dict(patch.old_values)
+        trial["r2_trial"] = MASK ^ full[other] if inverse else full[other]
+        for load, pin in moving:
+            old.cells[load][1][pin] = "r2_trial"
+        position = patch.simulator.position
+        patch.simulator.evaluate(trial, sorted(cells, key=lambda name: position.get(name, -1)))
+        for load, pin in moving:
+            old.cells[load][1][pin] = net
+        result = {}
+        moved = set(moving)
+
+        def value_at(key):
+            pin = point_pin(key, self.renamed)
+            if pin is None:
+                return trial.get(self.sinks_old[key])
+            if pin in moved:
+                return trial["r2_trial"]
+            return trial.get(old.cells[pin[0]][1][pin[1]])
+        return value_at
+
+    def run(self, compared, protected, limit_trials=3000):
+        old, patch, new = self.old, self.patch, self.new
+        self.points()
+        full = self.values.full
+        open_points = {key for key in compared
+                       if patch.old_values.get(self.sinks_old[key]) != full.get(self.sinks_new[key])}
+        equal_points = set(protected) | (set(compared) - open_points)
+        self.log(f"rectification: {len(open_points)} points open, {len(equal_points)} equal at the start; "
+                 f"{len(self.tainted)} nets of the new netlist behind the new registers, "
+                 f"{len({net for pairs in self.changed.values() for net, inverse in pairs})} changed by them")
+        self.accepted = []
+        self.rejected = defaultdict(int)
+        tried = set()
+        trials = 0
+        # Lazy greedy: a candidate's key is its open points behind it per cell, an upper bound of what simulation then
+        # finds it mends; it is tried when what it mends still leads the queue. Counterexamples of a failed proof
+        # join the vectors, and the queue is made again on them.
+        queue = None
+        while open_points and trials < limit_trials:
+            if self.values.refresh() or queue is None:
+                self.index_changed()
+                self.factors()
+                queue = self.candidates(open_points, tried)
+            if not queue:
+                break
+            key, cost, net, other, inverse = heapq.heappop(queue)
+            if (other, inverse) not in self.changed.get(patch.old_values.get(net), []):
+                continue
+            evaluation = self.evaluate(net, other, inverse, open_points, equal_points)
+            if evaluation is None:
+                tried.add((net, other, inverse))
+                continue
+            actual = -len(evaluation["served"]) / (evaluation["cost"] + 1)
+            if queue and actual > queue[0][0]:
+                heapq.heappush(queue, [actual, evaluation["cost"], net, other, inverse])
+                continue
+            tried.add((net, other, inverse))
+            trials += 1
+            outcome = self.attempt(net, other, inverse, evaluation)
+            if outcome == "accepted":
+                mended = set(self.accepted[-1]["points"])
+                open_points -= mended
+                equal_points |= mended
+                self.points()
+                self.factors()
+            elif outcome == "refuted":
+                queue = None
+        self.log(f"rectification: {len(self.accepted)} nets accepted after {trials} candidates; rejected: "
+                 + ", ".join(f"{reason} {count}" for reason, count in sorted(self.rejected.items())))
+        return open_points
+
+    def evaluate(self, net, other, inverse, open_points, equal_points):
+        """The loads to move and what simulation finds behind them, or None where simulation rejects the candidate."""
+        old, patch = self.old, self.patch
+        full = self.values.full
+        loads = [(load, pin) for load, pin in old.loads.get(net, [])
+                 if pin not in SCAN_PINS and (load, pin) not in patch.kept and load not in patch.cells]
+        moving = [(load, pin) for load, pin in loads if self.reach_of([(load, pin)])[0] & open_points]
+        if not moving:
+            self.rejected["no open point behind"] += 1
+            return None
+        reach, cells = self.reach_of(moving)
+        value_at = self.simulate_trial(net, other, inverse, moving, cells)
+        served = {key for key in reach & open_points if value_at(key) == full.get(self.sinks_new[key])}
+        broken = {key for key in reach & equal_points if value_at(key) != full.get(self.sinks_new[key])}
+        if broken:
+            self.rejected["simulation: an equal point differs"] += 1
+            return None
+        if not served:
+            self.rejected["simulation: no open point mended"] += 1
+            return None
+        build = ("copy", self.copy_cost(other) + inverse)
+        target = MASK ^ full[other] if inverse else full[other]
+        joined = self.combine(net, target, pairs=build[1] > 2)
+        if joined and joined[0] < build[1]:
+            build = ("combine", joined[0]) + joined[1:]
+        return {"loads": loads, "moving": moving, "reach": reach, "cells": cells, "served": served,
+                "open": open_points, "equal": equal_points, "build": build, "cost": build[1]}
+
+    def attempt(self, net, other, inverse, evaluation):
+        """Make and prove one candidate: None when rejected without new vectors, 'accepted', or 'refuted' by a
+        counterexample."""
+        old, patch = self.old, self.patch
+        loads, moving, reach, cells, served = (evaluation[key] for key in ("loads", "moving", "reach", "cells", "served"))
+        open_points, equal_points = evaluation["open"], evaluation["equal"]
+        mark = patch.checkpoint()
+        made_before = len(self.made)
+        build = evaluation["build"]
+        if build[0] == "copy":
+            copy = patch.net_for(other)
+            if inverse:
+                copy = patch.inverted(copy)
+            how = f"a copy of {other}{' inverted' if inverse else ''}"
+        else:
+            gate, recipe = build[2:]
+            factor_net = self.realize(recipe)
+            copy = patch.fresh("n")
+            patch.add_cell(patch.fresh("c"), GATES[gate], {"A": net, "B": factor_net, "Y": copy})
+            how = f"{gate.upper()} with {self.describe(recipe)} (new version {other})"
+        fresh = patch.added_since(mark)
+        used = {value for name in fresh for pin, value in patch.cells[name][1].items()
+                if not old.is_output(patch.cells[name][0], pin)}
+        behind = {value for name in cells for pin, value in old.cells[name][1].items()
+                  if old.is_output(old.cells[name][0], pin)}
+        if copy in behind or used & behind:
+            patch.rollback(mark)
+            del self.made[made_before:]
+            self.rejected["the new function reads a net behind the loads"] += 1
+            return None
+        for load, pin in moving:
+            patch.move(load, pin, copy)
+        old.index()
+        proved, differ, undecided = self.prover(old, reach & (open_points | equal_points), "accept")
+        lost = (reach & equal_points) - proved
+        mended = (reach & open_points) & proved
+        if lost or not mended:
+            patch.rollback(mark)
+            del self.made[made_before:]
+            old.index()
+            add_lanes(differ.values())
+            reason = ("proof: undecided" if undecided and not differ else
+                      "proof: an equal point differs" if lost else "proof: no open point mended")
+            self.rejected[reason] += 1
+            self.log(f"rejected {net} by {how}: simulation mended {len(served)} "
+                     f"points, the proof {len(mended)}; {len(differ)} differ, {len(undecided)} undecided ({reason})")
+            patch.simulate()
+            return "refuted" if differ else None
+        added = patch.added_since(mark)
+        for load, pin in loads:
+            if (load, pin) not in moving:
+                patch.kept.add((load, pin))
+        groups = defaultdict(int)
+        for key in mended:
+            groups[point_group(key)] += 1
+        driver = old.driver[net][0]
+        self.accepted.append({"net": net, "by": how, "inverse": inverse, "cells": added, "moved": moving,
+                              "kept": len(loads) - len(moving), "points": sorted(mended)})
+        self.log(f"accepted {net} ({old.cells[driver][0]} {driver}) by {how}: "
+                 f"{len(added)} cells, {len(moving)} loads moved, {len(loads) - len(moving)} kept; proved "
+                 f"{len(mended)} points: " + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())))
+        patch.simulate()
+        return "accepted"
+
+
+def build_patch(old, new, functions, constants, seed, differing, sinks_new, log, rectify, prover, probe=0):
     sinks_old = sinks_of(old)
     loaded_before = loaded_cells(old)
     renamed = {register_key(old.register_name(name)): name for name, (master, pins) in old.cells.items()
                if old.kind(master) == "flop"}
-    new_simulator = Simulator(new, functions)
-    new_values = new_simulator.run(seed, constants)
     patch = Patch(old, new, functions, seed, constants)
-    patch.new_values = new_values
     new_registers = patch.new_registers
-    zero_values = new_simulator.run(seed, constants, zero_keys=set(new_registers))
+    values = Values(new, functions, constants, seed, new_registers)
+    patch.new_values = values.full
     compared = [key for key in differing if key in sinks_old]
     protected = [key for key in sinks_new if key in sinks_old and key not in differing]
-
-    # RECTIFICATION
-    if not rectify:
-        tainted = set()
-    # An old net through which points differ is driven anew where one function of it mends them: the net is set to 0
-    # and to 1 in every vector, which gives the vectors where the points behind it need one value, and a net of the
-    # new netlist with those values there is copied in its place, so that the logic behind it is kept. Nets are tried
-    # by the number of differing points behind them; each choice is judged by simulation before it is made.
-    patch.simulate()
-    points = compared + protected
-
     tainted = taint_of(new, [name for name in new.cells if register_key(name) in new_registers])
-    tried = set()
-    while rectify:
-        open_points = [key for key in compared if patch.old_values.get(sinks_old[key]) != new_values.get(sinks_new[key])]
-        if not open_points:
+    # The released netlist as it stands, for the reasons given for points left to copies.
+    released = copy.copy(old)
+    released.cells = {name: [master, dict(pins)] for name, (master, pins) in old.cells.items()}
+    released.index()
+    released_simulator = Simulator(released, functions)
+    patch.simulate()
+    if probe:
+        probe_simulation(patch, old, new, sinks_new, compared, protected, values, tainted, prover, log, probe)
+        sys.exit(0)
+    left = set(compared)
+    rectifier = None
+    if rectify:
+        rectifier = Rectifier(patch, old, new, sinks_new, values, tainted, prover, log, renamed)
+        left = rectifier.run(compared, protected)
+        patch.new_values = values.full
+        patch.simulate()
+
+    # COPIES
+    # What is left, and the new registers, take copies of their cones down to nets that the patched netlist has. The
+    # copies are proved at their points; a counterexample adds vectors and the copies are made again.
+    for round in range(1, 6):
+        released_values = released_simulator.run(seed, constants)
+        mark = patch.checkpoint()
+        copies = {}
+        notes = []
+        for key in sorted(differing):
+            kind, name = key.split(":", 1)
+            if kind == "D" and name in new_registers:
+                if new_registers[name] not in patch.cells:
+                    before = patch.checkpoint()
+                    patch.register(new_registers[name])
+                    copies[key] = patch.added_since(before)
+                continue
+            if key not in left:
+                continue
+            if patch.old_values.get(sinks_old[key]) == values.full.get(sinks_new[key]) and not rectify:
+                continue
+            instance, pin = sink_pin(old, key, renamed)
+            through = values.zero.get(sinks_new[key]) == released_values.get(sinks_old[key])
+            before = patch.checkpoint()
+            patch.move(instance, pin, patch.net_for(sinks_new[key]))
+            copies[key] = patch.added_since(before)
+            reason = ("no accepted net mends it" if through else
+                      "it differs with the new registers at 0, so no released net has its new version")
+            notes.append(f"copy {key}: {len(copies[key])} cells "
+                         f"({', '.join(sorted(patch.cells[name][0] for name in copies[key]))}); {reason}")
+        if not rectify or not copies:
             break
+        old.index()
+        proved, differ, undecided = prover(old, set(copies), "copies")
+        if (not differ and not undecided) or round == 5 or not differ:
+            break
+        log(f"copies {round}: {len(differ)} of {len(copies)} points differ, {len(undecided)} undecided; made again")
+        patch.rollback(mark)
+        old.index()
+        add_lanes(differ.values())
+        values.refresh()
+        patch.new_values = values.full
+        patch.simulate()
+    for note in notes:
+        log(note)
+    patch.simulate()
+    patch.sweep(loaded_before)
+    patch.rectifier = rectifier
+    patch.copies = copies
+    return patch
+
+
+def probe_simulation(patch, old, new, sinks_new, compared, protected, values, tainted, prover, log, limit):
+    """Release 1.5's rectification option, which took a net on simulation alone, with each of its first choices put to
+    the proof that the option now requires."""
+    new_values = values.full
+    sinks_old = sinks_of(old)
+    points = compared + protected
+    tried = set()
+    choices = 0
+    while choices < limit:
+        open_points = [key for key in compared if patch.old_values.get(sinks_old[key]) != new_values.get(sinks_new[key])]
         coverage = defaultdict(int)
         for key in open_points:
             for net in cone_nets(old, [sinks_old[key]], lambda net: False):
                 coverage[net] += 1
         candidates = sorted((net for net in coverage if net not in tried and not net.startswith("1'b")
                              and net in old.driver), key=lambda net: (-coverage[net], net))[:400]
-        accepted = False
+        taken = False
         for target in candidates:
             tried.add(target)
             reach = fanout_nets_of(old, [target])
@@ -815,7 +1414,6 @@ def build_patch(old, new, functions, constants, seed, differing, sinks_new, log,
             need = settled[1] & ~settled[0] & MASK
             if care.bit_count() < CARE_LEAST:
                 continue
-            # Only a net behind the new registers can carry the change: with them at 0 the function is the old one.
             options = []
             for net in tainted:
                 value = new_values.get(net)
@@ -824,13 +1422,10 @@ def build_patch(old, new, functions, constants, seed, differing, sinks_new, log,
                 size = len(cone_nets(new, [net], lambda other: (new_values.get(other) in patch.available
                                                                  or other in patch.copied or other.startswith("1'b"))))
                 options.append((size, net))
-            if not options:
-                continue
             for size, net in sorted(options)[:8]:
                 trial = dict(patch.old_values)
                 trial[target] = new_values[net]
                 patch.simulator.evaluate(trial, cells, overrides={target: new_values[net]})
-                # No vector of any point behind the net may get worse, and some must get better.
                 gained = False
                 worse = False
                 for key in behind:
@@ -843,52 +1438,40 @@ def build_patch(old, new, functions, constants, seed, differing, sinks_new, log,
                     gained = gained or now != was
                 if worse or not gained:
                     continue
-                saved = dict(patch.copied)
-                saved_inverters = dict(patch.inverters)
-                added = set(patch.cells)
+                mark = patch.checkpoint()
                 copy = patch.net_for(net)
-                fresh = [name for name in patch.cells if name not in added]
+                fresh = patch.added_since(mark)
                 used = {value for name in fresh for pin, value in patch.cells[name][1].items()
                         if not old.is_output(patch.cells[name][0], pin)}
                 if copy in reach or used & reach:
-                    for name in fresh:
-                        del patch.cells[name]
-                        del old.cells[name]
-                    patch.copied = saved
-                    patch.inverters = saved_inverters
+                    patch.rollback(mark)
                     old.index()
                     continue
                 for load, pin in list(old.loads.get(target, [])):
                     patch.move(load, pin, copy)
                 patch.simulate()
-                if any(patch.old_values.get(sinks_old[key]) != new_values.get(sinks_new[key]) for key in protected):
-                    sys.exit(f"driving {target} by {net} changed a point that was equal")
-                log(f"rectify {target} by a copy of {net} ({size} cells behind it): "
-                    f"{len(compared) - sum(patch.old_values.get(sinks_old[key]) != new_values.get(sinks_new[key]) for key in compared)}"
-                    f" of {len(compared)} points match")
-                accepted = True
+                equal_now = [key for key in behind
+                             if patch.old_values.get(sinks_old[key]) == new_values.get(sinks_new[key])]
+                proved, differ, undecided = prover(old, equal_now, "probe")
+                choices += 1
+                verdict = ("accepted by the proof" if not differ and not undecided else
+                           f"rejected by the proof: {len(differ)} of the {len(equal_now)} points that simulation "
+                           f"found equal differ, {len(undecided)} undecided")
+                first = sorted(differ)[:3]
+                log(f"probe {choices}: simulation took {target} driven by a copy of {net} ({size} cells behind it), "
+                    f"{len(equal_now)} points equal on its vectors; {verdict}"
+                    + (f"; first: {', '.join(first)}" if first else ""))
+                taken = True
                 break
-        if not accepted:
-            break
-
-    # COPIES
-    # What is left, and the new registers, take copies of their cones down to nets that the old netlist has.
-    for key in sorted(differing):
-        kind, name = key.split(":", 1)
-        if kind == "D" and name in new_registers:
-            if new_registers[name] not in patch.cells:
-                patch.register(new_registers[name])
-            continue
-        if patch.old_values.get(sinks_old[key]) == new_values.get(sinks_new[key]):
-            continue
-        instance, pin = sink_pin(old, key, renamed)
-        patch.move(instance, pin, patch.net_for(sinks_new[key]))
-    patch.simulate()
-    patch.sweep(loaded_before)
-    return patch
+            if taken:
+                break
+        if not taken:
+            log(f"probe: simulation takes no further net after {choices} choices")
+            return
 
 
-def derive(old_path, rename, new, library, functions, constants, work, log, seed=1, ignored=(), rectify=False):
+def derive(old_path, rename, new, library, functions, constants, work, log, seed=1, ignored=(), rectify=False,
+           probe=0):
     old = Netlist(old_path, new.top, library, rename)
     sinks_old = sinks_of(old)
     sinks_new = {key: net for key, net in sinks_of(new).items() if not any(key.startswith(i) for i in ignored)}
@@ -904,11 +1487,12 @@ def derive(old_path, rename, new, library, functions, constants, work, log, seed
     if undecided:
         sys.exit(f"{len(undecided)} points undecided, first {common[undecided[0]]}")
     add_lanes(differ.values())
+    prover = Prover(library, functions, new, sinks_new, constants, work)
 
     # The patch, made again with the counterexamples of each failed proof, until the patched netlist is proved equal.
     for attempt in range(1, 6):
         old = Netlist(old_path, new.top, library, rename)
-        patch = build_patch(old, new, functions, constants, seed, differing, sinks_new, log, rectify)
+        patch = build_patch(old, new, functions, constants, seed, differing, sinks_new, log, rectify, prover, probe)
         sinks_old = sinks_of(old)
         missing = sorted(key for key in sinks_new if key not in sinks_old)
         if missing:
@@ -923,6 +1507,7 @@ def derive(old_path, rename, new, library, functions, constants, work, log, seed
             f"{len(differ)} differ, {len(undecided)} undecided")
         if not differ and not undecided:
             return old, patch, differing
+        log(f"patch {attempt}: differing points " + ", ".join(sorted(keys[index] for index in differ)[:10]))
         add_lanes(differ.values())
     sys.exit("the patched netlist was not proved equal in 5 attempts")
 
@@ -1036,7 +1621,10 @@ def main():
     parser.add_argument("--hold", action="append", default=["scan_en=0"], help="inputs held at a value")
     parser.add_argument("--out", help="apply: the patched netlist")
     parser.add_argument("--rectify", action="store_true",
-                        help="derive: drive old nets by copies of their new versions where simulation finds one")
+                        help="derive: drive released nets by new functions where a proof accepts them")
+    parser.add_argument("--log", help="derive: a file for the derivation's log")
+    parser.add_argument("--probe-simulation", type=int, default=0, metavar="N",
+                        help="derive: put the first N nets that simulation alone would take to the proof, and stop")
     arguments = parser.parse_args()
     sys.setrecursionlimit(200000)
 
@@ -1059,7 +1647,8 @@ def main():
     new = Netlist(arguments.new, arguments.top, library)
     new.top = arguments.top
     functions = functions_of(library, {master for master, pins in old.cells.values()} |
-                             {master for master, pins in new.cells.values()})
+                             {master for master, pins in new.cells.values()} | set(GATES.values()) |
+                             {"INVx1_ASAP7_75t_R"})
     os.makedirs(arguments.work, exist_ok=True)
     lines = []
 
@@ -1068,19 +1657,34 @@ def main():
         lines.append(text)
 
     old, patch, differing = derive(arguments.old, renames, new, library, functions, constants, arguments.work, log,
-                                   ignored=arguments.ignore, rectify=arguments.rectify)
+                                   ignored=arguments.ignore, rectify=arguments.rectify,
+                                   probe=arguments.probe_simulation)
     log("proved: the patched netlist equals the new one at every point")
 
     registers = [name for name, (master, pins) in patch.cells.items() if SEQUENTIAL.match(master)]
+    inputs_moved = sum(1 for instance, pin, previous, net in patch.moves
+                       if pin == "D" and old.kind(old.cells[instance][0]) == "flop")
+    accepted = patch.rectifier.accepted if patch.rectifier else []
+    gates = sum(1 for entry in accepted if not entry["by"].startswith("a copy"))
+    copied = sum(len(cells) for key, cells in patch.copies.items() if key.split(":", 1)[1] not in patch.new_registers)
     header = [
         "Generated by scripts/eco_patch.py from the netlists named below; make eco-patch-r2 writes it again.",
         f"old netlist: {os.path.relpath(arguments.old)}",
         f"new netlist: {os.path.relpath(arguments.new)}",
         f"points that differ: {len(differing)}",
         f"cells added: {len(patch.cells)} ({len(registers)} registers), cells removed: {len(patch.removed)}, "
-        f"connections moved: {len(patch.moves)}",
-        f"old nets driven by a copy of their new version: {sum(line.startswith('rectify') for line in lines)}",
-    ] + [line for line in lines if not line.startswith("rectify")]
+        f"connections moved: {len(patch.moves)}, of them register inputs: {inputs_moved}",
+        f"rectification nets: {len(accepted)} ({gates} by a gate with the released net, {len(accepted) - gates} by a "
+        f"copy of the new version), {sum(len(entry['cells']) for entry in accepted)} cells",
+        f"points left to cone copies: {sum(1 for key in patch.copies if key.split(':', 1)[1] not in patch.new_registers)}"
+        f", {copied} cells",
+    ] + [line for line in lines if line.startswith(("compare", "patch ", "proved", "rectification"))]
+    if arguments.log:
+        with open(arguments.log, "w") as handle:
+            handle.write("# Generated by scripts/eco_patch.py with the patch beside it; make eco-patch-r2 writes it "
+                         "again.\n")
+            for line in lines:
+                handle.write(line + "\n")
     write_patch(arguments.patch, patch, header)
     print(f"{arguments.patch}: {len(patch.cells)} cells added, {len(patch.removed)} removed, {len(patch.moves)} moved")
 
