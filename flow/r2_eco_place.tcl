@@ -347,27 +347,34 @@ proc driver_center {net} {
   }
   return ""
 }
+set clock_roots {}
 foreach flop $new_flops {
-  set clock_pin [$flop findITerm CLK]
-  set root [$clock_pin getNet]
-  lassign [center $flop] fx fy
-  set best ""
-  set best_distance inf
-  foreach leaf [tree_leaves $root] {
-    set point [driver_center $leaf]
-    if {$point eq ""} continue
-    lassign $point lx ly
-    set gap [expr {abs($fx - $lx) + abs($fy - $ly)}]
-    if {$gap < $best_distance} {
-      set best $leaf
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} { error "no clock leaf under [$root getName] for [$flop getName]" }
-  attach $clock_pin $best
-  say [format "clock: %s on %s under %s (driver %.1f um away)" [$flop getName] [$best getName] [$root getName] \
-    [expr {$best_distance / double($dbu)}]]
+  dict set clock_roots $flop [[$flop findITerm CLK] getNet]
 }
+proc clock_leaves {label} {
+  foreach flop $::new_flops {
+    set clock_pin [$flop findITerm CLK]
+    set root [dict get $::clock_roots $flop]
+    lassign [center $flop] fx fy
+    set best ""
+    set best_distance inf
+    foreach leaf [tree_leaves $root] {
+      set point [driver_center $leaf]
+      if {$point eq ""} continue
+      lassign $point lx ly
+      set gap [expr {abs($fx - $lx) + abs($fy - $ly)}]
+      if {$gap < $best_distance} {
+        set best $leaf
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} { error "no clock leaf under [$root getName] for [$flop getName]" }
+    if {[$clock_pin getNet] ne $best} { attach $clock_pin $best }
+    say [format "clock %s: %s on %s under %s (driver %.1f um away)" $label [$flop getName] [$best getName] \
+      [$root getName] [expr {$best_distance / double($::dbu)}]]
+  }
+}
+clock_leaves placed
 
 # REPAIR
 # Start cells are kept from repair, so setup is mended on new cells and hold by new buffers.
@@ -400,6 +407,9 @@ read_mode $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit {*}$eco_repair_options
 read_mode $::env(FLOW_SDC)
 legalize
+
+# Repair and legalization move new cells, so each new register takes the nearest leaf of its root again.
+clock_leaves repaired
 mode_timing "repaired"
 
 start_firm 0
