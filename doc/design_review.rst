@@ -8,7 +8,8 @@ the speed grade ``saone_vpu-900`` against its budgets and mode changes, and
 P1 to P5 the plan of the power product ``saone_vpu-lp`` at its limits, errors
 and mode changes and against its budgets. E1 to E8 review layout revision 2,
 ``saone_vpu-r2``, across ordinary operation, limits and mode changes, and
-against its budgets. The last column names the test or run that covers it.
+against its budgets, and L1 to L5 its second layout, with the patch at its
+rectification points. The last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +653,69 @@ views.
        records. Sign-off's placement comparison allows removed fill. The
        564 unused spares stay where they are, for later metal-only changes.
      - ``make r2-model-test``; the product's bench; sign-off's ``frozen``
+   * - L1
+     - The plan put the 18 new registers onto the clock leaves of their
+       neighbours. The adder's ``cmd_directed`` is on ``clk``, but it sits in
+       the adder band among flops on the adder gate's leaves. A VADD in mode
+       0 completes, RMODE is written to 3, and an inexact positive VADD
+       issues while the gate is closed: bit 2 keeps 0, the sum rounds toward
+       zero and the upper bound falls below the exact sum. The proof before
+       placement never sees clock pins.
+     - wrong data
+     - Each new register goes on the nearest leaf of the clock net that its
+       RTL names (a unit gate's output or ``clk``), never on a leaf of
+       another net. Each register is listed with its RTL clock, the root
+       traced from its leaf and the leaf, and checked before routing.
+     - ``make check-new-registers-r2`` on the placed database, before
+       detailed routing; the rounding run's mode writes with the adder idle
+       on the final netlist (sign-off's ``gatesim``); sign-off's ``equiv``
+       and ``rtl``; the check seen failing on ``cmd_directed`` moved to a
+       leaf of the adder gate (``make check-new-registers-faults``)
+   * - L2
+     - Stitched by neighbour, RMODE bit 2 (on a gate of ``clk``) placed
+       beside its fanin near the ``cfg_clk`` flops of chain 0 would join
+       chain 0, which then mixes clocks without a lockup latch. In shift the
+       hold from the small ``cfg_clk`` tree into a ``clk`` leaf is short by
+       the difference of the two insertion delays, and a zero-delay shift
+       simulation still passes.
+     - scan shift fails
+     - Each new register joins the nearest chain of its own clock port. The
+       chain check rejects a chain whose flops are on more than one clock.
+     - the chain listing and check before routing
+       (``make check-new-registers-r2``), seen failing on a ``clk`` flop
+       moved into chain 0 (``make check-new-registers-faults``); shift-mode
+       hold in sign-off; the shift test through every chain on the final
+       netlist (``make scan-test-r2``)
+   * - L3
+     - A split proved with scan enable at 0 leaves the scan inputs unruled:
+       a register's SI, SE or CLK pin moved with the functional loads would
+       pass the proof.
+     - none, as planned
+     - A split moves functional loads only. Scan input, scan enable and
+       clock pins stay on the released driver, and the chains are checked by
+       connection before placement.
+     - ``make check-patch-chains-r2`` on the patched netlist, seen failing on
+       a released flop's SI moved (``make check-new-registers-faults``)
+   * - L4
+     - A new function limited to released nets rebuilds a shared condition
+       at every point it serves, such as the largest-value store pattern
+       (about 256 cells instead of about 70).
+     - patch size
+     - A new function may read the functions already accepted and the new
+       registers, with no combinational loop (a candidate whose function
+       reads a net behind its own loads is rejected), and all of them come
+       from the product's netlist, mapped with the release's settings.
+     - the patch's derivation log (``eco/r2_logic.log``) and the proof of the
+       patched netlist at every point (``make equiv-patch-r2``)
+   * - L5
+     - Hold repaired before routing cannot use sign-off's extraction, and a
+       scope limited to paths through the patch leaves out released paths
+       that got faster, such as a released net that lost loads in a split or
+       a neighbour that the router moved.
+     - hold at FF
+     - Every path of both modes is timed at SS, TT and FF on sign-off's
+       extraction after the ECO route, and repaired by new buffers and
+       routed again as an ECO until clean. The placed patch's first margin
+       comes from release 1.5's patch endpoints (``make r2-hold-margin``).
+     - the route stage's rounds (``reports/eco_route.txt``) and sign-off's
+       timing at SS, TT and FF

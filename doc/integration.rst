@@ -1027,6 +1027,14 @@ the routed layout of release 1.1.1 (plan, Layout revision 2). Its hand-off
 is written by ``make handoff-r2`` into ``build/handoff_r2`` with the same
 file names.
 
+Release 1.6 lays revision 2 out again on the same released database, with
+a smaller logic patch made where the RTL change enters (plan, Layout
+revision 2, Second layout). Its views change with the layout: the Liberty
+models, netlist, SPEF, GDS and the scan chains' lengths. The footprint, the
+pins, the budgets, the SDC, the ID and the function stay those of release
+1.5, and so does everything below. Release 1.5's layout stays buildable
+from its commit.
+
 What the chip sees the same:
 
 - the footprint and every pin: the die, 161.190 x 107.460 um, and all 767

@@ -926,8 +926,9 @@ in the project's equivalence check.
 ECO stages
 ~~~~~~~~~~
 
-``make eco-r2`` runs ``flow/r2_eco.tcl`` with the settings of
-``flow/settings/r2.tcl``, on 8 threads, from ``build/flow/8_patch.odb``.
+In release 1.5, ``make eco-r2`` ran ``flow/r2_eco.tcl`` (commit ``b8a2539``) with
+the settings of ``flow/settings/r2.tcl``, on 8 threads, from
+``build/flow/8_patch.odb``.
 That is the released database rebuilt from committed files, and its DEF has
 the sha256 of release 1.1.1 (``0e9624e6...``).
 
@@ -1004,3 +1005,93 @@ Tests
 - Released products. After the change, ``make check-base`` and the
   checksums in the run records hold their netlists and layouts byte for
   byte, and ``signoff run --release`` runs on each of them.
+
+Second layout
+~~~~~~~~~~~~~
+
+Release 1.5 met every target with no start cell moved, but its logic patch
+was no ECO that a chip team would take to a later metal fix: 5,476 cells
+added and 5,381 removed against the 150 to 500 planned, 1,886 register
+inputs moved, 17,152 nets routed again (10,727 whose pins changed, the rest
+moved by the router to clear an overflow of 3,677 after the incremental
+global route), and hold at FF down from the release's +8.8 ps to +3.1 ps.
+The cause was the derivation. For every register input that differed, the
+generator copied the new netlist's whole cone down to nets that carry the
+same function. The RTL change enters at a few places, but the round
+increments and the result patterns sit in front of the carry networks and of
+the multiplexers of 1,152 operand registers, so all of that logic was
+copied. Its rectification option took nets on random simulation alone,
+chose nets that agree only on the vectors seen, and did not converge.
+
+The second layout keeps release 1.5's function, RTL and model patches,
+cases, synthesized netlist, name, ID and design description. Only the logic
+patch and the layout change.
+
+Rectification. ``scripts/eco_patch.py --rectify`` drives a released net n by
+a new function f where a proof accepts it:
+
+- Candidates. A released net is a candidate where its values equal those of
+  a net of the product's netlist with every new register at 0, while the
+  new registers change that net. n then carries the released version of the
+  net, and the new version is f. With the registers at 0 the product is
+  release 1.1, so this pairs each released net with its new version wherever
+  synthesis kept one.
+- Function. f is either a copy of the new version's cells, down to nets that
+  the patched netlist has, or a two-input gate (AND, OR, XOR) of n itself
+  and one factor: a new register, a cheap net behind the new registers, or a
+  factor that an earlier gate made from one of those and a released net.
+  The cheaper form is taken. Functions accepted before and the new registers
+  count as nets that the patched netlist has, and a candidate whose function
+  reads a net behind its own loads is rejected, so no loop forms. All cells
+  come from the product's netlist or are two-input gates of the library, so
+  the patch is mapped with the release's settings.
+- Split. Only loads of n through which an open point is reached take f, and
+  never a scan input, scan enable or clock pin. The other loads keep the
+  released driver.
+- Acceptance. Simulation with the compare's counterexamples proposes and
+  rejects. A candidate is accepted only when ABC proves every point behind
+  the moved loads: each open point that it claims, and each point that was
+  equal before. A counterexample or an undecided proof rejects it, and the
+  counterexample joins the vectors.
+- Order. Candidates are tried by the open points behind them per cell of f,
+  best first, and each is judged again on what simulation finds it mends.
+- Rest. A point that no accepted net mends keeps a copy of its new cone,
+  proved at its point, and the derivation log lists it with its cells and
+  the reason.
+
+``make rectify-probe-r2`` runs release 1.5's option for its first six
+choices and puts each to the proof. The patch is ``eco/r2_logic.patch``,
+its derivation log ``eco/r2_logic.log``, and ``make equiv-patch-r2`` proves
+the patched netlist equal to the product's synthesized netlist before
+anything is placed. ``make check-patch-chains-r2`` checks by connection that
+every released scan flop keeps its SI, SE and CLK nets and every clock gate
+its CLK and SE nets.
+
+Layout. ``make eco-r2`` runs two stages from ``build/flow/8_patch.odb`` on
+8 threads:
+
+1. ``flow/r2_eco_place.tcl`` applies the patch, places each new cell at the
+   mean of its neighbours with every start cell firm, legalizes, stitches and
+   clocks the new registers as release 1.5 did, repairs on new cells and
+   buffers only, and routes the nets whose pins changed globally
+   (``9_eco_place``). The spares whose pins change are listed. On release
+   1.5's patch endpoints sign-off's extraction read hold at FF up to 12.6 ps
+   below the placement estimate (9.6 ps at the 0.1% point,
+   ``make r2-hold-margin``), so the placed patch is repaired to 10 ps.
+2. ``make check-new-registers-r2`` lists each new register with the clock
+   net that its RTL names, the root traced from its leaf, the leaf and its
+   distance, and its chain with its neighbours, and fails a register off
+   its RTL's root or off the nearest leaf, and a chain of more than one
+   clock (L1, L2).
+3. ``flow/r2_eco_route.tcl`` routes in detail, then times every path of both
+   modes at SS, TT and FF on sign-off's extraction. Where setup is under
+   0 ps or hold under 3 ps, new buffers and new cells' sizes repair it (to
+   5 ps), and the changed nets are routed again, for up to four rounds.
+   Fill, the final database, DEF, netlist and SPEF follow.
+
+The first try met every target: 1,706 cells added (18 registers) and 1,053
+removed before placement, 3,738 nets whose pins changed, setup +35.5 ps at
+SS and hold +8.8 ps at FF on sign-off's extraction with no round of repair,
+and ``SIGNOFF PASS`` on the whole run and with ``--release``
+(``runs/r33.rst``). The patch stays above the planned 500 cells, for the
+reasons given by group in the run record.

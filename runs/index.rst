@@ -353,3 +353,13 @@ macros' 1,592 um2.
      - 0 router markers; deck 0
      - 57,014
      - 8,398
+   * - `r33 <r33.rst>`_
+     - 1.1 with ``eco/rtl.patch`` (``saone_vpu-r2``), second layout
+     - release 1.6: patch by rectification, ECO stages, whole sign-off run, ``--release``
+     - +35.5
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers
+     - 56,931
+     - 8,404

@@ -61,16 +61,16 @@ saone_vpu-lp,timed_endpoints,42990
 saone_vpu-lp,wire_length_um,390989
 saone_vpu-r2,bench_add512_cycles,9
 saone_vpu-r2,bench_mul512_cycles,256
-saone_vpu-r2,cell_area_um2,8398.27
+saone_vpu-r2,cell_area_um2,8404.26
 saone_vpu-r2,core_area_um2,16632.1
 saone_vpu-r2,die_area_um2,17321.5
 saone_vpu-r2,excepted_endpoints,608
 saone_vpu-r2,exceptions,14
-saone_vpu-r2,hold_slack_ns,0.003093
+saone_vpu-r2,hold_slack_ns,0.008826
 saone_vpu-r2,max_delays_ns,1.25
 saone_vpu-r2,period_ns,1.25
-saone_vpu-r2,power_mw,20.3962
-saone_vpu-r2,setup_slack_ns,0.031256
+saone_vpu-r2,power_mw,20.3243
+saone_vpu-r2,setup_slack_ns,0.035544
 saone_vpu-r2,synth_cells,48110
 saone_vpu-r2,timed_endpoints,42984
-saone_vpu-r2,wire_length_um,459118
+saone_vpu-r2,wire_length_um,406802
