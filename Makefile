@@ -271,10 +271,11 @@ power-sources: $(FLOW_DIR)/2_floorplan.odb
 # released block runs on it as TARGET-dense, such as place-dense, signoff-dense or handoff-dense. make signoff stays
 # the released block's.
 DENSE_DIR ?= build/dense
+DENSE_DESIGN ?= design_dense.json
 DENSE_SETTINGS ?= flow/settings/dense.tcl
 # The derivative's layout was made on 8 threads, and runs repeat exactly at a fixed count.
 DENSE_THREADS ?= 8
-DENSE_VARS = FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENSE_DIR)/reports VIEW_DIR=$(DENSE_DIR)/views \
+DENSE_VARS = DESIGN_JSON=$(DENSE_DESIGN) FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENSE_DIR)/reports VIEW_DIR=$(DENSE_DIR)/views \
   FLOW_SETTINGS=$(DENSE_SETTINGS) BASE_DIR=none LAYOUT=7_final THREADS=$(DENSE_THREADS) \
   SIGNOFF_CONFIG=signoff/saone_vpu_dense.toml SIGNOFF_DIR=build/signoff/saone_vpu-dense \
   POWER_SOURCES=signoff/saone_vpu_dense.power.toml PICTURE=doc/layout_dense.png HANDOFF_DIR=build/handoff_dense \

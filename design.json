@@ -9,7 +9,7 @@
     "rtl/vpu_regfile.sv",
     "rtl/vpu_config.sv",
     "rtl/vpu_sequencer.sv",
-    "rtl/vpu_adder.sv",
+    "base/1.1/rtl/vpu_adder.sv",
     "rtl/vpu_recip_seed.sv",
     "rtl/vpu_divider.sv",
     "rtl/vpu_multiplier.sv",

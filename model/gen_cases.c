@@ -24,7 +24,8 @@ enum { W_CLK = 0, W_CFG = 1, W_PS = 2 };
 enum { W_FREE = 1 };
 
 /* figures */
-enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3, FIG_FAR_ADD = 4 };
+enum { FIG_ADD512 = 1, FIG_MUL512 = 2, FIG_MIXED_ADD = 3, FIG_FAR_ADD = 4, FIG_EDGE_SUM = 5, FIG_EDGE_CARRY = 6,
+       FIG_EDGE_BOTTOM = 7 };
 
 #define OWN_ID 3
 #define NORTH_ID 5
@@ -2565,6 +2566,155 @@ static void run_random(const char *dir)
   finish("random");
 }
 
+/* EXPONENT LIMITS AT FULL RATE */
+
+static const unsigned edge_precisions[] = {512, 1, 64, 200, 511};
+
+/* a normal value whose second and third bits are clear, so that an addend one bit below it never carries the sum */
+static vpu_value_t edge_top(int32_t exp, int sign)
+{
+  vpu_value_t v = normal_value(8, exp, sign);
+  v.chunk[7] &= ~(3ULL << 61);
+  return v;
+}
+
+/* p ones from the leading bit down, in eight chunks */
+static vpu_value_t edge_ones(unsigned p, int32_t exp, int sign)
+{
+  vpu_value_t v = normal_value(8, exp, sign);
+  for (unsigned b = 0; b < 512; b++) {
+    if (b >= 512 - p)
+      v.chunk[b / 64] |= 1ULL << (b % 64);
+    else
+      v.chunk[b / 64] &= ~(1ULL << (b % 64));
+  }
+  return v;
+}
+
+/* The operand that 2^(EXP_MIN + 1) of the other sign turns into R x 2^(EXP_MIN - 511), one exponent below the range.
+   R has its leading one at bit 510, then ones down to bit 510 - ones, then random bits. */
+static vpu_value_t edge_bottom(unsigned ones, int sign)
+{
+  uint64_t r[8];
+  for (int i = 0; i < 8; i++)
+    r[i] = rnd();
+  r[7] &= ~(1ULL << 63);
+  for (unsigned b = 510 - ones; b <= 510; b++)
+    r[b / 64] |= 1ULL << (b % 64);
+
+  /* 2^512 - R */
+  vpu_value_t v;
+  memset(&v, 0, sizeof v);
+  v.meta.cls = CLASS_NORMAL;
+  v.meta.count = 8;
+  v.meta.exp = EXP_MIN;
+  v.meta.sign = sign;
+  uint64_t carry = 1;
+  for (int i = 0; i < 8; i++) {
+    v.chunk[i] = ~r[i] + carry;
+    carry = carry && v.chunk[i] == 0;
+  }
+  return v;
+}
+
+static void read_whole(unsigned r)
+{
+  cmd(vpu_inst(OP_GETM, 0, r, 0, 0), 0, 0);
+  for (unsigned i = 0; i < 8; i++)
+    cmd(vpu_inst(OP_GETC, 0, r, 0, i), 0, 0);
+}
+
+/* Back-to-back VADDs of two operand pairs, each in both orders, into v8 to v19, timed from the fifth. The chunks of a
+   zero or infinite result keep what the stream before wrote, so the last two destinations are read back whole. */
+static void edge_stream(const unsigned pairs[2][2], unsigned id, unsigned max_tenths)
+{
+  drain();
+  for (unsigned i = 0; i < 12; i++) {
+    const unsigned *pair = pairs[i % 2];
+    unsigned swap = (i / 2) % 2;
+    if (i == 4)
+      figure(id, 1, max_tenths);
+    cmd_full(vpu_inst(OP_ADD, 8 + i, pair[swap], pair[1 - swap], 0), 0, 0, 0, i < 4 ? 0 : id);
+  }
+  figure(id, 0, max_tenths);
+  drain();
+  read_whole(18);
+  read_whole(19);
+}
+
+/* Back-to-back sums whose exponent before rounding is EXP_MAX or EXP_MIN - 1, where a carry out of the rounding moves
+   the result out of the range or into it. At PREC 512 the like-signed streams are held to 10 cycles between
+   completions, as the workload's additions are. The others have no bound and are only timed. */
+static void edge_additions(unsigned modes)
+{
+  setup(0, 0, 0, 0, 8, 8, 0, 2);
+
+  /* known chunks in every destination */
+  for (unsigned r = 8; r < 20; r++)
+    for (unsigned i = 0; i < 8; i++)
+      cmd(vpu_inst(OP_SETC, r, 0, 0, i), rnd(), 0);
+
+  static const unsigned top_far[2][2] = {{0, 2}, {1, 3}};
+  static const unsigned top_guard[2][2] = {{0, 4}, {1, 5}};
+  static const unsigned carry_in[2][2] = {{6, 7}, {7, 20}};
+  static const unsigned carry_out[2][2] = {{21, 4}, {21, 5}};
+  static const unsigned bottom[2][2] = {{22, 23}, {22, 24}};
+  static const unsigned bottom_up[2][2] = {{22, 25}, {22, 26}};
+  for (unsigned k = 0; k < sizeof edge_precisions / sizeof edge_precisions[0]; k++) {
+    unsigned p = edge_precisions[k];
+    unsigned bound = p == 512 ? 100 : 0;
+    for (int sign = 0; sign < 2; sign++) {
+      /* at EXP_MAX with a partner far below or at the guard bit, and pairs at EXP_MAX - 1 */
+      for (unsigned r = 0; r < 2; r++) {
+        vpu_value_t top = edge_top(EXP_MAX, sign);
+        vpu_value_t far = normal_value(8, 0, sign);
+        vpu_value_t guard = edge_top(EXP_MAX - (int32_t)p, sign);
+        set_reg(r, &top);
+        set_reg(2 + r, &far);
+        set_reg(4 + r, &guard);
+      }
+      for (unsigned r = 0; r < 3; r++) {
+        vpu_value_t high = normal_value(8, EXP_MAX - 1, sign);
+        set_reg(r < 2 ? 6 + r : 20, &high);
+      }
+
+      /* p ones at EXP_MAX, which the guard partners round up past the top */
+      vpu_value_t ones = edge_ones(p, EXP_MAX, sign);
+      set_reg(21, &ones);
+
+      /* 2^(EXP_MIN + 1) and partners of the other sign that leave random bits, or bits that round up at p */
+      vpu_value_t two_min = edge_ones(1, EXP_MIN + 1, sign);
+      set_reg(22, &two_min);
+      for (unsigned r = 0; r < 2; r++) {
+        vpu_value_t random_below = edge_bottom(0, !sign);
+        set_reg(23 + r, &random_below);
+        if (p < 511) {
+          vpu_value_t rounding_below = edge_bottom(p, !sign);
+          set_reg(25 + r, &rounding_below);
+        }
+      }
+
+      for (unsigned rmode = 0; rmode < modes; rmode++) {
+        set_mode(p, rmode);
+        edge_stream(top_far, FIG_EDGE_SUM, bound);
+        edge_stream(top_guard, FIG_EDGE_SUM, bound);
+        edge_stream(carry_in, FIG_EDGE_SUM, bound);
+        edge_stream(carry_out, FIG_EDGE_CARRY, bound);
+        edge_stream(bottom, FIG_EDGE_BOTTOM, 0);
+        if (p < 511)
+          edge_stream(bottom_up, FIG_EDGE_BOTTOM, 0);
+      }
+    }
+  }
+}
+
+static void run_edge_rate(const char *dir)
+{
+  begin(dir, "edge_rate", 1313);
+  edge_additions(2);
+  finish("edge_rate");
+}
+
 int main(int argc, char **argv)
 {
   const char *dir = argc > 1 ? argv[1] : "tests/cases";
@@ -2579,5 +2729,6 @@ int main(int argc, char **argv)
   run_reset_read(dir);
   run_random(dir);
   run_halt(dir);
+  run_edge_rate(dir);
   return 0;
 }

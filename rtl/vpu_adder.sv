@@ -49,8 +49,8 @@ module vpu_adder
   typedef enum logic [2:0] {
     CAT_NORMAL,
     CAT_SATURATE,
-    CAT_DRY_TOP,
-    CAT_DRY_BOTTOM,
+    CAT_EDGE_TOP,                        // at an end of the exponent range, decided
+    CAT_EDGE_BOTTOM,                     // by the increment of the lowest chunk
     CAT_FIXED
   } category_t;
 
@@ -81,7 +81,7 @@ module vpu_adder
     logic [19:0]        exp_result_up;
     logic               sign;
     logic               inexact;
-    logic               dry;
+    logic               kept_ones;       // every kept bit is one, so an increment carries out of the top
   } job_t;
 
   // the fields of a job that the round pass uses
@@ -104,7 +104,7 @@ module vpu_adder
     logic [4:0]         rd;
     logic [4:0]         tag;
     logic               inexact;
-    logic               dry;
+    logic               kept_ones;
   } round_job_t;
 
   // one step of the sum pass on its way from the read request to the buffer
@@ -146,7 +146,6 @@ module vpu_adder
     logic       top;                     // highest result chunk
     logic       write;
     logic       finish;
-    logic       dry_end;
     logic [2:0] chunk;
     logic [5:0] shift;                   // normalizing shift of the job
     logic [5:0] mask_bits;
@@ -207,7 +206,7 @@ module vpu_adder
     fields.rd = job.rd;
     fields.tag = job.tag;
     fields.inexact = job.inexact;
-    fields.dry = job.dry;
+    fields.kept_ones = job.kept_ones;
     return fields;
   endfunction
   // verilator lint_on UNUSEDSIGNAL
@@ -661,16 +660,14 @@ module vpu_adder
   // chase with the round pass reading the same buffer
   logic        round_reading;
   logic        round_buffer;
-  logic        round_blocks_all;
   logic signed [5:0] round_column;
 
   function automatic logic write_allowed(input logic stored, input logic buffer_index,
                                          input logic [4:0] column_index, input logic reading,
-                                         input logic reading_buffer, input logic blocks_all,
-                                         input logic signed [5:0] reading_column);
+                                         input logic reading_buffer, input logic signed [5:0] reading_column);
     logic conflict;
     conflict = reading && (reading_buffer == buffer_index)
-            && (blocks_all || ($signed({1'b0, column_index}) <= reading_column));
+            && ($signed({1'b0, column_index}) <= reading_column);
     return !(stored && conflict);
   endfunction
 
@@ -847,9 +844,9 @@ module vpu_adder
   logic      ok_prepared;
 
   assign ok_request = write_allowed(request.step.stored, request.step.buffer, request.step.column,
-                                    round_reading, round_buffer, round_blocks_all, round_column);
+                                    round_reading, round_buffer, round_column);
   assign ok_prepared = write_allowed(prepared.step.stored, prepared.step.buffer, prepared.step.column,
-                                     round_reading, round_buffer, round_blocks_all, round_column);
+                                     round_reading, round_buffer, round_column);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1062,9 +1059,36 @@ module vpu_adder
   logic        store_write;
   logic [1:0][7:0] column_write;
   logic [1:0][7:0] column_clk;
+  logic [63:0] store_view;               // the column as the round pass reads it
+  logic [5:0]  store_lead_zeros;
+  logic [63:0] store_lead_gaps;          // zeros below the leading one
+  logic [9:0]  run_below;
+  logic [9:0]  store_ones_run;
+  logic [9:0]  store_lead_run;
+  logic [9:0]  ones_run;                 // ones from the top of the last column down
+  logic [9:0]  lead_run;                 // ones from the leading one down
 
   assign store_nonzero = |store_column;
   assign store_write = store_valid && store_step.has_column && store_step.stored;
+
+  // Runs of ones through the stored columns, which the round pass reads
+  // with column 8 folded to three bits and every unstored column as zero.
+  assign store_view = store_step.column[3] ? {store_column[63], store_column[62], |store_column[61:0], 61'd0}
+                                           : store_column;
+  assign store_lead_zeros = leading_zeros(store_column);
+  assign store_lead_gaps = ~store_view & ((64'hFFFF_FFFF_FFFF_FFFF >> store_lead_zeros) >> 1);
+  assign run_below = store_step.first ? 10'd0 : ones_run;
+  assign store_ones_run = (&store_view) ? run_below + 10'd64 : {4'd0, leading_zeros(~store_view)};
+
+  always_comb begin
+    if (store_step.column[3] && (store_lead_zeros > 6'd2)) begin
+      store_lead_run = 10'd0;
+    end else if (store_lead_gaps == 64'd0) begin
+      store_lead_run = 10'd64 - {4'd0, store_lead_zeros} + run_below;
+    end else begin
+      store_lead_run = {4'd0, leading_zeros(store_lead_gaps) - store_lead_zeros};
+    end
+  end
 
   // Each buffer column has its own clock gate, open only in the cycle in
   // which the column is written, in place of 1,024 hold muxes.
@@ -1106,13 +1130,15 @@ module vpu_adder
       if (store_write && store_nonzero) begin
         lead_found <= 1'b1;
         lead_column <= store_step.column[3:0];
-        lead_bit <= leading_zeros(store_column);
+        lead_bit <= store_lead_zeros;
+        lead_run <= store_lead_run;
       end else if (store_step.first) begin
         lead_found <= 1'b0;
       end
 
       if (store_step.has_column) begin
         job_carry <= store_carry;
+        ones_run <= store_step.stored ? store_ones_run : 10'd0;
       end
     end
   end
@@ -1151,6 +1177,8 @@ module vpu_adder
   value_class_t      fin_class;
   logic [4:0]        fin_flags;
   logic              fin_sign;
+  logic [9:0]        fin_run;
+  logic [9:0]        fin_width;
 
   assign fin_job = buffer_job[fin_buffer];
   assign fin_negative = fin_job.unlike && !job_carry;
@@ -1177,6 +1205,10 @@ module vpu_adder
   assign fin_exp_up = 20'($signed({{2{fin_job.exp_larger[19]}}, fin_job.exp_larger})
                          - ($signed({{11{fin_position[10]}}, fin_position}) - 22'sd1));
   assign fin_sign = fin_job.larger_is_a ? fin_job.sign_a : fin_job.sign_b;
+
+  // ones from the result's leading bit down, against the kept width
+  assign fin_run = fin_job.unlike ? lead_run : ones_run + {9'd0, job_carry};
+  assign fin_width = {4'({1'b0, fin_job.q_m1}) + 4'd1, 6'd0} - {4'd0, fin_job.mask_bits};
 
   // sticky from every column below the chunk under the result
   assign beyond_from = $signed({fin_lead_column[4], fin_lead_column}) + $signed({3'd0, fin_job.q_m1}) + 6'sd2;
@@ -1207,7 +1239,7 @@ module vpu_adder
       fin_flags[FLAG_OF] = 1'b1;
       fin_flags[FLAG_NX] = 1'b1;
     end else if ((fin_exp0 == EXP_MAX) && !fin_job.rmode) begin
-      fin_category = CAT_DRY_TOP;
+      fin_category = CAT_EDGE_TOP;
     end else if ((fin_exp0 < EXP_MIN - 22'sd1) || ((fin_exp0 == EXP_MIN - 22'sd1) && fin_job.rmode)) begin
       fin_category = CAT_FIXED;
       fin_class = CLASS_ZERO;
@@ -1215,7 +1247,7 @@ module vpu_adder
       fin_flags[FLAG_UF] = 1'b1;
       fin_flags[FLAG_NX] = 1'b1;
     end else if (fin_exp0 == EXP_MIN - 22'sd1) begin
-      fin_category = CAT_DRY_BOTTOM;
+      fin_category = CAT_EDGE_BOTTOM;
     end
   end
 
@@ -1264,20 +1296,14 @@ module vpu_adder
       buffer_job[fin_buffer].exp_result_up <= fin_exp_up;
       buffer_job[fin_buffer].sign <= fin_sign;
       buffer_job[fin_buffer].inexact <= 1'b0;
-      buffer_job[fin_buffer].dry <= (fin_category == CAT_DRY_TOP) || (fin_category == CAT_DRY_BOTTOM);
+      buffer_job[fin_buffer].kept_ones <= fin_run >= fin_width;
     end
   end
 
   // ---------------------------------------------------------------------
   // ROUND PASS SEQUENCER
 
-  typedef enum logic [1:0] {
-    ROUND_IDLE,
-    ROUND_RUN,
-    ROUND_DRY_WAIT
-  } round_state_t;
-
-  round_state_t      round_state;
+  logic              round_running;
   logic              round_next_buffer;
   round_job_t        round_job [2];
   logic [1:0]        round_tail_busy;    // steps of the buffer's job still below the read stage
@@ -1285,57 +1311,46 @@ module vpu_adder
   round_step_t       fetch_step;
   logic [3:0]        fetch_left;
   logic signed [5:0] fetch_column;
-  logic              fetch_dry;
   logic              fetch_reads;        // the dispatched job reads buffer columns
   logic              round_stall;
   logic              fetch_advance;
-  logic              dry_decided;
-  logic              redispatch;
   // verilator lint_off UNUSEDSIGNAL
   round_job_t        dispatch_job;
   // verilator lint_on UNUSEDSIGNAL
-  logic              dispatch_buffer;
 
   assign fetch_advance = fetch_valid && !round_stall;
   assign round_start_buffer = round_next_buffer;
   assign round_start = buffer_full[round_next_buffer] && !round_tail_busy[round_next_buffer]
-                    && ((round_state == ROUND_IDLE) || (fetch_advance && fetch_step.top && !fetch_step.dry_end))
-                    && !redispatch;
-  assign redispatch = (round_state == ROUND_DRY_WAIT) && dry_decided;
-  assign dispatch_buffer = redispatch ? fetch_step.buffer : round_next_buffer;
-  assign dispatch_job = redispatch ? round_job[fetch_step.buffer] : round_fields(buffer_job[round_next_buffer]);
+                    && (!round_running || (fetch_advance && fetch_step.top));
+  assign dispatch_job = round_fields(buffer_job[round_next_buffer]);
 
-  assign round_reading = (round_state == ROUND_DRY_WAIT) || ((round_state == ROUND_RUN) && fetch_reads);
+  assign round_reading = round_running && fetch_reads;
   assign round_buffer = fetch_step.buffer;
-  assign round_blocks_all = fetch_dry || (round_state == ROUND_DRY_WAIT);
   assign round_column = fetch_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_state <= ROUND_IDLE;
+      round_running <= 1'b0;
       round_next_buffer <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      if (round_start || redispatch) begin
+      if (round_start) begin
         fetch_valid <= 1'b1;
-        round_state <= ROUND_RUN;
-        if (round_start) begin
-          round_next_buffer <= !round_next_buffer;
-        end
+        round_running <= 1'b1;
+        round_next_buffer <= !round_next_buffer;
       end else if (fetch_advance && fetch_step.top) begin
         fetch_valid <= 1'b0;
-        round_state <= fetch_step.dry_end ? ROUND_DRY_WAIT : ROUND_IDLE;
+        round_running <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (round_start || redispatch) begin
-      fetch_step.buffer <= dispatch_buffer;
+    if (round_start) begin
+      fetch_step.buffer <= round_next_buffer;
       fetch_step.chunk <= dispatch_job.q_m1;
       fetch_step.shift <= dispatch_job.lead_bit;
       fetch_step.mask_bits <= dispatch_job.mask_bits;
-      fetch_dry <= dispatch_job.dry;
       fetch_reads <= (dispatch_job.category != CAT_FIXED);
       fetch_left <= {1'b0, dispatch_job.q_m1} + 4'd1;
       fetch_column <= $signed({dispatch_job.lead_column[4], dispatch_job.lead_column})
@@ -1346,14 +1361,12 @@ module vpu_adder
         fetch_step.top <= 1'b1;
         fetch_step.write <= 1'b0;
         fetch_step.finish <= 1'b1;
-        fetch_step.dry_end <= 1'b0;
       end else begin
         fetch_step.pre <= 1'b1;
         fetch_step.low <= 1'b0;
         fetch_step.top <= 1'b0;
         fetch_step.write <= 1'b0;
         fetch_step.finish <= 1'b0;
-        fetch_step.dry_end <= 1'b0;
       end
     end else if (fetch_advance) begin
       fetch_left <= fetch_left - 4'd1;
@@ -1361,11 +1374,8 @@ module vpu_adder
       fetch_step.pre <= 1'b0;
       fetch_step.low <= (fetch_left == {1'b0, round_job[fetch_step.buffer].q_m1} + 4'd1);
       fetch_step.top <= (fetch_left == 4'd1);
-      fetch_step.write <= !round_job[fetch_step.buffer].dry || (round_job[fetch_step.buffer].category == CAT_NORMAL);
-      fetch_step.finish <= (fetch_left == 4'd1) && !((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
-                                          || (round_job[fetch_step.buffer].category == CAT_DRY_BOTTOM));
-      fetch_step.dry_end <= (fetch_left == 4'd1) && ((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
-                                          || (round_job[fetch_step.buffer].category == CAT_DRY_BOTTOM));
+      fetch_step.write <= 1'b1;
+      fetch_step.finish <= (fetch_left == 4'd1);
       fetch_step.chunk <= 3'({1'b0, round_job[fetch_step.buffer].q_m1} + 4'd1 - fetch_left);
     end
   end
@@ -1459,6 +1469,8 @@ module vpu_adder
   logic        rest;
   logic        round_up;
   logic [63:0] decide_word;
+  logic        edge_carry;
+  category_t   decide_category;
 
   assign low_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << decide_step.mask_bits);
   assign rest_mask = low_mask >> 1;
@@ -1470,8 +1482,22 @@ module vpu_adder
               | decide_job.beyond;
   assign round_up = !decide_job.rmode && guard && (rest || lsb);
 
+  // An edge result is settled at its lowest chunk, before any chunk is
+  // written: the increment carries out of the top exactly when it rounds up
+  // and every kept bit is one.
+  assign edge_carry = decide_job.kept_ones && round_up;
+
   always_comb begin
-    if (decide_job.category == CAT_SATURATE) begin
+    decide_category = decide_job.category;
+    if (decide_step.low && (decide_job.category == CAT_EDGE_TOP)) begin
+      decide_category = edge_carry ? CAT_FIXED : CAT_NORMAL;
+    end else if (decide_step.low && (decide_job.category == CAT_EDGE_BOTTOM)) begin
+      decide_category = edge_carry ? CAT_NORMAL : CAT_FIXED;
+    end
+  end
+
+  always_comb begin
+    if (decide_category == CAT_SATURATE) begin
       decide_word = decide_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
     end else if (decide_step.low) begin
       decide_word = decide_chunk | low_mask;
@@ -1485,7 +1511,7 @@ module vpu_adder
       increment_step <= decide_step;
       increment_word <= decide_word;
       {increment_all_ones, increment_word_up} <= increment(decide_word);
-      increment_round_up <= round_up && (decide_job.category != CAT_SATURATE);
+      increment_round_up <= round_up && (decide_category != CAT_SATURATE);
       increment_mask_bits <= decide_step.mask_bits;
       if (decide_step.pre) begin
         pre_guard <= decide_chunk[63];
@@ -1547,13 +1573,14 @@ module vpu_adder
   logic        write_taken;
   meta_t       finish_meta;
   logic [4:0]  finish_flags;
-  logic        dry_carry;
+  logic        increment_write;
 
   // A finishing step waits for an empty completion register, which keeps
   // done_ready out of the write stage's enables.
   assign write_taken = write_valid && (!write_outstanding || ((write_req & wr_gnt) != 2'b00)) && (!write_item.finish || !done_valid);
   assign round_stall = skid_valid;
-  assign increment_out = increment_valid && !skid_valid && (increment_step.write || increment_step.finish);
+  assign increment_write = increment_step.write && (increment_job.category != CAT_FIXED);
+  assign increment_out = increment_valid && !skid_valid && (increment_write || increment_step.finish);
 
   // completion record of the top step
   always_comb begin
@@ -1582,7 +1609,6 @@ module vpu_adder
   assign increment_item.flags = finish_flags;
   assign increment_item.tag = increment_job.tag;
   assign increment_item.rd = increment_job.rd;
-  assign dry_carry = carry_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1593,7 +1619,6 @@ module vpu_adder
       skid_write <= 1'b0;
       skid_bank <= 1'b0;
       round_carry <= 1'b0;
-      dry_decided <= 1'b0;
       round_tail_busy <= 2'b00;
     end else begin
       if (!write_valid || write_taken) begin
@@ -1604,8 +1629,8 @@ module vpu_adder
           skid_valid <= 1'b0;
         end else begin
           write_valid <= increment_out;
-          write_outstanding <= increment_out && increment_step.write;
-          write_req <= (increment_out && increment_step.write) ? (increment_step.chunk[0] ? 2'b10 : 2'b01) : 2'b00;
+          write_outstanding <= increment_out && increment_write;
+          write_req <= (increment_out && increment_write) ? (increment_step.chunk[0] ? 2'b10 : 2'b01) : 2'b00;
         end
       end else begin
         if ((write_req & wr_gnt) != 2'b00) begin
@@ -1617,18 +1642,12 @@ module vpu_adder
         end
       end
       if (!skid_valid) begin
-        skid_write <= increment_step.write;
+        skid_write <= increment_write;
         skid_bank <= increment_step.chunk[0];
       end
 
-      dry_decided <= 1'b0;
-      if (increment_valid && !round_stall) begin
-        if (!increment_step.pre) begin
-          round_carry <= carry_out;
-        end
-        if (increment_step.dry_end) begin
-          dry_decided <= 1'b1;
-        end
+      if (increment_valid && !round_stall && !increment_step.pre) begin
+        round_carry <= carry_out;
       end
       if (round_start) begin
         round_tail_busy[round_next_buffer] <= 1'b1;
@@ -1650,25 +1669,22 @@ module vpu_adder
     end
   end
 
-  // round job copy, its inexact flag and the outcome of a dry pass
+  // round job copy, its inexact flag and the outcome of an edge result
   always_ff @(posedge gated_clk) begin
     if (round_start) begin
       round_job[round_next_buffer] <= round_fields(buffer_job[round_next_buffer]);
     end
     if (decide_valid && !round_stall && decide_step.low) begin
-      round_job[decide_step.buffer].inexact <= (guard || rest) && (decide_job.category != CAT_SATURATE);
-    end
-    if (increment_valid && !round_stall && increment_step.dry_end) begin
-      if (increment_job.category == CAT_DRY_TOP) begin
-        round_job[increment_step.buffer].category <= dry_carry ? CAT_FIXED : CAT_NORMAL;
-        round_job[increment_step.buffer].fixed_class <= CLASS_INF;
-        round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
-        round_job[increment_step.buffer].fixed_flags <= 5'b00101;
-      end else begin
-        round_job[increment_step.buffer].category <= dry_carry ? CAT_NORMAL : CAT_FIXED;
-        round_job[increment_step.buffer].fixed_class <= CLASS_ZERO;
-        round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
-        round_job[increment_step.buffer].fixed_flags <= 5'b00011;
+      round_job[decide_step.buffer].inexact <= (guard || rest) && (decide_category != CAT_SATURATE);
+      round_job[decide_step.buffer].category <= decide_category;
+      if (decide_job.category == CAT_EDGE_TOP) begin
+        round_job[decide_step.buffer].fixed_class <= CLASS_INF;
+        round_job[decide_step.buffer].fixed_sign <= decide_job.sign;
+        round_job[decide_step.buffer].fixed_flags <= 5'b00101;
+      end else if (decide_job.category == CAT_EDGE_BOTTOM) begin
+        round_job[decide_step.buffer].fixed_class <= CLASS_ZERO;
+        round_job[decide_step.buffer].fixed_sign <= decide_job.sign;
+        round_job[decide_step.buffer].fixed_flags <= 5'b00011;
       end
     end
   end
@@ -1722,8 +1738,7 @@ module vpu_adder
 
   assign busy = cmd_valid || order_valid || set_valid || request_valid || prepared_valid || sign_wait || rerun_pending
              || wait_valid || data_valid || operand_valid || add_valid || store_valid || fin_valid
-             || (buffer_full != 2'b00) || job_started || (round_state != ROUND_IDLE) || shift_valid || decide_valid
-             || increment_valid || write_valid || skid_valid || done_valid || release_a_valid || release_b_valid
-             || dry_decided;
+             || (buffer_full != 2'b00) || job_started || round_running || shift_valid || decide_valid
+             || increment_valid || write_valid || skid_valid || done_valid || release_a_valid || release_b_valid;
 
 endmodule

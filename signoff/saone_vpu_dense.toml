@@ -1,6 +1,6 @@
 include = ["signoff/saone_vpu.limits.toml", "signoff/saone_vpu_dense.power.toml"]
 name = "saone_vpu-dense"
-design = "design.json"
+design = "design_dense.json"
 patience = 3
 
 [vars]

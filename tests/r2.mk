@@ -4,7 +4,7 @@
 R2_MODEL_BUILD = $(R2_DIR)/model
 R2_CASES = $(R2_DIR)/cases
 R2_MODEL_FILES = $(R2_SRC)/model/*.c $(R2_SRC)/model/*.h $(R2_SRC)/model/Makefile
-R2_NEW_RUNS = rounding
+R2_NEW_RUNS = rounding edge_modes
 R2_FAULTS = $(sort $(wildcard tests/cases/r2_compare/*/*.hex))
 
 .PHONY: r2-model-test r2-cases r2-compare r2-compare-faults r2-compare-fault-cases
@@ -31,7 +31,7 @@ r2-model-test: $(R2_DIR)/model_test.log
 	@cat $<
 
 # CASES
-# All twelve runs of the product's bench, with the seeds of the locked cases.
+# Every run that the product's model writes, each with the seed of its locked twin where it has one.
 $(R2_DIR)/cases.sum: $(R2_SRC)/applied FORCE
 	$(call checksum,$(R2_MODEL_FILES),cases)
 $(R2_DIR)/cases.log: $(R2_DIR)/cases.sum
