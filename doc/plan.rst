@@ -86,7 +86,12 @@ A 512 x 512-bit multiply then takes 8 x ceil(512/16) = 256 array cycles, and
 back-to-back multiplies complete at that interval because the round stage
 and the next operand copy overlap the running multiply. Back-to-back like-signed 512-bit additions complete every
 10 cycles: eight chunk cycles in the sum pass, and a round pass that overlaps
-the next sum pass through the double-buffered result buffer.
+the next sum pass through the double-buffered result buffer. A sum whose
+exponent before rounding is 524287 or -524289 leaves or enters the range only
+if its rounding carries out of the top chunk, which happens when it rounds up
+and every kept bit is one. The sum pass counts the run of ones from the
+result's leading bit, so the round pass settles such a result at its lowest
+chunk, before it writes any chunk, and takes no more cycles than any other.
 
 Divider
 ~~~~~~~

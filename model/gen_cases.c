@@ -2568,7 +2568,7 @@ static void run_random(const char *dir)
 
 /* EXPONENT LIMITS AT FULL RATE */
 
-static const unsigned edge_precisions[] = {512, 1, 64, 200, 511};
+static const unsigned edge_precisions[] = {512, 1, 24, 64, 200, 511};
 
 /* a normal value whose second and third bits are clear, so that an addend one bit below it never carries the sum */
 static vpu_value_t edge_top(int32_t exp, int sign)
@@ -2603,6 +2603,55 @@ static vpu_value_t edge_bottom(unsigned ones, int sign)
     r[b / 64] |= 1ULL << (b % 64);
 
   /* 2^512 - R */
+  vpu_value_t v;
+  memset(&v, 0, sizeof v);
+  v.meta.cls = CLASS_NORMAL;
+  v.meta.count = 8;
+  v.meta.exp = EXP_MIN;
+  v.meta.sign = sign;
+  uint64_t carry = 1;
+  for (int i = 0; i < 8; i++) {
+    v.chunk[i] = ~r[i] + carry;
+    carry = carry && v.chunk[i] == 0;
+  }
+  return v;
+}
+
+/* p ones from the leading bit down, a clear bit and a one, so that twice it carries to p ones, a clear guard bit and a
+   set bit below */
+static vpu_value_t edge_ones_then_one(unsigned p, int32_t exp, int sign)
+{
+  vpu_value_t v = edge_ones(p, exp, sign);
+  unsigned bit = 511 - (p + 1);
+  v.chunk[bit / 64] |= 1ULL << (bit % 64);
+  return v;
+}
+
+/* p ones from the leading bit down but one clear bit at a random position 64c + 3 below the top three, where a
+   rounding increment stops */
+static vpu_value_t edge_ones_but_one(unsigned p, int32_t exp, int sign)
+{
+  vpu_value_t v = edge_ones(p, exp, sign);
+  unsigned positions = (p + 60) / 64;
+  unsigned position = 64 * below(positions) + 3;
+  unsigned bit = 511 - position;
+  v.chunk[bit / 64] &= ~(1ULL << (bit % 64));
+  return v;
+}
+
+/* the same with one of R's ones below its leading one cleared, so the run of ones stops inside the result: the
+   last kept one, or one at random */
+static vpu_value_t edge_bottom_but_one(unsigned ones, int last, int sign)
+{
+  uint64_t r[8];
+  for (int i = 0; i < 8; i++)
+    r[i] = rnd();
+  r[7] &= ~(1ULL << 63);
+  for (unsigned b = 510 - ones; b <= 510; b++)
+    r[b / 64] |= 1ULL << (b % 64);
+  unsigned clear = last ? 510 - (ones - 1) : 509 - below(ones - 1);
+  r[clear / 64] &= ~(1ULL << (clear % 64));
+
   vpu_value_t v;
   memset(&v, 0, sizeof v);
   v.meta.cls = CLASS_NORMAL;
@@ -2658,8 +2707,11 @@ static void edge_additions(unsigned modes)
   static const unsigned top_guard[2][2] = {{0, 4}, {1, 5}};
   static const unsigned carry_in[2][2] = {{6, 7}, {7, 20}};
   static const unsigned carry_out[2][2] = {{21, 4}, {21, 5}};
+  static const unsigned carry_stop[2][2] = {{27, 4}, {28, 5}};
+  static const unsigned carry_sticky[2][2] = {{31, 31}, {31, 31}};
   static const unsigned bottom[2][2] = {{22, 23}, {22, 24}};
   static const unsigned bottom_up[2][2] = {{22, 25}, {22, 26}};
+  static const unsigned bottom_stop[2][2] = {{22, 29}, {22, 30}};
   for (unsigned k = 0; k < sizeof edge_precisions / sizeof edge_precisions[0]; k++) {
     unsigned p = edge_precisions[k];
     unsigned bound = p == 512 ? 100 : 0;
@@ -2682,6 +2734,21 @@ static void edge_additions(unsigned modes)
       vpu_value_t ones = edge_ones(p, EXP_MAX, sign);
       set_reg(21, &ones);
 
+      /* p ones at EXP_MAX - 1 with a one two bits below: the sum carries to EXP_MAX, and only the sticky bits of a
+         directed mode round it up */
+      if (p < 510) {
+        vpu_value_t ones_then_one = edge_ones_then_one(p, EXP_MAX - 1, sign);
+        set_reg(31, &ones_then_one);
+      }
+
+      /* the same with one clear bit, so the increment stops inside the result */
+      if (p > 4) {
+        for (unsigned r = 27; r <= 28; r++) {
+          vpu_value_t ones_but_one = edge_ones_but_one(p, EXP_MAX, sign);
+          set_reg(r, &ones_but_one);
+        }
+      }
+
       /* 2^(EXP_MIN + 1) and partners of the other sign that leave random bits, or bits that round up at p */
       vpu_value_t two_min = edge_ones(1, EXP_MIN + 1, sign);
       set_reg(22, &two_min);
@@ -2692,6 +2759,10 @@ static void edge_additions(unsigned modes)
           vpu_value_t rounding_below = edge_bottom(p, !sign);
           set_reg(25 + r, &rounding_below);
         }
+        if (p > 2 && p < 511) {
+          vpu_value_t stopping_below = edge_bottom_but_one(p, r == 0, !sign);
+          set_reg(29 + r, &stopping_below);
+        }
       }
 
       for (unsigned rmode = 0; rmode < modes; rmode++) {
@@ -2700,9 +2771,15 @@ static void edge_additions(unsigned modes)
         edge_stream(top_guard, FIG_EDGE_SUM, bound);
         edge_stream(carry_in, FIG_EDGE_SUM, bound);
         edge_stream(carry_out, FIG_EDGE_CARRY, bound);
+        if (p > 4)
+          edge_stream(carry_stop, FIG_EDGE_CARRY, bound);
+        if (p < 510)
+          edge_stream(carry_sticky, FIG_EDGE_CARRY, bound);
         edge_stream(bottom, FIG_EDGE_BOTTOM, 0);
         if (p < 511)
           edge_stream(bottom_up, FIG_EDGE_BOTTOM, 0);
+        if (p > 2 && p < 511)
+          edge_stream(bottom_stop, FIG_EDGE_BOTTOM, 0);
       }
     }
   }
