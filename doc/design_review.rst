@@ -596,7 +596,7 @@ views.
        The comparison accepts a difference only by a rule of revision 2: a
        read of the block's own ID, RMODE's read-back of bit 2, or a result
        after a write that sets bit 2.
-     - ``make r2-compare`` on the twelve runs; ``make r2-compare-faults``,
+     - ``make r2-compare`` on every run; ``make r2-compare-faults``,
        which sees it fail on a changed north ID and a dropped record among
        the five faulty cases of ``tests/cases/r2_compare``
    * - E4

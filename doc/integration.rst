@@ -383,7 +383,10 @@ Resets
   an access that another has already performed.
 - ``rst_n`` can be asserted and released in any order with ``cfg_rst_n``.
   An access to an instance whose core is in reset completes with an error,
-  so boot code can configure the column in any order.
+  and so can one claimed up to five ``cfg_clk`` cycles after the later of
+  the two releases (interface specification, Clocks and resets). Boot code
+  retries an access refused in that window, or waits five ``cfg_clk``
+  cycles after the later release before it configures the column.
 - Do not assert a core reset twice in a row less than one L2 round trip
   after the previous release (see Memory port). Two resets at any distance
   are safe.

@@ -44,14 +44,15 @@ significand chunks.
      - signed infinity
    * - NaN
      - 3
-     - not a number, always with sign 0
+     - not a number
 
 The exponent is a two's complement number from -524288 to 524287. A normal
 value with n chunks holds a significand of 64n bits. Chunk n-1 is the most
 significant, and its bit 63 is the explicit leading one with weight 2^exp.
 Chunk 0 holds the least significant bits. A register whose class is normal
 must have that bit set. Instructions that read a normal register whose leading
-bit is clear give unspecified results.
+bit is clear give unspecified results, apart from VGETM and VGETC, which
+return what was written.
 
 Precision p is counted in bits, from 1 to 512. A value of precision p has
 ceil(p/64) chunks, and every significand bit below the top p bits is zero.
@@ -94,6 +95,11 @@ Commands
 A command is a 32-bit instruction ``cmd_inst``, two 64-bit operands
 ``cmd_rs1`` and ``cmd_rs2`` from the core's integer registers, and a 5-bit tag
 ``cmd_tag``.
+
+The command, response and memory ports are valid/ready ports. A transfer
+takes place in a cycle in which valid and ready are both high. Once valid is
+raised, it and the payload stay unchanged until the transfer, except that a
+core reset clears ``rsp_valid`` and ``mem_req_valid``.
 
 .. list-table:: Instruction fields
    :header-rows: 1
@@ -164,6 +170,8 @@ A command is a 32-bit instruction ``cmd_inst``, two 64-bit operands
 Any other operation code changes nothing and returns zero data with the
 invalid flag. VSETM writes only the metadata and VSETC only one chunk, so
 software that builds a normal value writes all its chunks and its metadata.
+VSETM writes the word as given, so a NaN written with sign 1 reads back so.
+Every NaN that an instruction produces or stores has sign 0.
 
 Responses
 ---------
@@ -369,7 +377,9 @@ Memory format
 In memory a value is a bit string at any bit address. Memory is an array of
 128-bit words, and bit address A names bit ``A[6:0]`` of word ``A[50:7]``,
 so the fields of a value run up through a word and continue at bit 0 of the
-next. The fields, from the lowest bit address up:
+next. Word 0 follows word 2^44 - 1, and the response data of VLOAD and
+VSTORE is the unwrapped sum ``cmd_rs1[50:0] + 17 + fss + ess``. The fields,
+from the lowest bit address up:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +457,7 @@ port).
 - Zero and infinity store E = 0 or E = 2^es - 1 with a zero significand and
   their sign. NaN stores E = 2^es - 1, a significand whose top bit alone is
   set, and sign 0.
-- An ess above 19 writes nothing and raises NV.
+- An ess above 19 writes nothing, sends no memory request and raises NV.
 
 .. list-table:: VSTORE at the format's range limits, with the value's sign
    :header-rows: 1
@@ -528,10 +538,11 @@ read sees every earlier write. The unit has at most eight requests
 outstanding, tagged 0 to 7.
 
 Loads and stores execute one at a time in program order. A load reads the
-words that hold the value, in ascending order. A store reads the first and
-the last word that the value touches, merges the value into them, and then
-writes every word that the value touches in ascending order. A store whose
-value lies in one word reads and writes only that word.
+words that hold the value, in ascending order. With an invalid ess it still
+reads every word that its fields span (17 + fss + ess bits). A store reads
+the first word that the value touches, then the last, merges the value into
+them, and then writes every word that the value touches in ascending order.
+A store whose value lies in one word reads and writes only that word.
 
 A write enables exactly the bytes that hold at least one bit of the value.
 The L2 slice leaves every other byte of the word alone, so other masters
@@ -543,19 +554,22 @@ such a byte must have no other writer until the store's response.
 After every core reset the unit first sends one read of word 0 with tag 15
 (the marker). It sends nothing else until the marker's response has
 arrived, drops every response before it, and always drops a response with
-tag 15. A response whose tag is not that of the oldest outstanding request
-is dropped too. Because the L2 slice answers in order, this discards every
-response to a request made before the reset.
+tag 15. A response that arrives in or before the cycle in which the marker's
+request is accepted is dropped, tag 15 included. A response whose tag is not
+that of the oldest outstanding request is dropped too. Because the L2 slice
+answers in order, this discards every response to a request made before the
+reset.
 
 Note that every marker looks the same, so the rule has a limit. If a reset
-starts before the previous reset's marker has returned, the unit takes that
-older marker for its own and resumes. If the next reset then also starts
-before the marker of the reset in between has returned, the following
-period accepts responses meant for the period before it. The chip must
-therefore not, twice in a row, assert a core reset less than one L2 round
-trip after the previous reset was released. The round trip counts from the
-marker's request to its response, back-pressure included. Two resets at any
-distance are safe.
+starts before the previous reset's marker has returned, and that older
+marker arrives after the cycle in which the new marker's request is
+accepted, the unit takes it for its own and resumes. If the next reset then
+also starts before the marker of the reset in between has returned, the
+following period accepts responses meant for the period before it. The chip
+must therefore not, twice in a row, assert a core reset less than one L2
+round trip after the previous reset was released. The round trip counts from
+the marker's request to its response, back-pressure included. Two resets at
+any distance are safe.
 
 Ordering
 --------
@@ -563,10 +577,13 @@ Ordering
 Commands issue in order. A command waits at issue until its source registers
 have no pending write, its destination has no pending write and no pending
 read, and its execution unit can take it. Every command behind a waiting
-command waits too. VMUL and VDIV share the multiplier, so a VMUL behind a
-running VDIV holds back every command after it. For example, in the sequence
-VDIV, VMUL, then twenty independent VADDs, the VDIV's response comes before
-every VADD's response.
+command waits too. VMUL and VDIV share the multiplier, which takes a second
+command only behind a running VMUL. A VMUL runs from its issue until its
+array pass ends, before it rounds, and a VDIV from its issue to its
+completion. A VMUL or VDIV that would be the multiplier's third command, or
+that follows a running VDIV, waits at issue and holds back every command
+after it. For example, in the sequence VDIV, VMUL, then twenty independent
+VADDs, the VDIV's response comes before every VADD's response.
 
 A command takes the PREC and RMODE values in force in the clock cycle in
 which it issues. A configuration write that lands in cycle c applies to the
@@ -586,16 +603,29 @@ Throughput
    * - back-to-back independent 512-bit VMULs
      - 8 x ceil(512 / MUL_B_WIDTH), 256 at the default width of 16
 
-The figures are the most cycles between completions at PREC 512 with
-8-chunk normal operands and ``rsp_ready`` held high, whatever the operands'
-exponents and in every rounding mode. An addition needs the smaller
-operand's chunks that lie below the result only for its sticky bit, and
-reads them after the others.
+The figures hold at PREC 512 with 8-chunk normal operands and ``rsp_ready``
+held high, whatever the operands' exponents and in every rounding mode. For
+VADD the figure is the most cycles between completions. An addition needs
+the smaller operand's chunks that lie below the result only for its sticky
+bit, and reads them after the others.
 
-A VDIV whose quotient is inexact holds the multiplier from issue to
-completion for the cycles below (``MUL_B_WIDTH`` of 16, every register-file
-read granted at once). An exact quotient finishes sooner, and reads lost to
-the adder add to the count. Division has no throughput target.
+For VMUL the figure is the interval at which the multiplier takes a new
+VMUL, and so the mean interval of a stream. A product that overflows or
+underflows to an infinity or a zero writes no chunks and completes
+ceil(p/64) + 1 cycles early. One whose magnitude rounds up from exponent
+524287 or -524289 first runs a dry round pass and completes up to
+ceil(p/64) + 2 cycles late. At PREC 512 these are 9 and 10 cycles, so a
+single interval can be up to 19 cycles shorter or longer than the figure
+(237 to 275 cycles at the default width).
+
+A VDIV holds the multiplier from issue to completion for the cycles below
+(``MUL_B_WIDTH`` of 16, every register-file read granted at once). A VDIV
+whose quotient is exact in p + 3 significant bits (p + 2 where the
+significand of va is below that of vb) takes a shorter final step, which
+saves cycles from p = 60 up (8 at p = 64). A quotient that overflows,
+underflows or rounds up at the exponent limits ends early or late as a
+product does, and reads lost to the adder add to the count. Division has no
+throughput target.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +685,7 @@ next instance.
      - error, valid with the acknowledge
    * - ``cfg_s_rdata[31:0]``
      - out
-     - read data, valid with the acknowledge
+     - read data, valid with the acknowledge, undefined on a write
    * - ``cfg_n_*``
      - mirror
      - the same signals toward the north, registered
@@ -715,7 +745,8 @@ Offsets are ``cfg_s_addr[11:0]``. Unlisted bits read as zero.
      - MULCNT
      - read, write
      - 0
-     - cycles of ``clk`` in which the multiplier was busy
+     - cycles of ``clk`` in which the multiplier holds a VMUL or VDIV, from
+       its issue to its completion, counted once however many it holds
 
 .. list-table:: RMODE bits
    :header-rows: 1
@@ -786,15 +817,18 @@ effect, and ends, two or three cycles of that clock after the pin changes.
   alone, so HALT and the counters keep their values. ``cfg_s_ack`` and
   ``cfg_n_req`` are low while it lasts. The chip resets a whole column and
   its master together, so an access cut by it takes effect once or not at
-  all.
+  all. A cut write that takes effect lands before the configuration reset
+  ends.
 - A configuration access that an instance claims while its core is in reset
   completes with ``cfg_s_err`` high, writes nothing and returns zero. This
   includes reads of ID. Requests for other instances pass through as usual.
   The chain side learns of a core reset through a synchronizer. An access
   claimed up to four ``cfg_clk`` cycles after ``rst_n`` falls may still
   complete normally, and one claimed up to five ``cfg_clk`` cycles after
-  ``rst_n`` rises may still be refused. An access is claimed at the
-  ``cfg_clk`` edge that first samples ``cfg_s_req`` high.
+  ``rst_n`` rises may still be refused. If ``cfg_rst_n`` is low at any time
+  in those five cycles, the window ends five ``cfg_clk`` cycles after
+  ``cfg_rst_n`` rises. An access is claimed at the ``cfg_clk`` edge that
+  first samples ``cfg_s_req`` high.
 - A configuration write that meets a core reset either lands before the
   reset, which then restores the register's reset value, or completes with
   an error. It never takes effect after the reset. This holds for a reset
