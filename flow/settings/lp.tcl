@@ -44,8 +44,10 @@ switch -- $settings_group {
     # that, and sign-off reads the same.
     set round_below {0 3}
     set hold_margin 3
-    # SLVT and LVT logic cells go to RVT where every path through them keeps 60 ps of setup on sign-off's
-    # extraction, the route stage's repair threshold, for the leakage goal.
-    set vt_recovery_margin 60
+    # SLVT and LVT logic cells go to RVT where every path through them keeps 40 ps of setup on sign-off's
+    # extraction, for the leakage goal. This stage times as sign-off does, so setup at sign-off stays above the
+    # margin. At 60 ps, the route stage's repair threshold, the layout of the mended adder ended at 58 ps of setup
+    # with 492 SLVT cells, and leakage read 0.974 mW.
+    set vt_recovery_margin 40
   }
 }
