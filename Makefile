@@ -328,12 +328,14 @@ LP_VARS = DESIGN_JSON=$(LP_DESIGN) FLOW_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/repor
 # LAYOUT REVISION 2: SAONE_VPU-R2
 # Directed rounding as an all-layer ECO on the released layout (doc/plan.rst, Layout revision 2). The released sources
 # stay as they are: the patches of eco/ are applied to a copy in the product's build folder, which its design
-# description names. Any target of the released block that runs on the product's sources runs as TARGET-r2.
+# description names. The product keeps its layout and the released block's adder (base/1.1), on which its patch was
+# made. Any target of the released block that runs on the product's sources runs as TARGET-r2.
 R2_DIR ?= build/r2
 R2_SRC = $(R2_DIR)/src
 R2_DESIGN ?= design_r2.json
 R2_PATCHES = eco/rtl.patch eco/model.patch
-R2_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.c) $(wildcard model/*.h) model/Makefile)
+R2_ADDER = base/1.1/rtl/vpu_adder.sv
+R2_SOURCES = $(sort $(wildcard rtl/*.sv) $(R2_ADDER) $(wildcard model/*.c) $(wildcard model/*.h) model/Makefile)
 # The product's layout is made on 8 threads, and runs repeat exactly at a fixed count.
 R2_THREADS ?= 8
 
@@ -343,6 +345,7 @@ $(R2_DIR)/src.sum: FORCE
 $(R2_SRC)/applied: $(R2_DIR)/src.sum
 	rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
 	cp -r rtl model $(R2_SRC)/
+	cp $(R2_ADDER) $(R2_SRC)/rtl/
 	for patch in $(wildcard $(R2_PATCHES)); do patch -d $(R2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 r2-src: $(R2_SRC)/applied

@@ -983,10 +983,10 @@ the README says what limits it.
 Tests
 ~~~~~
 
-- Cases. The patched model regenerates the eleven locked runs with their
-  seeds, and adds the run ``rounding`` (12,797 of the bench's 16,384
-  records). It covers the directed modes on VADD, VSUB, VMUL, VDIV and
-  VSTORE at precisions sampled from 1 to 512, both signs, exact, inexact and
+- Cases. The patched model regenerates the eleven locked runs and
+  ``edge_rate`` with their seeds, and adds the runs ``rounding`` (12,797 of
+  the bench's 16,384 records) and ``edge_modes``. ``rounding`` covers the
+  directed modes on VADD, VSUB, VMUL, VDIV and VSTORE at precisions sampled from 1 to 512, both signs, exact, inexact and
   tie results, carries out of the top, both exponent limits in each mode and
   sign, directed stores at a format's range limits, exact zero sums, a mode
   written while each unit is idle and between back-to-back commands, and the
@@ -1000,7 +1000,10 @@ Tests
   and the locked self-test with its three reads of the block's own ID at
   revision 2.
 - Bench. All twelve runs pass in sign-off's simulator and in the project's
-  (``make bench-sim-r2``). Coverage is 99.67% of lines and 98.95% of
+  (``make bench-sim-r2``). ``edge_modes`` holds sums at the ends of the
+  exponent range to 10 cycles in every mode. The product keeps release
+  1.1's adder, on which it fails at 22 cycles, so it is not in the
+  product's bench. Coverage is 99.67% of lines and 98.95% of
   branches, and the bench catches 27 of 30 and 20 of 20 mutants. The three
   survivors are the released block's.
 - Netlists. Sign-off runs the bench on the synthesized and the final
