@@ -363,3 +363,53 @@ macros' 1,592 um2.
      - 0 router markers
      - 56,931
      - 8,404
+   * - `r34 <r34.rst>`_
+     - mended 1.1 (``saone_vpu-dense``)
+     - release 1.7: new layout, whole sign-off run with own checks, ``--release``
+     - +81.8
+     - 0
+     - +9.5 (FF)
+     - none
+     - 0 router markers
+     - 57,438
+     - 8,449
+   * - `r34 <r34.rst>`_
+     - mended 1.1 (``saone_vpu-900``)
+     - release 1.7: new layout, whole sign-off run with own checks, ``--release``
+     - +79.9
+     - 0
+     - +10.0 (FF)
+     - none
+     - 0 router markers
+     - 56,956
+     - 8,437
+   * - `r34 <r34.rst>`_
+     - mended 1.1 with ``VPU_LOW_POWER`` (``saone_vpu-lp``)
+     - release 1.7: first layout, whole sign-off run (leakage 0.974 mW over its goal)
+     - +58.1
+     - 0
+     - +5.2 (FF)
+     - none
+     - 0 router markers
+     - 54,994
+     - 8,235
+   * - `r34 <r34.rst>`_
+     - mended 1.1 with ``VPU_LOW_POWER`` (``saone_vpu-lp``)
+     - release 1.7: recovery margin 40 ps, whole sign-off run with own checks, ``--release``
+     - +40.3
+     - 0
+     - +5.2 (FF)
+     - none
+     - 0 router markers
+     - 54,988
+     - 8,235
+   * - `r34 <r34.rst>`_
+     - mended revision 2 (``saone_vpu-r2``), ECO on release 1.1.1
+     - ECO placement; stopped before detailed routing
+     - -334.3 (placement estimate)
+     - not recorded
+     - +10.0 (FF, placement estimate)
+     - 1,312 before the reroute passes
+     - not run
+     - not recorded
+     - not recorded

@@ -16,49 +16,49 @@ saone_vpu,timed_endpoints,42912
 saone_vpu,wire_length_um,391300
 saone_vpu-900,bench_add512_cycles,9
 saone_vpu-900,bench_mul512_cycles,256
-saone_vpu-900,cell_area_um2,8418.48
+saone_vpu-900,cell_area_um2,8436.48
 saone_vpu-900,core_area_um2,16632.1
 saone_vpu-900,die_area_um2,17321.5
 saone_vpu-900,excepted_endpoints,604
 saone_vpu-900,exceptions,14
-saone_vpu-900,hold_slack_ns,0.011108
+saone_vpu-900,hold_slack_ns,0.009999
 saone_vpu-900,max_delays_ns,1.111
 saone_vpu-900,period_ns,1.111
-saone_vpu-900,power_mw,21.7946
-saone_vpu-900,setup_slack_ns,0.079884
-saone_vpu-900,synth_cells,48104
-saone_vpu-900,timed_endpoints,42914
-saone_vpu-900,wire_length_um,396293
+saone_vpu-900,power_mw,21.7041
+saone_vpu-900,setup_slack_ns,0.079919
+saone_vpu-900,synth_cells,48503
+saone_vpu-900,timed_endpoints,42830
+saone_vpu-900,wire_length_um,404266
 saone_vpu-dense,bench_add512_cycles,9
 saone_vpu-dense,bench_mul512_cycles,256
-saone_vpu-dense,cell_area_um2,8461.84
+saone_vpu-dense,cell_area_um2,8449.49
 saone_vpu-dense,core_area_um2,14014.7
 saone_vpu-dense,die_area_um2,14648.1
 saone_vpu-dense,excepted_endpoints,604
 saone_vpu-dense,exceptions,14
-saone_vpu-dense,hold_slack_ns,0.00917
+saone_vpu-dense,hold_slack_ns,0.009515
 saone_vpu-dense,max_delays_ns,1.25
 saone_vpu-dense,period_ns,1.25
-saone_vpu-dense,power_mw,20.779
-saone_vpu-dense,setup_slack_ns,0.082783
-saone_vpu-dense,synth_cells,47803
-saone_vpu-dense,timed_endpoints,42914
-saone_vpu-dense,wire_length_um,379078
+saone_vpu-dense,power_mw,20.3875
+saone_vpu-dense,setup_slack_ns,0.081808
+saone_vpu-dense,synth_cells,49005
+saone_vpu-dense,timed_endpoints,42830
+saone_vpu-dense,wire_length_um,372342
 saone_vpu-lp,bench_add512_cycles,9
 saone_vpu-lp,bench_mul512_cycles,256
-saone_vpu-lp,cell_area_um2,8158.37
+saone_vpu-lp,cell_area_um2,8234.77
 saone_vpu-lp,core_area_um2,16632.1
 saone_vpu-lp,die_area_um2,17321.5
 saone_vpu-lp,excepted_endpoints,608
 saone_vpu-lp,exceptions,14
-saone_vpu-lp,hold_slack_ns,0.004514
+saone_vpu-lp,hold_slack_ns,0.005157
 saone_vpu-lp,max_delays_ns,1.25
 saone_vpu-lp,period_ns,1.25
-saone_vpu-lp,power_mw,14.8214
-saone_vpu-lp,setup_slack_ns,0.060255
-saone_vpu-lp,synth_cells,46282
-saone_vpu-lp,timed_endpoints,42990
-saone_vpu-lp,wire_length_um,390989
+saone_vpu-lp,power_mw,14.8878
+saone_vpu-lp,setup_slack_ns,0.040277
+saone_vpu-lp,synth_cells,46450
+saone_vpu-lp,timed_endpoints,42906
+saone_vpu-lp,wire_length_um,405003
 saone_vpu-r2,bench_add512_cycles,9
 saone_vpu-r2,bench_mul512_cycles,256
 saone_vpu-r2,cell_area_um2,8404.26
