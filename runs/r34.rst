@@ -219,6 +219,13 @@ pins equal to the released abstract, the shift test and the four-state
 reset test. Hand-offs: ``make handoff-dense``, ``-900``, ``-lp`` and
 ``-r2``, each with ``SHA256SUMS``.
 
+CI
+--
+
+``.ci/run`` passed on ``bd4a728`` in a clone of its own with an empty
+``HOME`` (936 s). That clone had no locked limits beside it, so its
+``lock`` check compared nothing; the whole runs above compared them.
+
 Not run or open
 ---------------
 
