@@ -125,7 +125,7 @@ keeps release 1.6's layout, rebuilt here with the same figures (setup +35.5
 ps, hold at FF +8.8 ps, 3,738 nets whose pins changed; ``10_eco_route.def``
 ``c27cd449...``). Its sources keep the released block's adder
 (``R2_ADDER``) and the release's ``eco/rtl.patch``; the mended patch is the
-one of commit ``dd01583``. Its bench keeps twelve runs. ``edge_modes`` is
+one of commit ``4a3e7ba``. Its bench keeps twelve runs. ``edge_modes`` is
 generated and compared with the locked cases, and fails on it.
 
 Power product
