@@ -605,9 +605,13 @@ Throughput
 
 The figures hold at PREC 512 with 8-chunk normal operands and ``rsp_ready``
 held high, whatever the operands' exponents and in every rounding mode. For
-VADD the figure is the most cycles between completions. An addition needs
-the smaller operand's chunks that lie below the result only for its sticky
-bit, and reads them after the others.
+VADD the figure is the most cycles between completions, except after a sum
+whose exponent is above 524287 before rounding and whose result is an
+infinity. Such a sum writes no chunks and completes early. The next interval
+can then be up to 18 cycles, and the mean interval over ten or more sums
+stays within the figure. An addition needs the smaller operand's chunks that
+lie below the result only for its sticky bit, and reads them after the
+others.
 
 For VMUL the figure is the interval at which the multiplier takes a new
 VMUL, and so the mean interval of a stream. A product that overflows or
@@ -616,7 +620,8 @@ ceil(p/64) + 1 cycles early. One whose magnitude rounds up from exponent
 524287 or -524289 first runs a dry round pass and completes up to
 ceil(p/64) + 2 cycles late. At PREC 512 these are 9 and 10 cycles, so a
 single interval can be up to 19 cycles shorter or longer than the figure
-(237 to 275 cycles at the default width).
+(237 to 275 cycles at the default width). A product to which both rules
+apply completes 1 cycle early.
 
 A VDIV holds the multiplier from issue to completion for the cycles below
 (``MUL_B_WIDTH`` of 16, every register-file read granted at once). A VDIV
