@@ -9,6 +9,12 @@ REPORT_DIR ?= $(FLOW_DIR)/reports
 FLOW_SDC ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/saone_vpu.toml
 
+# The released block's layout is made on 8 threads unless the command line names a count, and runs repeat exactly at
+# a fixed count.
+ifneq ($(origin THREADS),command line)
+THREADS = 8
+endif
+
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); v = d["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
@@ -16,8 +22,9 @@ RTL_FILES := $(call design_field,files)
 RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-# A derivative names its settings file in FLOW_SETTINGS (flow/settings/variant.tcl); the released block leaves it empty.
-FLOW_SETTINGS ?=
+# Each product names its settings file in FLOW_SETTINGS (flow/settings/variant.tcl); release 1.1.1's layout leaves it
+# empty and reads the release's settings alone.
+FLOW_SETTINGS ?= flow/settings/block.tcl
 SETTINGS_FILES = flow/settings/variant.tcl $(FLOW_SETTINGS)
 export DESIGN_TOP RTL_FILES RTL_DEFINES FLOW_DIR REPORT_DIR FLOW_SDC FLOW_SETTINGS
 # A speed grade gives clk's functional period in ps, which the constraints read; the released block leaves it unset,
@@ -29,10 +36,11 @@ endif
 STAGE_TAG = $(DESIGN_TOP)$(if $(FUNC_CLK_PERIOD_PS), clk $(FUNC_CLK_PERIOD_PS) ps)
 
 # RELEASE BASE
-# Release 1.1 is a metal-only change of release 1.0. Synthesis and every stage up to the final database are built
-# from the 1.0 RTL, kept in base/1.0 where it differs from rtl/, and the patch stage brings the 1.1 function on the
-# spare cells. The 1.1 RTL is synthesized apart, for the equivalence proof of the patched netlist.
-BASE_DIR ?= base/1.0
+# The released block is laid out from the RTL itself. A layout built from an older release's RTL, such as release
+# 1.1.1's (TARGET-1.1.1 below), names the folder that holds the files where they differ from rtl/ in BASE_DIR, and
+# the patch stage brings the newer function on its spare cells. The RTL of the design description is synthesized
+# apart, for the equivalence proof of a patched netlist.
+BASE_DIR ?= none
 LAYOUT_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_DIR)/$(file)),$(BASE_DIR)/$(file),$(file)))
 RESYNTH_DIR ?= build/resynth
 
@@ -103,7 +111,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
 # A product names more checks of its placed layout in CI_FLOW_CHECKS.
-CI_FLOW_CHECKS ?=
+CI_FLOW_CHECKS ?= check-pins-placed
 ci-flow: place check-floorplan early $(CI_FLOW_CHECKS)
 
 # The final netlist of a layout built from the RTL itself (a derivative) against that RTL, with the hints of its
@@ -113,7 +121,7 @@ equiv-layout: export RTL_FILES := $(LAYOUT_RTL_FILES)
 equiv-layout: $(FLOW_DIR)/$(LAYOUT).odb
 	$(EQUIV_RUN) $(FLOW_DIR)/$(LAYOUT).v $(FLOW_DIR)/equiv
 
-# The placed base against the 1.0 RTL, with the hints of its synthesis.
+# The placed base against the RTL of BASE_DIR, with the hints of its synthesis.
 equiv-base: export RTL_FILES := $(LAYOUT_RTL_FILES)
 equiv-base: $(FLOW_DIR)/3_place.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv_base
@@ -130,6 +138,7 @@ equiv: $(FLOW_DIR)/$(LAYOUT).odb $(RESYNTH_DIR)/1_synth.v
 
 # The base is release 1.0's layout when its netlist and final DEF are byte for byte those of the release.
 check-base: $(FLOW_DIR)/7_final.odb
+	@test -s $(BASE_DIR)/layout.sha256 || { echo "FAIL base: $(BASE_DIR) holds no layout.sha256"; exit 1; }
 	cd $(FLOW_DIR) && sha256sum -c $(abspath $(BASE_DIR)/layout.sha256) && echo "PASS base: 1.0 netlist and final DEF" \
 	  || { echo "FAIL base: the rebuilt 1.0 layout differs from release 1.0"; exit 1; }
 
@@ -137,11 +146,11 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # CONTINUOUS INTEGRATION
-# The RTL checks and the flow through global placement, with the early
-# constraint check and equivalence of the placed netlist, and the derivative,
-# the speed grade and the power product through global placement with their
-# own floorplan and early checks, the grade and the power product also with
-# the full comparison of their pins with the released abstract's. The locked
+# The RTL checks and the flow through global placement, with the floorplan and
+# early constraint checks and the full comparison of the pins with the
+# released abstract's, and the derivative, the speed grade and the power
+# product through global placement with their own floorplan and early checks,
+# the grade and the power product also with the comparison of their pins. The locked
 # testbench's runs are made in both simulators on the released RTL and on the
 # power product's, whose assertions are also run against the faults of
 # tests/cases/gating_faults and in the small bench of assert-hazard. Layout
@@ -154,7 +163,7 @@ CI_RTL_DIR ?= build/signoff/ci_rtl
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_RTL_DIR)
 
-ci: ci-rtl bench-sim ci-flow equiv-base ci-flow-dense ci-flow-900 ci-rtl-lp bench-sim-lp assert-hazard assert-faults-lp \
+ci: ci-rtl bench-sim ci-flow ci-flow-dense ci-flow-900 ci-rtl-lp bench-sim-lp assert-hazard assert-faults-lp \
   ci-flow-lp r2-model-test r2-cases r2-compare r2-compare-faults ci-rtl-r2 bench-sim-r2 scan-chain-cases
 
 # BENCH IN THE PROJECT'S SIMULATOR
@@ -325,17 +334,36 @@ LP_VARS = DESIGN_JSON=$(LP_DESIGN) FLOW_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/repor
 %-lp: FORCE
 	$(MAKE) $(LP_VARS) $*
 
+# RELEASE 1.1.1'S LAYOUT
+# The layout of release 1.1.1, rebuilt from its sources: the 1.0 RTL (base/1.0 where it differs from rtl/) with
+# release 1.1's adder (base/1.1), laid out as release 1.0 was, and the metal-only patch stage that brings the 1.1
+# function on the spare cells. It is no product of its own. Layout revision 2 is an ECO on it, and the released block's
+# [frozen] table starts from it. check-base-1.1.1 shows its 1.0 stages equal to release 1.0 byte for byte. Any target
+# of the released block runs on it as TARGET-1.1.1.
+R111_DIR = build/1.1.1
+R111_DESIGN = design_1.1.1.json
+# Release 1.0 was laid out on 4 threads.
+R111_VARS = DESIGN_JSON=$(R111_DESIGN) FLOW_DIR=$(R111_DIR) REPORT_DIR=$(R111_DIR)/reports VIEW_DIR=$(R111_DIR)/views \
+  FLOW_SETTINGS= BASE_DIR=base/1.0 LAYOUT=8_patch THREADS=4 RESYNTH_DIR=$(R111_DIR)/resynth SIGNOFF_DIR=build/signoff/saone_vpu-1.1.1 \
+  PICTURE=$(R111_DIR)/layout.png HANDOFF_DIR=$(R111_DIR)/handoff NETSIM_DIR=$(R111_DIR)/netsim CORR_DIR=$(R111_DIR)/corr
+%-1.1.1: FORCE
+	$(MAKE) $(R111_VARS) $*
+
+# The files that other products read from it.
+ifneq ($(FLOW_DIR),$(R111_DIR))
+$(R111_DIR)/8_patch.odb $(R111_DIR)/8_patch.def $(R111_DIR)/8_patch.v $(R111_DIR)/reports/patch_registers.txt: FORCE
+	$(MAKE) $(R111_VARS) patch
+endif
+
 # LAYOUT REVISION 2: SAONE_VPU-R2
-# Directed rounding as an all-layer ECO on the released layout (doc/plan.rst, Layout revision 2). The released sources
+# Directed rounding as an all-layer ECO on release 1.1.1's layout (doc/plan.rst, Layout revision 2). The released sources
 # stay as they are: the patches of eco/ are applied to a copy in the product's build folder, which its design
-# description names. The product keeps its layout and the released block's adder (base/1.1), on which its patch was
-# made. Any target of the released block that runs on the product's sources runs as TARGET-r2.
+# description names. Any target of the released block that runs on the product's sources runs as TARGET-r2.
 R2_DIR ?= build/r2
 R2_SRC = $(R2_DIR)/src
 R2_DESIGN ?= design_r2.json
 R2_PATCHES = eco/rtl.patch eco/model.patch
-R2_ADDER = base/1.1/rtl/vpu_adder.sv
-R2_SOURCES = $(sort $(wildcard rtl/*.sv) $(R2_ADDER) $(wildcard model/*.c) $(wildcard model/*.h) model/Makefile)
+R2_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.c) $(wildcard model/*.h) model/Makefile)
 # The product's layout is made on 8 threads, and runs repeat exactly at a fixed count.
 R2_THREADS ?= 8
 
@@ -345,7 +373,6 @@ $(R2_DIR)/src.sum: FORCE
 $(R2_SRC)/applied: $(R2_DIR)/src.sum
 	rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
 	cp -r rtl model $(R2_SRC)/
-	cp $(R2_ADDER) $(R2_SRC)/rtl/
 	for patch in $(wildcard $(R2_PATCHES)); do patch -d $(R2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 r2-src: $(R2_SRC)/applied
@@ -378,8 +405,8 @@ check-registers-r2: $(R2_SYNTH_DIR)/1_synth.v $(RESYNTH_DIR)/1_synth.v
 # result equal to the product's synthesized netlist in the project's equivalence check, before anything is placed.
 # rectify-probe-r2 puts the first six nets that release 1.5's rectification took on simulation alone to the proof.
 R2_PATCH = eco/r2_logic.patch
-R2_BASE_NETLIST = build/flow/8_patch.v
-R2_BASE_REGISTERS = build/flow/reports/patch_registers.txt
+R2_BASE_NETLIST = $(R111_DIR)/8_patch.v
+R2_BASE_REGISTERS = $(R111_DIR)/reports/patch_registers.txt
 LOGIC_LIBS = $(filter-out %FAKE.lib %SRAM_SS_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*)) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_PATCH_RUN = PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py derive --old $(R2_BASE_NETLIST) --new $(R2_SYNTH_DIR)/1_synth.v \
@@ -407,7 +434,7 @@ equiv-patch-r2: $(R2_SYNTH_DIR)/1_synth.v $(R2_BASE_NETLIST)
 # From the routed database of release 1.1.1, rebuilt from the released sources: the patch placed, scanned, clocked and
 # repaired on the placement estimate, then globally routed (9_eco_place); the new registers' clock leaves and chains
 # checked; then detailed routing, rounds of repair on sign-off's extraction and fill (10_eco_route).
-R2_START = build/flow/8_patch.odb
+R2_START = $(R111_DIR)/8_patch.odb
 R2_LAYOUT = 10_eco_route
 R2_ECO_SETTINGS = $(FLOW_SDC) $(SHIFT_SDC) flow/settings/r2.tcl flow/repair.tcl $(ECO_REPAIR_HOOK) \
   flow/settings/platform.tcl flow/corners.tcl flow/settings/variant.tcl

@@ -9,7 +9,7 @@
     "rtl/vpu_regfile.sv",
     "rtl/vpu_config.sv",
     "rtl/vpu_sequencer.sv",
-    "base/1.1/rtl/vpu_adder.sv",
+    "rtl/vpu_adder.sv",
     "rtl/vpu_recip_seed.sv",
     "rtl/vpu_divider.sv",
     "rtl/vpu_multiplier.sv",
@@ -64,7 +64,8 @@
       "+test=reset_cfg",
       "+test=reset_read",
       "+test=random",
-      "+test=halt"
+      "+test=halt",
+      "+test=edge_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/saone_vpu.sv b/rtl/saone_vpu.sv
---- a/rtl/saone_vpu.sv	2026-12-23 01:21:17.931527924 +0000
-+++ b/rtl/saone_vpu.sv	2026-12-23 01:21:50.486545043 +0000
+--- a/rtl/saone_vpu.sv
++++ b/rtl/saone_vpu.sv
 @@ -124,6 +124,7 @@
  
    logic [8:0] prec_m1;
@@ -26,8 +26,8 @@ diff -ruN a/rtl/saone_vpu.sv b/rtl/saone_vpu.sv
      .response_flags (response_flags),
      .mul_busy       (mul_busy)
 diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
---- a/rtl/vpu_adder.sv	2026-12-23 01:21:17.931612944 +0000
-+++ b/rtl/vpu_adder.sv	2026-12-23 01:39:20.759351444 +0000
+--- a/rtl/vpu_adder.sv
++++ b/rtl/vpu_adder.sv
 @@ -56,6 +56,7 @@
  
    // per-buffer job record, set at load and completed at the end of the sum pass
@@ -44,7 +44,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
      category_t          category;
      logic signed [4:0]  lead_column;
      logic [5:0]         lead_bit;
-@@ -197,7 +199,9 @@
+@@ -206,7 +208,9 @@
      fields.low_column = job.low_column;
      fields.q_m1 = job.q_m1;
      fields.mask_bits = job.mask_bits;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
      fields.sign = job.sign;
      fields.exp_result = job.exp_result;
      fields.exp_result_up = job.exp_result_up;
-@@ -270,6 +274,7 @@
+@@ -279,6 +283,7 @@
    logic [4:0] cmd_tag;
    logic [8:0] cmd_prec_m1;
    logic       cmd_rmode;
@@ -63,7 +63,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
    meta_t      cmd_meta_a;
    meta_t      cmd_meta_b;
    logic       issue_fire;
-@@ -297,6 +302,7 @@
+@@ -306,6 +311,7 @@
        cmd_tag <= issue.tag;
        cmd_prec_m1 <= issue.prec_m1;
        cmd_rmode <= issue.rmode;
@@ -71,7 +71,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        cmd_meta_a <= issue.meta_a;
        cmd_meta_b <= issue.meta_b;
      end
-@@ -325,6 +331,7 @@
+@@ -334,6 +340,7 @@
    logic [3:0]         order_k_base;
    logic [8:0]         order_prec_m1;
    logic               order_rmode;
@@ -79,7 +79,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
    logic [4:0]         order_ra;
    logic [4:0]         order_rb;
    logic [4:0]         order_rd;
-@@ -383,7 +390,7 @@
+@@ -392,7 +399,7 @@
        fixed_sign = sign_b;
      end else if (zero_a && zero_b) begin
        fixed_class = CLASS_ZERO;
@@ -88,7 +88,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
      end else begin
        special = 1'b0;
      end
-@@ -433,6 +440,7 @@
+@@ -442,6 +449,7 @@
        order_k_base <= larger_is_a ? k_base_a : k_base_b;
        order_prec_m1 <= cmd_prec_m1;
        order_rmode <= cmd_rmode;
@@ -96,7 +96,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        order_ra <= cmd_ra;
        order_rb <= cmd_rb;
        order_rd <= cmd_rd;
-@@ -536,6 +544,7 @@
+@@ -545,6 +553,7 @@
        set_job.q_m1 <= order_prec_m1[8:6];
        set_job.mask_bits <= ~order_prec_m1[5:0];
        set_job.rmode <= order_rmode;
@@ -104,18 +104,18 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        set_job.rd <= order_rd;
        set_job.tag <= order_tag;
        set_job.fixed_class <= order_fixed_class;
-@@ -1151,6 +1160,8 @@
-   value_class_t      fin_class;
-   logic [4:0]        fin_flags;
+@@ -1224,6 +1233,8 @@
    logic              fin_sign;
+   logic [9:0]        fin_run;
+   logic [9:0]        fin_width;
 +  logic              fin_toward_zero;
 +  logic              fin_away;
  
    assign fin_job = buffer_job[fin_buffer];
    assign fin_negative = fin_job.unlike && !job_carry;
-@@ -1178,6 +1189,10 @@
-                          - ($signed({{11{fin_position[10]}}, fin_position}) - 22'sd1));
-   assign fin_sign = fin_job.larger_is_a ? fin_job.sign_a : fin_job.sign_b;
+@@ -1255,6 +1266,10 @@
+   assign fin_run = fin_job.unlike ? lead_run : run_now + {9'd0, job_carry};
+   assign fin_width = {4'({1'b0, fin_job.q_m1}) + 4'd1, 6'd0} - {4'd0, fin_job.mask_bits};
  
 +  // The sign turns a directed mode into toward zero or away from zero.
 +  assign fin_toward_zero = fin_job.rmode ^ (fin_job.directed && !fin_sign);
@@ -124,7 +124,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
    // sticky from every column below the chunk under the result
    assign beyond_from = $signed({fin_lead_column[4], fin_lead_column}) + $signed({3'd0, fin_job.q_m1}) + 6'sd2;
  
-@@ -1201,15 +1216,16 @@
+@@ -1278,15 +1293,16 @@
        fin_class = CLASS_ZERO;
        fin_flags = 5'd0;
      end else if (fin_exp0 > EXP_MAX) begin
@@ -136,7 +136,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        fin_flags[FLAG_NX] = 1'b1;
 -    end else if ((fin_exp0 == EXP_MAX) && !fin_job.rmode) begin
 +    end else if ((fin_exp0 == EXP_MAX) && !fin_toward_zero) begin
-       fin_category = CAT_DRY_TOP;
+       fin_category = CAT_EDGE_TOP;
 -    end else if ((fin_exp0 < EXP_MIN - 22'sd1) || ((fin_exp0 == EXP_MIN - 22'sd1) && fin_job.rmode)) begin
 -      fin_category = CAT_FIXED;
 +    end else if ((fin_exp0 < EXP_MIN - 22'sd1) || ((fin_exp0 == EXP_MIN - 22'sd1) && fin_toward_zero)) begin
@@ -145,7 +145,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        fin_class = CLASS_ZERO;
        fin_flags = 5'd0;
        fin_flags[FLAG_UF] = 1'b1;
-@@ -1254,7 +1270,8 @@
+@@ -1331,7 +1347,8 @@
      if (fin_valid && !fin_rerun) begin
        buffer_job[fin_buffer].category <= fin_category;
        buffer_job[fin_buffer].fixed_class <= fin_class;
@@ -155,18 +155,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        buffer_job[fin_buffer].fixed_flags <= fin_flags;
        buffer_job[fin_buffer].lead_column <= fin_lead_column;
        buffer_job[fin_buffer].lead_bit <= fin_lead_bit;
-@@ -1361,7 +1378,9 @@
-       fetch_step.pre <= 1'b0;
-       fetch_step.low <= (fetch_left == {1'b0, round_job[fetch_step.buffer].q_m1} + 4'd1);
-       fetch_step.top <= (fetch_left == 4'd1);
--      fetch_step.write <= !round_job[fetch_step.buffer].dry || (round_job[fetch_step.buffer].category == CAT_NORMAL);
-+      fetch_step.write <= !round_job[fetch_step.buffer].dry || (round_job[fetch_step.buffer].category == CAT_NORMAL)
-+                          || (round_job[fetch_step.buffer].away
-+                              && (round_job[fetch_step.buffer].category == CAT_SATURATE));
-       fetch_step.finish <= (fetch_left == 4'd1) && !((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
-                                           || (round_job[fetch_step.buffer].category == CAT_DRY_BOTTOM));
-       fetch_step.dry_end <= (fetch_left == 4'd1) && ((round_job[fetch_step.buffer].category == CAT_DRY_TOP)
-@@ -1468,10 +1487,13 @@
+@@ -1525,7 +1542,8 @@
    assign guard = (decide_step.mask_bits == 6'd0) ? pre_guard : |(decide_chunk & guard_mask);
    assign rest = ((decide_step.mask_bits == 6'd0) ? pre_rest : (|(decide_chunk & rest_mask) | pre_guard | pre_rest))
                | decide_job.beyond;
@@ -174,15 +163,26 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
 +  assign round_up = (!decide_job.rmode && !decide_job.away && guard && (rest || lsb))
 +                  || (decide_job.away && (guard || rest));
  
+   // An edge result is settled at its lowest chunk, before any chunk is
+   // written: the increment carries out of the top exactly when it rounds up
+@@ -1537,12 +1555,14 @@
+     if (decide_step.low && (decide_job.category == CAT_EDGE_TOP)) begin
+       decide_category = edge_carry ? CAT_FIXED : CAT_NORMAL;
+     end else if (decide_step.low && (decide_job.category == CAT_EDGE_BOTTOM)) begin
+-      decide_category = edge_carry ? CAT_NORMAL : CAT_FIXED;
++      decide_category = edge_carry ? CAT_NORMAL : (decide_job.away ? CAT_SATURATE : CAT_FIXED);
+     end
+   end
+ 
    always_comb begin
--    if (decide_job.category == CAT_SATURATE) begin
-+    if (decide_job.category == CAT_SATURATE && decide_job.away) begin
+-    if (decide_category == CAT_SATURATE) begin
++    if (decide_category == CAT_SATURATE && decide_job.away) begin
 +      decide_word = decide_step.top ? {1'b1, 63'd0} : 64'd0;
-+    end else if (decide_job.category == CAT_SATURATE) begin
++    end else if (decide_category == CAT_SATURATE) begin
        decide_word = decide_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
      end else if (decide_step.low) begin
        decide_word = decide_chunk | low_mask;
-@@ -1564,7 +1586,7 @@
+@@ -1636,7 +1656,7 @@
      finish_flags = 5'd0;
      finish_flags[FLAG_NX] = increment_job.inexact;
      if (increment_job.category == CAT_SATURATE) begin
@@ -191,19 +191,9 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
        finish_flags = increment_job.fixed_flags;
      end else if (increment_job.category == CAT_FIXED) begin
        finish_meta.sign = increment_job.fixed_sign;
-@@ -1665,7 +1687,8 @@
-         round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
-         round_job[increment_step.buffer].fixed_flags <= 5'b00101;
-       end else begin
--        round_job[increment_step.buffer].category <= dry_carry ? CAT_NORMAL : CAT_FIXED;
-+        round_job[increment_step.buffer].category <= dry_carry ? CAT_NORMAL
-+                                                   : (increment_job.away ? CAT_SATURATE : CAT_FIXED);
-         round_job[increment_step.buffer].fixed_class <= CLASS_ZERO;
-         round_job[increment_step.buffer].fixed_sign <= increment_job.sign;
-         round_job[increment_step.buffer].fixed_flags <= 5'b00011;
 diff -ruN a/rtl/vpu_config.sv b/rtl/vpu_config.sv
---- a/rtl/vpu_config.sv	2026-12-23 01:21:17.931738709 +0000
-+++ b/rtl/vpu_config.sv	2026-12-23 01:39:20.760695209 +0000
+--- a/rtl/vpu_config.sv
++++ b/rtl/vpu_config.sv
 @@ -26,13 +26,14 @@
  
    output logic [8:0]  prec_m1,
@@ -247,8 +237,8 @@ diff -ruN a/rtl/vpu_config.sv b/rtl/vpu_config.sv
        3'd4: read_value = cmdcnt;
        default: read_value = mulcnt;
 diff -ruN a/rtl/vpu_divider.sv b/rtl/vpu_divider.sv
---- a/rtl/vpu_divider.sv	2026-12-23 01:21:17.931791858 +0000
-+++ b/rtl/vpu_divider.sv	2026-12-23 01:23:19.904339716 +0000
+--- a/rtl/vpu_divider.sv
++++ b/rtl/vpu_divider.sv
 @@ -38,6 +38,7 @@
    output logic [9:0] job_prec,
    output logic [3:0] job_out_count,
@@ -287,8 +277,8 @@ diff -ruN a/rtl/vpu_divider.sv b/rtl/vpu_divider.sv
      job_exp_base = exp_diff + 22'sd2;
      job_rd = rd;
 diff -ruN a/rtl/vpu_lsu.sv b/rtl/vpu_lsu.sv
---- a/rtl/vpu_lsu.sv	2026-12-23 01:21:17.931845339 +0000
-+++ b/rtl/vpu_lsu.sv	2026-12-23 01:39:20.760431074 +0000
+--- a/rtl/vpu_lsu.sv
++++ b/rtl/vpu_lsu.sv
 @@ -127,6 +127,8 @@
    logic [8:0]  fss;
    logic [4:0]  ess;
@@ -369,8 +359,8 @@ diff -ruN a/rtl/vpu_lsu.sv b/rtl/vpu_lsu.sv
    end
  
 diff -ruN a/rtl/vpu_multiplier.sv b/rtl/vpu_multiplier.sv
---- a/rtl/vpu_multiplier.sv	2026-12-23 01:21:17.931897386 +0000
-+++ b/rtl/vpu_multiplier.sv	2026-12-23 01:48:32.780666868 +0000
+--- a/rtl/vpu_multiplier.sv
++++ b/rtl/vpu_multiplier.sv
 @@ -208,7 +208,9 @@
      logic [4:0] tag;
    } job_t;
@@ -590,8 +580,8 @@ diff -ruN a/rtl/vpu_multiplier.sv b/rtl/vpu_multiplier.sv
                  end
                  if (r_job.mode == JOB_RF) begin
 diff -ruN a/rtl/vpu_pkg.sv b/rtl/vpu_pkg.sv
---- a/rtl/vpu_pkg.sv	2026-12-23 01:21:17.931979079 +0000
-+++ b/rtl/vpu_pkg.sv	2026-12-23 01:22:06.405593376 +0000
+--- a/rtl/vpu_pkg.sv
++++ b/rtl/vpu_pkg.sv
 @@ -44,6 +44,7 @@
    } meta_t;
  
@@ -610,8 +600,8 @@ diff -ruN a/rtl/vpu_pkg.sv b/rtl/vpu_pkg.sv
      meta_t       meta_b;
      logic [63:0] rs1;
 diff -ruN a/rtl/vpu_sequencer.sv b/rtl/vpu_sequencer.sv
---- a/rtl/vpu_sequencer.sv	2026-12-23 01:21:17.932157924 +0000
-+++ b/rtl/vpu_sequencer.sv	2026-12-23 01:21:50.486030079 +0000
+--- a/rtl/vpu_sequencer.sv
++++ b/rtl/vpu_sequencer.sv
 @@ -26,6 +26,7 @@
    // configuration
    input  logic [8:0]  prec_m1,

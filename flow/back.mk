@@ -9,8 +9,8 @@ RESYNTH_DIR ?= build/resynth
 VIEW_CORNERS = ss tt ff
 PICTURE ?= doc/layout.png
 PYTHON_EXE ?= python3
-# The layout that sign-off, the views and the hand-off read: the 1.0 final database with the 1.1 patch.
-LAYOUT ?= 8_patch
+# The layout that sign-off, the views and the hand-off read.
+LAYOUT ?= 7_final
 export SHIFT_SDC VIEW_DIR LAYOUT
 
 # The root Makefile names the top only after it has read this file, so the
@@ -193,7 +193,8 @@ handoff: gds views $(HANDOFF_SDCS)
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout.
-CHECK_TARGETS ?= check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-lef-base scan-test reset-x-test
+CHECK_TARGETS ?= check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pins-release scan-test \
+  reset-x-test
 checks: $(CHECK_TARGETS)
 
 # One corner a session. CHECK_EXTRACTION=flow reads the flow's own extraction instead of sign-off's.
@@ -355,10 +356,11 @@ cell-growth: final
 	python3 scripts/cell_growth.py $(foreach stage,$(GROWTH_STAGES),$(word 2,$(subst _, ,$(stage)))=$(REPORT_DIR)/cells_$(stage).txt)
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks, which read its extraction, as the views do.
-# A derivative names its own checks before the run (SIGNOFF_PRECHECKS) and after it (OWN_CHECKS).
-SIGNOFF_PRECHECKS ?= check-base
-OWN_CHECKS ?= checks check-floorplan equiv bench-sim
+# The whole sign-off run, then the project's own checks, which read its extraction, as the views do. The released
+# block first builds release 1.1.1's layout, which its [frozen] table starts from. A derivative names its own checks
+# before the run (SIGNOFF_PRECHECKS) and after it (OWN_CHECKS).
+SIGNOFF_PRECHECKS ?= check-base-1.1.1 patch-1.1.1
+OWN_CHECKS ?= checks check-floorplan equiv-layout bench-sim
 # SIGNOFF_FLAGS gives the run more options, such as --record.
 SIGNOFF_FLAGS ?=
 signoff: gds $(RESYNTH_DIR)/1_synth.v
@@ -453,7 +455,7 @@ global-route: $(FLOW_DIR)/4_cts.odb
 # Growth from the synthesized netlist to the placed cells by class (clock, hold, repair and port buffers, ties,
 # spares, taps), from the floorplan and final databases of the released block, the derivative, the speed grade and
 # the power product, in one table.
-CLASS_PRODUCTS ?= saone_vpu:build/flow:8_patch saone_vpu-dense:build/dense:7_final saone_vpu-900:build/900:7_final \
+CLASS_PRODUCTS ?= saone_vpu:build/flow:7_final saone_vpu-dense:build/dense:7_final saone_vpu-900:build/900:7_final \
   saone_vpu-lp:build/lp:7_final
 .PHONY: cell-classes
 cell-classes:

@@ -2,6 +2,12 @@ source flow/settings/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A product may cut its chains on legal places, because legalization can carry a flop in a channel between SRAMs
+# across a cut, further than check-floorplan allows.
+if {$scan_cut_legal} {
+  detailed_placement
+}
+
 # CLOCK DOMAIN OF EACH SCAN FLOP
 # The clock pin is traced back through buffers, inverters and clock gates to its port.
 proc single_input {inst} {

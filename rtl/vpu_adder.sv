@@ -175,6 +175,16 @@ module vpu_adder
     return {byte_count, bit_count};
   endfunction
 
+  // bits below the leading one, from a log-depth smear of the leading one
+  function automatic logic [63:0] below_lead(input logic [63:0] value);
+    logic [63:0] smear;
+    smear = value;
+    for (int span = 1; span < 64; span = span * 2) begin
+      smear = smear | (smear >> span);
+    end
+    return smear >> 1;
+  endfunction
+
   // x + 1 with a log-depth carry, and whether x was all ones
   function automatic logic [64:0] increment(input logic [63:0] x);
     logic [63:0] ones;                   // ones[i]: x[i:0] all set
@@ -1062,10 +1072,18 @@ module vpu_adder
   logic [63:0] store_view;               // the column as the round pass reads it
   logic [5:0]  store_lead_zeros;
   logic [63:0] store_lead_gaps;          // zeros below the leading one
-  logic [9:0]  run_below;
-  logic [9:0]  store_ones_run;
-  logic [9:0]  store_lead_run;
-  logic [9:0]  ones_run;                 // ones from the top of the last column down
+  logic        run_valid;                // a column's counts wait for the run stage
+  logic        run_first;
+  logic        run_stored;
+  logic        run_all_ones;
+  logic [5:0]  run_top_ones;
+  logic [9:0]  run_base;
+  logic [9:0]  run_now;                  // ones from the top of the newest column down
+  logic [9:0]  ones_run;
+  logic [5:0]  lead_gap_zeros;
+  logic        lead_gapless;
+  logic        lead_short;
+  logic [9:0]  lead_below;               // ones from the top of the column under the leading one
   logic [9:0]  lead_run;                 // ones from the leading one down
 
   assign store_nonzero = |store_column;
@@ -1073,20 +1091,36 @@ module vpu_adder
 
   // Runs of ones through the stored columns, which the round pass reads
   // with column 8 folded to three bits and every unstored column as zero.
+  // Each column's counts are registered and summed in the cycle after it is
+  // stored, and the run from the leading one is formed in the fin stage,
+  // so that no count waits on another in the store cycle.
   assign store_view = store_step.column[3] ? {store_column[63], store_column[62], |store_column[61:0], 61'd0}
                                            : store_column;
   assign store_lead_zeros = leading_zeros(store_column);
-  assign store_lead_gaps = ~store_view & ((64'hFFFF_FFFF_FFFF_FFFF >> store_lead_zeros) >> 1);
-  assign run_below = store_step.first ? 10'd0 : ones_run;
-  assign store_ones_run = (&store_view) ? run_below + 10'd64 : {4'd0, leading_zeros(~store_view)};
+  assign store_lead_gaps = ~store_view & below_lead(store_column);
+
+  // run stage
+  assign run_base = run_first ? 10'd0 : ones_run;
 
   always_comb begin
-    if (store_step.column[3] && (store_lead_zeros > 6'd2)) begin
-      store_lead_run = 10'd0;
-    end else if (store_lead_gaps == 64'd0) begin
-      store_lead_run = 10'd64 - {4'd0, store_lead_zeros} + run_below;
+    if (!run_valid) begin
+      run_now = ones_run;
+    end else if (!run_stored) begin
+      run_now = 10'd0;
+    end else if (run_all_ones) begin
+      run_now = run_base + 10'd64;
     end else begin
-      store_lead_run = {4'd0, leading_zeros(store_lead_gaps) - store_lead_zeros};
+      run_now = {4'd0, run_top_ones};
+    end
+  end
+
+  always_comb begin
+    if (lead_short) begin
+      lead_run = 10'd0;
+    end else if (lead_gapless) begin
+      lead_run = 10'd64 - {4'd0, lead_bit} + lead_below;
+    end else begin
+      lead_run = {4'd0, lead_gap_zeros - lead_bit};
     end
   end
 
@@ -1131,23 +1165,34 @@ module vpu_adder
         lead_found <= 1'b1;
         lead_column <= store_step.column[3:0];
         lead_bit <= store_lead_zeros;
-        lead_run <= store_lead_run;
+        lead_gap_zeros <= leading_zeros(store_lead_gaps);
+        lead_gapless <= store_lead_gaps == 64'd0;
+        lead_short <= store_step.column[3] && !(|store_column[63:61]);
+        lead_below <= store_step.first ? 10'd0 : run_now;
       end else if (store_step.first) begin
         lead_found <= 1'b0;
       end
 
       if (store_step.has_column) begin
         job_carry <= store_carry;
-        ones_run <= store_step.stored ? store_ones_run : 10'd0;
+        run_first <= store_step.first;
+        run_stored <= store_step.stored;
+        run_all_ones <= &store_view;
+        run_top_ones <= leading_zeros(~store_view);
       end
+    end
+    if (run_valid) begin
+      ones_run <= run_now;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fin_valid <= 1'b0;
+      run_valid <= 1'b0;
     end else begin
       fin_valid <= store_valid && store_step.last;
+      run_valid <= store_valid && store_step.has_column;
     end
   end
 
@@ -1207,7 +1252,7 @@ module vpu_adder
   assign fin_sign = fin_job.larger_is_a ? fin_job.sign_a : fin_job.sign_b;
 
   // ones from the result's leading bit down, against the kept width
-  assign fin_run = fin_job.unlike ? lead_run : ones_run + {9'd0, job_carry};
+  assign fin_run = fin_job.unlike ? lead_run : run_now + {9'd0, job_carry};
   assign fin_width = {4'({1'b0, fin_job.q_m1}) + 4'd1, 6'd0} - {4'd0, fin_job.mask_bits};
 
   // sticky from every column below the chunk under the result
@@ -1737,7 +1782,7 @@ module vpu_adder
   // ACTIVITY
 
   assign busy = cmd_valid || order_valid || set_valid || request_valid || prepared_valid || sign_wait || rerun_pending
-             || wait_valid || data_valid || operand_valid || add_valid || store_valid || fin_valid
+             || wait_valid || data_valid || operand_valid || add_valid || store_valid || run_valid || fin_valid
              || (buffer_full != 2'b00) || job_started || round_running || shift_valid || decide_valid
              || increment_valid || write_valid || skid_valid || done_valid || release_a_valid || release_b_valid;
 

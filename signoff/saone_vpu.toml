@@ -4,19 +4,20 @@ patience = 3
 
 [vars]
 flow = "build/flow"
-stage = "8_patch"
+stage = "7_final"
 
-# The layout is release 1.0's with the 1.1 patch on its spare cells; the netlist it is proved against is the 1.1 RTL
-# synthesized on its own.
+# The layout is made from the RTL itself with the release's settings.
 [files]
-synth = "build/resynth/1_synth.v"
+synth = "$flow/1_synth.v"
 def = "$flow/$stage.def"
 gds = "$flow/$stage.gds"
 
-# A metal-only change: every cell, the clock tree, the ports, pins and outline stay as in release 1.0.
+# A new layout of release 1.1.1's block: the ports, pin shapes, their order and the outline stay as released, so the
+# block drops into the chip in place of the earlier one.
 [frozen]
-start = "$flow/7_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/1.1.1/8_patch.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "new layout of the released block with the mended adder; its interface stays that of release 1.1.1"
 
 [[macro]]
 name = "fakeregfile_128x64"
