@@ -349,10 +349,11 @@ R111_VARS = DESIGN_JSON=$(R111_DESIGN) FLOW_DIR=$(R111_DIR) REPORT_DIR=$(R111_DI
 %-1.1.1: FORCE
 	$(MAKE) $(R111_VARS) $*
 
-# The files that other products read from it.
+# The files that other products read from it, made by one make at a time.
 ifneq ($(FLOW_DIR),$(R111_DIR))
 $(R111_DIR)/8_patch.odb $(R111_DIR)/8_patch.def $(R111_DIR)/8_patch.v $(R111_DIR)/reports/patch_registers.txt: FORCE
-	$(MAKE) $(R111_VARS) patch
+	@mkdir -p $(R111_DIR)
+	flock $(R111_DIR)/.lock $(MAKE) $(R111_VARS) patch
 endif
 
 # LAYOUT REVISION 2: SAONE_VPU-R2

@@ -165,7 +165,7 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
  
    // An edge result is settled at its lowest chunk, before any chunk is
    // written: the increment carries out of the top exactly when it rounds up
-@@ -1537,12 +1555,14 @@
+@@ -1537,12 +1555,18 @@
      if (decide_step.low && (decide_job.category == CAT_EDGE_TOP)) begin
        decide_category = edge_carry ? CAT_FIXED : CAT_NORMAL;
      end else if (decide_step.low && (decide_job.category == CAT_EDGE_BOTTOM)) begin
@@ -174,15 +174,30 @@ diff -ruN a/rtl/vpu_adder.sv b/rtl/vpu_adder.sv
      end
    end
  
++  // The chunk patterns of a saturation follow the category as the job
++  // register holds it, so the word and its increment never wait on the
++  // rounding decision. An edge result that becomes the smallest normal at
++  // its lowest chunk takes its pattern in the increment stage.
    always_comb begin
 -    if (decide_category == CAT_SATURATE) begin
-+    if (decide_category == CAT_SATURATE && decide_job.away) begin
++    if (decide_job.category == CAT_SATURATE && decide_job.away) begin
 +      decide_word = decide_step.top ? {1'b1, 63'd0} : 64'd0;
-+    end else if (decide_category == CAT_SATURATE) begin
++    end else if (decide_job.category == CAT_SATURATE) begin
        decide_word = decide_step.low ? ~low_mask : 64'hFFFF_FFFF_FFFF_FFFF;
      end else if (decide_step.low) begin
        decide_word = decide_chunk | low_mask;
-@@ -1636,7 +1656,7 @@
+@@ -1578,7 +1602,9 @@
+   // A carry out of the top chunk leaves every chunk zero and the value 2.0,
+   // which is written as 1.0 with the exponent raised by one.
+   always_comb begin
+-    if (increment_in) begin
++    if (increment_job.category == CAT_SATURATE && increment_job.away) begin
++      result_word = increment_step.top ? {1'b1, 63'd0} : 64'd0;
++    end else if (increment_in) begin
+       result_word = increment_word_up;
+       if (increment_step.top && carry_out) begin
+         result_word[63] = 1'b1;
+@@ -1636,7 +1662,7 @@
      finish_flags = 5'd0;
      finish_flags[FLAG_NX] = increment_job.inexact;
      if (increment_job.category == CAT_SATURATE) begin
