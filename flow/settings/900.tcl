@@ -7,6 +7,11 @@ switch -- $settings_group {
     # The stages from the clock tree on time the gates as sign-off does, and those from routing extract in its engine.
     set signoff_correlation 1
   }
+  floorplan {
+    # The released outline, so make check-floorplan holds the rows, sites and die area. The start follows the
+    # netlist on that outline: 56.54% with the adder's run counts registered.
+    set outline_check {390 2925 17321.5}
+  }
   scan {
     # The scan pins of chains 1 to 7 stay at the released abstract's offsets (base/1.1/pins.lef), and the chains are
     # cut around them.

@@ -9,6 +9,9 @@ switch -- $settings_group {
     # Hold repair may use the kit's RVT delay cells, which it takes in place of chains of buffers (about 9% fewer
     # cells on this layout's tree database at a 25 ps margin).
     set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    # The clock gates that the tree stage sizes up stay out of SLVT. An SLVT ICGx8DC leaks about 0.6 uW at SS against
+    # 0.1 uW in LVT, and 47 of them held 27 uW of the leakage, which missed its goal by 2 to 4 uW.
+    lappend dont_use ICG*_ASAP7_75t_SL
   }
   floorplan {
     # The released outline, so make check-floorplan holds the rows, sites and die area, not the 56% start.
@@ -46,8 +49,7 @@ switch -- $settings_group {
     set hold_margin 3
     # SLVT and LVT logic cells go to RVT where every path through them keeps 40 ps of setup on sign-off's
     # extraction, for the leakage goal. This stage times as sign-off does, so setup at sign-off stays above the
-    # margin. At 60 ps, the route stage's repair threshold, the layout of the mended adder ended at 58 ps of setup
-    # with 492 SLVT cells, and leakage read 0.974 mW.
+    # margin.
     set vt_recovery_margin 40
   }
 }
