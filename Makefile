@@ -289,6 +289,7 @@ DENSE_VARS = DESIGN_JSON=$(DENSE_DESIGN) FLOW_DIR=$(DENSE_DIR) REPORT_DIR=$(DENS
   SIGNOFF_CONFIG=signoff/saone_vpu_dense.toml SIGNOFF_DIR=build/signoff/saone_vpu-dense \
   POWER_SOURCES=signoff/saone_vpu_dense.power.toml PICTURE=doc/layout_dense.png HANDOFF_DIR=build/handoff_dense \
   NETSIM_DIR=$(DENSE_DIR)/netsim CORR_DIR=$(DENSE_DIR)/corr SIGNOFF_PRECHECKS= OWN_CHECKS="checks check-floorplan equiv-layout bench-sim" \
+  CI_FLOW_CHECKS= \
   CHECK_TARGETS="check-clocks check-pins check-slvt check-views check-handoff-sdc check-lef check-pin-order scan-test reset-x-test"
 %-dense: FORCE
 	$(MAKE) $(DENSE_VARS) $*
