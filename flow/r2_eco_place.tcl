@@ -351,7 +351,7 @@ set clock_roots {}
 foreach flop $new_flops {
   dict set clock_roots $flop [[$flop findITerm CLK] getNet]
 }
-proc clock_leaves {label} {
+proc clock_leaves {label {report 1}} {
   foreach flop $::new_flops {
     set clock_pin [$flop findITerm CLK]
     set root [dict get $::clock_roots $flop]
@@ -370,8 +370,10 @@ proc clock_leaves {label} {
     }
     if {$best eq ""} { error "no clock leaf under [$root getName] for [$flop getName]" }
     if {[$clock_pin getNet] ne $best} { attach $clock_pin $best }
-    say [format "clock %s: %s on %s under %s (driver %.1f um away)" $label [$flop getName] [$best getName] \
-      [$root getName] [expr {$best_distance / double($::dbu)}]]
+    if {$report} {
+      say [format "clock %s: %s on %s under %s (driver %.1f um away)" $label [$flop getName] [$best getName] \
+        [$root getName] [expr {$best_distance / double($::dbu)}]]
+    }
   }
 }
 clock_leaves placed
@@ -410,6 +412,93 @@ legalize
 
 # Repair and legalization move new cells, so each new register takes the nearest leaf of its root again.
 clock_leaves repaired
+
+# A new register that stands far from every leaf driver of its root gets a copy of its leaf's driver beside it, on
+# that driver's input net, and the new registers then take their nearest leaf again, copies included. The released
+# sinks keep their load and the new ones a short wire. Release 1.8's patch put 21 new registers up to 69 um from one
+# leaf driver, and 43 pins of that leaf missed sign-off's clock slew limit.
+proc leaf_gap {flop} {
+  set point [driver_center [[$flop findITerm CLK] getNet]]
+  if {$point eq ""} { return 0 }
+  lassign $point lx ly
+  lassign [center $flop] fx fy
+  return [expr {abs($fx - $lx) + abs($fy - $ly)}]
+}
+proc clock_copies {} {
+  set copies {}
+  set unhelped {}
+  while {1} {
+    set worst ""
+    set worst_gap [expr {$::clock_copy_distance * $::dbu}]
+    foreach flop $::new_flops {
+      if {[dict exists $unhelped $flop]} continue
+      set gap [leaf_gap $flop]
+      if {$gap > $worst_gap} {
+        set worst $flop
+        set worst_gap $gap
+      }
+    }
+    if {$worst eq "" || [llength $copies] >= [llength $::new_flops]} break
+    set leaf [[$worst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    # Only a tree buffer is copied; a register on a clock gate's own net stays where it is.
+    set master [[$driver getMaster] getName]
+    if {!([string match BUF* $master] || [string match CLKBUF* $master])} {
+      dict set unhelped $worst 1
+      continue
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    set count [expr {[llength $copies] + 1}]
+    set copy [odb::dbInst_create $::block [$driver getMaster] r2_clkbuf$count]
+    set net [odb::dbNet_create $::block r2_clknet$count]
+    $net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        attach $iterm $input
+      } elseif {[$iterm isOutputSignal]} {
+        attach $iterm $net
+      }
+    }
+    attach [$worst findITerm CLK] $net
+    $copy setLocation {*}[center $worst]
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    lappend ::new_insts $copy
+    clock_leaves copied 0
+  }
+
+  # Each copy moves to the mean of its registers; one left without a register goes.
+  foreach copy $copies {
+    set net [[$copy getFirstOutput] getNet]
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [center [$iterm getInst]] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      set ::new_insts [lsearch -all -inline -not -exact $::new_insts $copy]
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $net
+      continue
+    }
+    $copy setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    say [format "clock copy: %s of %s for %d new registers" [$copy getName] [[$copy getMaster] getName] $sinks]
+  }
+}
+clock_copies
+legalize
+clock_leaves copied
 mode_timing "repaired"
 
 start_firm 0

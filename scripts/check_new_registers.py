@@ -134,22 +134,34 @@ def root_net(cells, root):
     return None
 
 
-# A leaf is a net under the root, reached through the tree's buffers only, that clocks a released register.
-def tree_leaves(cells, loads, root, new):
+# A leaf is a net under the root, reached through the tree's buffers only, that clocks a released register, or
+# that clocks new registers alone from a copy of such a leaf's driver on the same input net.
+def tree_leaves(cells, driver, loads, root, new):
     leaves = []
+    new_only = []
     nets = [root]
     seen = {root}
     while nets:
         net = nets.pop(0)
         clocks_register = False
+        clocks_new = False
         for name, pin in loads[net]:
             cell_type, pins = cells[name]
-            if pin == "CLK" and scan_trace.SCAN_FLOP.match(cell_type) and name not in new:
-                clocks_register = True
+            if pin == "CLK" and scan_trace.SCAN_FLOP.match(cell_type):
+                if name in new:
+                    clocks_new = True
+                else:
+                    clocks_register = True
             elif pin == "A" and scan_trace.inversion(cell_type) == 0 and pins.get("Y") not in seen:
                 seen.add(pins["Y"])
                 nets.append(pins["Y"])
         if clocks_register:
+            leaves.append(net)
+        elif clocks_new:
+            new_only.append(net)
+    leaf_drivers = {(cells[driver[net]][0], cells[driver[net]][1].get("A")) for net in leaves if net in driver}
+    for net in new_only:
+        if net in driver and (cells[driver[net]][0], cells[driver[net]][1].get("A")) in leaf_drivers:
             leaves.append(net)
     return leaves
 
@@ -193,7 +205,7 @@ def check_layout(arguments):
             faults.append(f"FAIL clock {register}: its RTL clock {rtl} is not in the layout")
         else:
             if rtl not in leaves_of:
-                leaves_of[rtl] = [(net, driver[net]) for net in tree_leaves(cells, loads, root_net(cells, rtl), new)
+                leaves_of[rtl] = [(net, driver[net]) for net in tree_leaves(cells, driver, loads, root_net(cells, rtl), new)
                                   if driver.get(net) in centres]
             candidates = [(distance(centres[register], centres[cell]), net) for net, cell in leaves_of[rtl]]
             best_distance, best_leaf = min(candidates) if candidates else (None, None)

@@ -81,7 +81,7 @@ def main():
     for gate, (cell_type, pins) in cells.items():
         if not (scan_trace.CLOCK_GATE.match(cell_type) and gate.startswith(unit)):
             continue
-        for leaf in check.tree_leaves(cells, loads, pins["GCLK"], set(registers)):
+        for leaf in check.tree_leaves(cells, driver, loads, pins["GCLK"], set(registers)):
             if driver.get(leaf) in centres:
                 candidates.append((check.distance(centres[register], centres[driver[leaf]]), leaf, gate))
     if not candidates:

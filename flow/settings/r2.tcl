@@ -8,6 +8,9 @@ set centroid_passes 4
 set centroid_net_pins 12                  ;# nets with more pins are left out of the mean
 set max_displacement {40 10}              ;# um, x and y
 
+# CLOCK
+set clock_copy_distance 20                ;# um from a leaf's driver beyond which new registers take a copy of it
+
 # REPAIR
 # Only new cells and buffers change: every start cell is kept from repair. On release 1.5's patch endpoints sign-off's
 # extraction gave hold at FF up to 12.6 ps below the placement estimate (9.6 ps at the 0.1% point), so the placed
