@@ -312,7 +312,8 @@ LEF abstract.
   ``scan_in[7:0]``, each instance's ``scan_out[i]`` feeds ``scan_in[i]`` of
   the one above, and the top instance's ``scan_out[7:0]`` go to the tester.
   Chain 0 holds the 132 ``cfg_clk`` flops of an instance, chains 1 to 7
-  hold 1,455 ``clk`` flops each, and every ``clk`` chain inverts. All
+  hold 1,454 or 1,455 ``clk`` flops each (10,183), and every ``clk`` chain
+  inverts. All
   instances of a column share ``scan_en``.
 
 Clocks
@@ -345,28 +346,28 @@ included, with sign-off's extraction, one corner at a time
      - Latest (ps)
    * - ``clk``
      - SS
-     - 10,197
-     - 228.3
-     - 235.8
-     - 265.2
+     - 10,195
+     - 244.3
+     - 251.4
+     - 276.7
    * - ``clk``
      - FF
-     - 10,197
-     - 125.8
-     - 133.7
-     - 153.5
+     - 10,195
+     - 134.9
+     - 142.1
+     - 159.3
    * - ``cfg_clk``
      - SS
      - 132
-     - 84.2
-     - 86.4
-     - 87.7
+     - 82.3
+     - 83.2
+     - 84.3
    * - ``cfg_clk``
      - FF
      - 132
-     - 47.3
-     - 49.1
-     - 50.2
+     - 45.5
+     - 46.5
+     - 47.7
 
 The chip's tree balances the 16 instances and their cores on the mean. The
 Liberty models carry the same insertion in their port arcs.
@@ -448,13 +449,13 @@ pitch, and M7 straps 0.544 um wide, which are the block's supply pins:
 M8 and M9 are left free for the chip. The block's IR-drop analysis assumes
 the chip's horizontal M8 straps cross every M7 strap every 10.8 um for each
 rail, and feeds the grid only at those crossings. With that feed the
-block's own static drop at SS is 0.43% on ``VDD`` (2.73 mV) and 0.46% on
+block's own static drop at SS is 0.43% on ``VDD`` (2.74 mV) and 0.46% on
 ``VSS`` (2.87 mV), within its share of 2% of the supply on each rail. The
 SRAMs' share of the current is an estimate, so these figures are too. The
 chip's grid from M8 up adds its own drop, so the chip's budget must leave
 the block this share.
 
-In the sustained workload at SS each instance draws 20.3 mW. The six SRAMs
+In the sustained workload at SS each instance draws 20.9 mW. The six SRAMs
 account for 14.4 mW of it, 5.4 mW from their Liberty model and the stated
 1.5 mW each on top, so that part is an estimate.
 
@@ -471,23 +472,10 @@ Timing views and constraints
   clock-to-output from each clock that launches it in ``func``, and the
   scan ports' arcs in ``shift``. Every arc agrees within 10 ps at every
   corner.
-- Release 1.1's models were written on the flow's own extraction, with
-  the inputs of each gate taken as switching together, which sign-off's
-  timer does not do. Against them, the configuration chain's ports move
-  most, since their paths run over long routes on M6 and M7, where the
-  flow's extraction had less capacitance than sign-off's. At SS, by the
-  largest change in any table:
-
-  - ``cfg_s_err`` clock-to-output 16.4 ps, ``cfg_s_wdata`` setup and hold
-    13.8 ps, ``cfg_s_rdata`` clock-to-output 13.4 ps, ``cfg_s_addr``
-    11.3 ps;
-  - ``mem_req_ready`` 14.0 ps, ``cmd_tag`` 13.0 ps and ``cmd_rs1``
-    12.2 ps, whose paths meet other inputs at the same gates;
-  - the minimum period of the registers, from 830.1 to 808.2 ps for
-    ``cfg_clk`` and from 1,211.9 to 1,201.8 ps for ``clk``;
-  - every other pin by at most 8.9 ps.
-
-  ``make compare-liberty-base`` lists each pin at each corner.
+- Release 1.8 lays the block out anew (plan, Released block: second
+  layout), so its models, netlist, SPEF, GDS and scan chains replace release
+  1.1.1's as one set. The footprint, the pins, the budgets and the SDC
+  files are release 1.1.1's.
 - ``saone_vpu_MODE_CORNER.sdc`` holds the constraints of one mode (``func``,
   ``shift``) at one corner (``ss``, ``tt``, ``ff``) and needs nothing but the
   netlist, SPEF and that corner's libraries. It gives the port budgets of the
@@ -578,25 +566,25 @@ What differs:
      - spread again over the 8.64 um shorter edges (table below)
    * - ``scan_in[i]``, ``scan_out[i]`` x offsets (um)
      - 3.036, 9.900, 26.364, 45.516, 68.172, 85.068, 106.620, 144.204
-     - 3.036, 8.556, 27.516, 46.572, 67.884, 82.284, 104.988, 138.300
+     - 3.036, 8.364, 26.316, 45.708, 67.212, 82.092, 105.660, 139.404
    * - supply straps (M7, 10.8 um pitch)
      - 15 ``VDD`` (x 8.020 to 159.220 um) and 15 ``VSS`` (x 2.620 to 153.820 um)
      - 13 ``VDD`` (x 8.020 to 137.620 um) and 14 ``VSS`` (x 2.620 to 143.020 um)
    * - power in the sustained workload at SS
-     - 20.3 mW
-     - 20.8 mW
+     - 20.9 mW
+     - 20.4 mW
    * - static IR drop, worst rail, block alone
      - 0.46%
      - 0.49%
    * - ``clk`` insertion at SS, earliest / mean / latest (ps)
-     - 228.3 / 235.8 / 265.2
-     - 233.0 / 249.4 / 280.4
+     - 244.3 / 251.4 / 276.7
+     - 226.3 / 234.0 / 261.5
    * - ``clk`` insertion at FF, earliest / mean / latest (ps)
-     - 125.8 / 133.7 / 153.5
-     - 127.7 / 141.7 / 166.7
+     - 134.9 / 142.1 / 159.3
+     - 122.9 / 131.5 / 151.5
    * - ``cfg_clk`` insertion at SS and FF, mean (ps)
-     - 86.4 and 49.1
-     - 84.9 and 48.2
+     - 83.2 and 46.5
+     - 85.1 and 48.5
 
 A column may not mix the two products. The configuration chain would abut,
 since its pins keep their offsets, but each scan chain's pins stand where
@@ -725,7 +713,7 @@ DEF:
      - input
      - south
      - M5
-     - 3.036 to 138.300
+     - 3.036 to 139.404
    * - ``cfg_s_ack``
      - 1
      - output
@@ -773,7 +761,7 @@ DEF:
      - output
      - north
      - M5
-     - 3.036 to 138.300
+     - 3.036 to 139.404
    * - ``cfg_n_ack``
      - 1
      - input
@@ -926,25 +914,25 @@ What differs:
      - ``clk`` 1,111 ps; reset and crossing bounds 1,111 ps in both modes
        (the same files, ``FUNC_CLK_PERIOD_PS`` = 1111)
    * - setup slack at SS, hold slack at FF (sign-off)
-     - +48.3 ps, +8.8 ps
-     - +79.9 ps, +11.1 ps
+     - +83.6 ps, +11.2 ps
+     - +80.3 ps, +11.3 ps
    * - power in the sustained workload at SS
-     - 20.3 mW
+     - 20.9 mW
      - 21.8 mW
    * - static IR drop, worst rail, block alone
      - 0.46%
      - 0.48%
    * - ``clk`` insertion at SS, earliest / mean / latest (ps)
-     - 228.3 / 235.8 / 265.2
-     - 230.7 / 239.5 / 270.7
+     - 244.3 / 251.4 / 276.7
+     - 219.9 / 233.5 / 273.0
    * - ``clk`` insertion at FF, earliest / mean / latest (ps)
-     - 125.8 / 133.7 / 153.5
-     - 127.7 / 135.2 / 156.3
+     - 134.9 / 142.1 / 159.3
+     - 123.6 / 136.0 / 168.5
    * - ``cfg_clk`` insertion at SS and FF, mean (ps)
-     - 86.4 and 49.1
-     - 87.1 and 49.6
+     - 83.2 and 46.5
+     - 85.0 and 48.3
    * - Liberty models
-     - the released layout's
+     - the block's own
      - the grade's own, written and checked as the release's (within 0.5 ps
        of flat timing at each corner)
 
@@ -990,25 +978,25 @@ What differs:
      - ``saone_vpu``
      - ``saone_vpu-lp``
    * - power in the sustained workload at SS
-     - 20.3 mW
+     - 20.9 mW
      - 14.8 mW
    * - leakage at SS
-     - 0.973 mW
-     - 0.963 mW
+     - 1.250 mW
+     - 0.951 mW
    * - setup slack at SS, hold slack at FF (sign-off)
-     - +48.3 ps, +8.8 ps
-     - +60.3 ps, +4.5 ps
+     - +83.6 ps, +11.2 ps
+     - +35.1 ps, +6.0 ps
    * - ``clk`` insertion at SS, earliest / mean / latest (ps)
-     - 228.3 / 235.8 / 265.2
-     - 223.6 / 237.0 / 269.8
+     - 244.3 / 251.4 / 276.7
+     - 250.0 / 266.6 / 290.0
    * - ``clk`` insertion at FF, earliest / mean / latest (ps)
-     - 125.8 / 133.7 / 153.5
-     - 124.9 / 134.3 / 154.5
+     - 134.9 / 142.1 / 159.3
+     - 138.9 / 149.4 / 166.2
    * - ``cfg_clk`` insertion at SS and FF, mean (ps)
-     - 86.4 and 49.1
-     - 86.7 and 49.6
+     - 83.2 and 46.5
+     - 86.9 and 50.0
    * - Liberty models
-     - the released layout's
+     - the block's own
      - the product's own, written and checked as the release's (within
        1.0 ps of flat timing at each corner)
 
@@ -1030,13 +1018,14 @@ the routed layout of release 1.1.1 (plan, Layout revision 2). Its hand-off
 is written by ``make handoff-r2`` into ``build/handoff_r2`` with the same
 file names.
 
-Release 1.6 lays revision 2 out again on the same released database, with
-a smaller logic patch made where the RTL change enters (plan, Layout
-revision 2, Second layout). Its views change with the layout: the Liberty
-models, netlist, SPEF, GDS and the scan chains' lengths. The footprint, the
-pins, the budgets, the SDC, the ID and the function stay those of release
-1.5, and so does everything below. Release 1.5's layout stays buildable
-from its commit.
+Release 1.8 lays revision 2 out again on the same released database, with
+the mended adder in its patch (plan, Layout revision 2, Mended adder). Its
+views change with the layout: the Liberty models, netlist, SPEF, GDS and
+the scan chains' lengths. The footprint, the pins, the budgets, the SDC, the
+ID and the function stay those of release 1.5, and so does everything
+below, but for back-to-back sums at the ends of the exponent range, which
+now complete within 10 cycles. Earlier layouts stay buildable from the
+commits of their releases.
 
 What the chip sees the same:
 
@@ -1064,8 +1053,8 @@ What differs:
   specification, Rounding). A core reset clears bit 2 with the rest of the
   mode. Software that writes bit 2 as it reads it on revision 1 (0) gets
   release 1.1's function.
-- The scan chains. The 18 new flops are ``clk`` flops and join chains 1 to
-  7, so those chains are longer than the release's 1,455 flops. The scan
+- The scan chains. The 57 new flops are ``clk`` flops and join chains 1 to
+  7, so those chains differ from release 1.1.1's 1,455 flops. The scan
   test's trace of the final netlist gives each chain's length. Chain 0 is
   unchanged.
 

@@ -92,6 +92,10 @@ if its rounding carries out of the top chunk, which happens when it rounds up
 and every kept bit is one. The sum pass counts the run of ones from the
 result's leading bit, so the round pass settles such a result at its lowest
 chunk, before it writes any chunk, and takes no more cycles than any other.
+Each column's counts are registered as it is stored and summed in the next
+cycle, and the run from the leading one is formed in the cycle after the
+last column, because a count that waits on the leading-zero count of the
+same column does not fit the clock.
 
 Divider
 ~~~~~~~
@@ -332,8 +336,10 @@ to swap them to, and the tree builder is free to move their clock pins.
 
 Release 1.1 spends 12 of them (``runs/r15.rst``): the flop and ten gates of
 the group beside the configuration registers, and one NOR2 of the next group
-east. Every later layout is built as release 1.0's, from the 1.0 RTL kept in
-``base/1.0``, and then patched, so that the base layers stay those of 1.0.
+east. Release 1.1.1's layout is built as release 1.0's, from the 1.0 RTL kept
+in ``base/1.0``, and then patched, so that its base layers stay those of 1.0.
+The released block's second layout (below) has its own 576 spares, all
+unused.
 
 Pins
 ~~~~
@@ -397,6 +403,38 @@ are LVT. An RVT scan flop's clock-to-output and setup are about 140 to 165
 ps at SS, which would cut the stage budget to about 930 ps and push the
 clock tree past 350 ps. RVT serves logic with slack, and SLVT only where
 repair needs it, with a script that holds SLVT to 28% of cells.
+
+Released block: second layout
+-----------------------------
+
+The adder's mend (Sizing) adds registers and changes the sum and round
+passes, which the spare cells of release 1.1.1's layout cannot carry. The
+released block is therefore synthesized and laid out anew from the 1.1
+sources by ``make gds`` in ``build/flow``, with the settings of
+``flow/settings/block.tcl`` over the release's. They are those of the later
+products, the speed grade's on the same outline: the stages from the clock
+tree on time and extract as sign-off does, setup repair changes only the
+paths under 60 ps, hold is repaired to 10 ps at the route stage and 9 ps in
+the ECO stage, and the scan pins of chains 1 to 7 stay at the released
+abstract's offsets. The chains are cut after legalization, since on the
+first layout legalization carried a flop of the channel between the
+register-file SRAMs 7 um across a cut. The layout ends at +83.6 ps of setup
+at SS and +11.2 ps of hold at FF on sign-off's extraction
+(``runs/r35.rst``).
+
+What the chip sees of the block stays: the die, 161.190 x 107.460 um, all
+767 pins with their layers, shapes, offsets and order, the port budgets and
+the SDC files. ``signoff/saone_vpu.toml`` holds ports, pins, pin order and
+outline in a ``[frozen]`` table against release 1.1.1's final DEF, and
+``make check-pins-release`` compares the final abstract with the released
+one pin by pin. Every cell is placed anew, so the timing views change.
+
+Release 1.1.1's layout is still built, by ``make gds-1.1.1`` in
+``build/1.1.1``, from the 1.0 RTL and release 1.1's adder with the
+metal-only patch stage, because layout revision 2 is an ECO on it and the
+``[frozen]`` table starts from it. ``make check-base-1.1.1`` shows its 1.0
+stages equal to release 1.0 byte for byte, and its final DEF has release
+1.1.1's sha256 (``0e9624e6...``). It is no product and is not signed off.
 
 Derivative: saone_vpu-dense
 ---------------------------
@@ -582,7 +620,7 @@ release's, and signed off by ``signoff/saone_vpu_900.toml``.
    :header-rows: 1
 
    * - Item
-     - ``saone_vpu`` (release 1.1.1)
+     - ``saone_vpu``
      - ``saone_vpu-900``
    * - clocks
      - ``clk`` 1,250 ps; ``cfg_clk`` and shift 10 ns
@@ -693,7 +731,7 @@ products rebuild unchanged.
    :header-rows: 1
 
    * - Item
-     - ``saone_vpu`` (release 1.1.1)
+     - ``saone_vpu``
      - ``saone_vpu-lp``
    * - function, ports, cycles
      - 1.1 RTL
@@ -792,10 +830,10 @@ revision of the same hard macro.
 What stays:
 
 - ``saone_vpu``, ``saone_vpu-dense``, ``saone_vpu-900`` and ``saone_vpu-lp``,
-  signed off and rebuilt byte for byte from the unedited 1.1 sources;
+  built from the 1.1 sources without the patch;
 - the die, 161.190 x 107.460 um, all 767 pins with their layers and offsets,
   the port budgets and the SDC files;
-- each cell of the released layout with its name, master, place and
+- each cell of release 1.1.1's layout with its name, master, place and
   orientation, apart from those that the patch removes;
 - the cycle counts of the interface specification (Throughput) in all four
   rounding modes.
@@ -821,8 +859,8 @@ The change is kept as patches in ``eco/``: ``eco/rtl.patch`` for the RTL and
 design description ``design_r2.json`` names. The product's configuration is
 ``signoff/saone_vpu_r2.toml``: ``name = "saone_vpu-r2"``, the locked limits,
 ``files.synth`` set to ``build/r2/synth/1_synth.v``, and a ``[frozen]``
-table that keeps ports, placement, pins, pin order and outline against the
-released final DEF, ``build/flow/8_patch.def``.
+table that keeps ports, placement, pins, pin order and outline against
+release 1.1.1's final DEF, ``build/1.1.1/8_patch.def``.
 
 The patch touches five units:
 
@@ -837,7 +875,11 @@ The patch touches five units:
   with the result's sign at the final stage. Away from zero increments on
   guard OR sticky, an underflow away from zero writes the smallest normal as
   a new pattern beside the largest value's, an exact zero sum is -0 toward
-  -infinity, and a sum of two zeros takes its sign at classification.
+  -infinity, and a sum of two zeros takes its sign at classification. The
+  saturation patterns follow the category that the job register holds, so
+  that the chunk and its increment never wait on the rounding decision. A
+  sum at exponent -524289 that a missed carry leaves at the smallest normal
+  away from zero takes that pattern in the increment stage.
 - Multiplier and divider. ``cmd_directed`` is resolved into ``away`` at
   issue with the XOR of the operands' signs, and travels with the operation
   and the product slot. The divider gives it as the output ``job_away``. The
@@ -896,19 +938,19 @@ leaf of the net that its RTL names. Sign-off's ``equiv`` and ``rtl`` checks
 compare the clock source of each register, and fail on a register that the
 layout clocks from another net.
 
-Synthesis of the patched RTL with the release's settings gives 48,116 cells
-and 10,300 registers, against 47,809 and 10,282 for the 1.1 RTL. Synthesis
+Synthesis of the patched RTL with the release's settings gives 48,734 cells
+and 10,297 registers, against 48,333 and 10,279 for the 1.1 RTL. Synthesis
 moves the cell count by about 100 per unit between runs, in units that the
 patch does not touch as well, so the patch is derived from the netlists and
 not from cell counts. ``make check-registers-r2`` lists every register bit
-of the 1.1 RTL (10,447, of which synthesis keeps 10,282) under its name with
+of the 1.1 RTL (10,478, of which synthesis keeps 10,279) under its name with
 its output, polarity and clock: 0 missing, 0 changed and 18 new.
 
 Logic patch
 ~~~~~~~~~~~
 
-``scripts/eco_patch.py`` compares the released final netlist
-(``build/flow/8_patch.v``) with the product's synthesized netlist, both cut
+``scripts/eco_patch.py`` compares release 1.1.1's final netlist
+(``build/1.1.1/8_patch.v``) with the product's synthesized netlist, both cut
 at their registers, which are paired by name.
 
 1. It proves with ABC which points differ: register inputs, clock-gate
@@ -984,8 +1026,10 @@ Tests
 ~~~~~
 
 - Cases. The patched model regenerates the eleven locked runs and
-  ``edge_rate`` with their seeds, and adds the runs ``rounding`` (12,797 of
-  the bench's 16,384 records) and ``edge_modes``. ``rounding`` covers the
+  ``edge_rate`` with their seeds, and adds the runs ``rounding`` (13,423 of
+  the bench's 16,384 records) and ``edge_modes``. Sign-off's bench takes
+  twelve runs, so ``rounding`` opens with the body of the configuration run,
+  and the bench runs ``config`` no more on its own. ``rounding`` covers the
   directed modes on VADD, VSUB, VMUL, VDIV and VSTORE at precisions sampled from 1 to 512, both signs, exact, inexact and
   tie results, carries out of the top, both exponent limits in each mode and
   sign, directed stores at a format's range limits, exact zero sums, a mode
@@ -1001,18 +1045,15 @@ Tests
   revision 2.
 - Bench. All twelve runs pass in sign-off's simulator and in the project's
   (``make bench-sim-r2``). ``edge_modes`` holds sums at the ends of the
-  exponent range to 10 cycles in every mode. The product keeps release
-  1.1's adder, on which it fails at 22 cycles, so it is not in the
-  product's bench. Coverage is 99.67% of lines and 98.95% of
-  branches, and the bench catches 27 of 30 and 20 of 20 mutants. The three
-  survivors are the released block's.
+  exponent range to 10 cycles in every mode; on release 1.1's adder it
+  fails at 22 cycles.
 - Netlists. Sign-off runs the bench on the synthesized and the final
   netlist. The scan shift test through every chain (``make scan-test-r2``)
   and the four-state reset test (``make reset-x-test-r2``) run on the final
   netlist.
-- Released products. After the change, ``make check-base`` and the
-  checksums in the run records hold their netlists and layouts byte for
-  byte, and ``signoff run --release`` runs on each of them.
+- Released products. ``make check-base-1.1.1`` holds the start's 1.0
+  stages byte for byte, and ``signoff run --release`` runs on each
+  product.
 
 Second layout
 ~~~~~~~~~~~~~
@@ -1075,12 +1116,13 @@ anything is placed. ``make check-patch-chains-r2`` checks by connection that
 every released scan flop keeps its SI, SE and CLK nets and every clock gate
 its CLK and SE nets.
 
-Layout. ``make eco-r2`` runs two stages from ``build/flow/8_patch.odb`` on
+Layout. ``make eco-r2`` runs two stages from ``build/1.1.1/8_patch.odb`` on
 8 threads:
 
 1. ``flow/r2_eco_place.tcl`` applies the patch, places each new cell at the
    mean of its neighbours with every start cell firm, legalizes, stitches and
-   clocks the new registers as release 1.5 did, repairs on new cells and
+   clocks the new registers as release 1.5 did, copies a leaf's driver
+   beside new registers far from every leaf, repairs on new cells and
    buffers only, and routes the nets whose pins changed globally
    (``9_eco_place``). The spares whose pins change are listed. On release
    1.5's patch endpoints sign-off's extraction read hold at FF up to 12.6 ps
@@ -1103,3 +1145,22 @@ SS and hold +8.8 ps at FF on sign-off's extraction with no round of repair,
 and ``SIGNOFF PASS`` on the whole run and with ``--release``
 (``runs/r33.rst``). The patch stays above the planned 500 cells, for the
 reasons given by group in the run record.
+
+Mended adder
+~~~~~~~~~~~~
+
+Release 1.8 puts the mended adder (Sizing) under the same patch and lays
+the product out again on release 1.1.1's database with the same stages. The
+logic patch grows to 4,198 cells added (57 registers, 18 of them for
+directed rounding and the rest the mended adder's) and 3,155 removed, because the mend rewrites the sum pass's run counts and the round
+pass's categories, all of which release 1.1.1's netlist computes
+otherwise. Two choices of the RTL keep the patch within the clock on
+released cells that cannot be resized: the run counts are registered a
+cycle after their column, and the saturation patterns follow the
+registered category, so the rounding decision never sits in front of the
+64-bit increment. A new register more than 20 um from every leaf driver
+of its root takes a copy of its leaf's driver beside it, on that driver's
+input net (six copies), so that no leaf gains long clock wires. The layout
+ends at +47.4 ps of setup at SS and +8.8 ps of hold at FF on sign-off's
+extraction after one round of repair, with 9,073 nets whose pins changed
+and no start cell moved or resized (``runs/r35.rst``).
