@@ -413,3 +413,79 @@ macros' 1,592 um2.
      - not run
      - not recorded
      - not recorded
+   * - `r35 <r35.rst>`_
+     - saone_vpu, release settings
+     - release 1.8: new layout, scan pins where the chains run; whole run
+       stopped after ``frozen`` failed on 14 scan pins
+     - not recorded
+     - 0
+     - not recorded
+     - none
+     - not run
+     - not recorded
+     - not recorded
+   * - `r35 <r35.rst>`_
+     - saone_vpu, ``flow/settings/block.tcl``
+     - release 1.8: whole sign-off run passed; ``check-floorplan`` failed on
+       a chain overlap of 7.1 um
+     - +83.3
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0 router markers
+     - 58,499
+     - 8,535
+   * - `r35 <r35.rst>`_
+     - saone_vpu, chains cut after legalization
+     - release 1.8: whole sign-off run with own checks, ``--release``
+     - +83.6
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0 router markers
+     - 58,706
+     - 8,551
+   * - `r35 <r35.rst>`_
+     - registered run counts (``saone_vpu-dense``)
+     - release 1.8: new layout, whole sign-off run with own checks,
+       ``--release``
+     - +80.2
+     - 0
+     - +10.2 (FF)
+     - none
+     - 0 router markers
+     - 56,685
+     - 8,410
+   * - `r35 <r35.rst>`_
+     - registered run counts (``saone_vpu-900``)
+     - release 1.8: new layout, whole run with own checks again after the
+       floorplan check's outline, ``--release``
+     - +80.3
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0 router markers
+     - 57,977
+     - 8,478
+   * - `r35 <r35.rst>`_
+     - registered run counts with ``VPU_LOW_POWER`` (``saone_vpu-lp``)
+     - release 1.8: margins 40 and 30 ps missed leakage (0.97676, 0.97538 mW);
+       LVT clock gates: whole run with own checks, ``--release``
+     - +35.1
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 router markers
+     - 55,297
+     - 8,249
+   * - `r35 <r35.rst>`_
+     - mended revision 2 (``saone_vpu-r2``), ECO on release 1.1.1
+     - release 1.8: first patch -54.4 ps at global route; second patch met
+       timing, clock slew failed; leaf copies: whole run, ``--release``
+     - +47.4
+     - 0
+     - +8.8 (FF)
+     - 57 tracks after global route
+     - 0 router markers
+     - 57,872
+     - 8,494
