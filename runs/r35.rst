@@ -215,6 +215,15 @@ after it, both PASS with 29 passed.
      - +8.8
      - 20.38
 
+Revision 2's own checks ran again after its whole run, since their first
+attempt started before the run had written its parasitics (``FAIL ss: no
+parasitics``); the second passed every check: ``clk`` 271.9 ps latest and
+43.1 ps skew at SS over 10,254 sinks (29.2 ps at FF), models within 0.7 ps
+of flat timing, hand-off SDC within 0.001 ps, all 767 pins equal to the
+released abstract, eight chains shift, no control output unknown after
+reset. Every product's hand-off was written again (``make handoff``,
+``handoff-dense``, ``-900``, ``-lp``, ``-r2``).
+
 CI (``.ci/run`` in a clean clone with an empty HOME, commit ``5fa5efb``)
 passed in 1,017 s; later commits change revision 2's ECO place stage and its
 register check, which CI does not run, and documents.
